@@ -1,0 +1,62 @@
+Design review
+=============
+
+The plan was reviewed before design work, and again later by reading the plan against the requirements. Each
+finding below names a concrete failing case, the fix that went into the plan, and the testbench run (``+test=NAME``
+of ``jfp_top_tb``) or flow run that covers it. Findings R1 to R11 come from the first review and S1 to S6 from the
+second.
+
+=== ======== ================================================ ================================================ ===================================
+#   Severity Failing case                                     Fix                                              Covered by
+=== ======== ================================================ ================================================ ===================================
+R1  high     Backprojection along x: plane 15 of tile 0 is    Backprojection starts from zeroed banks. Each    ``backprojection`` (cases bp_up_x,
+             plane 0 of tile 1. A ray adds 0.6 v into one     copy holds its own tile's contributions, and     bp_down_z): every copy checked
+             copy and 0.4 v into the other, and with both     the consumer adds the copies.                    against the model
+             loaded with the old value neither ends at
+             old + v.
+R2  high     Forward: a ray's state leaves on the link a few  Every segment end sends its pixel and partial    ``forward`` (fwd_up_x, fwd_down_y):
+             cycles after its last issue, but its last        sum to the detector accumulator. The handed-     rays across all four tiles
+             product reaches the accumulator later, so the    over state carries no sum.
+             tile's share of the sum is lost.
+R3  high     With 4 slots, rays retire while the sum bank is  An exit queue with entries reserved before a     ``stalls``, ``workload``; the
+             busy; their slots are already free and the       ray's last issue.                                RAY_SLOTS = 4 and 10 builds of
+             pipeline cannot stall, so sums are overwritten.                                                   ``make bench-slots``
+R4  high     After power-up or a core reset mid-job, the      The sums are cleared for 256 cycles after every  ``reset_core``; four-state
+             first result adds into X or into the aborted     core reset, and START is refused until then.     simulation after reset
+             job's sum.
+R5  high     A core reset mid-burst leaves beats in the       rst_n resets the far side of both memory ports,  ``reset_core``, ``reset_cross``
+             fabric that shift later responses; a START       and each synchronized reset clears the other
+             acknowledge cut by a reset restarts the job.     domain's half of every crossing.
+R6  high     The top's macro inputs need 55 ps of hold, and   Macros may lead the flops by up to 30 ps, and    Hold-buffer area per level from the
+             the stock hold buffer would need about five a    hold repair uses the HB delay cells.             routed runs (not yet run)
+             pin, 20% of the top's cell area.
+R7  medium   A job's last update to a word is followed by a   Forwarding only when the previous update read    ``refill`` (bp_word_a then
+             refill and the next job's update to the same     exactly two cycles earlier, with a valid bit     bp_word_b); ``reset_core``
+             word, which matches the stale address.           that is reset and cleared by fill, drain and
+                                                              job start.
+R8  medium   Backprojection issues on even cycles, so a       Snapshots are taken on the first cycle of a      ``workload``: the backprojection
+             window of 2,001 cycles gives 499 samples per     two-cycle issue period.                          figure at several snapshot phases
+             1,000 cycles with no sample lost.
+R9  medium   A macro lead of 60 ps with 25 ps of tap spread   Macro lead at most 30 ps; scatter add cycle      Skew and insertion script on the
+             and flop spread exceeds the 100 ps skew limit.   budgeted at 750 ps.                              routed design (not yet run)
+R10 medium   Link budgets of 250 + 450 + 200 ps leave 7.5 ps, Tile output 250, top wire 350, tile input 200    Flat timing of both levels (not
+             before 35 ps of OCV and 25 ps of tap spread.     ps, with the clock terms in the budget.          yet run); the tile's port budgets
+R11 medium   Scan pins on the tiles' outer edges cannot be    Scan ports on the spine edge.                    Floorplan check script (pin sides)
+             reached, since the outer edges are die edges.
+S1  high     With valid and ready both registered at a port,  Every valid/ready port uses a ready latency of   ``stalls`` (random stalls on every
+             a sender cannot see ready in its valid's cycle,  two cycles, with room reserved by the receiver.  memory port, bench assertion on the
+             so a beat is duplicated or lost, or the port                                                      latency rule)
+             runs at half rate.
+S2  high     Done is set before the write bursts are          Done waits for every mwr_ack of the job.         ``stalls`` (acks delayed by hundreds
+             acknowledged, so the next reader sees old data.                                                   of cycles)
+S3  high     hresetn alone mid-job resets the detector base,  START copies all settings into clk registers,    ``reset_ahb``
+             so results go to address 0.                      and the job runs on that copy.
+S4  high     The first AHB address phase after hresetn is     Address phases are sampled with no reset and     ``reset_ahb`` (hready driven
+             lost while the synchronizer still holds reset.   held with hreadyout low until the reset ends.     apart from hreadyout)
+S5  medium   A ray that crosses the handoff face and another  Handoff only when the converted position lies    ``forward`` (fwd_up_x); model test
+             face in one step is handed over and samples the  in [0, 15) on all three axes; otherwise it        of the two-face case
+             opposite face.                                   retires.
+S6  medium   A tile accepts rays before its brick is loaded   Each tile refuses rays from job start until its  ``stalls`` (first brick beats
+             or zeroed, so it samples the old brick.          fill has written word 255; descriptors are       delayed)
+                                                              fetched only into reserved queue space.
+=== ======== ================================================ ================================================ ===================================
