@@ -10,8 +10,9 @@ the plan (section "Numeric formats" and "Ray marching").
 Conventions
 -----------
 
-Every port of both levels is sampled or driven by a register, with no logic between the pin and the register. All
-ports except the AHB-Lite group and ``hresetn`` belong to ``clk``.
+Every memory port and tile port is sampled or driven by a register, with no logic between the pin and the register.
+The AHB-Lite outputs come from registers through the read multiplexer, which the 1,000 ps budget of that port
+allows. All ports except the AHB-Lite group and ``hresetn`` belong to ``clk``.
 
 Valid/ready interfaces
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -121,8 +122,9 @@ at 0 until the reset ends, and is then completed normally. A transfer is therefo
 rises, even when ``ahb_hready`` comes from a fabric multiplexer. During ``hresetn`` itself the master drives IDLE, as
 AHB-Lite requires, and ``ahb_hreadyout`` is 1.
 
-Reads complete with no wait state. Writes complete with no wait state, except writes to ``CTRL`` that set
-``START``, which take one wait state and end with OKAY or with an ERROR response. A transfer of another size than
+Reads complete with no wait state. Writes complete with no wait state, except writes to ``CTRL``, which take one
+wait state. A START that is refused then ends with the two-cycle ERROR response, so ``ahb_hreadyout`` is 0 for two
+cycles. A transfer of another size than
 32 bits ends with an ERROR response and has no effect. An address that names no register reads 0 and ignores writes.
 
 Registers

@@ -1,0 +1,90 @@
+{
+  "top": "jfp_tile",
+  "files": [
+    "rtl/common/jfp_clock_gate.sv",
+    "rtl/tile/jfp_bank.sv",
+    "rtl/tile/jfp_bank_mapper.sv",
+    "rtl/tile/jfp_weight_generator.sv",
+    "rtl/tile/jfp_interpolator.sv",
+    "rtl/tile/jfp_scatter.sv",
+    "rtl/tile/jfp_sample_datapath.sv",
+    "rtl/tile/jfp_link_rx.sv",
+    "rtl/tile/jfp_link_tx.sv",
+    "rtl/tile/jfp_exit_queue.sv",
+    "rtl/tile/jfp_ray_context.sv",
+    "rtl/tile/jfp_sample_generator.sv",
+    "rtl/tile/jfp_tile_control.sv",
+    "rtl/tile/jfp_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.9375,
+      "target_ns": 0.9375
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "jfp_top_tb",
+    "files": [
+      "rtl/common/jfp_sync.sv",
+      "rtl/common/jfp_reset_synchronizer.sv",
+      "rtl/top/jfp_queue_ram.sv",
+      "rtl/top/jfp_sum_ram.sv",
+      "rtl/top/jfp_reset_sync.sv",
+      "rtl/top/jfp_read_arbiter.sv",
+      "rtl/top/jfp_brick_loader.sv",
+      "rtl/top/jfp_dispatcher.sv",
+      "rtl/top/jfp_detector_accumulator.sv",
+      "rtl/top/jfp_result_writer.sv",
+      "rtl/top/jfp_ahb_registers.sv",
+      "rtl/top/jfp_job_control.sv",
+      "rtl/top/jfp_top.sv",
+      "tb/jfp_mem_model.sv",
+      "tb/jfp_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=forward",
+      "+test=backprojection",
+      "+test=refill",
+      "+test=stalls +seed=3",
+      "+test=reset_core +seed=5",
+      "+test=reset_ahb +seed=7",
+      "+test=reset_cross +seed=11",
+      "+test=errors",
+      "+test=workload"
+    ],
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_tile_sw"
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/jfp_model.py",
+  "macros": [
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/jfp_tile/config.mk",
+    "sdc": [
+      "constraints/jfp_tile.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

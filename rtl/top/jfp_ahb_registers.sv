@@ -1,0 +1,338 @@
+// AHB-Lite register block
+
+module jfp_ahb_registers (
+  input  logic         hclk,
+  input  logic         rst_n,
+  input  logic         cross_rst_n,
+  input  logic         core_reset_active,
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic         ahb_hsel,
+  input  logic [11:0]  ahb_haddr,
+  input  logic [1:0]   ahb_htrans,
+  input  logic         ahb_hwrite,
+  input  logic [2:0]   ahb_hsize,
+  input  logic         ahb_hready,
+  input  logic [31:0]  ahb_hwdata,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [31:0]  ahb_hrdata,
+  output logic         ahb_hreadyout,
+  output logic         ahb_hresp,
+  output logic         ahb_irq,
+
+  output logic         start_toggle,
+  output logic         snapshot_toggle,
+  output logic [3:0]   held_mode,
+  output logic [107:0] held_brick_base,
+  output logic [107:0] held_desc_base,
+  output logic [63:0]  held_desc_count,
+  output logic [26:0]  held_det_base,
+  input  logic         start_ack_toggle,
+  input  logic         snapshot_ack_toggle,
+  input  logic         done_toggle,
+  input  logic         busy,
+  input  logic         clearing,
+  input  logic         core_in_reset,
+  input  logic [255:0] tile_counters
+);
+
+  localparam logic [31:0] ID_VALUE = 32'h4A46_5001;
+
+  // word addresses
+  localparam logic [9:0] ADDR_ID = 10'h000;
+  localparam logic [9:0] ADDR_CTRL = 10'h001;
+  localparam logic [9:0] ADDR_STATUS = 10'h002;
+  localparam logic [9:0] ADDR_MODE = 10'h003;
+  localparam logic [9:0] ADDR_IRQ_ENABLE = 10'h004;
+  localparam logic [9:0] ADDR_IRQ_STATUS = 10'h005;
+  localparam logic [9:0] ADDR_DET_BASE = 10'h014;
+
+  // address phase
+  logic        sel_q;
+  logic        trans_q;
+  logic        write_q;
+  logic [2:0]  size_q;
+  logic [9:0]  addr_q;
+  logic [1:0]  ctrl_data_q;
+
+  // data phase
+  logic [1:0]  beat;
+  logic        active;
+  logic        size_ok;
+  logic        ctrl_write;
+  logic        refuse;
+  logic        write_now;
+  logic        ctrl_done;
+  logic        start_accept;
+  logic        snapshot_request;
+  logic        start_allowed;
+
+  // registers
+  logic [3:0]  mode;
+  logic        irq_enable;
+  logic        irq_done;
+  logic        snapshot_done;
+  logic [26:0] brick_base [4];
+  logic [26:0] desc_base [4];
+  logic [15:0] desc_count [4];
+  logic [26:0] det_base;
+  logic [31:0] counters [8];
+
+  // crossings
+  logic        start_pending;
+  logic        snapshot_pending;
+  logic        start_ack_sync;
+  logic        start_ack_seen;
+  logic        snapshot_ack_sync;
+  logic        snapshot_ack_seen;
+  logic        done_sync;
+  logic        done_seen;
+  logic        busy_sync;
+  logic        clearing_sync;
+  logic        core_reset_sync;
+  logic        core_reset_status;
+  logic        start_ack_event;
+  logic        snapshot_ack_event;
+  logic        done_event;
+
+  // Sample every address phase, in reset too, so that a transfer that
+  // arrives before the release is held and then served.
+  always_ff @(posedge hclk) begin
+    if (ahb_hready) begin
+      sel_q <= ahb_hsel;
+      trans_q <= ahb_htrans[1];
+      write_q <= ahb_hwrite;
+      size_q <= ahb_hsize;
+      addr_q <= ahb_haddr[11:2];
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    ctrl_data_q <= ahb_hwdata[1:0];
+  end
+
+  // Writes to CTRL wait one cycle for the sampled data, then end with
+  // OKAY or with the two-cycle ERROR of a refused START.
+  assign active = sel_q && trans_q;
+  assign size_ok = size_q == 3'b010;
+  assign ctrl_write = write_q && (addr_q == ADDR_CTRL);
+  assign refuse = ctrl_data_q[0] && !start_allowed;
+
+  always_comb begin
+    ahb_hreadyout = 1'b1;
+    ahb_hresp = 1'b0;
+    if (active) begin
+      if (!rst_n) begin
+        ahb_hreadyout = 1'b0;
+      end else if (!size_ok) begin
+        ahb_hresp = 1'b1;
+        ahb_hreadyout = beat != 2'd0;
+      end else if (ctrl_write) begin
+        if (beat == 2'd0) begin
+          ahb_hreadyout = 1'b0;
+        end else if (beat == 2'd2) begin
+          ahb_hresp = 1'b1;
+        end else if (refuse) begin
+          ahb_hresp = 1'b1;
+          ahb_hreadyout = 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (!rst_n) begin
+      beat <= '0;
+    end else if (active && !ahb_hreadyout) begin
+      beat <= beat + 2'd1;
+    end else begin
+      beat <= '0;
+    end
+  end
+
+  assign write_now = rst_n && active && size_ok && write_q && !ctrl_write;
+  assign ctrl_done = rst_n && active && size_ok && ctrl_write && (beat == 2'd1) && !refuse;
+  assign start_accept = ctrl_done && ctrl_data_q[0];
+  assign snapshot_request = ctrl_done && ctrl_data_q[1];
+
+  assign core_reset_status = core_reset_sync || core_reset_active;
+
+  // A stale toggle may still sit in a synchronizer while either reset holds
+  // this half of the crossings, so no event is taken until both end.
+  assign start_ack_event = cross_rst_n && (start_ack_sync != start_ack_seen);
+  assign snapshot_ack_event = cross_rst_n && (snapshot_ack_sync != snapshot_ack_seen);
+  assign done_event = cross_rst_n && (done_sync != done_seen);
+  assign start_allowed = !busy_sync && !clearing_sync && !core_reset_status && !start_pending;
+
+  // settings and interrupt
+  always_ff @(posedge hclk) begin
+    if (!rst_n) begin
+      mode <= '0;
+      irq_enable <= 1'b0;
+      irq_done <= 1'b0;
+      snapshot_done <= 1'b0;
+      det_base <= '0;
+      ahb_irq <= 1'b0;
+      for (int tile = 0; tile < 4; tile++) begin
+        brick_base[tile] <= '0;
+        desc_base[tile] <= '0;
+        desc_count[tile] <= '0;
+      end
+    end else begin
+      ahb_irq <= irq_done && irq_enable;
+      if (write_now) begin
+        case (addr_q)
+          ADDR_MODE: mode <= ahb_hwdata[3:0];
+          ADDR_IRQ_ENABLE: irq_enable <= ahb_hwdata[0];
+          ADDR_DET_BASE: det_base <= ahb_hwdata[26:0];
+          default: begin
+          end
+        endcase
+        for (int tile = 0; tile < 4; tile++) begin
+          if (addr_q == 10'(8 + tile)) begin
+            brick_base[tile] <= ahb_hwdata[26:0];
+          end
+          if (addr_q == 10'(12 + tile)) begin
+            desc_base[tile] <= ahb_hwdata[26:0];
+          end
+          if (addr_q == 10'(16 + tile)) begin
+            desc_count[tile] <= ahb_hwdata[15:0];
+          end
+        end
+      end
+      if (done_event) begin
+        irq_done <= 1'b1;
+      end else if (write_now && (addr_q == ADDR_IRQ_STATUS) && ahb_hwdata[0]) begin
+        irq_done <= 1'b0;
+      end
+      if (snapshot_ack_event) begin
+        snapshot_done <= 1'b1;
+      end else if (snapshot_request) begin
+        snapshot_done <= 1'b0;
+      end
+    end
+  end
+
+  // counters taken on the synchronized snapshot acknowledge
+  always_ff @(posedge hclk) begin
+    if (!rst_n) begin
+      for (int index = 0; index < 8; index++) begin
+        counters[index] <= '0;
+      end
+    end else if (snapshot_ack_event) begin
+      for (int index = 0; index < 8; index++) begin
+        counters[index] <= tile_counters[32 * index +: 32];
+      end
+    end
+  end
+
+  // hold the settings for the core while START crosses
+  always_ff @(posedge hclk) begin
+    if (start_accept) begin
+      held_mode <= {mode[3], (mode[2:1] == 2'd3) ? 2'd2 : mode[2:1], mode[0]};
+      held_det_base <= det_base;
+      for (int tile = 0; tile < 4; tile++) begin
+        held_brick_base[27 * tile +: 27] <= brick_base[tile];
+        held_desc_base[27 * tile +: 27] <= desc_base[tile];
+        held_desc_count[16 * tile +: 16] <= desc_count[tile];
+      end
+    end
+  end
+
+  // bus half of the crossings
+  jfp_sync u_start_ack_sync (
+    .clk     (hclk),
+    .data_in (start_ack_toggle),
+    .data_out(start_ack_sync)
+  );
+
+  jfp_sync u_snapshot_ack_sync (
+    .clk     (hclk),
+    .data_in (snapshot_ack_toggle),
+    .data_out(snapshot_ack_sync)
+  );
+
+  jfp_sync u_done_sync (
+    .clk     (hclk),
+    .data_in (done_toggle),
+    .data_out(done_sync)
+  );
+
+  jfp_sync u_busy_sync (
+    .clk     (hclk),
+    .data_in (busy),
+    .data_out(busy_sync)
+  );
+
+  jfp_sync u_clearing_sync (
+    .clk     (hclk),
+    .data_in (clearing),
+    .data_out(clearing_sync)
+  );
+
+  jfp_sync u_core_reset_sync (
+    .clk     (hclk),
+    .data_in (core_in_reset),
+    .data_out(core_reset_sync)
+  );
+
+  always_ff @(posedge hclk) begin
+    if (!cross_rst_n) begin
+      start_toggle <= 1'b0;
+      start_pending <= 1'b0;
+      start_ack_seen <= 1'b0;
+      snapshot_toggle <= 1'b0;
+      snapshot_pending <= 1'b0;
+      snapshot_ack_seen <= 1'b0;
+      done_seen <= 1'b0;
+    end else begin
+      start_ack_seen <= start_ack_sync;
+      snapshot_ack_seen <= snapshot_ack_sync;
+      done_seen <= done_sync;
+      if (start_accept) begin
+        start_toggle <= !start_toggle;
+        start_pending <= 1'b1;
+      end else if (start_ack_event) begin
+        start_pending <= 1'b0;
+      end
+      if (snapshot_request && !snapshot_pending) begin
+        snapshot_toggle <= !snapshot_toggle;
+        snapshot_pending <= 1'b1;
+      end else if (snapshot_ack_event) begin
+        snapshot_pending <= 1'b0;
+      end
+    end
+  end
+
+  // read data from the sampled address
+  always_comb begin
+    ahb_hrdata = '0;
+    case (addr_q)
+      ADDR_ID: ahb_hrdata = ID_VALUE;
+      ADDR_STATUS: ahb_hrdata = {27'd0, start_pending, snapshot_done, core_reset_status, clearing_sync, busy_sync};
+      ADDR_MODE: ahb_hrdata = {28'd0, mode};
+      ADDR_IRQ_ENABLE: ahb_hrdata = {31'd0, irq_enable};
+      ADDR_IRQ_STATUS: ahb_hrdata = {31'd0, irq_done};
+      ADDR_DET_BASE: ahb_hrdata = {5'd0, det_base};
+      default: begin
+      end
+    endcase
+    for (int tile = 0; tile < 4; tile++) begin
+      if (addr_q == 10'(8 + tile)) begin
+        ahb_hrdata = {5'd0, brick_base[tile]};
+      end
+      if (addr_q == 10'(12 + tile)) begin
+        ahb_hrdata = {5'd0, desc_base[tile]};
+      end
+      if (addr_q == 10'(16 + tile)) begin
+        ahb_hrdata = {16'd0, desc_count[tile]};
+      end
+    end
+    for (int index = 0; index < 8; index++) begin
+      if (addr_q == 10'(32 + index)) begin
+        ahb_hrdata = counters[index];
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,231 @@
+// Result writer
+
+module jfp_result_writer (
+  input  logic          clk,
+  input  logic          rst_n,
+
+  input  logic          job_start,
+  input  logic          backprojection,
+  input  logic [26:0]   det_base,
+  input  logic [107:0]  brick_base,
+
+  input  logic          dispatch_done,
+  input  logic          loaded,
+  input  logic [3:0]    tile_busy,
+  input  logic          accumulator_idle,
+  input  logic          clearing,
+
+  output logic          sum_read_valid,
+  output logic [7:0]    sum_read_word,
+  input  logic [511:0]  sum_read_data,
+  output logic          clear_start,
+
+  output logic [3:0]    drain_valid,
+  output logic [7:0]    drain_addr,
+  input  logic [3:0]    drain_data_valid,
+  input  logic [1023:0] drain_data,
+
+  output logic          mwr_req_valid,
+  input  logic          mwr_req_ready,
+  output logic [26:0]   mwr_req_addr,
+  output logic [7:0]    mwr_req_len,
+  output logic          mwr_data_valid,
+  input  logic          mwr_data_ready,
+  output logic [255:0]  mwr_data,
+  input  logic          mwr_ack,
+
+  output logic          job_done
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    SETTLE,
+    WRITE,
+    CLEAR,
+    ACKS
+  } state_t;
+
+  localparam int unsigned SUM_LATENCY = 2;
+  localparam int unsigned DRAIN_LATENCY = 5;
+
+  state_t      state;
+  logic        req_ready_q;
+  logic        data_ready_q;
+  logic        ack_q;
+
+  logic [2:0]  quiet_cycles;
+  logic        quiet;
+  logic [2:0]  bursts;
+  logic [10:0] beats;
+  logic [2:0]  requests_sent;
+  logic [2:0]  acks_seen;
+  logic [10:0] next_beat;
+  logic [10:0] issue_beat;
+
+  logic [DRAIN_LATENCY-1:0] flight_valid;
+  logic [9:0]  flight_beat [DRAIN_LATENCY];
+  logic        out_valid;
+  logic [9:0]  out_beat;
+  logic [1:0]  out_burst;
+  logic        match;
+  logic        can_send;
+  logic        send;
+  logic        rewind;
+  logic        issue;
+  logic        request;
+
+  // port registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      req_ready_q <= 1'b0;
+      data_ready_q <= 1'b0;
+      ack_q <= 1'b0;
+    end else begin
+      req_ready_q <= mwr_req_ready;
+      data_ready_q <= mwr_data_ready;
+      ack_q <= mwr_ack;
+    end
+  end
+
+  assign bursts = backprojection ? 3'd4 : 3'd2;
+  assign beats = backprojection ? 11'd1024 : 11'd512;
+
+  // job end: everything quiet for four cycles
+  assign quiet = dispatch_done && loaded && (tile_busy == 4'd0) && accumulator_idle;
+
+  // Read one beat per cycle ahead of the port. A beat that arrives without
+  // permission to send is read again, with every later beat in flight.
+  assign out_valid = backprojection ? flight_valid[DRAIN_LATENCY-1] : flight_valid[SUM_LATENCY-1];
+  assign out_beat = backprojection ? flight_beat[DRAIN_LATENCY-1] : flight_beat[SUM_LATENCY-1];
+  assign out_burst = out_beat[9:8];
+  assign match = (state == WRITE) && out_valid && (out_beat == next_beat[9:0]);
+  assign can_send = data_ready_q && (requests_sent > 3'(out_burst)) &&
+                    (!backprojection || drain_data_valid[out_burst]);
+  assign send = match && can_send;
+  assign rewind = match && !can_send;
+  assign issue = (state == WRITE) && (issue_beat != beats) && data_ready_q && !rewind;
+  assign request = (state == WRITE) && req_ready_q && (requests_sent != bursts);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      quiet_cycles <= '0;
+      requests_sent <= '0;
+      acks_seen <= '0;
+      next_beat <= '0;
+      issue_beat <= '0;
+      flight_valid <= '0;
+      mwr_req_valid <= 1'b0;
+      mwr_data_valid <= 1'b0;
+      clear_start <= 1'b0;
+      job_done <= 1'b0;
+    end else begin
+      flight_valid <= {flight_valid[DRAIN_LATENCY-2:0], issue};
+      mwr_req_valid <= request;
+      mwr_data_valid <= send;
+      clear_start <= 1'b0;
+      job_done <= 1'b0;
+      if (ack_q) begin
+        acks_seen <= acks_seen + 3'd1;
+      end
+      if (request) begin
+        requests_sent <= requests_sent + 3'd1;
+      end
+      if (send) begin
+        next_beat <= next_beat + 11'd1;
+      end
+      if (rewind) begin
+        issue_beat <= next_beat;
+      end else if (issue) begin
+        issue_beat <= issue_beat + 11'd1;
+      end
+
+      case (state)
+        IDLE: begin
+          if (job_start) begin
+            state <= SETTLE;
+            quiet_cycles <= '0;
+            requests_sent <= '0;
+            acks_seen <= '0;
+            next_beat <= '0;
+            issue_beat <= '0;
+          end
+        end
+        SETTLE: begin
+          quiet_cycles <= quiet ? quiet_cycles + 3'd1 : 3'd0;
+          if (quiet && (quiet_cycles == 3'd3)) begin
+            state <= WRITE;
+          end
+        end
+        WRITE: begin
+          if (send && (next_beat == beats - 11'd1)) begin
+            if (backprojection) begin
+              state <= ACKS;
+            end else begin
+              state <= CLEAR;
+              clear_start <= 1'b1;
+            end
+          end
+        end
+        CLEAR: begin
+          if (!clear_start && !clearing) begin
+            state <= ACKS;
+          end
+        end
+        ACKS: begin
+          if (acks_seen == bursts) begin
+            state <= IDLE;
+            job_done <= 1'b1;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // write requests: detector tile or one brick per tile
+  always_ff @(posedge clk) begin
+    mwr_req_addr <= backprojection ? brick_base[27 * requests_sent[1:0] +: 27]
+                                   : det_base + {18'd0, requests_sent[0], 8'd0};
+  end
+
+  assign mwr_req_len = 8'd255;
+
+  // read sources: sum banks forward, tile drains backprojection
+  always_ff @(posedge clk) begin
+    flight_beat[0] <= issue_beat[9:0];
+    for (int stage = 1; stage < DRAIN_LATENCY; stage++) begin
+      flight_beat[stage] <= flight_beat[stage - 1];
+    end
+  end
+
+  // the accumulator registers the sum read at its banks
+  assign sum_read_valid = issue && !backprojection;
+  assign sum_read_word = issue_beat[8:1];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_valid <= '0;
+    end else begin
+      for (int tile = 0; tile < 4; tile++) begin
+        drain_valid[tile] <= issue && backprojection && (issue_beat[9:8] == 2'(tile));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    drain_addr <= issue_beat[7:0];
+  end
+
+  // beat k holds pixels 8k to 8k+7
+  always_ff @(posedge clk) begin
+    if (backprojection) begin
+      mwr_data <= drain_data[256 * out_burst +: 256];
+    end else begin
+      mwr_data <= out_beat[0] ? sum_read_data[511:256] : sum_read_data[255:0];
+    end
+  end
+
+endmodule

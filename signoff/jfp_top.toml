@@ -1,0 +1,42 @@
+# Jackfruit-FP projector cluster
+include = "signoff/jfp_top.limits.toml"
+design = "designs/jfp_top.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/asap7/jfp_top/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/jfp_top/base/6_final.odb"
+gds = "build/flow/results/asap7/jfp_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/jfp_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/jfp_top.shift.sdc"]
+
+[[macro]]
+name = "jfp_tile"
+lef = "build/flow/jfp_tile/abstract/jfp_tile.lef"
+gds = "build/flow/results/asap7/jfp_tile/base/6_final.gds"
+lib = { slow = "build/flow/jfp_tile/abstract/jfp_tile_slow.lib", fast = "build/flow/jfp_tile/abstract/jfp_tile_fast.lib" }
+report = "build/signoff/jfp_tile/report.json"
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after synthesis"
