@@ -1,0 +1,1359 @@
+// Cluster testbench
+
+`timescale 1ns/1ps
+
+module jfp_top_tb;
+
+  // register map
+  localparam logic [11:0] REG_ID          = 12'h000;
+  localparam logic [11:0] REG_CTRL        = 12'h004;
+  localparam logic [11:0] REG_STATUS      = 12'h008;
+  localparam logic [11:0] REG_MODE        = 12'h00C;
+  localparam logic [11:0] REG_IRQ_ENABLE  = 12'h010;
+  localparam logic [11:0] REG_IRQ_STATUS  = 12'h014;
+  localparam logic [11:0] REG_BRICK_BASE  = 12'h020;
+  localparam logic [11:0] REG_DESC_BASE   = 12'h030;
+  localparam logic [11:0] REG_DESC_COUNT  = 12'h040;
+  localparam logic [11:0] REG_DET_BASE    = 12'h050;
+  localparam logic [11:0] REG_COUNTERS    = 12'h080;
+  localparam logic [31:0] ID_VALUE        = 32'h4A465001;
+
+  // status bits
+  localparam int BUSY = 0;
+  localparam int CLEARING = 1;
+  localparam int CORE_RESET = 2;
+  localparam int SNAPSHOT_DONE = 3;
+  localparam int START_PENDING = 4;
+
+  // transfer codes
+  localparam logic [1:0] IDLE = 2'b00;
+  localparam logic [1:0] NONSEQ = 2'b10;
+  localparam logic [2:0] WORD = 3'd2;
+
+  // reset kinds
+  localparam int CORE = 0;
+  localparam int FABRIC = 1;
+  localparam int BOTH = 2;
+
+  localparam real HCLK_PERIOD = 2.0;
+  localparam longint JOB_TIMEOUT = 60000;
+
+  real         period_ns;
+  string       test_name;
+  int unsigned seed;
+  int unsigned bench_state;
+  int          core_reset_cycles;
+
+  // clocks and resets
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic hresetn = 1'b0;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [12:0] scan_in = '0;
+  logic [12:0] scan_out;
+
+  // memory ports
+  logic         mrd_req_valid;
+  logic         mrd_req_ready;
+  logic [26:0]  mrd_req_addr;
+  logic [7:0]   mrd_req_len;
+  logic         mrd_rsp_valid;
+  logic         mrd_rsp_ready;
+  logic [255:0] mrd_rsp_data;
+  logic         mwr_req_valid;
+  logic         mwr_req_ready;
+  logic [26:0]  mwr_req_addr;
+  logic [7:0]   mwr_req_len;
+  logic         mwr_data_valid;
+  logic         mwr_data_ready;
+  logic [255:0] mwr_data;
+  logic         mwr_ack;
+
+  // AHB-Lite
+  logic         ahb_hsel = 1'b0;
+  logic [11:0]  ahb_haddr = '0;
+  logic [1:0]   ahb_htrans = IDLE;
+  logic         ahb_hwrite = 1'b0;
+  logic [2:0]   ahb_hsize = WORD;
+  logic [2:0]   ahb_hburst = '0;
+  logic [3:0]   ahb_hprot = 4'b0011;
+  logic         ahb_hmastlock = 1'b0;
+  logic [31:0]  ahb_hwdata = '0;
+  logic [31:0]  ahb_hrdata;
+  logic         ahb_hreadyout;
+  logic         ahb_hresp;
+  logic         ahb_irq;
+  logic         ahb_hready;
+  logic         fabric_drives_hready = 1'b0;
+  logic         fabric_hready = 1'b1;
+
+  // A fabric multiplexer normally returns the slave's own hreadyout; some tests drive it apart.
+  assign ahb_hready = fabric_drives_hready ? fabric_hready : ahb_hreadyout;
+
+  jfp_top dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .hclk           (hclk),
+    .hresetn        (hresetn),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .mrd_req_valid  (mrd_req_valid),
+    .mrd_req_ready  (mrd_req_ready),
+    .mrd_req_addr   (mrd_req_addr),
+    .mrd_req_len    (mrd_req_len),
+    .mrd_rsp_valid  (mrd_rsp_valid),
+    .mrd_rsp_ready  (mrd_rsp_ready),
+    .mrd_rsp_data   (mrd_rsp_data),
+    .mwr_req_valid  (mwr_req_valid),
+    .mwr_req_ready  (mwr_req_ready),
+    .mwr_req_addr   (mwr_req_addr),
+    .mwr_req_len    (mwr_req_len),
+    .mwr_data_valid (mwr_data_valid),
+    .mwr_data_ready (mwr_data_ready),
+    .mwr_data       (mwr_data),
+    .mwr_ack        (mwr_ack),
+    .ahb_hsel       (ahb_hsel),
+    .ahb_haddr      (ahb_haddr),
+    .ahb_htrans     (ahb_htrans),
+    .ahb_hwrite     (ahb_hwrite),
+    .ahb_hsize      (ahb_hsize),
+    .ahb_hburst     (ahb_hburst),
+    .ahb_hprot      (ahb_hprot),
+    .ahb_hmastlock  (ahb_hmastlock),
+    .ahb_hready     (ahb_hready),
+    .ahb_hwdata     (ahb_hwdata),
+    .ahb_hrdata     (ahb_hrdata),
+    .ahb_hreadyout  (ahb_hreadyout),
+    .ahb_hresp      (ahb_hresp),
+    .ahb_irq        (ahb_irq)
+  );
+
+  jfp_mem_model memory (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .mrd_req_valid  (mrd_req_valid),
+    .mrd_req_ready  (mrd_req_ready),
+    .mrd_req_addr   (mrd_req_addr),
+    .mrd_req_len    (mrd_req_len),
+    .mrd_rsp_valid  (mrd_rsp_valid),
+    .mrd_rsp_ready  (mrd_rsp_ready),
+    .mrd_rsp_data   (mrd_rsp_data),
+    .mwr_req_valid  (mwr_req_valid),
+    .mwr_req_ready  (mwr_req_ready),
+    .mwr_req_addr   (mwr_req_addr),
+    .mwr_req_len    (mwr_req_len),
+    .mwr_data_valid (mwr_data_valid),
+    .mwr_data_ready (mwr_data_ready),
+    .mwr_data       (mwr_data),
+    .mwr_ack        (mwr_ack)
+  );
+
+  // Reporting
+
+  // Report only the first failure, because $finish lets the current time step run to its end.
+  bit failed = 1'b0;
+
+  function automatic void fail(input string reason);
+    if (!failed && !memory.failed)
+      $display("BENCH FAIL %s (at %0.1f ns, clk cycle %0d)", reason, $realtime, clk_edges);
+    failed = 1'b1;
+    $finish;
+  endfunction
+
+  task automatic note(input string message);
+    if (!failed && !memory.failed)
+      $display("%10.1f ns  %s", $realtime, message);
+  endtask
+
+  function automatic int unsigned next_random();
+    bench_state ^= bench_state << 13;
+    bench_state ^= bench_state >> 17;
+    bench_state ^= bench_state << 5;
+    return bench_state;
+  endfunction
+
+  function automatic int random_below(input int limit);
+    return int'(next_random() % 32'(limit));
+  endfunction
+
+  // Edge counts for reset lengths
+
+  // Updated with nonblocking assignments so that a reader at an edge sees the edges strictly before it.
+  longint clk_edges = 0;
+  longint hclk_edges = 0;
+
+  always @(posedge clk)
+    clk_edges <= clk_edges + 1;
+
+  always @(posedge hclk)
+    hclk_edges <= hclk_edges + 1;
+
+  // Monitors
+
+  bit   job_active = 1'b0;
+  bit   activity_allowed = 1'b0;
+  logic irq_last = 1'b0;
+  logic response_error_last = 1'b0;
+  bit   in_data_phase = 1'b0;
+  int   fabric_reset_edges = 0;
+  bit   fabric_released = 1'b0;
+
+  // check that no job moves memory unless one was started
+  always @(posedge clk)
+    if (rst_n && !activity_allowed && (mrd_req_valid || mwr_req_valid || mwr_data_valid))
+      fail($sformatf("memory traffic with no job started: mrd_req_valid %0b, mwr_req_valid %0b, mwr_data_valid %0b",
+                     mrd_req_valid, mwr_req_valid, mwr_data_valid));
+
+  // check that done waits for every acknowledge
+  always @(posedge hclk) begin
+    if (hresetn && job_active && ahb_irq && !irq_last)
+      if (memory.acks_outstanding() != 0 || memory.missing_beats() != 0)
+        fail($sformatf("ahb_irq rose with %0d bursts unacknowledged and %0d result beats missing",
+                       memory.acks_outstanding(), memory.missing_beats()));
+    irq_last <= ahb_irq;
+  end
+
+  // check the slave side of AHB-Lite
+  always @(posedge hclk) begin
+    if (!hresetn) begin
+      fabric_reset_edges++;
+      if (fabric_released && fabric_reset_edges > 2 && !ahb_hreadyout)
+        fail($sformatf("ahb_hreadyout is 0 in hclk cycle %0d of hresetn", fabric_reset_edges));
+      response_error_last <= 1'b0;
+      in_data_phase = 1'b0;
+    end else begin
+      fabric_reset_edges = 0;
+      fabric_released = 1'b1;
+      if (!in_data_phase && !ahb_hreadyout)
+        fail("ahb_hreadyout is 0 outside a data phase");
+      if (ahb_hreadyout && ahb_hresp && !response_error_last)
+        fail("ERROR response without its first cycle");
+      if (response_error_last && !(ahb_hreadyout && ahb_hresp))
+        fail("ERROR response not completed in its second cycle");
+      response_error_last <= ahb_hresp && !ahb_hreadyout;
+      if (ahb_hready)
+        in_data_phase = ahb_hsel && ahb_htrans[1];
+    end
+  end
+
+  // AHB-Lite master
+
+  // The bench drives every input a little after the clock edge and reads the outputs of the cycle at that point,
+  // so that no input change races with the edge that samples it.
+  localparam real DRIVE_DELAY = 0.1;
+
+  task automatic next_hclk();
+    @(posedge hclk);
+    #(DRIVE_DELAY);
+  endtask
+
+  task automatic next_clk();
+    @(posedge clk);
+    #(DRIVE_DELAY);
+  endtask
+
+  task automatic ahb_idle();
+    ahb_hsel = 1'b0;
+    ahb_htrans = IDLE;
+    ahb_hwrite = 1'b0;
+    ahb_haddr = '0;
+  endtask
+
+  task automatic ahb_address(input bit write, input logic [11:0] address, input logic [2:0] size);
+    ahb_hsel = 1'b1;
+    ahb_haddr = address;
+    ahb_htrans = NONSEQ;
+    ahb_hwrite = write;
+    ahb_hsize = size;
+    ahb_hburst = 3'(random_below(2));
+    ahb_hprot = 4'(random_below(16));
+  endtask
+
+  // Run one transfer from the current cycle on, and return in the cycle after it completes.
+  task automatic ahb_transfer(input bit write, input logic [11:0] address, input logic [2:0] size,
+                              input logic [31:0] write_data, output logic [31:0] read_data, output bit error,
+                              output int waits, output bit aborted);
+    bit sampled;
+
+    read_data = '0;
+    error = 1'b0;
+    waits = 0;
+    aborted = 1'b0;
+
+    // address phase
+    ahb_address(write, address, size);
+    do begin
+      sampled = ahb_hready;
+      next_hclk();
+      if (!hresetn) begin
+        aborted = 1'b1;
+        return;
+      end
+    end while (!sampled);
+
+    // data phase
+    ahb_idle();
+    ahb_hwdata = write ? write_data : 32'(next_random());
+    while (!ahb_hreadyout) begin
+      waits++;
+      next_hclk();
+      if (!hresetn) begin
+        aborted = 1'b1;
+        return;
+      end
+    end
+    read_data = ahb_hrdata;
+    error = ahb_hresp;
+    next_hclk();
+  endtask
+
+  bit irq_enabled = 1'b0;
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    bit          error;
+    int          waits;
+    bit          aborted;
+    if (address == REG_IRQ_ENABLE)
+      irq_enabled = data[0];
+    // Writes to CTRL may take one wait state, because hreadyout is registered before the write data arrives.
+    ahb_transfer(1'b1, address, WORD, data, unused, error, waits, aborted);
+    if (aborted || error || waits > (address == REG_CTRL ? 1 : 0))
+      fail($sformatf("write of %h to %h: error %0d, %0d wait states", data, address, error, waits));
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    bit error;
+    int waits;
+    bit aborted;
+    ahb_transfer(1'b0, address, WORD, 32'h0, data, error, waits, aborted);
+    if (aborted || error || waits != 0)
+      fail($sformatf("read of %h: error %0d, %0d wait states", address, error, waits));
+  endtask
+
+  task automatic reg_expect(input logic [11:0] address, input logic [31:0] value);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (data !== value)
+      fail($sformatf("register %h reads %h, expected %h", address, data, value));
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    reg_read(REG_STATUS, status);
+  endtask
+
+  // Write START; one wait state, and a refusal may add the first cycle of its ERROR response.
+  task automatic write_start(output bit accepted);
+    logic [31:0] unused;
+    bit          error;
+    int          waits;
+    bit          aborted;
+    ahb_transfer(1'b1, REG_CTRL, WORD, 32'h1, unused, error, waits, aborted);
+    if (aborted || waits < 1 || waits > (error ? 2 : 1))
+      fail($sformatf("START write ended with error %0d after %0d wait states", error, waits));
+    accepted = !error;
+  endtask
+
+  // Write then read in pipelined transfers, the read address phase overlapping the write data phase.
+  task automatic write_then_read(input logic [11:0] write_address, input logic [31:0] data,
+                                 input logic [11:0] read_address, output logic [31:0] read_data);
+    bit sampled;
+
+    ahb_address(1'b1, write_address, WORD);
+    do begin
+      sampled = ahb_hready;
+      next_hclk();
+    end while (!sampled);
+    ahb_address(1'b0, read_address, WORD);
+    ahb_hwdata = data;
+    do begin
+      sampled = ahb_hready;
+      if (sampled && ahb_hresp)
+        fail("pipelined write ended with ERROR");
+      next_hclk();
+    end while (!sampled);
+    ahb_idle();
+    while (!ahb_hreadyout)
+      next_hclk();
+    if (ahb_hresp)
+      fail("pipelined read ended with ERROR");
+    read_data = ahb_hrdata;
+    next_hclk();
+  endtask
+
+  // Resets
+
+  // Hold rst_n for 16 clk edges and 4 hclk edges, then release it just after a clk edge.
+  task automatic hold_core_reset();
+    longint hclk_start = hclk_edges;
+    int     count = 0;
+    while (count < core_reset_cycles || hclk_edges - hclk_start < 4) begin
+      @(posedge clk);
+      count++;
+    end
+    #(DRIVE_DELAY);
+    rst_n = 1'b1;
+  endtask
+
+  // Hold hresetn for 4 hclk edges and 16 clk edges, then release it just after an hclk edge.
+  task automatic hold_fabric_reset();
+    longint clk_start = clk_edges;
+    int     count = 0;
+    while (count < 4 || clk_edges - clk_start < 16) begin
+      @(posedge hclk);
+      count++;
+    end
+    #(DRIVE_DELAY);
+    hresetn = 1'b1;
+  endtask
+
+  // Assert the chosen resets now, at their minimum length.
+  task automatic pulse_reset(input int kind);
+    if (kind != CORE) begin
+      hresetn = 1'b0;
+      irq_enabled = 1'b0;
+      ahb_idle();
+    end
+    if (kind != FABRIC)
+      rst_n = 1'b0;
+    fork
+      if (kind != FABRIC)
+        hold_core_reset();
+      if (kind != CORE)
+        hold_fabric_reset();
+    join
+  endtask
+
+  // Wait until the core is out of reset and the detector sums are cleared.
+  task automatic wait_core_ready();
+    logic [31:0] status;
+    int          polls = 0;
+    do begin
+      read_status(status);
+      polls++;
+      if (polls > 400)
+        fail($sformatf("core not ready, STATUS %h", status));
+    end while (status[CORE_RESET] || status[CLEARING]);
+  endtask
+
+  // Cases
+
+  string       case_name;
+  logic [31:0] case_offsets [$];
+  logic [31:0] case_values [$];
+  logic [31:0] case_mode;
+  logic [26:0] case_brick [4];
+  logic [26:0] case_desc [4];
+  logic [15:0] case_count [4];
+  logic [26:0] case_det;
+
+  task automatic load_case(input string name);
+    string       directory;
+    string       line;
+    int          handle;
+    int          fields;
+    int          last;
+    logic [31:0] first;
+    logic [31:0] second;
+    logic [31:0] words [$];
+    bit          ended;
+
+    directory = {"tests/cases/", name};
+    case_name = name;
+    memory.load_case(directory);
+
+    // read the register writes
+    handle = $fopen({directory, "/regs.hex"}, "r");
+    if (handle == 0)
+      fail($sformatf("cannot open %s/regs.hex", directory));
+    while ($fgets(line, handle) != 0) begin
+      last = line.len() - 1;
+      while (last >= 0 && (line.getc(last) == "\n" || line.getc(last) == "\r" || line.getc(last) == " "))
+        last--;
+      if (last < 0)
+        continue;
+      line = line.substr(0, last);
+      if (line.len() >= 2 && line.substr(0, 1) == "//")
+        continue;
+      fields = $sscanf(line, "%h %h", first, second);
+      if (fields < 1)
+        fail($sformatf("%s/regs.hex: unreadable line '%s'", directory, line));
+      words.push_back(first);
+      if (fields == 2)
+        words.push_back(second);
+    end
+    $fclose(handle);
+
+    // split into offset and value pairs
+    case_offsets.delete();
+    case_values.delete();
+    case_mode = '0;
+    case_det = '0;
+    for (int tile = 0; tile < 4; tile++) begin
+      case_brick[tile] = '0;
+      case_desc[tile] = '0;
+      case_count[tile] = '0;
+    end
+    ended = 1'b0;
+    for (int index = 0; index + 1 < words.size(); index += 2) begin
+      if (words[index] == 32'hFFFFFFFF) begin
+        ended = 1'b1;
+        break;
+      end
+      case_offsets.push_back(words[index]);
+      case_values.push_back(words[index + 1]);
+      if (words[index] == 32'(REG_MODE))
+        case_mode = words[index + 1];
+      if (words[index] == 32'(REG_DET_BASE))
+        case_det = words[index + 1][26:0];
+      for (int tile = 0; tile < 4; tile++) begin
+        if (words[index] == 32'(REG_BRICK_BASE) + 32'(4 * tile))
+          case_brick[tile] = words[index + 1][26:0];
+        if (words[index] == 32'(REG_DESC_BASE) + 32'(4 * tile))
+          case_desc[tile] = words[index + 1][26:0];
+        if (words[index] == 32'(REG_DESC_COUNT) + 32'(4 * tile))
+          case_count[tile] = words[index + 1][15:0];
+      end
+    end
+    if (!ended)
+      fail($sformatf("%s/regs.hex has no end marker", directory));
+    for (int tile = 0; tile < 4; tile++)
+      memory.set_region(tile, case_brick[tile], case_desc[tile], int'(case_count[tile]));
+    note($sformatf("case %s loaded: %s, %0d expected beats", name, case_mode[0] ? "backprojection" : "forward",
+                   memory.expected_beats));
+  endtask
+
+  task automatic program_case();
+    foreach (case_offsets[index])
+      reg_write(case_offsets[index][11:0], case_values[index]);
+    reg_write(REG_IRQ_STATUS, 32'h1);
+    reg_write(REG_IRQ_ENABLE, 32'h1);
+  endtask
+
+  // Check every written beat, every acknowledge and the order of the bursts.
+  task automatic check_results(input string label);
+    int          missing;
+    int          bursts;
+    logic [26:0] address;
+
+    missing = memory.missing_beats();
+    if (memory.mismatches != 0 || memory.duplicates != 0 || memory.unexpected != 0 || missing != 0)
+      fail($sformatf("%s: %0d wrong, %0d repeated, %0d unexpected and %0d missing result beats", label,
+                     memory.mismatches, memory.duplicates, memory.unexpected, missing));
+    if (memory.acks_outstanding() != 0)
+      fail($sformatf("%s: done with %0d bursts unacknowledged", label, memory.acks_outstanding()));
+    bursts = case_mode[0] ? 4 : 2;
+    if (memory.burst_address.size() != bursts)
+      fail($sformatf("%s: %0d write bursts, expected %0d", label, memory.burst_address.size(), bursts));
+    for (int burst = 0; burst < bursts; burst++) begin
+      address = case_mode[0] ? case_brick[burst] : case_det + 27'(256 * burst);
+      if (memory.burst_address[burst] != address || memory.burst_length[burst] != 8'd255)
+        fail($sformatf("%s: burst %0d to %h with length %0d, expected %h with 255", label, burst,
+                       memory.burst_address[burst], memory.burst_length[burst], address));
+    end
+    note($sformatf("%s: %0d result beats in %0d bursts match", label, memory.write_beats, bursts));
+  endtask
+
+  task automatic start_job();
+    logic [31:0] status;
+    bit          accepted;
+    memory.clear_record();
+    activity_allowed = 1'b1;
+    job_active = 1'b1;
+    write_start(accepted);
+    if (!accepted)
+      fail($sformatf("START of %s refused", case_name));
+    read_status(status);
+    if (!status[BUSY] && !status[START_PENDING])
+      fail($sformatf("STATUS %h right after an accepted START", status));
+  endtask
+
+  // Poll STATUS until the job has ended, then check its results.
+  task automatic finish_job(input string label, input bit done_kept);
+    logic [31:0] status;
+    logic [31:0] irq_status;
+    longint      start = clk_edges;
+
+    forever begin
+      repeat (24) @(posedge hclk);
+      read_status(status);
+      if (!status[BUSY] && !status[START_PENDING])
+        break;
+      if (clk_edges - start > JOB_TIMEOUT)
+        fail($sformatf("%s: job still busy after %0d cycles, STATUS %h", label, JOB_TIMEOUT, status));
+    end
+    check_results(label);
+    if (done_kept) begin
+      reg_read(REG_IRQ_STATUS, irq_status);
+      if (irq_status != 32'h1)
+        fail($sformatf("%s: IRQ_STATUS %h after the job", label, irq_status));
+      if (ahb_irq !== irq_enabled)
+        fail($sformatf("%s: ahb_irq %0b after the job with IRQ_ENABLE %0b", label, ahb_irq, irq_enabled));
+      reg_write(REG_IRQ_STATUS, 32'h1);
+      repeat (2) next_hclk();
+      if (ahb_irq !== 1'b0)
+        fail($sformatf("%s: ahb_irq still 1 after IRQ_STATUS was cleared", label));
+    end
+    job_active = 1'b0;
+    activity_allowed = 1'b0;
+    note($sformatf("%s: done after %0d cycles", label, clk_edges - start));
+  endtask
+
+  task automatic run_job(input string name);
+    load_case(name);
+    program_case();
+    start_job();
+    finish_job(name, 1'b1);
+  endtask
+
+  // Snapshots
+
+  real snapshot_time;
+
+  function automatic logic [31:0] cycles_between(input logic [31:0] later, input logic [31:0] earlier);
+    return later - earlier;
+  endfunction
+
+  task automatic snapshot(output logic [31:0] samples [4], output logic [31:0] cycles [4]);
+    logic [31:0] status;
+    int          polls = 0;
+    reg_write(REG_CTRL, 32'h2);
+    snapshot_time = $realtime;
+    read_status(status);
+    if (status[SNAPSHOT_DONE])
+      fail("SNAPSHOT did not clear STATUS.snapshot_done");
+    do begin
+      read_status(status);
+      polls++;
+      if (polls > 100)
+        fail("snapshot never completed");
+    end while (!status[SNAPSHOT_DONE]);
+    for (int tile = 0; tile < 4; tile++) begin
+      reg_read(REG_COUNTERS + 12'(8 * tile), samples[tile]);
+      reg_read(REG_COUNTERS + 12'(8 * tile + 4), cycles[tile]);
+    end
+  endtask
+
+  // Runs
+
+  task automatic test_forward();
+    run_job("fwd_up_x");
+    run_job("fwd_down_y");
+  endtask
+
+  // Report whether descriptors reached the tiles while the zero fill still ran.
+  task automatic run_job_with_early_rays(input string name);
+    int arrived = 0;
+    load_case(name);
+    program_case();
+    start_job();
+    repeat (150) @(posedge clk);
+    for (int tile = 0; tile < 4; tile++)
+      arrived += memory.desc_beats[tile];
+    note($sformatf("%s: %0d descriptors arrived in the first 150 cycles of the zero fill", name, arrived));
+    finish_job(name, 1'b1);
+  endtask
+
+  task automatic test_backprojection();
+    run_job_with_early_rays("bp_up_x");
+    run_job("bp_down_z");
+    run_job("bp_saturate");
+  endtask
+
+  // Two backprojection jobs on the same bank words back to back, then a forward refill.
+  task automatic test_refill();
+    run_job("bp_word_a");
+    load_case("bp_word_b");
+    program_case();
+    start_job();
+    finish_job("bp_word_b", 1'b1);
+    run_job("fwd_up_x");
+  endtask
+
+  task automatic set_stalls(input int chance, input int longest);
+    for (int channel = 0; channel < 4; channel++)
+      memory.set_stalls(channel, chance, longest);
+  endtask
+
+  // Back-pressure on every port, late acknowledges and late brick beats.
+  task automatic test_stalls();
+    memory.configure(seed, 12 + random_below(20));
+    set_stalls(25 + random_below(20), 4 + random_below(12));
+    memory.set_ack_delay(200, 700);
+    memory.set_slow_bricks(1'b1, 300 + random_below(200));
+    run_job("fwd_up_x");
+    run_job_with_early_rays("bp_up_x");
+    run_job("bp_saturate");
+    memory.set_ack_delay(400, 400);
+    run_job("fwd_down_y");
+    run_job("bp_down_z");
+  endtask
+
+  // Wait until the memory model has seen the given traffic.
+  task automatic wait_read_beats(input int beats);
+    longint start = clk_edges;
+    while (memory.read_beats < beats) begin
+      @(posedge clk);
+      if (clk_edges - start > JOB_TIMEOUT)
+        fail($sformatf("only %0d read beats of %0d arrived", memory.read_beats, beats));
+    end
+  endtask
+
+  task automatic wait_write_beats(input int beats);
+    longint start = clk_edges;
+    while (memory.write_beats < beats) begin
+      @(posedge clk);
+      if (clk_edges - start > JOB_TIMEOUT)
+        fail($sformatf("only %0d write beats of %0d arrived", memory.write_beats, beats));
+    end
+  endtask
+
+  // After a core reset: START is refused until the sum clear ends, then the core takes a job.
+  task automatic expect_start_refused_during_clear();
+    logic [31:0] status;
+    bit          accepted;
+    bit          clearing_seen = 1'b0;
+    longint      release_edge = clk_edges;
+
+    write_start(accepted);
+    if (accepted)
+      fail("START accepted right after a core reset");
+    while (clk_edges - release_edge < 200) begin
+      read_status(status);
+      if (status[BUSY] || status[START_PENDING])
+        fail($sformatf("STATUS %h after a core reset", status));
+      clearing_seen |= status[CLEARING];
+      write_start(accepted);
+      if (accepted)
+        fail($sformatf("START accepted %0d cycles after a core reset, during the sum clear",
+                       clk_edges - release_edge));
+    end
+    if (!clearing_seen)
+      fail("STATUS.clearing never seen after a core reset");
+    wait_core_ready();
+  endtask
+
+  task automatic test_reset_core();
+    logic [31:0] status;
+
+    // settings survive a long core reset
+    note("core reset with register accesses during it");
+    rst_n = 1'b0;
+    repeat (8) @(posedge hclk);
+    read_status(status);
+    if (!status[CORE_RESET])
+      fail($sformatf("STATUS %h during a core reset", status));
+    reg_write(REG_DET_BASE, 32'h0000_1234);
+    begin
+      bit accepted;
+      write_start(accepted);
+      if (accepted)
+        fail("START accepted during a core reset");
+    end
+    repeat (40) @(posedge clk);
+    #(DRIVE_DELAY);
+    rst_n = 1'b1;
+    reg_write(REG_MODE, 32'h6);
+    reg_expect(REG_MODE, 32'h6);
+    reg_expect(REG_DET_BASE, 32'h0000_1234);
+    expect_start_refused_during_clear();
+
+    // minimum core reset during the brick read bursts
+    load_case("fwd_up_x");
+    program_case();
+    start_job();
+    wait_read_beats(150 + random_below(300));
+    #(real'(random_below(1000)) * period_ns / 1000.0);
+    note("minimum core reset during brick reads");
+    pulse_reset(CORE);
+    activity_allowed = 1'b0;
+    job_active = 1'b0;
+    expect_start_refused_during_clear();
+    start_job();
+    finish_job("fwd_up_x after a reset during reads", 1'b1);
+
+    // minimum core reset while rays march and sums accumulate
+    start_job();
+    wait_read_beats(1024);
+    repeat (20 + random_below(150)) @(posedge clk);
+    #(real'(random_below(1000)) * period_ns / 1000.0);
+    note("minimum core reset while rays march");
+    pulse_reset(CORE);
+    activity_allowed = 1'b0;
+    job_active = 1'b0;
+    expect_start_refused_during_clear();
+    start_job();
+    finish_job("fwd_up_x after a reset while marching", 1'b1);
+
+    // minimum core reset with result bursts and acknowledges in flight
+    memory.set_ack_delay(150, 300);
+    load_case("bp_word_a");
+    program_case();
+    start_job();
+    wait_write_beats(300 + random_below(400));
+    note("minimum core reset during result writes");
+    pulse_reset(CORE);
+    activity_allowed = 1'b0;
+    job_active = 1'b0;
+    expect_start_refused_during_clear();
+    memory.set_ack_delay(4, 40);
+    start_job();
+    finish_job("bp_word_a after a reset during writes", 1'b1);
+
+    // the next job reuses the same bank words across a reset
+    pulse_reset(CORE);
+    wait_core_ready();
+    run_job("bp_word_b");
+  endtask
+
+  task automatic check_fabric_reset_values();
+    reg_expect(REG_MODE, 32'h0);
+    reg_expect(REG_IRQ_ENABLE, 32'h0);
+    reg_expect(REG_IRQ_STATUS, 32'h0);
+    reg_expect(REG_DET_BASE, 32'h0);
+    for (int tile = 0; tile < 4; tile++) begin
+      reg_expect(REG_BRICK_BASE + 12'(4 * tile), 32'h0);
+      reg_expect(REG_DESC_BASE + 12'(4 * tile), 32'h0);
+      reg_expect(REG_DESC_COUNT + 12'(4 * tile), 32'h0);
+    end
+  endtask
+
+  // Wait for the end of the data phase under way and return its response.
+  task automatic finish_data_phase(output logic [31:0] read_data, output bit error);
+    while (!ahb_hreadyout)
+      next_hclk();
+    read_data = ahb_hrdata;
+    error = ahb_hresp;
+    next_hclk();
+  endtask
+
+  // Release hresetn and present a transfer in the first hclk cycle after it.
+  task automatic first_cycle_access(input int variant);
+    logic [31:0] data;
+    logic [31:0] value;
+    bit          error;
+
+    ahb_idle();
+    pulse_reset(FABRIC);
+    value = 32'(next_random()) & 32'h07FF_FFFF;
+    fabric_drives_hready = 1'b1;
+    case (variant)
+      // a write sampled in the first cycle, the fabric's hready at 1
+      0: begin
+        fabric_hready = 1'b1;
+        ahb_address(1'b1, REG_DET_BASE, WORD);
+        next_hclk();
+        fabric_drives_hready = 1'b0;
+        ahb_idle();
+        ahb_hwdata = value;
+        finish_data_phase(data, error);
+        if (error)
+          fail("first write after hresetn ended with ERROR");
+        reg_expect(REG_DET_BASE, value);
+      end
+
+      // the same write while another slave still holds the bus for one cycle
+      1: begin
+        fabric_hready = 1'b0;
+        ahb_address(1'b1, REG_BRICK_BASE + 12'h8, WORD);
+        next_hclk();
+        fabric_hready = 1'b1;
+        next_hclk();
+        fabric_drives_hready = 1'b0;
+        ahb_idle();
+        ahb_hwdata = value;
+        finish_data_phase(data, error);
+        if (error)
+          fail("first write after hresetn behind a waited transfer ended with ERROR");
+        reg_expect(REG_BRICK_BASE + 12'h8, value);
+      end
+
+      // a write in the first cycle and a pipelined read behind it
+      2: begin
+        fabric_hready = 1'b1;
+        ahb_address(1'b1, REG_DESC_BASE + 12'h4, WORD);
+        next_hclk();
+        fabric_drives_hready = 1'b0;
+        ahb_address(1'b0, REG_ID, WORD);
+        ahb_hwdata = value;
+        while (!ahb_hready)
+          next_hclk();
+        if (ahb_hresp)
+          fail("first write after hresetn ended with ERROR");
+        next_hclk();
+        ahb_idle();
+        finish_data_phase(data, error);
+        if (error || data !== ID_VALUE)
+          fail($sformatf("read behind the first write after hresetn gave %h", data));
+        reg_expect(REG_DESC_BASE + 12'h4, value);
+      end
+
+      // a read of ID in the first cycle
+      default: begin
+        fabric_hready = 1'b1;
+        ahb_address(1'b0, REG_ID, WORD);
+        next_hclk();
+        fabric_drives_hready = 1'b0;
+        ahb_idle();
+        finish_data_phase(data, error);
+        if (error || data !== ID_VALUE)
+          fail($sformatf("first read after hresetn gave %h", data));
+      end
+    endcase
+    note($sformatf("first-cycle access %0d after hresetn completed", variant));
+  endtask
+
+  task automatic test_reset_ahb();
+    logic [31:0] status;
+    bit          accepted;
+
+    // reset the fabric side while rays march
+    load_case("fwd_up_x");
+    if (case_det == 0)
+      fail("fwd_up_x has DET_BASE 0");
+    program_case();
+    start_job();
+    wait_read_beats(1024);
+    repeat (random_below(300)) @(posedge clk);
+    #(real'(random_below(2000)) / 1000.0);
+    note("minimum hresetn during a forward job");
+    pulse_reset(FABRIC);
+    repeat (8) @(posedge hclk);
+    read_status(status);
+    if (!status[BUSY])
+      fail($sformatf("STATUS %h after hresetn in a running job", status));
+    check_fabric_reset_values();
+    write_start(accepted);
+    if (accepted)
+      fail("START accepted while the job runs after hresetn");
+    finish_job("fwd_up_x across hresetn", 1'b1);
+
+    // reset the fabric side during the result writes, so that done can be lost
+    load_case("bp_up_x");
+    program_case();
+    memory.set_ack_delay(100, 200);
+    start_job();
+    wait_write_beats(100 + random_below(800));
+    note("minimum hresetn during result writes");
+    pulse_reset(FABRIC);
+    repeat (8) @(posedge hclk);
+    check_fabric_reset_values();
+    finish_job("bp_up_x across hresetn", 1'b0);
+    memory.set_ack_delay(4, 4);
+
+    // first transfer after hresetn
+    for (int variant = 0; variant < 4; variant++)
+      first_cycle_access(variant);
+
+    // a normal job afterwards
+    run_job("fwd_down_y");
+  endtask
+
+  // One reset of the given kind in one cycle of a START or SNAPSHOT transfer, then exactly one job.
+  task automatic cross_point(input int kind, input bit on_snapshot, input int offset);
+    logic [31:0] status;
+    logic [31:0] unused;
+    logic [31:0] samples [4];
+    logic [31:0] cycles [4];
+    bit          error;
+    int          waits;
+    bit          aborted;
+    bit          job_running;
+    real         delay;
+    string       label;
+
+    if (kind == CORE)
+      label = "rst_n";
+    else if (kind == FABRIC)
+      label = "hresetn";
+    else
+      label = "both resets";
+    if (on_snapshot)
+      label = {label, $sformatf(" in cycle %0d of a SNAPSHOT", offset)};
+    else
+      label = {label, $sformatf(" in cycle %0d of a START", offset)};
+
+    // random start state
+    repeat (random_below(16)) @(posedge hclk);
+    load_case(case_name);
+    program_case();
+    activity_allowed = 1'b1;
+    job_active = 1'b1;
+    if (on_snapshot) begin
+      bit accepted;
+      write_start(accepted);
+      if (!accepted)
+        fail("START refused before a snapshot");
+      repeat (50 + random_below(300)) @(posedge clk);
+    end
+
+    // the transfer and the reset
+    next_hclk();
+    if (kind == CORE)
+      delay = (real'(offset) + real'(random_below(1000)) / 1000.0) * period_ns;
+    else
+      delay = (real'(offset) + real'(random_below(1000)) / 1000.0) * HCLK_PERIOD;
+    fork
+      ahb_transfer(1'b1, REG_CTRL, WORD, on_snapshot ? 32'h2 : 32'h1, unused, error, waits, aborted);
+      begin
+        #(delay);
+        pulse_reset(kind);
+      end
+    join
+    repeat (8) @(posedge hclk);
+    if (!aborted && (on_snapshot ? error || waits > 1 : waits < 1 || waits > 2))
+      fail($sformatf("%s: the write ended with error %0d after %0d wait states", label, error, waits));
+
+    // learn whether a job runs
+    read_status(status);
+    if (status[START_PENDING])
+      fail($sformatf("%s: START still pending, STATUS %h", label, status));
+    job_running = status[BUSY];
+    if (kind != FABRIC && job_running)
+      fail($sformatf("%s: a job runs after the core reset, STATUS %h", label, status));
+    if (kind == FABRIC && on_snapshot && !job_running)
+      fail($sformatf("%s: hresetn stopped the job, STATUS %h", label, status));
+
+    if (job_running) begin
+      finish_job({label, ", job kept"}, 1'b1);
+    end else begin
+      activity_allowed = 1'b0;
+      job_active = 1'b0;
+      wait_core_ready();
+      repeat (100) @(posedge clk);
+      program_case();
+      start_job();
+      finish_job({label, ", job started again"}, 1'b1);
+    end
+
+    // no second job, and snapshots still work
+    repeat (100) @(posedge clk);
+    read_status(status);
+    if (status[BUSY] || status[START_PENDING])
+      fail($sformatf("%s: a second job after one START, STATUS %h", label, status));
+    snapshot(samples, cycles);
+  endtask
+
+  task automatic test_reset_cross();
+    load_case("bp_word_a");
+    for (int transfer = 0; transfer < 2; transfer++) begin
+      for (int offset = 0; offset < 10; offset++)
+        cross_point(FABRIC, transfer == 1, offset);
+      for (int offset = 0; offset < 10; offset++)
+        cross_point(BOTH, transfer == 1, offset);
+      for (int offset = 0; offset < 20; offset++)
+        cross_point(CORE, transfer == 1, offset);
+    end
+  endtask
+
+  // Sizes other than 32 bits end with ERROR and change nothing.
+  task automatic check_size_errors();
+    logic [31:0] data;
+    bit          error;
+    int          waits;
+    bit          aborted;
+    logic [2:0]  sizes [5] = '{3'd0, 3'd1, 3'd3, 3'd4, 3'd5};
+
+    reg_write(REG_DET_BASE, 32'h0000_0155);
+    foreach (sizes[index]) begin
+      ahb_transfer(1'b1, REG_DET_BASE, sizes[index], 32'h0000_0AAA, data, error, waits, aborted);
+      if (!error || waits != 1)
+        fail($sformatf("write of size %0d: error %0d, %0d wait states", sizes[index], error, waits));
+      ahb_transfer(1'b0, REG_ID, sizes[index], 32'h0, data, error, waits, aborted);
+      if (!error || waits != 1)
+        fail($sformatf("read of size %0d: error %0d, %0d wait states", sizes[index], error, waits));
+    end
+    reg_expect(REG_DET_BASE, 32'h0000_0155);
+
+    // a START of the wrong size starts nothing
+    ahb_transfer(1'b1, REG_CTRL, 3'd0, 32'h1, data, error, waits, aborted);
+    if (!error)
+      fail("byte write of START accepted");
+    repeat (300) @(posedge clk);
+    reg_expect(REG_STATUS, 32'h0);
+  endtask
+
+  task automatic check_register_fields();
+    logic [11:0] unmapped [8] = '{12'h018, 12'h01C, 12'h054, 12'h060, 12'h07C, 12'h0C0, 12'h400, 12'hFFC};
+    logic [31:0] data;
+
+    reg_expect(REG_ID, ID_VALUE);
+    reg_write(REG_ID, 32'h0);
+    reg_expect(REG_ID, ID_VALUE);
+    reg_write(REG_CTRL, 32'hFFFF_FFFC);
+    reg_expect(REG_CTRL, 32'h0);
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    reg_write(REG_MODE, 32'hFFFF_FFFF);
+    reg_expect(REG_MODE, 32'h0000_000F);
+    reg_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+    reg_expect(REG_IRQ_ENABLE, 32'h1);
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    reg_write(REG_DET_BASE, 32'hFFFF_FFFF);
+    reg_expect(REG_DET_BASE, 32'h07FF_FFFF);
+    for (int tile = 0; tile < 4; tile++) begin
+      reg_write(REG_BRICK_BASE + 12'(4 * tile), 32'hFFFF_FFFF);
+      reg_expect(REG_BRICK_BASE + 12'(4 * tile), 32'h07FF_FFFF);
+      reg_write(REG_DESC_BASE + 12'(4 * tile), 32'hFFFF_FFFF);
+      reg_expect(REG_DESC_BASE + 12'(4 * tile), 32'h07FF_FFFF);
+      reg_write(REG_DESC_COUNT + 12'(4 * tile), 32'hFFFF_FFFF);
+      reg_expect(REG_DESC_COUNT + 12'(4 * tile), 32'h0000_FFFF);
+    end
+    for (int index = 0; index < 16; index++) begin
+      reg_read(REG_COUNTERS + 12'(4 * index), data);
+      reg_write(REG_COUNTERS + 12'(4 * index), ~data);
+      reg_expect(REG_COUNTERS + 12'(4 * index), data);
+    end
+
+    // unmapped addresses read 0 and ignore writes
+    foreach (unmapped[index]) begin
+      reg_write(unmapped[index], 32'hFFFF_FFFF);
+      reg_expect(unmapped[index], 32'h0);
+    end
+    reg_expect(REG_DET_BASE, 32'h07FF_FFFF);
+
+    // a read right behind a write of the same register
+    write_then_read(REG_DET_BASE, 32'h0000_2468, REG_DET_BASE, data);
+    if (data !== 32'h0000_2468)
+      fail($sformatf("pipelined read behind a write gave %h", data));
+  endtask
+
+  task automatic check_irq(input logic expected, input string when);
+    repeat (3) @(posedge hclk);
+    if (ahb_irq !== expected)
+      fail($sformatf("ahb_irq is %0b %s", ahb_irq, when));
+  endtask
+
+  task automatic test_errors();
+    logic [31:0] status;
+    logic [31:0] first_samples [4];
+    logic [31:0] first_cycles [4];
+    logic [31:0] samples [4];
+    logic [31:0] cycles [4];
+    bit          accepted;
+    real         first_time;
+    longint      elapsed;
+
+    check_register_fields();
+    check_size_errors();
+
+    // START while busy and settings changed during the job
+    load_case("fwd_up_x");
+    program_case();
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    start_job();
+    write_start(accepted);
+    if (accepted)
+      fail("second START accepted right behind the first");
+    wait_read_beats(400);
+    read_status(status);
+    if (!status[BUSY])
+      fail($sformatf("STATUS %h during a job", status));
+    write_start(accepted);
+    if (accepted)
+      fail("START accepted while busy");
+    reg_write(REG_MODE, 32'h0000_0009);
+    reg_write(REG_DET_BASE, 32'h0000_3000);
+    for (int tile = 0; tile < 4; tile++) begin
+      reg_write(REG_BRICK_BASE + 12'(4 * tile), 32'h0000_3800);
+      reg_write(REG_DESC_COUNT + 12'(4 * tile), 32'h0000_0001);
+    end
+    reg_write(REG_CTRL, 32'h2);
+    reg_write(REG_CTRL, 32'h2);
+    finish_job("fwd_up_x with START while busy", 1'b1);
+    check_irq(1'b0, "with IRQ_ENABLE 0");
+
+    // interrupt enable and clear
+    load_case("fwd_up_x");
+    program_case();
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    start_job();
+    finish_job("fwd_up_x with the interrupt disabled", 1'b0);
+    reg_expect(REG_IRQ_STATUS, 32'h1);
+    check_irq(1'b0, "with IRQ_ENABLE 0 and done set");
+    reg_write(REG_IRQ_ENABLE, 32'h1);
+    check_irq(1'b1, "with IRQ_ENABLE 1 and done set");
+    reg_write(REG_IRQ_STATUS, 32'h0);
+    reg_expect(REG_IRQ_STATUS, 32'h1);
+    check_irq(1'b1, "after writing 0 to IRQ_STATUS");
+    reg_write(REG_IRQ_STATUS, 32'h1);
+    reg_expect(REG_IRQ_STATUS, 32'h0);
+    check_irq(1'b0, "after clearing IRQ_STATUS");
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+
+    // two idle snapshots count cycles and no samples
+    snapshot(first_samples, first_cycles);
+    first_time = snapshot_time;
+    repeat (1000 + random_below(100)) @(posedge clk);
+    snapshot(samples, cycles);
+    elapsed = longint'((snapshot_time - first_time) / period_ns);
+    for (int tile = 0; tile < 4; tile++) begin
+      if (samples[tile] != first_samples[tile])
+        fail($sformatf("tile %0d issued %0d samples while idle", tile, samples[tile] - first_samples[tile]));
+      if (longint'(cycles_between(cycles[tile], first_cycles[tile])) < elapsed - 8 ||
+          longint'(cycles_between(cycles[tile], first_cycles[tile])) > elapsed + 8)
+        fail($sformatf("tile %0d counted %0d cycles in about %0d", tile, cycles[tile] - first_cycles[tile],
+                       elapsed));
+    end
+  endtask
+
+  // Take snapshot windows of at least 2000 cycles while every tile marches, and print the lowest rate.
+  task automatic measure_workload(input string name, input string figure, input int windows);
+    logic [31:0] idle_samples [4];
+    logic [31:0] idle_cycles [4];
+    logic [31:0] samples [4];
+    logic [31:0] cycles [4];
+    logic [31:0] last_samples [4];
+    logic [31:0] last_cycles [4];
+    logic [31:0] sample_count;
+    logic [31:0] cycle_count;
+    int          rate;
+    int          lowest = 1 << 30;
+    int          window_lowest;
+    bit          marching;
+    int          polls = 0;
+
+    load_case(name);
+    program_case();
+    snapshot(idle_samples, idle_cycles);
+    start_job();
+
+    // wait until every tile holds its brick and issues samples
+    do begin
+      repeat (100) @(posedge clk);
+      snapshot(samples, cycles);
+      marching = 1'b1;
+      for (int tile = 0; tile < 4; tile++)
+        if (samples[tile] == idle_samples[tile])
+          marching = 1'b0;
+      polls++;
+      if (polls > 100)
+        fail($sformatf("%s: not every tile issues samples", name));
+    end while (!marching);
+    note($sformatf("%s: every tile issues samples", name));
+
+    // windows of different lengths and phases
+    last_samples = samples;
+    last_cycles = cycles;
+    for (int window = 0; window < windows; window++) begin
+      repeat (2000 + 3 * window + random_below(5)) @(posedge clk);
+      #(real'(window) * 0.29 + real'(random_below(1000)) / 1000.0);
+      snapshot(samples, cycles);
+      window_lowest = 1 << 30;
+      for (int tile = 0; tile < 4; tile++) begin
+        sample_count = samples[tile] - last_samples[tile];
+        cycle_count = cycles[tile] - last_cycles[tile];
+        if (cycle_count < 2000)
+          fail($sformatf("%s: window %0d holds %0d cycles", name, window, cycle_count));
+        if (cycle_count[0])
+          fail($sformatf("%s: window %0d holds an odd count of %0d cycles", name, window, cycle_count));
+        if (cycle_count != cycles[0] - last_cycles[0])
+          fail($sformatf("%s: tiles disagree on the cycles of window %0d", name, window));
+        rate = int'((64'(sample_count) * 1000) / 64'(cycle_count));
+        if (rate < window_lowest)
+          window_lowest = rate;
+      end
+      note($sformatf("%s: window %0d of %0d cycles, lowest tile %0d samples per kcycle", name, window,
+                     cycles[0] - last_cycles[0], window_lowest));
+      if (window_lowest < lowest)
+        lowest = window_lowest;
+      last_samples = samples;
+      last_cycles = cycles;
+    end
+
+    // the last window must still have had rays queued
+    repeat (200) @(posedge clk);
+    snapshot(samples, cycles);
+    for (int tile = 0; tile < 4; tile++)
+      if (samples[tile] == last_samples[tile])
+        fail($sformatf("%s: tile %0d ran out of rays during the windows", name, tile));
+
+    $display("FIGURE %s %0d", figure, lowest);
+    finish_job(name, 1'b1);
+  endtask
+
+  task automatic test_workload();
+    measure_workload("fwd_workload", "forward_samples_per_kcycle", 2);
+    measure_workload("bp_workload", "backprojection_samples_per_kcycle", 4);
+  endtask
+
+  // Main sequence
+
+  initial begin
+    real watchdog_ns;
+
+    period_ns = 0.9375;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    if (!$value$plusargs("test=%s", test_name))
+      fail("no +test=NAME given");
+    bench_state = (seed * 32'h01000193) ^ 32'h811C9DC5;
+    if (bench_state == 0)
+      bench_state = 1;
+    core_reset_cycles = 16;
+    while (real'(core_reset_cycles) * period_ns < 4.0 * HCLK_PERIOD)
+      core_reset_cycles++;
+    memory.configure(seed, 8);
+    note($sformatf("test %s, seed %0d, clk period %0.4f ns", test_name, seed, period_ns));
+
+    // start both clocks
+    fork
+      forever #(period_ns / 2.0) clk = ~clk;
+      begin
+        #(0.3 + real'(random_below(1000)) / 1000.0);
+        forever #(HCLK_PERIOD / 2.0) hclk = ~hclk;
+      end
+    join_none
+
+    // arm the watchdog
+    watchdog_ns = 400_000.0;
+    fork
+      begin
+        #(watchdog_ns);
+        fail($sformatf("watchdog: %s still running after %0.0f ns", test_name, watchdog_ns));
+      end
+    join_none
+
+    // power-up reset of both domains
+    ahb_idle();
+    repeat (32) @(posedge clk);
+    fork
+      begin
+        next_hclk();
+        hresetn = 1'b1;
+      end
+      begin
+        next_clk();
+        rst_n = 1'b1;
+      end
+    join
+    repeat (4) @(posedge hclk);
+    reg_expect(REG_ID, ID_VALUE);
+    wait_core_ready();
+    note("out of reset");
+
+    case (test_name)
+      "forward":        test_forward();
+      "backprojection": test_backprojection();
+      "refill":         test_refill();
+      "stalls":         test_stalls();
+      "reset_core":     test_reset_core();
+      "reset_ahb":      test_reset_ahb();
+      "reset_cross":    test_reset_cross();
+      "errors":         test_errors();
+      "workload":       test_workload();
+      default:          fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    // nothing may move once the last job has ended
+    repeat (200) @(posedge clk);
+    if (!failed && !memory.failed)
+      $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
