@@ -880,6 +880,8 @@ module jfp_top_tb;
         fabric_drives_hready = 1'b0;
         ahb_address(1'b0, REG_ID, WORD);
         ahb_hwdata = value;
+        // Let the fabric's hready settle before sampling it in this time step.
+        #0.01;
         while (!ahb_hready)
           next_hclk();
         if (ahb_hresp)
@@ -1123,6 +1125,8 @@ module jfp_top_tb;
 
   task automatic check_irq(input logic expected, input string when);
     repeat (3) @(posedge hclk);
+    // Step off the edge, so that the next transfer is not driven on it.
+    #(DRIVE_DELAY);
     if (ahb_irq !== expected)
       fail($sformatf("ahb_irq is %0b %s", ahb_irq, when));
   endtask

@@ -53,6 +53,7 @@ module jfp_ahb_registers (
   logic        write_q;
   logic [2:0]  size_q;
   logic [9:0]  addr_q;
+  logic        sampled_in_reset;
   logic [1:0]  ctrl_data_q;
 
   // data phase
@@ -96,7 +97,8 @@ module jfp_ahb_registers (
   logic        done_event;
 
   // Sample every address phase, in reset too, so that a transfer that
-  // arrives before the release is held and then served.
+  // arrives before the release is held and then served. A transfer from
+  // before the reset is dropped even if the fabric holds hready low.
   always_ff @(posedge hclk) begin
     if (ahb_hready) begin
       sel_q <= ahb_hsel;
@@ -104,6 +106,9 @@ module jfp_ahb_registers (
       write_q <= ahb_hwrite;
       size_q <= ahb_hsize;
       addr_q <= ahb_haddr[11:2];
+      sampled_in_reset <= !rst_n;
+    end else if (!rst_n && !sampled_in_reset) begin
+      trans_q <= 1'b0;
     end
   end
 
@@ -112,7 +117,9 @@ module jfp_ahb_registers (
   end
 
   // Writes to CTRL wait one cycle for the sampled data, then end with
-  // OKAY or with the two-cycle ERROR of a refused START.
+  // OKAY or with the two-cycle ERROR of a refused START. A transfer cut by
+  // hresetn is dropped with hreadyout at 1, so that the bus moves on to the
+  // IDLE of the reset. Only one sampled in reset is held until the end.
   assign active = sel_q && trans_q;
   assign size_ok = size_q == 3'b010;
   assign ctrl_write = write_q && (addr_q == ADDR_CTRL);
@@ -123,7 +130,7 @@ module jfp_ahb_registers (
     ahb_hresp = 1'b0;
     if (active) begin
       if (!rst_n) begin
-        ahb_hreadyout = 1'b0;
+        ahb_hreadyout = !sampled_in_reset;
       end else if (!size_ok) begin
         ahb_hresp = 1'b1;
         ahb_hreadyout = beat != 2'd0;
