@@ -315,3 +315,26 @@ Tile links        Tile output 250, top wire 350 and tile input 200 ps, plus 30 p
 Link hold         The two tiles' clocks part at the H-tree, so OCV on about 350 ps of unshared clock path
                   costs about 35 ps of hold
 ================= ==========================================================================================
+
+Tile port budgets
+~~~~~~~~~~~~~~~~~
+
+Every tile port is registered inside the tile and faces a register in a neighbor tile or in the spine, so one budget
+serves every tile port. It follows from the link budget above. Of the 937.5 ps period, the tile output takes 250 ps,
+the top wire 350 ps and the tile input 200 ps, and 30 ps of uncertainty, 35 ps of OCV on the unshared clock path and
+25 ps of tap spread bring the sum to 890 ps, which leaves 47.5 ps of margin.
+
+The tile keeps the 30 ps of uncertainty in its own checks. Everything else lies outside the tile and becomes its port
+delay, counted from the mean clock arrival at the tile's registers.
+
+=============== ======== =========================================================================
+Delay           Value    Made of
+=============== ======== =========================================================================
+Input, maximum  707.5 ps upstream output 250 + wire 350 + OCV 35 + tap spread 25 + margin 47.5
+Output, maximum 657.5 ps wire 350 + downstream input 200 + OCV 35 + tap spread 25 + margin 47.5
+Input, minimum  0 ps     no credit for the outside path
+Output, minimum -35 ps   the link's hold cost of OCV on about 350 ps of unshared clock path
+=============== ======== =========================================================================
+
+A tile input path therefore has 200 ps and a tile output path 250 ps after uncertainty. The scan ports take half
+the period outside in functional mode and 40% in shift mode.

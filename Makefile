@@ -1,0 +1,147 @@
+# Jackfruit-FP build
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+export FLOW_HOME
+
+BUILD := build/flow
+WORK := $(abspath $(BUILD))
+LEVELS := jfp_tile jfp_top
+
+# The platform sets DONT_USE_CELLS itself, so the list goes on make's command line. DFFHQx4 has no scan twin.
+# The HB delay cells stay barred by *xp* and are freed for hold repair alone.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
+
+TILE_FILE_LIST ?= rtl/files_tile.f
+TOP_FILE_LIST ?= rtl/files_top.f
+jfp_tile_LIST = $(TILE_FILE_LIST)
+jfp_top_LIST = $(TOP_FILE_LIST)
+
+ORFS = $(MAKE) --no-print-directory -f $(CURDIR)/flow/orfs.mk \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) JFP_FILE_LIST=$(abspath $($(1)_LIST)) \
+	DONT_USE_CELLS='$(DONT_USE)' OPENROAD_EXE=$(shell command -v openroad) YOSYS_EXE=$(shell command -v yosys)
+
+# Write a stamp's content and touch it only when the content changed, so that stages rerun on content, not dates.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
+endef
+
+# Run an ORFS target with its output kept beside the stamps.
+define run
+	@mkdir -p $(BUILD)/$(1)
+	@echo "$(1): $(2) (log $(BUILD)/$(1)/$(3).log)"
+	@set -o pipefail; $(call ORFS,$(1)) $(2) 2>&1 | tee $(BUILD)/$(1)/$(3).log >/dev/null || \
+		{ echo "$(1): $(3) failed, see $(BUILD)/$(1)/$(3).log"; grep -E '^\[?(ERROR|Error)|^Error' $(BUILD)/$(1)/$(3).log | tail -5; exit 1; }
+endef
+
+.PHONY: all help FORCE
+all: place-tile
+
+help:
+	@echo "targets: synth-tile place-tile cts-tile route-tile gds-tile abstract-tile signoff-tile"
+	@echo "         synth-top place-top cts-top route-top gds-top signoff-top"
+	@echo "         check-floorplan-tile check-floorplan-top clean-flow"
+	@echo "settings: NUM_CORES=$(NUM_CORES), FLOW_HOME=$(FLOW_HOME)"
+
+FORCE:
+
+# flow inputs by stage
+COMMON_FLOW := flow/common.mk flow/sources.mk flow/orfs.mk Makefile
+FLOORPLAN_SCRIPTS = flow/scripts/post_floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/outline_$(1).tcl \
+	flow/scripts/pins_$(1).tcl flow/scripts/macros_$(1).tcl flow/scripts/pdn_$(1).tcl
+PLACE_SCRIPTS := flow/scripts/post_global_place.tcl flow/scripts/post_detail_place.tcl scripts/flow/check_floorplan.tcl
+CTS_SCRIPTS := flow/scripts/post_cts.tcl
+rtl_files = $(shell tclsh scripts/flow/read_filelist.tcl files $(1) || echo MISSING_FILE_LIST)
+
+# level rules
+# $(1) level, $(2) short name, $(3) file list, $(4) stamps that synthesis also depends on
+define level_rules
+$(BUILD)/$(1)/flow.sdc: constraints/$(1).func.sdc
+	@mkdir -p $$(@D)
+	@printf '%s\n' '# $(1) flow constraints' 'set ::jfp_test_free 1' 'source $(CURDIR)/constraints/$(1).func.sdc' > $$@
+
+$(BUILD)/$(1)/synth.inputs: FORCE
+	$$(call stamp,test -r $(3) || { echo "$(3) is missing: the RTL has not landed" >&2; exit 1; }; \
+		sha256sum $(3) $$(call rtl_files,$(3)) $(COMMON_FLOW) flow/$(1)/config.mk $(4); echo '$$(DONT_USE) $$(FLOW_HOME)')
+
+$(BUILD)/$(1)/synth.done: $(BUILD)/$(1)/synth.inputs $(BUILD)/$(1)/flow.sdc
+	$$(call run,$(1),do-yosys-canonicalize do-yosys do-1_synth,synth)
+	@touch $$@
+
+$(BUILD)/$(1)/floorplan.inputs: $(BUILD)/$(1)/synth.done FORCE
+	$$(call stamp,cat $(BUILD)/$(1)/synth.inputs; sha256sum constraints/$(1)*.sdc $(call FLOORPLAN_SCRIPTS,$(1)))
+
+$(BUILD)/$(1)/floorplan.done: $(BUILD)/$(1)/floorplan.inputs
+	$$(call run,$(1),do-floorplan,floorplan)
+	@touch $$@
+
+$(BUILD)/$(1)/place.inputs: $(BUILD)/$(1)/floorplan.done FORCE
+	$$(call stamp,cat $(BUILD)/$(1)/floorplan.inputs; sha256sum $(PLACE_SCRIPTS))
+
+$(BUILD)/$(1)/place.done: $(BUILD)/$(1)/place.inputs
+	$$(call run,$(1),do-place,place)
+	@touch $$@
+
+$(BUILD)/$(1)/cts.inputs: $(BUILD)/$(1)/place.done FORCE
+	$$(call stamp,cat $(BUILD)/$(1)/place.inputs; sha256sum $(CTS_SCRIPTS))
+
+$(BUILD)/$(1)/cts.done: $(BUILD)/$(1)/cts.inputs
+	$$(call run,$(1),do-cts,cts)
+	@touch $$@
+
+$(BUILD)/$(1)/route.done: $(BUILD)/$(1)/cts.done
+	$$(call run,$(1),do-route,route)
+	@touch $$@
+
+$(BUILD)/$(1)/final.done: $(BUILD)/$(1)/route.done
+	$$(call run,$(1),do-finish,final)
+	@touch $$@
+
+$(BUILD)/$(1)/gds.done: $(BUILD)/$(1)/final.done
+	$$(call run,$(1),do-gds,gds)
+	@touch $$@
+
+.PHONY: synth-$(2) place-$(2) cts-$(2) route-$(2) gds-$(2) check-floorplan-$(2) signoff-$(2)
+synth-$(2): $(BUILD)/$(1)/synth.done
+floorplan-$(2): $(BUILD)/$(1)/floorplan.done
+place-$(2): $(BUILD)/$(1)/place.done
+cts-$(2): $(BUILD)/$(1)/cts.done
+route-$(2): $(BUILD)/$(1)/route.done
+gds-$(2): $(BUILD)/$(1)/gds.done
+
+check-floorplan-$(2): $(BUILD)/$(1)/place.done
+	$$(call run,$(1),jfp-check-floorplan,check_floorplan)
+	@echo "$(1): floorplan check passes"
+
+signoff-$(2): $(BUILD)/$(1)/final.done
+	signoff run signoff/$(1).toml
+endef
+
+$(eval $(call level_rules,jfp_tile,tile,$(TILE_FILE_LIST),))
+$(eval $(call level_rules,jfp_top,top,$(TOP_FILE_LIST),$(BUILD)/jfp_tile/abstract.inputs))
+
+# tile abstract
+# The top reads the tile as a macro. Each corner's view is written in a session of its own, so that the fast view
+# keeps its own clock-to-output. Until the tile is routed, the abstract comes from its placed database.
+TILE_ABSTRACT_SOURCE ?= 3_place
+TILE_RESULTS = $(BUILD)/results/asap7/jfp_tile/base
+
+$(BUILD)/jfp_tile/abstract.inputs: $(BUILD)/jfp_tile/place.done FORCE
+	$(call stamp,cat $(BUILD)/jfp_tile/place.inputs; echo $(TILE_ABSTRACT_SOURCE))
+
+$(BUILD)/jfp_tile/abstract.done: $(BUILD)/jfp_tile/abstract.inputs
+	$(call run,jfp_tile,do-generate_abstract ABSTRACT_SOURCE=$(TILE_ABSTRACT_SOURCE) CORNERS=slow,abstract_slow)
+	$(call run,jfp_tile,do-generate_abstract ABSTRACT_SOURCE=$(TILE_ABSTRACT_SOURCE) CORNERS=fast,abstract_fast)
+	@mkdir -p $(BUILD)/jfp_tile/abstract
+	cp $(TILE_RESULTS)/jfp_tile.lef $(TILE_RESULTS)/jfp_tile_slow.lib $(TILE_RESULTS)/jfp_tile_fast.lib $(BUILD)/jfp_tile/abstract/
+	@touch $@
+
+.PHONY: abstract-tile
+abstract-tile: $(BUILD)/jfp_tile/abstract.done
+$(BUILD)/jfp_top/synth.inputs: $(BUILD)/jfp_tile/abstract.done
+
+.PHONY: clean-flow
+clean-flow:
+	rm -rf $(BUILD)/*

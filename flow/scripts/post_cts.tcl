@@ -1,0 +1,21 @@
+# Timing repair after the clock tree
+
+# Port budgets follow the built tree, so the constraints are read again with the tree marked as built. JFP_SDC
+# names them because ORFS unsets SDC_FILE by this stage.
+set ::clock_tree_built 1
+read_sdc $::env(JFP_SDC)
+estimate_parasitics -placement
+
+# repair setup first, with the delay cells still barred
+repair_timing_helper -setup
+
+# free the HB delay cells for hold repair alone
+unset_dont_use $::env(JFP_HOLD_CELLS)
+repair_timing_helper -hold
+set_dont_use $::env(JFP_HOLD_CELLS)
+
+# legalize the repairs
+detailed_placement
+check_placement -verbose
+report_worst_slack -max
+report_worst_slack -min

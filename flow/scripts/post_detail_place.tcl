@@ -1,0 +1,4 @@
+# Checks after detailed placement
+
+set ::check_legalized 1
+source $::env(JFP_CHECK_FLOORPLAN)
