@@ -137,7 +137,8 @@ Banks, clock gates       ``jfp_bank``, ``jfp_clock_gate``           Eight ``fake
 Slot issue
 ~~~~~~~~~~
 
-The tile holds ``RAY_SLOTS`` ray contexts (8 as built; 4 to 10 are allowed). A slot may issue when it holds a
+The tile holds ``RAY_SLOTS`` ray contexts (4 as built; 4 to 10 are allowed). Trial synthesis gave more cells than
+planned at every size, so the smallest size, which is nearest the plan, was chosen (runs, trial synthesis record). A slot may issue when it holds a
 ray, has not issued in the three cycles before, and, at its last sample, has its exit entries reserved. Among such
 slots the issue logic takes the next one after the last slot issued, in round-robin order. Forward, a sample can
 issue in every cycle. Backprojection, samples issue only in the first cycle of each two-cycle issue period, which a
@@ -157,28 +158,32 @@ computed in the admission stage, before the ray enters its slot.
 Gather pipeline
 ~~~~~~~~~~~~~~~
 
-==== ============================================================================================
+==== ============================================================================================================
 Cycle Stage
-==== ============================================================================================
+==== ============================================================================================================
 0    Issue: slot chosen, its state registered
 1    Position split: base and fractions; first half of the position update
-2    Bank mapping into the address registers; first weight level
-3    Bank read: the address registers drive the banks, which capture at the end of the cycle; second weight level
-4    Read data with half-select into a register beside each bank
-5    Multiply, first half (two partial products of 16x5)
-6    Multiply, second half
-7    Adder tree, eight to two
-8    Adder tree, two to one, and shift by 9
-9    Accumulate into the slot's sum; a last sample sends the sum to its result entry
-==== ============================================================================================
+2    Weights: product of the x and y fractions; base registered
+3    Bank mapping into the address registers; weights: the x-y corners and both z weights
+4    Bank read: the address registers drive the banks, which capture at the end of the cycle; weights: one product
+     per bank
+5    Read data with half-select into a register beside each bank. Backprojection: multiply, first half
+6    Forward: multiply, first half (two partial products of 16x5). Backprojection: multiply, second half, and the
+     scatter forwarding select
+7    Forward: multiply, second half. Backprojection: saturating add and write, three edges after the read
+8    Adder tree, eight to two
+9    Adder tree, two to one, and shift by 9; the slot's running sum is fetched
+10   Accumulate into the slot's sum; a last sample sends the sum to its result entry
+==== ============================================================================================================
 
 The slot's new position, samples left and next rule outcome are written back at the end of cycle 3, so the slot can
-issue again in cycle 4.
+issue again in cycle 4. The weights take three cycles because a 9x9 product with its corrections did not fit one
+cycle at the slow corner in the trial placement.
 
 Scatter read-modify-write
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each bank is single-port. Backprojection reads a bank at the end of cycle 3 of a sample, in the first cycle of an
+Each bank is single-port. Backprojection reads a bank at the end of cycle 4 of a sample, in the first cycle of an
 issue period, and writes it three edges later, so reads and writes alternate edges and each bank takes one update
 every two cycles.
 
@@ -194,7 +199,7 @@ Cycle after the read  Scatter lane
 Only the immediately preceding update of a bank can still be in flight when a word is read, so one forwarding path
 is enough. The forwarding valid bit is reset, and is cleared by fill, drain and ``cfg_start``, so an address from an
 earlier job or from before a reset never forwards. The contribution ``(value * w[b]) >>> 9`` comes from the same
-eight multipliers, which in backprojection take the ray value and the weights one cycle earlier (cycles 4 and 5), so
+eight multipliers, which in backprojection take the ray value and the weights one cycle earlier (cycles 5 and 6), so
 the contribution is ready at the start of the add cycle.
 
 Handoff links
@@ -203,6 +208,10 @@ Handoff links
 The link transmitter converts the state to the neighbor's frame before its output register, and the link is register
 to register with no logic at the top. Every valid/ready port uses a ready latency of two cycles (interface, section
 "Valid/ready interfaces"), so each receiver reserves room for the transfers that its ``ready`` has permitted.
+In one job a tile receives rays from one link side only, so both link inputs share one receiver of three entries
+behind their own port registers, and the other side's ``ready`` stays 0. ``ray_in`` has a receiver of its own, also
+of three entries, and a run of ``ready`` starts only with room for two transfers. The exit queue holds four result
+entries and two link entries. These depths are the smallest that keep one sample per cycle with four slots.
 
 Top
 ---

@@ -1,6 +1,10 @@
 // Exit queue
 
-module jfp_exit_queue (
+module jfp_exit_queue #(
+    parameter  int LINK_DEPTH = 2,
+    localparam int LINK_POINTER_BITS = LINK_DEPTH > 1 ? $clog2(LINK_DEPTH) : 1,
+    localparam int LINK_COUNT_BITS = $clog2(LINK_DEPTH + 1)
+) (
     input  logic         clk,
     input  logic         rst_n,
 
@@ -36,22 +40,23 @@ module jfp_exit_queue (
     output logic         busy
 );
 
-    localparam int DEPTH = 4;
+    localparam int RESULT_DEPTH = 4;
 
-    logic [DEPTH-1:0][11:0]  entry_pixel;
-    logic [DEPTH-1:0][3:0]   entry_flags;
-    logic [DEPTH-1:0][31:0]  entry_sum;
-    logic [1:0]              open_ptr;
-    logic [2:0]              sum_ptr;
-    logic [2:0]              result_read_ptr;
-    logic [2:0]              result_used;
-    logic                    result_ready_q;
-    logic                    result_send;
+    logic [RESULT_DEPTH-1:0][11:0] entry_pixel;
+    logic [RESULT_DEPTH-1:0][3:0]  entry_flags;
+    logic [RESULT_DEPTH-1:0][31:0] entry_sum;
+    logic [1:0]                    open_ptr;
+    logic [2:0]                    sum_ptr;
+    logic [2:0]                    result_read_ptr;
+    logic [2:0]                    result_used;
+    logic                          result_ready_q;
+    logic                          result_send;
 
-    logic [DEPTH-1:0][183:0] entry_state;
-    logic [2:0]              handoff_write_ptr;
-    logic [2:0]              handoff_read_ptr;
-    logic [2:0]              handoff_used;
+    logic [LINK_DEPTH-1:0][183:0]  entry_state;
+    logic [LINK_POINTER_BITS-1:0]  handoff_write_ptr;
+    logic [LINK_POINTER_BITS-1:0]  handoff_read_ptr;
+    logic [LINK_COUNT_BITS-1:0]    handoff_stored;
+    logic [LINK_COUNT_BITS-1:0]    handoff_used;
 
     // reservation counters
     always_ff @(posedge clk) begin
@@ -60,15 +65,15 @@ module jfp_exit_queue (
             handoff_used <= '0;
         end else begin
             result_used  <= result_used + 3'(reserve_result) - 3'(result_send);
-            handoff_used <= handoff_used + 3'(reserve_handoff) - 3'(handoff_take);
+            handoff_used <= handoff_used + LINK_COUNT_BITS'(reserve_handoff) - LINK_COUNT_BITS'(handoff_take);
         end
     end
 
-    assign result_room  = result_used < 3'(DEPTH);
-    assign handoff_room = handoff_used < 3'(DEPTH);
+    assign result_room  = result_used < 3'(RESULT_DEPTH);
+    assign handoff_room = handoff_used < LINK_COUNT_BITS'(LINK_DEPTH);
 
     // result entries
-    // Pixel and flags are written at issue and the sum eight cycles later, both in issue order.
+    // Pixel and flags are written at issue and the sum when it completes, both in issue order.
     always_ff @(posedge clk) begin
         if (result_open) begin
             entry_pixel[open_ptr] <= open_pixel;
@@ -115,7 +120,7 @@ module jfp_exit_queue (
     // handoff entries
     always_ff @(posedge clk) begin
         if (handoff_write) begin
-            entry_state[handoff_write_ptr[1:0]] <= handoff_data;
+            entry_state[handoff_write_ptr] <= handoff_data;
         end
     end
 
@@ -123,14 +128,22 @@ module jfp_exit_queue (
         if (!rst_n) begin
             handoff_write_ptr <= '0;
             handoff_read_ptr  <= '0;
+            handoff_stored    <= '0;
         end else begin
-            handoff_write_ptr <= handoff_write_ptr + 3'(handoff_write);
-            handoff_read_ptr  <= handoff_read_ptr + 3'(handoff_take);
+            if (handoff_write) begin
+                handoff_write_ptr <= handoff_write_ptr == LINK_POINTER_BITS'(LINK_DEPTH - 1) ? '0
+                                   : handoff_write_ptr + 1'b1;
+            end
+            if (handoff_take) begin
+                handoff_read_ptr <= handoff_read_ptr == LINK_POINTER_BITS'(LINK_DEPTH - 1) ? '0
+                                  : handoff_read_ptr + 1'b1;
+            end
+            handoff_stored <= handoff_stored + LINK_COUNT_BITS'(handoff_write) - LINK_COUNT_BITS'(handoff_take);
         end
     end
 
-    assign handoff_valid = handoff_write_ptr != handoff_read_ptr;
-    assign handoff_head  = entry_state[handoff_read_ptr[1:0]];
+    assign handoff_valid = handoff_stored != '0;
+    assign handoff_head  = entry_state[handoff_read_ptr];
 
     assign busy = result_used != '0 || handoff_used != '0 || result_valid;
 

@@ -6,10 +6,8 @@ module jfp_interpolator #(
 ) (
     input  logic                 clk,
     input  logic                 rst_n,
-    input  logic                 mode,
-    input  logic [15:0]          value,
+    input  logic [7:0][15:0]     multiplicand,
     input  logic [7:0][9:0]      weight,
-    input  logic [7:0][15:0]     voxel,
     input  logic                 contribution_clear,
     output logic [7:0][15:0]     contribution,
     input  logic                 accumulate_restart,
@@ -21,7 +19,6 @@ module jfp_interpolator #(
     output logic [31:0]          sum_value
 );
 
-    logic [7:0][9:0]         weight_late;
     logic [7:0][20:0]        partial_low;
     logic [7:0][20:0]        partial_high;
     logic [7:0][25:0]        product;
@@ -32,23 +29,12 @@ module jfp_interpolator #(
     logic [31:0]             total;
     logic [31:0]             sums [RAY_SLOTS];
 
-    // delay the weights to the forward voxel
-    always_ff @(posedge clk) begin
-        weight_late <= weight;
-    end
-
     // multiply, two 16x5 partial products
-    // Backprojection feeds the ray value one cycle earlier than forward feeds the voxel.
+    // The operand registers already hold the ray value (backprojection) or the voxel (forward).
     for (genvar bank = 0; bank < 8; bank++) begin : g_multiplier
-        logic signed [15:0] multiplicand;
-        logic        [9:0]  multiplier;
-
-        assign multiplicand = mode ? value : voxel[bank];
-        assign multiplier   = mode ? weight[bank] : weight_late[bank];
-
         always_ff @(posedge clk) begin
-            partial_low[bank]  <= multiplicand * $signed({1'b0, multiplier[4:0]});
-            partial_high[bank] <= multiplicand * $signed({1'b0, multiplier[9:5]});
+            partial_low[bank]  <= $signed(multiplicand[bank]) * $signed({1'b0, weight[bank][4:0]});
+            partial_high[bank] <= $signed(multiplicand[bank]) * $signed({1'b0, weight[bank][9:5]});
         end
 
         always_ff @(posedge clk) begin

@@ -2,41 +2,61 @@
 
 module jfp_link_rx #(
     parameter  int WIDTH = 184,
-    localparam int DEPTH = 4
+    parameter  int SIDES = 1,
+    parameter  int DEPTH = 2,
+    localparam int POINTER_BITS = $clog2(DEPTH),
+    localparam int COUNT_BITS = $clog2(DEPTH + 1),
+    localparam int CLAIM_BITS = $clog2(DEPTH + 5)
 ) (
-    input  logic             clk,
-    input  logic             rst_n,
-    input  logic             accept,
-    input  logic             in_valid,
-    input  logic [WIDTH-1:0] in_data,
-    output logic             in_ready,
-    output logic             head_valid,
-    output logic [WIDTH-1:0] head_data,
-    input  logic             head_take,
-    output logic             busy
+    input  logic                        clk,
+    input  logic                        rst_n,
+    input  logic                        accept,
+    input  logic [SIDES-1:0]            side_select,
+    input  logic [SIDES-1:0]            in_valid,
+    input  logic [SIDES-1:0][WIDTH-1:0] in_data,
+    output logic [SIDES-1:0]            in_ready,
+    output logic                        head_valid,
+    output logic [WIDTH-1:0]            head_data,
+    input  logic                        head_take,
+    output logic                        busy
 );
 
-    logic                        in_valid_q;
-    logic [WIDTH-1:0]            in_data_q;
+    logic [SIDES-1:0]            in_valid_q;
+    logic [SIDES-1:0][WIDTH-1:0] in_data_q;
+    logic                        arrival_valid;
+    logic [WIDTH-1:0]            arrival_data;
     logic [DEPTH-1:0][WIDTH-1:0] entry;
-    logic [1:0]                  write_ptr;
-    logic [1:0]                  read_ptr;
-    logic [2:0]                  count;
-    logic [1:0]                  ready_history;
-    logic [3:0]                  claimed;
+    logic [POINTER_BITS-1:0]     write_ptr;
+    logic [POINTER_BITS-1:0]     read_ptr;
+    logic [COUNT_BITS-1:0]       count;
+    logic                        permit;
+    logic [1:0]                  permit_history;
+    logic [CLAIM_BITS-1:0]       claimed;
+    logic                        room;
 
-    // input register
-    // The port register has no reset, so no gate stands between the pin and the flop. The sender
-    // holds valid at 0 during reset, and the fifo pointers ignore it until reset ends.
+    // input registers
+    // The port registers have no reset, so no gate stands between a pin and its flop. Senders
+    // hold valid at 0 during reset, and the fifo pointers ignore it until reset ends.
     always_ff @(posedge clk) begin
         in_valid_q <= in_valid;
         in_data_q  <= in_data;
     end
 
+    // select the side that may send
+    // Only the selected side is ever given ready, so nothing arrives on the other one.
+    always_comb begin
+        arrival_valid = 1'b0;
+        arrival_data  = '0;
+        for (int side = 0; side < SIDES; side++) begin
+            arrival_valid |= side_select[side] && in_valid_q[side];
+            arrival_data  |= side_select[side] ? in_data_q[side] : '0;
+        end
+    end
+
     // fifo
     always_ff @(posedge clk) begin
-        if (in_valid_q) begin
-            entry[write_ptr] <= in_data_q;
+        if (arrival_valid) begin
+            entry[write_ptr] <= arrival_data;
         end
     end
 
@@ -46,9 +66,13 @@ module jfp_link_rx #(
             read_ptr  <= '0;
             count     <= '0;
         end else begin
-            write_ptr <= write_ptr + 2'(in_valid_q);
-            read_ptr  <= read_ptr + 2'(head_take);
-            count     <= count + 3'(in_valid_q) - 3'(head_take);
+            if (arrival_valid) begin
+                write_ptr <= write_ptr == POINTER_BITS'(DEPTH - 1) ? '0 : write_ptr + 1'b1;
+            end
+            if (head_take) begin
+                read_ptr <= read_ptr == POINTER_BITS'(DEPTH - 1) ? '0 : read_ptr + 1'b1;
+            end
+            count <= count + COUNT_BITS'(arrival_valid) - COUNT_BITS'(head_take);
         end
     end
 
@@ -57,19 +81,26 @@ module jfp_link_rx #(
 
     // Ready permits a transfer two cycles ahead, so every permit still in flight
     // and the word in the input register hold a place in the fifo.
-    assign claimed = 4'(count) + 4'(in_valid_q) - 4'(head_take)
-                   + 4'(in_ready) + 4'(ready_history[0]) + 4'(ready_history[1]);
+    assign permit  = |in_ready;
+    assign claimed = CLAIM_BITS'(count) + CLAIM_BITS'(arrival_valid) - CLAIM_BITS'(head_take)
+                   + CLAIM_BITS'(permit) + CLAIM_BITS'(permit_history[0]) + CLAIM_BITS'(permit_history[1]);
+
+    // A run of ready starts only with room for two transfers, so it always lasts two cycles or
+    // more. Alternating ready cycles would starve a sender that waits for two in a row.
+    assign room = permit ? claimed < CLAIM_BITS'(DEPTH) : claimed <= CLAIM_BITS'(DEPTH - 2);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            in_ready      <= 1'b0;
-            ready_history <= '0;
+            in_ready       <= '0;
+            permit_history <= '0;
         end else begin
-            in_ready      <= accept && claimed < 4'(DEPTH);
-            ready_history <= {ready_history[0], in_ready};
+            for (int side = 0; side < SIDES; side++) begin
+                in_ready[side] <= accept && side_select[side] && room;
+            end
+            permit_history <= {permit_history[0], permit};
         end
     end
 
-    assign busy = in_valid_q || head_valid;
+    assign busy = arrival_valid || head_valid;
 
 endmodule

@@ -9,12 +9,9 @@ module jfp_ray_context #(
     input  logic                      test_enable,
 
     // admission sources
-    input  logic                      spine_valid,
-    input  logic [183:0]              spine_data,
-    output logic                      spine_take,
-    input  logic                      row_valid,
-    input  logic [183:0]              row_data,
-    output logic                      row_take,
+    input  logic                      link_valid,
+    input  logic [183:0]              link_data,
+    output logic                      link_take,
     input  logic                      ray_valid,
     input  logic [183:0]              ray_data,
     output logic                      ray_take,
@@ -58,13 +55,12 @@ module jfp_ray_context #(
     logic [RAY_SLOTS-1:0]        granted_first;
 
     // source select, links first
-    assign source_valid = spine_valid || row_valid || ray_valid;
-    assign source_data  = spine_valid ? spine_data : row_valid ? row_data : ray_data;
+    assign source_valid = link_valid || ray_valid;
+    assign source_data  = link_valid ? link_data : ray_data;
 
     assign admit_load = !admit_valid || admit_write;
-    assign spine_take = admit_load && spine_valid;
-    assign row_take   = admit_load && !spine_valid && row_valid;
-    assign ray_take   = admit_load && !spine_valid && !row_valid && ray_valid;
+    assign link_take  = admit_load && link_valid;
+    assign ray_take   = admit_load && !link_valid && ray_valid;
 
     for (genvar a = 0; a < 3; a++) begin : g_move
         assign source_next_position[a] = {source_data[24*a+23], source_data[24*a +: 24]}

@@ -10,7 +10,7 @@ module jfp_sample_generator #(
     input  logic [1:0]                axis,
     input  logic                      direction,
     input  logic                      has_next,
-    input  logic                      phase,
+    input  logic                      issue_open,
 
     // admission rule
     input  logic [2:0][24:0]          admit_next_position,
@@ -69,7 +69,6 @@ module jfp_sample_generator #(
     logic [SLOT_BITS-1:0]      last_slot;
     logic [SLOT_BITS-1:0]      grant_slot;
     logic [3:0]                grant_outcome;
-    logic                      issue_open;
 
     logic                      issue_valid;
     logic [SLOT_BITS-1:0]      issue_slot;
@@ -144,13 +143,12 @@ module jfp_sample_generator #(
     assign admit_outcome = end_rule(admit_next_position, admit_count, axis, direction, has_next);
 
     // eligible slots
-    // A last sample needs its result entry (forward) and its link entry (handoff) free.
-    assign issue_open = !mode || !phase;
-
+    // A last sample needs its result entry (forward) and its link entry (handoff) free. Backprojection
+    // reserves no result entries and starts with none in use, so result_room stays 1 there.
     for (genvar slot = 0; slot < RAY_SLOTS; slot++) begin : g_eligible
         assign eligible[slot] = issue_open && slot_ready[slot]
                              && (slot_outcome[slot] == 4'b0000
-                                 || ((mode || result_room) && (!slot_outcome[slot][0] || handoff_room)));
+                                 || (result_room && (!slot_outcome[slot][0] || handoff_room)));
     end
 
     // round-robin pick

@@ -12,9 +12,10 @@ module jfp_scatter (
     input  logic [7:0]       half,
     input  logic [7:0][7:0]  bank_addr,
     input  logic [7:0][31:0] read_data,
+    input  logic             value_load,
+    input  logic [15:0]      value,
     input  logic [7:0][15:0] contribution,
     output logic [7:0][15:0] voxel,
-    output logic [255:0]     drain_data,
     output logic [7:0][7:0]  write_addr,
     output logic [7:0][31:0] write_data
 );
@@ -54,14 +55,21 @@ module jfp_scatter (
         end
 
         always_ff @(posedge clk) begin
-            voxel[bank]       <= read_half ? read_data[bank][31:16] : read_data[bank][15:0];
-            read_other        <= read_half ? read_data[bank][15:0] : read_data[bank][31:16];
-            match             <= forward_valid && update_window && read_addr == bank_addr[bank];
-            forward_half      <= read_half;
-            write_addr[bank]  <= read_addr;
+            read_other       <= read_half ? read_data[bank][15:0] : read_data[bank][31:16];
+            match            <= forward_valid && update_window && read_addr == bank_addr[bank];
+            forward_half     <= read_half;
+            write_addr[bank] <= read_addr;
         end
 
-        assign drain_data[32 * bank +: 32] = {read_other, voxel[bank]};
+        // The voxel register is also the multiplicand register. Backprojection issues every
+        // second cycle, so it loads the ray value in the free cycle before the sample's read data.
+        always_ff @(posedge clk) begin
+            if (value_load) begin
+                voxel[bank] <= value;
+            end else begin
+                voxel[bank] <= read_half ? read_data[bank][31:16] : read_data[bank][15:0];
+            end
+        end
 
         // replace the read word by the word written one edge after the read
         assign forward_select = forward_half ? last_word[31:16] : last_word[15:0];

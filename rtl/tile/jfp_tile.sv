@@ -1,7 +1,7 @@
 // Projector tile
 
 module jfp_tile #(
-    parameter int RAY_SLOTS = 8
+    parameter int RAY_SLOTS = 4
 ) (
     input  logic         clk,
     input  logic         rst_n,
@@ -63,7 +63,13 @@ module jfp_tile #(
     output logic [31:0]  status_cycles
 );
 
-    localparam int SLOT_BITS = 4;
+    localparam int SLOT_BITS      = 4;
+
+    // fifo depths
+    // Three receiver entries refill four slots fast enough when their rays end together,
+    // where two entries lose a few samples per thousand cycles.
+    localparam int RECEIVER_DEPTH = 3;
+    localparam int LINK_DEPTH     = 2;
 
     logic                      reset_n;
 
@@ -72,8 +78,9 @@ module jfp_tile #(
     logic                      direction;
     logic                      has_next;
     logic                      row_downstream;
+    logic                      row_upstream;
     logic                      job_start;
-    logic                      phase;
+    logic                      issue_open;
     logic                      accept_rays;
     logic                      activity;
     logic                      sample_issued;
@@ -84,12 +91,9 @@ module jfp_tile #(
     logic                      bank_drain_valid;
     logic [7:0]                bank_drain_addr;
 
-    logic                      spine_head_valid;
-    logic [183:0]              spine_head;
-    logic                      spine_head_take;
-    logic                      row_head_valid;
-    logic [183:0]              row_head;
-    logic                      row_head_take;
+    logic                      link_head_valid;
+    logic [183:0]              link_head;
+    logic                      link_head_take;
     logic                      ray_head_valid;
     logic [183:0]              ray_head;
     logic                      ray_head_take;
@@ -141,8 +145,7 @@ module jfp_tile #(
     logic [SLOT_BITS-1:0]      sum_slot;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    logic                      spine_rx_busy;
-    logic                      row_rx_busy;
+    logic                      link_rx_busy;
     logic                      ray_rx_busy;
     logic                      context_busy;
     logic                      generator_busy;
@@ -183,8 +186,9 @@ module jfp_tile #(
         .direction        (direction),
         .has_next         (has_next),
         .row_downstream   (row_downstream),
+        .row_upstream     (row_upstream),
         .job_start        (job_start),
-        .phase            (phase),
+        .issue_open       (issue_open),
         .accept_rays      (accept_rays),
         .bank_fill_valid  (bank_fill_valid),
         .bank_fill_addr   (bank_fill_addr),
@@ -198,43 +202,40 @@ module jfp_tile #(
     );
 
     // link and ray inputs
-    jfp_link_rx u_spine_rx (
-        .clk        (clk),
-        .rst_n      (reset_n),
-        .accept     (accept_rays),
-        .in_valid   (spine_in_valid),
-        .in_data    (spine_in_data[183:0]),
-        .in_ready   (spine_in_ready),
-        .head_valid (spine_head_valid),
-        .head_data  (spine_head),
-        .head_take  (spine_head_take),
-        .busy       (spine_rx_busy)
+    // A job brings rays from one neighbor only, so both link sides share one fifo behind their
+    // port registers, and only the upstream side is given ready.
+    jfp_link_rx #(
+        .SIDES (2),
+        .DEPTH (RECEIVER_DEPTH)
+    ) u_link_rx (
+        .clk         (clk),
+        .rst_n       (reset_n),
+        .accept      (accept_rays),
+        .side_select ({row_upstream, !row_upstream}),
+        .in_valid    ({row_in_valid, spine_in_valid}),
+        .in_data     ({row_in_data[183:0], spine_in_data[183:0]}),
+        .in_ready    ({row_in_ready, spine_in_ready}),
+        .head_valid  (link_head_valid),
+        .head_data   (link_head),
+        .head_take   (link_head_take),
+        .busy        (link_rx_busy)
     );
 
-    jfp_link_rx u_row_rx (
-        .clk        (clk),
-        .rst_n      (reset_n),
-        .accept     (accept_rays),
-        .in_valid   (row_in_valid),
-        .in_data    (row_in_data[183:0]),
-        .in_ready   (row_in_ready),
-        .head_valid (row_head_valid),
-        .head_data  (row_head),
-        .head_take  (row_head_take),
-        .busy       (row_rx_busy)
-    );
-
-    jfp_link_rx u_ray_rx (
-        .clk        (clk),
-        .rst_n      (reset_n),
-        .accept     (accept_rays),
-        .in_valid   (ray_in_valid),
-        .in_data    (ray_in_data[183:0]),
-        .in_ready   (ray_in_ready),
-        .head_valid (ray_head_valid),
-        .head_data  (ray_head),
-        .head_take  (ray_head_take),
-        .busy       (ray_rx_busy)
+    jfp_link_rx #(
+        .SIDES (1),
+        .DEPTH (RECEIVER_DEPTH)
+    ) u_ray_rx (
+        .clk         (clk),
+        .rst_n       (reset_n),
+        .accept      (accept_rays),
+        .side_select (1'b1),
+        .in_valid    (ray_in_valid),
+        .in_data     (ray_in_data[183:0]),
+        .in_ready    (ray_in_ready),
+        .head_valid  (ray_head_valid),
+        .head_data   (ray_head),
+        .head_take   (ray_head_take),
+        .busy        (ray_rx_busy)
     );
 
     // ray contexts
@@ -246,12 +247,9 @@ module jfp_tile #(
         .clk                 (clk),
         .rst_n               (reset_n),
         .test_enable         (scan_en),
-        .spine_valid         (spine_head_valid),
-        .spine_data          (spine_head),
-        .spine_take          (spine_head_take),
-        .row_valid           (row_head_valid),
-        .row_data            (row_head),
-        .row_take            (row_head_take),
+        .link_valid          (link_head_valid),
+        .link_data           (link_head),
+        .link_take           (link_head_take),
         .ray_valid           (ray_head_valid),
         .ray_data            (ray_head),
         .ray_take            (ray_head_take),
@@ -281,7 +279,7 @@ module jfp_tile #(
         .axis                (axis),
         .direction           (direction),
         .has_next            (has_next),
-        .phase               (phase),
+        .issue_open          (issue_open),
         .admit_next_position (admit_next_position),
         .admit_count         (admit_count),
         .admit_outcome       (admit_outcome),
@@ -352,7 +350,9 @@ module jfp_tile #(
     );
 
     // exit queue and result port
-    jfp_exit_queue u_exit_queue (
+    jfp_exit_queue #(
+        .LINK_DEPTH (LINK_DEPTH)
+    ) u_exit_queue (
         .clk             (clk),
         .rst_n           (reset_n),
         .reserve_result  (reserve_result),
@@ -406,7 +406,7 @@ module jfp_tile #(
         .busy       (row_tx_busy)
     );
 
-    assign activity = spine_rx_busy || row_rx_busy || ray_rx_busy || context_busy || generator_busy
+    assign activity = link_rx_busy || ray_rx_busy || context_busy || generator_busy
                    || exit_busy || spine_tx_busy || row_tx_busy || datapath_busy;
 
 endmodule

@@ -29,8 +29,9 @@ module jfp_tile_control (
     output logic         direction,
     output logic         has_next,
     output logic         row_downstream,
+    output logic         row_upstream,
     output logic         job_start,
-    output logic         phase,
+    output logic         issue_open,
     output logic         accept_rays,
 
     // fill and drain toward the banks
@@ -54,6 +55,7 @@ module jfp_tile_control (
     logic        direction_q;
     logic        snapshot_q;
     logic        start_accept;
+    logic        phase;
     logic        snapshot_pending;
     logic [31:0] samples;
     logic [31:0] cycles;
@@ -100,6 +102,7 @@ module jfp_tile_control (
     // chain neighbors
     assign has_next       = direction ? tile_index_q != 2'd0 : tile_index_q != 2'd3;
     assign row_downstream = direction ? tile_index_q == 2'd2 : tile_index_q == 2'd1;
+    assign row_upstream   = direction ? tile_index_q == 2'd1 : tile_index_q == 2'd2;
 
     // brick loaded
     always_ff @(posedge clk) begin
@@ -113,12 +116,16 @@ module jfp_tile_control (
     end
 
     // issue phase and busy
+    // Backprojection issues only in the first cycle of each period. The permission is registered
+    // one cycle ahead, so the mode does not fan out into the issue logic.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             phase       <= 1'b0;
+            issue_open  <= 1'b1;
             status_busy <= 1'b0;
         end else begin
             phase       <= !phase;
+            issue_open  <= !(start_accept ? mode_q : mode) || phase;
             status_busy <= activity;
         end
     end
