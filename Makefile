@@ -31,7 +31,7 @@ endef
 # Run an ORFS target with its output kept beside the stamps.
 define run
 	@mkdir -p $(BUILD)/$(1)
-	@echo "$(1): $(2) (log $(BUILD)/$(1)/$(3).log)"
+	@echo "$(1): $(3) (log $(BUILD)/$(1)/$(3).log)"
 	@set -o pipefail; $(call ORFS,$(1)) $(2) 2>&1 | tee $(BUILD)/$(1)/$(3).log >/dev/null || \
 		{ echo "$(1): $(3) failed, see $(BUILD)/$(1)/$(3).log"; grep -E '^\[?(ERROR|Error)|^Error' $(BUILD)/$(1)/$(3).log | tail -5; exit 1; }
 endef
@@ -42,21 +42,24 @@ all: place-tile
 help:
 	@echo "targets: synth-tile place-tile cts-tile route-tile gds-tile abstract-tile signoff-tile"
 	@echo "         synth-top place-top cts-top route-top gds-top signoff-top"
-	@echo "         check-floorplan-tile check-floorplan-top clean-flow"
+	@echo "         check-floorplan-tile check-floorplan-top picture-tile picture-top clean-flow"
 	@echo "settings: NUM_CORES=$(NUM_CORES), FLOW_HOME=$(FLOW_HOME)"
 
 FORCE:
 
 # flow inputs by stage
-COMMON_FLOW := flow/common.mk flow/sources.mk flow/orfs.mk Makefile
-FLOORPLAN_SCRIPTS = flow/scripts/post_floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/outline_$(1).tcl \
-	flow/scripts/pins_$(1).tcl flow/scripts/macros_$(1).tcl flow/scripts/pdn_$(1).tcl
-PLACE_SCRIPTS := flow/scripts/post_global_place.tcl flow/scripts/post_detail_place.tcl scripts/flow/check_floorplan.tcl
+# Synthesis hashes only its own settings, so that a layout setting reruns the floorplan onwards.
+SYNTH_FLOW := flow/common.mk flow/sources.mk
+FLOORPLAN_FLOW = flow/layout.mk flow/$(1)/layout.mk flow/orfs.mk flow/scripts/post_floorplan.tcl flow/scripts/scan_swap.tcl \
+	flow/scripts/outline_$(1).tcl flow/scripts/pins_$(1).tcl flow/scripts/macros_$(1).tcl flow/scripts/pdn_$(1).tcl \
+	$(wildcard flow/scripts/rows_$(1).tcl)
+PLACE_SCRIPTS := flow/scripts/post_global_place.tcl flow/scripts/post_detail_place.tcl flow/scripts/scan_stitch.tcl \
+	scripts/flow/check_floorplan.tcl
 CTS_SCRIPTS := flow/scripts/post_cts.tcl
 rtl_files = $(shell tclsh scripts/flow/read_filelist.tcl files $(1) || echo MISSING_FILE_LIST)
 
 # level rules
-# $(1) level, $(2) short name, $(3) file list, $(4) stamps that synthesis also depends on
+# $(1) level, $(2) short name, $(3) file list, $(4) stamps that the floorplan also depends on
 define level_rules
 $(BUILD)/$(1)/flow.sdc: constraints/$(1).func.sdc
 	@mkdir -p $$(@D)
@@ -64,17 +67,17 @@ $(BUILD)/$(1)/flow.sdc: constraints/$(1).func.sdc
 
 $(BUILD)/$(1)/synth.inputs: FORCE
 	$$(call stamp,test -r $(3) || { echo "$(3) is missing: the RTL has not landed" >&2; exit 1; }; \
-		sha256sum $(3) $$(call rtl_files,$(3)) $(COMMON_FLOW) flow/$(1)/config.mk $(4); echo '$$(DONT_USE) $$(FLOW_HOME)')
+		sha256sum $(3) $$(call rtl_files,$(3)) $(SYNTH_FLOW) flow/$(1)/config.mk; echo '$$(DONT_USE) $$(FLOW_HOME)')
 
 $(BUILD)/$(1)/synth.done: $(BUILD)/$(1)/synth.inputs $(BUILD)/$(1)/flow.sdc
-	$$(call run,$(1),do-yosys-canonicalize do-yosys do-1_synth,synth)
+	$$(call run,$(1),do-yosys-canonicalize do-yosys,synth)
 	@touch $$@
 
 $(BUILD)/$(1)/floorplan.inputs: $(BUILD)/$(1)/synth.done FORCE
-	$$(call stamp,cat $(BUILD)/$(1)/synth.inputs; sha256sum constraints/$(1)*.sdc $(call FLOORPLAN_SCRIPTS,$(1)))
+	$$(call stamp,cat $(BUILD)/$(1)/synth.inputs $(4); sha256sum constraints/$(1)*.sdc $(call FLOORPLAN_FLOW,$(1)))
 
 $(BUILD)/$(1)/floorplan.done: $(BUILD)/$(1)/floorplan.inputs
-	$$(call run,$(1),do-floorplan,floorplan)
+	$$(call run,$(1),do-1_synth do-floorplan,floorplan)
 	@touch $$@
 
 $(BUILD)/$(1)/place.inputs: $(BUILD)/$(1)/floorplan.done FORCE
@@ -103,7 +106,7 @@ $(BUILD)/$(1)/gds.done: $(BUILD)/$(1)/final.done
 	$$(call run,$(1),do-gds,gds)
 	@touch $$@
 
-.PHONY: synth-$(2) place-$(2) cts-$(2) route-$(2) gds-$(2) check-floorplan-$(2) signoff-$(2)
+.PHONY: synth-$(2) place-$(2) cts-$(2) route-$(2) gds-$(2) check-floorplan-$(2) picture-$(2) signoff-$(2)
 synth-$(2): $(BUILD)/$(1)/synth.done
 floorplan-$(2): $(BUILD)/$(1)/floorplan.done
 place-$(2): $(BUILD)/$(1)/place.done
@@ -115,6 +118,10 @@ check-floorplan-$(2): $(BUILD)/$(1)/place.done
 	$$(call run,$(1),jfp-check-floorplan,check_floorplan)
 	@echo "$(1): floorplan check passes"
 
+picture-$(2): $(BUILD)/$(1)/place.done
+	$$(call run,$(1),-f $(CURDIR)/flow/picture.mk jfp-picture,picture)
+	@echo "$(1): picture in $(BUILD)/pictures/$(1).png"
+
 signoff-$(2): $(BUILD)/$(1)/final.done
 	signoff run signoff/$(1).toml
 endef
@@ -124,24 +131,40 @@ $(eval $(call level_rules,jfp_top,top,$(TOP_FILE_LIST),$(BUILD)/jfp_tile/abstrac
 
 # tile abstract
 # The top reads the tile as a macro. Each corner's view is written in a session of its own, so that the fast view
-# keeps its own clock-to-output. Until the tile is routed, the abstract comes from its placed database.
+# keeps its own clock-to-output. The typical view serves sign-off alone. Until the tile is routed, the abstract
+# comes from its placed database.
 TILE_ABSTRACT_SOURCE ?= 3_place
 TILE_RESULTS = $(BUILD)/results/asap7/jfp_tile/base
 
 $(BUILD)/jfp_tile/abstract.inputs: $(BUILD)/jfp_tile/place.done FORCE
-	$(call stamp,cat $(BUILD)/jfp_tile/place.inputs; echo $(TILE_ABSTRACT_SOURCE))
+	$(call stamp,cat $(BUILD)/jfp_tile/place.inputs; echo $(TILE_ABSTRACT_SOURCE) slow fast typical)
+
+# The views are written from a copy of the database whose constraints leave out the clock port's driving cell.
+TILE_VIEW_SOURCE = $(TILE_ABSTRACT_SOURCE)_view
 
 $(BUILD)/jfp_tile/abstract.done: $(BUILD)/jfp_tile/abstract.inputs
-	$(call run,jfp_tile,do-generate_abstract ABSTRACT_SOURCE=$(TILE_ABSTRACT_SOURCE) CORNERS=slow,abstract_slow)
-	$(call run,jfp_tile,do-generate_abstract ABSTRACT_SOURCE=$(TILE_ABSTRACT_SOURCE) CORNERS=fast,abstract_fast)
+	cp $(TILE_RESULTS)/$(TILE_ABSTRACT_SOURCE).odb $(TILE_RESULTS)/$(TILE_VIEW_SOURCE).odb
+	grep -v '^set_driving_cell.*get_ports {\?clk}\?\]' $(TILE_RESULTS)/$(TILE_ABSTRACT_SOURCE).sdc > $(TILE_RESULTS)/$(TILE_VIEW_SOURCE).sdc
+	@if cmp -s $(TILE_RESULTS)/$(TILE_ABSTRACT_SOURCE).sdc $(TILE_RESULTS)/$(TILE_VIEW_SOURCE).sdc; then \
+		echo "jfp_tile: $(TILE_ABSTRACT_SOURCE).sdc sets no driving cell on clk to leave out" >&2; exit 1; fi
+	$(call run,jfp_tile,do-generate_abstract ABSTRACT_SOURCE=$(TILE_VIEW_SOURCE) CORNERS=slow,abstract_slow)
+	$(call run,jfp_tile,do-generate_abstract ABSTRACT_SOURCE=$(TILE_VIEW_SOURCE) CORNERS=fast,abstract_fast)
+	$(call run,jfp_tile,do-generate_abstract ABSTRACT_SOURCE=$(TILE_VIEW_SOURCE) CORNERS=typical \
+		TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)',abstract_typical)
 	@mkdir -p $(BUILD)/jfp_tile/abstract
-	cp $(TILE_RESULTS)/jfp_tile.lef $(TILE_RESULTS)/jfp_tile_slow.lib $(TILE_RESULTS)/jfp_tile_fast.lib $(BUILD)/jfp_tile/abstract/
+	cp $(TILE_RESULTS)/jfp_tile.lef $(foreach corner,slow fast typical,$(TILE_RESULTS)/jfp_tile_$(corner).lib) $(BUILD)/jfp_tile/abstract/
 	@touch $@
 
 .PHONY: abstract-tile
 abstract-tile: $(BUILD)/jfp_tile/abstract.done
-$(BUILD)/jfp_top/synth.inputs: $(BUILD)/jfp_tile/abstract.done
+# The top's netlist needs only the tile's ports from its views, so any abstract serves its synthesis. The
+# database is built from the netlist at the floorplan, which depends on the current abstract.
+$(BUILD)/jfp_top/synth.done: | $(if $(wildcard $(BUILD)/jfp_tile/abstract/jfp_tile_slow.lib),,$(BUILD)/jfp_tile/abstract.done)
+$(BUILD)/jfp_top/floorplan.inputs: $(BUILD)/jfp_tile/abstract.done
 
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(BUILD)/*
+
+# verification and CI targets
+include tests/tests.mk

@@ -14,7 +14,9 @@ if {[info exists test_value]} {
 }
 
 # drivers and loads
-# The clock port gets no driving cell, because the tile's timing views would carry it into every arc.
+# The tile's timing views are written without the clock port's driving cell, which would otherwise be counted
+# into every arc of the views.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
 set data_inputs [get_ports -filter "direction == input" {rst_n tile_index* cfg_* fill_* drain_valid drain_addr* ray_in_valid ray_in_data* result_ready spine_in_valid spine_in_data* spine_out_ready row_in_valid row_in_data* row_out_ready scan_in*}]
 set data_outputs [get_ports -filter "direction == output" {scan_out* drain_data* ray_in_ready result_valid result_pixel* result_sum* result_flags* spine_in_ready spine_out_valid spine_out_data* row_in_ready row_out_valid row_out_data* status_*}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs

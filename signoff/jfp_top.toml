@@ -20,7 +20,7 @@ sdc = ["constraints/jfp_top.shift.sdc"]
 name = "jfp_tile"
 lef = "build/flow/jfp_tile/abstract/jfp_tile.lef"
 gds = "build/flow/results/asap7/jfp_tile/base/6_final.gds"
-lib = { slow = "build/flow/jfp_tile/abstract/jfp_tile_slow.lib", fast = "build/flow/jfp_tile/abstract/jfp_tile_fast.lib" }
+lib = { slow = "build/flow/jfp_tile/abstract/jfp_tile_slow.lib", fast = "build/flow/jfp_tile/abstract/jfp_tile_fast.lib", typical = "build/flow/jfp_tile/abstract/jfp_tile_typical.lib" }
 report = "build/signoff/jfp_tile/report.json"
 
 [[macro]]
@@ -40,3 +40,61 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after synthesis"
+
+# port budgets beyond the specification's memory and AHB-Lite ports
+[[timing.port]]
+name = "scan_in[12]"               # chain 12, on hclk
+modes = ["func"]
+input_ns = [0.0, 1.0]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out[12]"
+modes = ["func"]
+output_ns = [0.0, 1.0]
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"                    # chains 0 to 11, on clk
+modes = ["func"]
+input_ns = [0.0, 0.46875]
+output_ns = [0.0, 0.46875]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "mrd_*"
+modes = ["shift"]
+input_ns = [0.0, 0.42]
+output_ns = [0.0, 0.42]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "mwr_*"
+modes = ["shift"]
+input_ns = [0.0, 0.42]
+output_ns = [0.0, 0.42]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"                         # clocks, resets and test controls
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10

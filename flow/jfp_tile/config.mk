@@ -11,13 +11,5 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 JFP_FILE_LIST ?= $(JFP_ROOT)/rtl/files_tile.f
 include $(JFP_ROOT)/flow/sources.mk
 
-# floorplan
-# The outline is sized from the scan netlist at 54% (cells, taps and banks over the core), with the spine edge at
-# the south and wide enough for its pins.
-export CORE_UTILIZATION = 54
-export CORE_ASPECT_RATIO = 0.8
-export JFP_TILE_UTILIZATION = 54
-export JFP_BANK_CHANNEL = 10.0
-
-# routing
-export MAX_ROUTING_LAYER = M5
+# layout
+include $(JFP_ROOT)/flow/jfp_tile/layout.mk

@@ -22,14 +22,5 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(foreach macro,$(JFP_MACROS),$(PLA
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach macro,$(JFP_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib) $(JFP_TILE_VIEWS)/jfp_tile_fast.lib
 export SYNTH_BLACKBOXES = jfp_tile
 
-# floorplan
-# The die is sized from the tile outline and the spine's own cells and macros at 52%.
-export CORE_UTILIZATION = 30
-export CORE_ASPECT_RATIO = 1.2
-export JFP_SPINE_UTILIZATION = 52
-export JFP_TILE_CHANNEL = 12.0
-# The reset synchronizers are not scanned.
-export JFP_SCAN_EXCLUDE = *u_reset_sync*
-
-# routing
-export MAX_ROUTING_LAYER = M7
+# layout
+include $(JFP_ROOT)/flow/jfp_top/layout.mk

@@ -165,7 +165,7 @@ proc clock_port {net} {
 }
 
 # Find the next links of a chain from a net, through buffers and inverters: SI pins, tile scan pins and scan ports.
-proc chain_links {net number} {
+proc chain_links {net} {
     set found {}
     set queue [list [list $net 0]]
     set seen [dict create]
@@ -175,7 +175,7 @@ proc chain_links {net number} {
         if {[dict exists $seen [$net getId]] || [dict size $seen] > 64} continue
         dict set seen [$net getId] 1
         foreach term [$net getBTerms] {
-            if {[$term getIoType] eq "OUTPUT"} { lappend found [list port [$term getName] $inverted] }
+            if {[$term getIoType] eq "OUTPUT" && [string match scan_out* [$term getName]]} { lappend found [list port [$term getName] $inverted] }
         }
         foreach term [$net getITerms] {
             if {![$term isInputSignal]} continue
@@ -218,7 +218,7 @@ if {[info exists ::env(JFP_SCAN_STITCH_TCL)] && $::env(JFP_SCAN_STITCH_TCL) ne "
         set ended 0
         set previous ""
         while {$net ne "NULL" && !$ended} {
-            set links [chain_links $net $number]
+            set links [chain_links $net]
             if {[llength $links] != 1} {
                 fail "chain $number splits or stops after [expr {$previous eq "" ? "scan_in\[$number\]" : $previous}] ([llength $links] links)"
                 break
@@ -415,7 +415,7 @@ if {$level eq "jfp_tile"} {
         if {$channel > 12.0 || $south_channel > 12.0} { fail [format "channels of %.2f and %.2f um exceed 12 um" $channel $south_channel] } else { pass [format "channels %.2f um" $channel] }
         set spine_bottom [$sw yMax]
         set spine_top [$nw yMin]
-        set utilization [expr {100.0 * ($cell_area + $macro_area - 4 * [um [$nw dx]] * [um [$nw dy]]) / ([um [$core dx]] * [um [expr {$spine_top - $spine_bottom}]])}]
+        set utilization [expr {100.0 * ($cell_area + $macro_area - 4 * [um [$nw getDX]] * [um [$nw getDY]]) / ([um [$core dx]] * [um [expr {$spine_top - $spine_bottom}]])}]
         pass [format "spine utilization %.1f%% (planned %s%%)" $utilization [setting JFP_SPINE_UTILIZATION]]
 
         # south channel kept free

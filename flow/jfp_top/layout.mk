@@ -1,0 +1,19 @@
+# Jackfruit-FP top layout
+
+# floorplan
+# The die is sized from the tile outline and the spine's own cells and macros at 52%.
+export CORE_UTILIZATION = 30
+export CORE_ASPECT_RATIO = 1.2
+export JFP_SPINE_UTILIZATION = 52
+export JFP_TILE_CHANNEL = 12.0
+export POST_TAPCELL_TCL = $(JFP_SCRIPTS)/rows_jfp_top.tcl
+
+# scan
+# The reset synchronizers have asynchronous resets, so they stay plain flops outside the chains. Chains 0 to 7
+# run through the tiles in the RTL.
+export JFP_SCAN_EXCLUDE = u_reset_sync/u_*
+export JFP_SCAN_CHAINS = clk:8 clk:9 clk:10 clk:11 hclk:12
+export JFP_SCAN_TILE_ORDER = u_tile_sw u_tile_nw u_tile_ne u_tile_se
+
+# routing
+export MAX_ROUTING_LAYER = M7

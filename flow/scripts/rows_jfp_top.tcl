@@ -1,0 +1,56 @@
+# Top rows in macro halos
+
+# tapcell leaves some rows that run along a macro's edge within its halo, and even a few over a tile, where the
+# row grid does not meet the spine's edges. Such rows are removed with their tap cells, and so are the rows in the
+# clock route's channel that its placement blockage reaches: the lowest one's rail lies on the die edge, where
+# pdngen drops its vias, and the detailed placer finds no site for the end caps of the top one.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set halo_x [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu) - 1}]
+set halo_y [expr {round($::env(MACRO_ROWS_HALO_Y) * $dbu) - 1}]
+
+# find the kept-out areas
+set kept {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend kept [list [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
+}
+set blocked {}
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# find the rows
+set doomed {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set left [$box xMin]
+    set bottom [$box yMin]
+    set right [$box xMax]
+    set top [$box yMax]
+    set hit 0
+    foreach area $kept {
+        lassign $area area_left area_bottom area_right area_top
+        if {$left < $area_right && $area_left < $right && $bottom < $area_top && $area_bottom < $top} { set hit 1; break }
+    }
+    foreach area $blocked {
+        lassign $area area_left area_bottom area_right area_top
+        if {$left >= $area_left && $right <= $area_right && $bottom < $area_top && $area_bottom < $top} { set hit 1; break }
+    }
+    if {$hit} { lappend doomed [list $row $left $bottom $right $top] }
+}
+
+# remove their taps, then the rows
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ni {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST} && ![string match TAPCELL* [[$inst getMaster] getName]]} continue
+    set cell [$inst getBBox]
+    foreach entry $doomed {
+        lassign $entry row left bottom right top
+        if {[$cell yMin] == $bottom && [$cell xMin] <= $right && [$cell xMax] >= $left} { odb::dbInst_destroy $inst; break }
+    }
+}
+foreach entry $doomed { odb::dbRow_destroy [lindex $entry 0] }
+puts "top rows: [llength $doomed] rows within a macro halo or under a blockage removed"
