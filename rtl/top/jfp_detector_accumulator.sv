@@ -184,9 +184,13 @@ module jfp_detector_accumulator (
   // add into the lane, merge with the other lanes
   assign total = add_stage_operand + add_stage_sum;
 
+  // Pick each lane at a constant offset. Yosys writes a part-select
+  // assigned at a variable offset back as a select with a negative base,
+  // which Verilator reads as base 0 and so drops the sum in lanes 1 to 3.
   always_comb begin
-    merged = add_stage_base;
-    merged[32 * add_stage_lane +: 32] = total;
+    for (int lane = 0; lane < 4; lane++) begin
+      merged[32 * lane +: 32] = (add_stage_lane == 2'(lane)) ? total : add_stage_base[32 * lane +: 32];
+    end
   end
 
   // clear after reset and on request
