@@ -44,6 +44,8 @@ module jfp_mem_model (
   // settings
   int unsigned random_state;
   int          read_latency;
+  int          read_depth;
+  int          read_depth_peak;
   int          stall_chance [4];
   int          stall_longest [4];
   int          ack_delay_min;
@@ -129,6 +131,8 @@ module jfp_mem_model (
   initial begin
     random_state = 32'h2545f491;
     read_latency = 8;
+    read_depth = QUEUE_DEPTH;
+    read_depth_peak = 0;
     for (int channel = 0; channel < 4; channel++) begin
       stall_chance[channel] = 0;
       stall_longest[channel] = 1;
@@ -161,6 +165,11 @@ module jfp_mem_model (
     if (random_state == 0)
       random_state = 1;
     read_latency = latency;
+  endfunction
+
+  // The read port sets no limit on requests in flight, so the model can take more than the cluster may send.
+  function automatic void set_read_depth(input int depth);
+    read_depth = depth;
   endfunction
 
   function automatic void set_stalls(input int channel, input int chance, input int longest);
@@ -306,6 +315,10 @@ module jfp_mem_model (
     return missing;
   endfunction
 
+  function automatic int reads_outstanding();
+    return read_address.size();
+  endfunction
+
   function automatic int acks_outstanding();
     return write_requests - acks_sent;
   endfunction
@@ -384,17 +397,19 @@ module jfp_mem_model (
       if (mrd_req_valid) begin
         if (!read_ready_2)
           fail("mrd_req_valid without mrd_req_ready two cycles before");
-        if (read_address.size() >= QUEUE_DEPTH)
+        if (read_address.size() >= read_depth)
           fail("read request queue overflow");
         read_address.push_back(mrd_req_addr);
         read_length.push_back(mrd_req_len);
         read_due.push_back(cycle + longint'(read_latency));
         read_requests++;
+        if (read_address.size() > read_depth_peak)
+          read_depth_peak = read_address.size();
       end
       read_ready_2 = read_ready_1;
       read_ready_1 = read_ready_now;
       read_ready_now = !stalled(READ_REQUEST) &&
-                       (read_address.size() + int'(read_ready_1) + int'(read_ready_2) < QUEUE_DEPTH);
+                       (read_address.size() + int'(read_ready_1) + int'(read_ready_2) < read_depth);
       mrd_req_ready <= read_ready_now;
 
       // response ready rule

@@ -214,6 +214,8 @@ module jfp_top_tb;
       if (memory.acks_outstanding() != 0 || memory.missing_beats() != 0)
         fail($sformatf("ahb_irq rose with %0d bursts unacknowledged and %0d result beats missing",
                        memory.acks_outstanding(), memory.missing_beats()));
+    if (hresetn && job_active && ahb_irq && !irq_last && memory.reads_outstanding() != 0)
+      fail($sformatf("ahb_irq rose with %0d read bursts still unanswered", memory.reads_outstanding()));
     irq_last <= ahb_irq;
   end
 
@@ -664,7 +666,29 @@ module jfp_top_tb;
     run_job("bp_saturate");
   endtask
 
-  // Two backprojection jobs on the same bank words back to back, then a forward refill.
+  // Run a case with every descriptor list emptied, so the results are all zero.
+  task automatic run_empty_job(input string name);
+    string label = {name, " without rays"};
+    load_case(name);
+    program_case();
+    for (int tile = 0; tile < 4; tile++) begin
+      reg_write(REG_DESC_COUNT + 12'(4 * tile), 32'h0);
+      memory.set_region(tile, case_brick[tile], case_desc[tile], 0);
+    end
+    for (int beat = 0; beat < memory.BEATS; beat++)
+      if (memory.expect_flag[beat])
+        memory.expected[beat] = '0;
+    start_job();
+    finish_job(label, 1'b1);
+
+    // check that a forward job read its whole brick even with no rays to trace
+    for (int tile = 0; tile < 4; tile++)
+      if (memory.desc_beats[tile] != 0 || memory.brick_beats[tile] != (case_mode[0] ? 0 : 256))
+        fail($sformatf("%s: tile %0d read %0d brick and %0d descriptor beats", label, tile,
+                       memory.brick_beats[tile], memory.desc_beats[tile]));
+  endtask
+
+  // Two backprojection jobs on the same bank words back to back, a forward refill, then empty and slow-read jobs.
   task automatic test_refill();
     run_job("bp_word_a");
     load_case("bp_word_b");
@@ -672,6 +696,16 @@ module jfp_top_tb;
     start_job();
     finish_job("bp_word_b", 1'b1);
     run_job("fwd_up_x");
+
+    // empty jobs on banks that still hold the last brick
+    run_empty_job("bp_word_a");
+    run_empty_job("fwd_down_y");
+
+    // refetch descriptors from a far side that takes many read bursts and answers late
+    memory.configure(seed, 160);
+    memory.set_read_depth(24);
+    run_job("fwd_workload");
+    note($sformatf("up to %0d read bursts were in flight", memory.read_depth_peak));
   endtask
 
   task automatic set_stalls(input int chance, input int longest);

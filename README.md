@@ -23,7 +23,7 @@ routing, GDS and the full sign-off run have not been run yet, so most targets be
 | Forward throughput | 1000 samples per 1000 cycles | 1000 | bench `workload`, RAY_SLOTS 4 and 10 |
 | Backprojection throughput | 500 samples per 1000 cycles | 500 | bench `workload`, RAY_SLOTS 4 and 10 |
 | Bench runs against the model | all pass | 9 of 9 pass | `signoff --only bench`, both levels |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 23 of 30 and 18 of 20; tile passes | `signoff --only mutants` |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 24 of 30 and 18 of 20; tile passes | `signoff --only mutants` |
 | Early constraints and taps | no failure | PARTIAL, no failure, both levels | `signoff --early` |
 | RTL coverage | 90% lines and branches | 99.6% lines, 98.7% branches | `signoff --only coverage`, jfp_top |
 | Tile setup at detailed placement | WNS -47 ps or better | -1.7 ps | runs/trial-synthesis.rst |
@@ -79,6 +79,6 @@ Each item that fails is listed in `signoff/pending` with its figure.
 - Top placement and its timing, clock trees (the scripted H-tree), routing, GDS and the hand-off views.
 - The full `signoff run` at both levels, and the project's own scripts for flat timing, insertion delay, skew, tap
   spread, neighbor hold, hold-buffer area, SLVT share and the scan-shift simulation.
-- Seven of the top's mutants survive (23 of 30 caught), listed in `signoff/pending`; the bench needs sharper checks.
+- Six of the top's mutants survive (24 of 30 caught), listed in `signoff/pending`; the bench needs sharper checks.
 - Hold is not repaired yet (-15 ps into the tile's banks with ideal clocks).
 - The tile has more cells than planned (about 40,000 against 26,000) at the smallest allowed `RAY_SLOTS`.
