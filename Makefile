@@ -55,7 +55,8 @@ FLOORPLAN_FLOW = flow/layout.mk flow/$(1)/layout.mk flow/orfs.mk flow/scripts/po
 	$(wildcard flow/scripts/rows_$(1).tcl)
 PLACE_SCRIPTS := flow/scripts/post_global_place.tcl flow/scripts/post_detail_place.tcl flow/scripts/scan_stitch.tcl \
 	scripts/flow/check_floorplan.tcl
-CTS_SCRIPTS := flow/scripts/post_cts.tcl
+CTS_SCRIPTS = flow/backend.mk $(wildcard flow/$(1)/backend.mk) flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/hang_macro_clocks.tcl
+ROUTE_SCRIPTS = $(wildcard flow/scripts/*route*.tcl flow/scripts/*fill*.tcl)
 rtl_files = $(shell tclsh scripts/flow/read_filelist.tcl files $(1) || echo MISSING_FILE_LIST)
 
 # level rules
@@ -88,13 +89,16 @@ $(BUILD)/$(1)/place.done: $(BUILD)/$(1)/place.inputs
 	@touch $$@
 
 $(BUILD)/$(1)/cts.inputs: $(BUILD)/$(1)/place.done FORCE
-	$$(call stamp,cat $(BUILD)/$(1)/place.inputs; sha256sum $(CTS_SCRIPTS))
+	$$(call stamp,cat $(BUILD)/$(1)/place.inputs; sha256sum $(call CTS_SCRIPTS,$(1)))
 
 $(BUILD)/$(1)/cts.done: $(BUILD)/$(1)/cts.inputs
 	$$(call run,$(1),do-cts,cts)
 	@touch $$@
 
-$(BUILD)/$(1)/route.done: $(BUILD)/$(1)/cts.done
+$(BUILD)/$(1)/route.inputs: $(BUILD)/$(1)/cts.done FORCE
+	$$(call stamp,cat $(BUILD)/$(1)/cts.inputs; sha256sum $(call ROUTE_SCRIPTS,$(1)))
+
+$(BUILD)/$(1)/route.done: $(BUILD)/$(1)/route.inputs
 	$$(call run,$(1),do-route,route)
 	@touch $$@
 
@@ -122,8 +126,9 @@ picture-$(2): $(BUILD)/$(1)/place.done
 	$$(call run,$(1),-f $(CURDIR)/flow/picture.mk jfp-picture,picture)
 	@echo "$(1): picture in $(BUILD)/pictures/$(1).png"
 
-signoff-$(2): $(BUILD)/$(1)/final.done
-	signoff run signoff/$(1).toml
+signoff-$(2): $(BUILD)/$(1)/gds.done
+	@mkdir -p build/signoff
+	set -o pipefail; $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_ARGS) 2>&1 | tee build/signoff/$(1).log
 endef
 
 $(eval $(call level_rules,jfp_tile,tile,$(TILE_FILE_LIST),))
@@ -131,13 +136,13 @@ $(eval $(call level_rules,jfp_top,top,$(TOP_FILE_LIST),$(BUILD)/jfp_tile/abstrac
 
 # tile abstract
 # The top reads the tile as a macro. Each corner's view is written in a session of its own, so that the fast view
-# keeps its own clock-to-output. The typical view serves sign-off alone. Until the tile is routed, the abstract
-# comes from its placed database.
-TILE_ABSTRACT_SOURCE ?= 3_place
+# keeps its own clock-to-output. The typical view serves sign-off alone. The views come from the routed database,
+# and carry the mean clock latency at the tile's sinks, to which the top balances its own tree.
+TILE_ABSTRACT_SOURCE ?= 6_final
 TILE_RESULTS = $(BUILD)/results/asap7/jfp_tile/base
 
-$(BUILD)/jfp_tile/abstract.inputs: $(BUILD)/jfp_tile/place.done FORCE
-	$(call stamp,cat $(BUILD)/jfp_tile/place.inputs; echo $(TILE_ABSTRACT_SOURCE) slow fast typical)
+$(BUILD)/jfp_tile/abstract.inputs: $(BUILD)/jfp_tile/final.done FORCE
+	$(call stamp,cat $(BUILD)/jfp_tile/route.inputs; sha256sum flow/scripts/sink_latency.tcl; echo $(TILE_ABSTRACT_SOURCE) slow fast typical)
 
 # The views are written from a copy of the database whose constraints leave out the clock port's driving cell.
 TILE_VIEW_SOURCE = $(TILE_ABSTRACT_SOURCE)_view
@@ -151,16 +156,43 @@ $(BUILD)/jfp_tile/abstract.done: $(BUILD)/jfp_tile/abstract.inputs
 	$(call run,jfp_tile,do-generate_abstract ABSTRACT_SOURCE=$(TILE_VIEW_SOURCE) CORNERS=fast,abstract_fast)
 	$(call run,jfp_tile,do-generate_abstract ABSTRACT_SOURCE=$(TILE_VIEW_SOURCE) CORNERS=typical \
 		TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)',abstract_typical)
+	$(call run,jfp_tile,-f $(CURDIR)/flow/latency.mk jfp-sink-latency CORNERS=slow,sink_latency)
 	@mkdir -p $(BUILD)/jfp_tile/abstract
-	cp $(TILE_RESULTS)/jfp_tile.lef $(foreach corner,slow fast typical,$(TILE_RESULTS)/jfp_tile_$(corner).lib) $(BUILD)/jfp_tile/abstract/
+	cp $(TILE_RESULTS)/jfp_tile.lef $(foreach corner,slow fast typical,$(TILE_RESULTS)/jfp_tile_$(corner).lib) \
+		$(TILE_RESULTS)/jfp_tile_latency.txt $(BUILD)/jfp_tile/abstract/
 	@touch $@
 
 .PHONY: abstract-tile
 abstract-tile: $(BUILD)/jfp_tile/abstract.done
-# The top's netlist needs only the tile's ports from its views, so any abstract serves its synthesis. The
-# database is built from the netlist at the floorplan, which depends on the current abstract.
-$(BUILD)/jfp_top/synth.done: | $(if $(wildcard $(BUILD)/jfp_tile/abstract/jfp_tile_slow.lib),,$(BUILD)/jfp_tile/abstract.done)
+# The top's netlist needs only the tile's ports from its views, so where no view exists yet, one from the placed
+# tile serves its synthesis. The database is built from the netlist at the floorplan, which depends on the views of
+# the routed tile.
+$(BUILD)/jfp_tile/abstract/jfp_tile_slow.lib: | $(BUILD)/jfp_tile/place.done
+	cp $(TILE_RESULTS)/3_place.odb $(TILE_RESULTS)/3_place_view.odb
+	grep -v '^set_driving_cell.*get_ports {\?clk}\?\]' $(TILE_RESULTS)/3_place.sdc > $(TILE_RESULTS)/3_place_view.sdc
+	$(call run,jfp_tile,do-generate_abstract ABSTRACT_SOURCE=3_place_view CORNERS=slow,abstract_placed)
+	@mkdir -p $(@D)
+	cp $(TILE_RESULTS)/jfp_tile.lef $(TILE_RESULTS)/jfp_tile_slow.lib $(@D)/
+
+$(BUILD)/jfp_top/synth.done: | $(BUILD)/jfp_tile/abstract/jfp_tile_slow.lib
 $(BUILD)/jfp_top/floorplan.inputs: $(BUILD)/jfp_tile/abstract.done
+
+# sign-off
+# The tile's whole run comes first, since the top's run checks it. The project's own checks follow both runs, and
+# the target fails after all have run if any of them failed.
+SIGNOFF ?= signoff
+SIGNOFF_ARGS ?=
+OWN_CHECKS ?= flat-timing layout-figures scan-flush xcheck
+
+.PHONY: signoff own-checks
+signoff: gds-tile gds-top
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-tile || status=1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: a run or an own check failed"; exit 1; fi; echo "signoff: every run and check passed"
+
+own-checks: $(OWN_CHECKS)
 
 .PHONY: clean-flow
 clean-flow:
@@ -168,3 +200,4 @@ clean-flow:
 
 # verification and CI targets
 include tests/tests.mk
+-include scripts/signoff/flat.mk scripts/signoff/layout.mk scripts/scan/scan.mk

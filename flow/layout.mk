@@ -21,13 +21,9 @@ export POST_GLOBAL_PLACE_TCL = $(JFP_SCRIPTS)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(JFP_SCRIPTS)/post_detail_place.tcl
 export JFP_CHECK_FLOORPLAN = $(JFP_ROOT)/scripts/flow/check_floorplan.tcl
 
-# clock tree and repair
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(JFP_SCRIPTS)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 15
-export SETUP_SLACK_MARGIN = 0
-export JFP_HOLD_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
-
 # routing
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
+
+# The clock tree and later stages take their settings from backend.mk, which reruns only those stages.
+include $(JFP_ROOT)/flow/backend.mk

@@ -98,3 +98,38 @@ load_ff = 10
 name = "*"                         # clocks, resets and test controls
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# clock-domain crossings between clk and hclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_registers.snapshot_toggle", "u_ahb_registers.start_toggle", "u_detector_accumulator.clearing", "u_job_control.busy", "u_job_control.done_toggle", "u_job_control.snapshot_ack_toggle", "u_job_control.start_ack_toggle"]
+reason = "start, snapshot and done toggles, their acknowledges, and the busy and clearing levels each pass a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.u_core.first_stage", "u_reset_sync.u_core.second_stage"]
+reason = "core reset synchronizer: asynchronous assertion, release on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_reset_sync.u_bus.first_stage", "u_reset_sync.u_bus.second_stage"]
+reason = "bus reset synchronizer: asynchronous assertion, release on hclk"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_job_control.core_in_reset", "u_reset_sync.u_bus.second_stage", "u_reset_sync.u_core.second_stage"]
+reason = "each synchronized reset clears the other domain's half of every crossing through a reset synchronizer there"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_registers.held_det_base", "u_ahb_registers.held_desc_count", "u_ahb_registers.held_desc_base", "u_ahb_registers.held_brick_base", "u_ahb_registers.held_mode"]
+to = ["u_job_control.det_base", "u_job_control.desc_count", "u_job_control.desc_base", "u_job_control.brick_base", "u_job_control.axis", "u_job_control.backprojection", "u_job_control.direction"]
+reason = "job settings are held in hclk from START until the acknowledge, and clk copies them on the synchronized start toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tile_ne.status_cycles", "u_tile_ne.status_samples", "u_tile_nw.status_cycles", "u_tile_nw.status_samples", "u_tile_se.status_cycles", "u_tile_se.status_samples", "u_tile_sw.status_cycles", "u_tile_sw.status_samples"]
+to = ["u_ahb_registers.counters"]
+reason = "tile counters are held after a snapshot, and hclk takes them on the synchronized snapshot acknowledge"

@@ -29,9 +29,9 @@ xcheck-selftest: build/xcheck/xcheck.vvp
 	@echo "xcheck-selftest: the check fails with the resets left released, as it must"
 
 # continuous integration
-# The sign-off tool judges the bench, mutants and early constraints; each run gets its own folder.
+# The sign-off tool judges the bench, its coverage, mutants and early constraints; each run gets its own folder.
 SIGNOFF ?= signoff
-CI_FUNCTION ?= lock,design,bench,mutants
+CI_FUNCTION ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-flow ci-early
 

@@ -1,10 +1,19 @@
 # Timing repair after the clock tree
 
+# the macros join the register tree
+source [file join [file dirname [info script]] hang_macro_clocks.tcl]
+jfp_hang_macro_clocks
+
 # Port budgets follow the built tree, so the constraints are read again with the tree marked as built. JFP_SDC
 # names them because ORFS unsets SDC_FILE by this stage.
 set ::clock_tree_built 1
 read_sdc $::env(JFP_SDC)
 estimate_parasitics -placement
+
+# balance the level's own tree where the level asks for it
+if {[info exists ::env(JFP_CLOCK_BALANCE_TCL)]} { source $::env(JFP_CLOCK_BALANCE_TCL) }
+report_clock_latency -include_internal_latency
+report_clock_skew
 
 # repair setup first, with the delay cells still barred
 repair_timing_helper -setup
