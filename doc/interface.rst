@@ -120,7 +120,9 @@ An address phase is sampled whenever ``ahb_hready`` is 1, whether or not the reg
 SEQ transfer with ``ahb_hsel`` at 1 that is sampled while the block is still in reset is held with ``ahb_hreadyout``
 at 0 until the reset ends, and is then completed normally. A transfer is therefore never lost after ``hresetn``
 rises, even when ``ahb_hready`` comes from a fabric multiplexer. During ``hresetn`` itself the master drives IDLE, as
-AHB-Lite requires, and ``ahb_hreadyout`` is 1.
+AHB-Lite requires, and ``ahb_hreadyout`` is 1. A genuine transfer waits at most two ``hclk`` cycles for the end of
+the reset, so a transfer that has been held for three is dropped. Only a transfer left in the address registers at
+power-up can be held that long, and it would otherwise stall the bus through the reset and then be served.
 
 Reads complete with no wait state. Writes complete with no wait state, except writes to ``CTRL``, which take one
 wait state. A START that is refused then ends with the two-cycle ERROR response, so ``ahb_hreadyout`` is 0 for two

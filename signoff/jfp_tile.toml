@@ -66,3 +66,18 @@ input_ns = [0.0, 9.77]
 output_ns = [-0.035, 9.72]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# ports the tile does not use
+[[allow]]
+what = "unread_input"
+names = ["ray_in_data[184]", "ray_in_data[185]", "ray_in_data[186]", "ray_in_data[187]", "ray_in_data[188]", "ray_in_data[189]", "ray_in_data[190]", "ray_in_data[191]",
+    "spine_in_data[184]", "spine_in_data[185]", "spine_in_data[186]", "spine_in_data[187]", "spine_in_data[188]", "spine_in_data[189]", "spine_in_data[190]", "spine_in_data[191]",
+    "row_in_data[184]", "row_in_data[185]", "row_in_data[186]", "row_in_data[187]", "row_in_data[188]", "row_in_data[189]", "row_in_data[190]", "row_in_data[191]",
+    "test_mode"]
+reason = "bits 191 to 184 of the ray state are reserved, sent as 0 and ignored; the tile has no reset bypass, so test_mode, declared on every level's scan interface, is unused"
+
+[[allow]]
+what = "constant_output"
+names = ["spine_out_data[184]", "spine_out_data[185]", "spine_out_data[186]", "spine_out_data[187]", "spine_out_data[188]", "spine_out_data[189]", "spine_out_data[190]", "spine_out_data[191]",
+    "row_out_data[184]", "row_out_data[185]", "row_out_data[186]", "row_out_data[187]", "row_out_data[188]", "row_out_data[189]", "row_out_data[190]", "row_out_data[191]"]
+reason = "bits 191 to 184 of the ray state are reserved and sent as 0"

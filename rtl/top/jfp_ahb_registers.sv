@@ -58,6 +58,7 @@ module jfp_ahb_registers (
 
   // data phase
   logic [1:0]  beat;
+  logic [1:0]  hold_age;
   logic        active;
   logic        size_ok;
   logic        ctrl_write;
@@ -107,8 +108,19 @@ module jfp_ahb_registers (
       size_q <= ahb_hsize;
       addr_q <= ahb_haddr[11:2];
       sampled_in_reset <= !rst_n;
-    end else if (!rst_n && !sampled_in_reset) begin
+    end else if (!rst_n && (!sampled_in_reset || hold_age == 2'd3)) begin
       trans_q <= 1'b0;
+    end
+  end
+
+  // A transfer held in reset for three cycles is dropped. A genuine one
+  // comes after the bus reset's release and is served within two, so only
+  // a transfer left in these registers at power-up can last longer.
+  always_ff @(posedge hclk) begin
+    if (rst_n || ahb_hready || !active) begin
+      hold_age <= '0;
+    end else if (hold_age != 2'd3) begin
+      hold_age <= hold_age + 2'd1;
     end
   end
 
