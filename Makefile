@@ -55,8 +55,12 @@ FLOORPLAN_FLOW = flow/layout.mk flow/$(1)/layout.mk flow/orfs.mk flow/scripts/po
 	$(wildcard flow/scripts/rows_$(1).tcl)
 PLACE_SCRIPTS := flow/scripts/post_global_place.tcl flow/scripts/post_detail_place.tcl flow/scripts/scan_stitch.tcl \
 	scripts/flow/check_floorplan.tcl
-CTS_SCRIPTS = flow/backend.mk $(wildcard flow/$(1)/backend.mk) flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/hang_macro_clocks.tcl
-ROUTE_SCRIPTS = $(wildcard flow/scripts/*route*.tcl flow/scripts/*fill*.tcl)
+CTS_SCRIPTS = flow/backend.mk $(wildcard flow/$(1)/backend.mk) flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl \
+	flow/scripts/hang_macro_clocks.tcl $(wildcard flow/scripts/*_cts_$(1).tcl flow/scripts/htree_$(1).tcl flow/scripts/balance_$(1).tcl)
+ECO_SCRIPTS := flow/eco.mk flow/scripts/eco.tcl
+# Route scripts named after a level serve that level alone.
+ROUTE_SCRIPTS = $(filter-out $(foreach level,$(filter-out $(1),$(LEVELS)),%_$(level).tcl), \
+	$(wildcard flow/scripts/*route*.tcl flow/scripts/*fill*.tcl))
 rtl_files = $(shell tclsh scripts/flow/read_filelist.tcl files $(1) || echo MISSING_FILE_LIST)
 
 # level rules
@@ -96,14 +100,20 @@ $(BUILD)/$(1)/cts.done: $(BUILD)/$(1)/cts.inputs
 	@touch $$@
 
 $(BUILD)/$(1)/route.inputs: $(BUILD)/$(1)/cts.done FORCE
-	$$(call stamp,cat $(BUILD)/$(1)/cts.inputs; sha256sum $(call ROUTE_SCRIPTS,$(1)))
+	$$(call stamp,cat $(BUILD)/$(1)/cts.inputs; sha256sum $(call ROUTE_SCRIPTS,$(1)) </dev/null)
 
 $(BUILD)/$(1)/route.done: $(BUILD)/$(1)/route.inputs
 	$$(call run,$(1),do-route,route)
 	@touch $$@
 
-$(BUILD)/$(1)/final.done: $(BUILD)/$(1)/route.done
+# The final stage repairs the routed level with its extracted parasitics, then reports and writes it again.
+$(BUILD)/$(1)/final.inputs: $(BUILD)/$(1)/route.done FORCE
+	$$(call stamp,cat $(BUILD)/$(1)/route.inputs; sha256sum $(ECO_SCRIPTS))
+
+$(BUILD)/$(1)/final.done: $(BUILD)/$(1)/final.inputs
 	$$(call run,$(1),do-finish,final)
+	$$(call run,$(1),-f $(CURDIR)/flow/eco.mk jfp-eco,eco)
+	$$(call run,$(1),do-6_report,eco_report)
 	@touch $$@
 
 $(BUILD)/$(1)/gds.done: $(BUILD)/$(1)/final.done

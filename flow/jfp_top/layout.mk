@@ -6,6 +6,7 @@ export CORE_UTILIZATION = 30
 export CORE_ASPECT_RATIO = 1.2
 export JFP_SPINE_UTILIZATION = 52
 export JFP_TILE_CHANNEL = 12.0
+export JFP_CLOCK_ROUTE_WIDTH = 5.0
 export POST_TAPCELL_TCL = $(JFP_SCRIPTS)/rows_jfp_top.tcl
 
 # scan
@@ -16,4 +17,6 @@ export JFP_SCAN_CHAINS = clk:8 clk:9 clk:10 clk:11 hclk:12
 export JFP_SCAN_TILE_ORDER = u_tile_sw u_tile_nw u_tile_ne u_tile_se
 
 # routing
+# Every top clock net routes on M6 and M7.
 export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M6

@@ -106,7 +106,11 @@ foreach inst [$block getInsts] {
 }
 
 # keep the clock route free
-set route [odb::dbBlockage_create $block [expr {round($tile_width * $dbu)}] 0 \
-    [expr {round(($tile_width + $channel) * $dbu)}] [expr {round(($spine_bottom + $spine_top) / 2 * $dbu)}]]
+# A strip down the middle of the south channel is kept for the H-tree's trunk and buffers. The channel's sides hold
+# the tie cells of the south tiles' unused row-link inputs, whose pins face it.
+set route_left [expr {$centre - $::env(JFP_CLOCK_ROUTE_WIDTH) / 2}]
+set route_right [expr {$centre + $::env(JFP_CLOCK_ROUTE_WIDTH) / 2}]
+set route [odb::dbBlockage_create $block [expr {round($route_left * $dbu)}] 0 \
+    [expr {round($route_right * $dbu)}] [expr {round(($spine_bottom + $spine_top) / 2 * $dbu)}]]
 puts [format "top macros: clock route blocked from %.3f to %.3f um across, up to %.3f um" \
-    $tile_width [expr {$tile_width + $channel}] [expr {($spine_bottom + $spine_top) / 2}]]
+    $route_left $route_right [expr {($spine_bottom + $spine_top) / 2}]]

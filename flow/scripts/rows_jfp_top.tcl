@@ -1,9 +1,10 @@
 # Top rows in macro halos
 
 # tapcell leaves some rows that run along a macro's edge within its halo, and even a few over a tile, where the
-# row grid does not meet the spine's edges. Such rows are removed with their tap cells, and so are the rows in the
-# clock route's channel that its placement blockage reaches: the lowest one's rail lies on the die edge, where
-# pdngen drops its vias, and the detailed placer finds no site for the end caps of the top one.
+# row grid does not meet the spine's edges. Such rows are removed with their tap cells. The rows in the south
+# channel stay for the H-tree buffers and the south tiles' tie cells. Two rows that the clock route's blockage
+# reaches go: the lowest, whose rail lies on the die edge, where pdngen drops its vias, and the one across the
+# blockage's top edge, where the detailed placer finds no site for its end caps.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set halo_x [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu) - 1}]
@@ -38,7 +39,8 @@ foreach row [$block getRows] {
     }
     foreach area $blocked {
         lassign $area area_left area_bottom area_right area_top
-        if {$left >= $area_left && $right <= $area_right && $bottom < $area_top && $area_bottom < $top} { set hit 1; break }
+        set overlap [expr {$left < $area_right && $area_left < $right && $bottom < $area_top && $area_bottom < $top}]
+        if {$overlap && ($bottom <= $area_bottom || $top > $area_top)} { set hit 1; break }
     }
     if {$hit} { lappend doomed [list $row $left $bottom $right $top] }
 }

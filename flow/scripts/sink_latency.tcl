@@ -10,7 +10,8 @@ set_propagated_clock [all_clocks]
 # sum the arrivals
 set sum 0.0
 set count 0
-foreach pin [get_pins -hierarchical -filter "is_register_clock == 1 || (direction == input && name == clk)"] {
+report_checks -path_delay max -group_path_count 1 > /dev/null
+foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk]] {
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival eq "" || $arrival eq "NA"} { continue }
     set sum [expr {$sum + $arrival}]

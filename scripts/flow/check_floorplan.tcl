@@ -422,9 +422,10 @@ if {$level eq "jfp_tile"} {
         set kept 0
         foreach blockage [$block getBlockages] {
             set box [$blockage getBBox]
-            if {![$blockage isSoft] && [$box xMin] <= [$sw xMax] && [$box xMax] >= [$se xMin] && [$box yMin] <= [$sw yMin] && [$box yMax] >= [$sw yMax]} { set kept 1 }
+            set middle [expr {([$sw xMax] + [$se xMin]) / 2}]
+            if {![$blockage isSoft] && [$box xMin] >= [$sw xMax] && [$box xMax] <= [$se xMin] && [$box xMin] < $middle && [$box xMax] > $middle && [$box yMin] <= [$sw yMin] && [$box yMax] >= [$sw yMax]} { set kept 1 }
         }
-        if {!$kept} { fail "the south channel has no placement blockage" } else { pass "south channel blocked" }
+        if {!$kept} { fail "the south channel has no placement blockage along its middle" } else { pass "south channel blocked along its middle" }
 
         # descriptor queues against the spine edges
         set fed {}

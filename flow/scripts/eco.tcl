@@ -1,0 +1,74 @@
+# Post-route repair
+
+# The routed level is repaired with its extracted parasitics: slew first, then setup and hold. Only the nets whose
+# pins moved or changed lose their wires, and the router then routes those alone.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+set ::clock_tree_built 1
+read_sdc $::env(JFP_SDC)
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+set_propagated_clock [all_clocks]
+
+proc jfp_eco_report {stage} {
+    puts "eco: $stage"
+    report_worst_slack -max
+    report_worst_slack -min
+    report_check_types -max_slew -max_capacitance -violators
+}
+jfp_eco_report "before repair"
+
+# note where every cell stands
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# repair
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+repair_design -slew_margin $::env(JFP_ECO_SLEW_MARGIN) -cap_margin $::env(JFP_ECO_SLEW_MARGIN)
+repair_timing -setup -setup_margin 0 -repair_tns 100
+unset_dont_use $::env(JFP_HOLD_CELLS)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0
+set_dont_use $::env(JFP_HOLD_CELLS)
+detailed_placement
+check_placement -verbose
+
+# find the nets whose pins changed or moved
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} { continue }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+    }
+}
+set removed 0
+dict for {name -} $before {
+    if {[$block findInst $name] eq "NULL"} { incr removed }
+}
+puts "eco: [dict size $touched] nets to route again, $removed cells removed"
+foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+
+# route the touched nets
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+check_antennas
+
+# fill and connect
+filler_placement $::env(FILL_CELLS)
+global_connect
+estimate_parasitics -global_routing
+jfp_eco_report "after repair, before extraction"
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
