@@ -2,6 +2,8 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
+# Python with the klayout module, for the layout pictures
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 export FLOW_HOME
 
 BUILD := build/flow
@@ -120,7 +122,7 @@ $(BUILD)/$(1)/gds.done: $(BUILD)/$(1)/final.done
 	$$(call run,$(1),do-gds,gds)
 	@touch $$@
 
-.PHONY: synth-$(2) place-$(2) cts-$(2) route-$(2) gds-$(2) check-floorplan-$(2) picture-$(2) signoff-$(2)
+.PHONY: layout-picture-$(2) synth-$(2) place-$(2) cts-$(2) route-$(2) gds-$(2) check-floorplan-$(2) picture-$(2) signoff-$(2)
 synth-$(2): $(BUILD)/$(1)/synth.done
 floorplan-$(2): $(BUILD)/$(1)/floorplan.done
 place-$(2): $(BUILD)/$(1)/place.done
@@ -135,6 +137,12 @@ check-floorplan-$(2): $(BUILD)/$(1)/place.done
 picture-$(2): $(BUILD)/$(1)/place.done
 	$$(call run,$(1),-f $(CURDIR)/flow/picture.mk jfp-picture,picture)
 	@echo "$(1): picture in $(BUILD)/pictures/$(1).png"
+
+# The routed level's picture is drawn from its GDS, with the routing layers alone.
+layout-picture-$(2): $(BUILD)/$(1)/gds.done
+	@mkdir -p build/pictures
+	$(KLAYOUT_PYTHON) flow/scripts/layout_picture.py $(BUILD)/results/asap7/$(1)/base/6_final.gds \
+		build/pictures/$(1)_routed.png $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp 600
 
 signoff-$(2): $(BUILD)/$(1)/gds.done
 	@mkdir -p build/signoff
@@ -152,7 +160,7 @@ TILE_ABSTRACT_SOURCE ?= 6_final
 TILE_RESULTS = $(BUILD)/results/asap7/jfp_tile/base
 
 $(BUILD)/jfp_tile/abstract.inputs: $(BUILD)/jfp_tile/final.done FORCE
-	$(call stamp,cat $(BUILD)/jfp_tile/route.inputs; sha256sum flow/scripts/sink_latency.tcl; echo $(TILE_ABSTRACT_SOURCE) slow fast typical)
+	$(call stamp,cat $(BUILD)/jfp_tile/final.inputs; sha256sum flow/scripts/sink_latency.tcl; echo $(TILE_ABSTRACT_SOURCE) slow fast typical)
 
 # The views are written from a copy of the database whose constraints leave out the clock port's driving cell.
 TILE_VIEW_SOURCE = $(TILE_ABSTRACT_SOURCE)_view
