@@ -218,4 +218,5 @@ clean-flow:
 
 # verification and CI targets
 include tests/tests.mk
--include scripts/signoff/flat.mk scripts/signoff/layout.mk scripts/scan/scan.mk
+include scripts/signoff/flat.mk scripts/signoff/layout.mk
+-include scripts/scan/scan.mk

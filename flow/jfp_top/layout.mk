@@ -7,6 +7,9 @@ export CORE_ASPECT_RATIO = 1.2
 export JFP_SPINE_UTILIZATION = 52
 export JFP_TILE_CHANNEL = 12.0
 export JFP_CLOCK_ROUTE_WIDTH = 5.0
+# Two queues stacked at one column leave the spine's lower layers a gap of a few microns to route across, so the
+# south tiles' queues stand outward of the north tiles' ones.
+export JFP_QUEUES_STACKED = 0
 export POST_TAPCELL_TCL = $(JFP_SCRIPTS)/rows_jfp_top.tcl
 
 # scan

@@ -3,8 +3,8 @@
 # Tiles: NW R0, NE MY, SW MX, SE R180 at the die's corners, so the spine links cross the spine straight and the
 # row link crosses its channel straight. They are placed by odb, because the rows stop up to a site or a row short
 # of the die edge and place_macro keeps macros inside the rows. The outlines keep their pins on the tracks. Descriptor queues: each against the spine edge of the tile it feeds,
-# centred below or above that tile's ray_in pins. Where the spine is too short for two queues one above the
-# other, the south tile's queue moves outward by its width. Sum banks: two facing pairs (MY, R0) in the middle of
+# centred below or above that tile's ray_in pins. Unless they are to be stacked, and the spine is tall enough, the
+# south tile's queue moves outward by its width. Sum banks: two facing pairs (MY, R0) in the middle of
 # the spine, either side of the clock route. The clock route (south channel up to the spine centre) is kept free
 # of cells by a placement blockage.
 
@@ -65,7 +65,7 @@ if {[dict size $queues] != 4} { utl::error FLW 963 "top macros: found [dict size
 set queue_master [[dict get $queues 0] getMaster]
 set queue_width [micron [$queue_master getWidth]]
 set queue_height [micron [$queue_master getHeight]]
-set stacked [expr {2 * $queue_height + 2.0 <= $spine_top - $spine_bottom}]
+set stacked [expr {$::env(JFP_QUEUES_STACKED) && 2 * $queue_height + 2.0 <= $spine_top - $spine_bottom}]
 foreach {name place} $tiles {
     lassign $place orient across up index
     set x [expr {$across eq "west" ? $ray_centre : $die_width - $ray_centre}]

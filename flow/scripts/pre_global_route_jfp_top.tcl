@@ -18,3 +18,7 @@ foreach inst [$block getInsts] {
     }
     puts [format "top routing: M6 and M7 closed over %s from %.1f %.1f to %.1f %.1f" [$inst getName] $left $bottom $right $top]
 }
+
+# The spine routes its tiles' buses across its macros, and the platform's derating of 25% on every layer left it
+# short of horizontal tracks. It is lowered to 10% at the top.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.10

@@ -1,0 +1,4 @@
+# Netlist of a stitched database
+
+read_db $::env(SCAN_DATABASE)
+write_verilog $::env(SCAN_NETLIST)

@@ -1,0 +1,363 @@
+# Jackfruit-FP flat timing
+
+# Take a setting from FLAT_<NAME> in the environment or from a Tcl variable flat_<name>.
+proc setting {name {default ""}} {
+    set variable flat_[string tolower $name]
+    if {[info exists ::$variable]} { return [set ::$variable] }
+    if {[info exists ::env(FLAT_$name)] && $::env(FLAT_$name) ne ""} { return $::env(FLAT_$name) }
+    if {$default eq ""} { error "flat: FLAT_$name is not set" }
+    return $default
+}
+
+set root [file normalize [file join [file dirname [info script]] .. ..]]
+set results [setting RESULTS $root/build/flow/results/asap7]
+set corner [setting CORNER slow]
+set mode [setting MODE func]
+set top_netlist [setting TOP_NETLIST $results/jfp_top/base/6_final.v]
+set top_spef [setting TOP_SPEF $results/jfp_top/base/6_final.spef]
+set tile_netlist [setting TILE_NETLIST $results/jfp_tile/base/6_final.v]
+set tile_spef [setting TILE_SPEF $results/jfp_tile/base/6_final.spef]
+set sdc $root/constraints/jfp_top.$mode.sdc
+set figures [setting OUT $root/build/flat/$corner/$mode/figures.txt]
+set unannotated_limit [setting UNANNOTATED_LIMIT 4]
+set tiles {sw nw ne se}
+
+set started [clock seconds]
+proc progress {text} {
+    puts "flat: $::corner $::mode: $text ([expr {[clock seconds] - $::started}] s)"
+    flush stdout
+}
+
+# check the inputs
+if {$corner ni {slow fast}} { error "flat: corner '$corner' is neither slow nor fast" }
+if {![info exists ::env(FLOW_HOME)]} { error "flat: FLOW_HOME is not set" }
+set cell_views [setting LIBERTY]
+set macro_views {}
+foreach macro {fakeram7_256x32 fakeram7_64x256 fakeram_256x128} {
+    lappend macro_views $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/$macro.lib
+}
+foreach file [concat $cell_views $macro_views $top_netlist $top_spef $tile_netlist $tile_spef $sdc] {
+    if {![file readable $file]} { error "flat: $file is missing" }
+}
+
+# The standard-cell views must be the corner's own and cover all three threshold voltages.
+set process [dict get {slow SS fast FF} $corner]
+foreach view $cell_views {
+    if {![string match *_${process}_* [file tail $view]]} { error "flat: $view is no $corner view" }
+}
+foreach vt {RVT LVT SLVT} {
+    if {[lsearch -glob $cell_views *_${vt}_*] < 0} { error "flat: the $corner views have no $vt library" }
+}
+
+# read the views
+progress "reading [llength $cell_views] cell views and [llength $macro_views] macro views"
+foreach view [concat $cell_views $macro_views] { read_liberty $view }
+
+# link both levels
+progress "reading $top_netlist and $tile_netlist"
+read_verilog $top_netlist
+read_verilog $tile_netlist
+link_design jfp_top
+
+foreach tile $tiles {
+    set instance [get_cells -quiet u_tile_$tile]
+    if {$instance eq "" || [$instance is_leaf]} { error "flat: u_tile_$tile is not linked to the tile's netlist" }
+}
+
+# Each leaf instance without a Liberty cell is a black box; the final netlists carry no physical-only cells.
+set black_boxes {}
+foreach instance [get_cells -hierarchical *] {
+    if {[$instance is_leaf] && [$instance liberty_cell] eq "NULL"} { lappend black_boxes [get_full_name $instance] }
+}
+if {[llength $black_boxes]} {
+    error "flat: [llength $black_boxes] black boxes after linking, such as [lrange $black_boxes 0 4]"
+}
+
+# read the parasitics
+progress "reading $top_spef"
+read_spef $top_spef
+foreach tile $tiles {
+    progress "reading $tile_spef into u_tile_$tile"
+    read_spef -path u_tile_$tile $tile_spef
+}
+
+# check the annotation
+# A driver without loads (a dummy clock load, an unused macro output or input port) has no net to extract, so
+# only drivers with loads count. A partly annotated driver counts as unannotated; its loads, listed below it with
+# a deeper indent, are skipped.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set unannotated {}
+set unannotated_inside {}
+foreach line [split $annotation \n] {
+    if {![regexp {^ (\S+)$} $line -> name]} continue
+    set port [get_ports -quiet $name]
+    if {$port ne ""} {
+        set pin [sta::get_port_pin $port]
+    } else {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} { error "flat: can't find '$name' from the annotation report" }
+    }
+    set loads 0
+    set connected [$pin connected_pin_iterator]
+    while {[$connected has_next]} {
+        set other [$connected next]
+        if {[$other is_load] && ([$other is_leaf] || [$other is_top_level_port])} { incr loads }
+    }
+    $connected finish
+    if {!$loads} continue
+    lappend unannotated $name
+    if {$port eq ""} { lappend unannotated_inside $name }
+}
+progress "[llength $unannotated] loaded nets without parasitics"
+if {[llength $unannotated_inside] || [llength $unannotated] > $unannotated_limit} {
+    error "flat: [llength $unannotated] loaded nets have no parasitics, [llength $unannotated_inside] of them inside\
+        (at most $unannotated_limit input ports may have none): [lrange $unannotated 0 9]"
+}
+
+# read the constraints
+# The port budgets count from the mean clock arrival, which the SDC measures only on a built tree.
+progress "reading $sdc"
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# clock the gated registers in shift mode
+# With SE held at 1, OpenSTA disables the clock gate's rising CLK to GCLK arc and leaves every register behind it
+# unclocked. Each gate's output gets a generated clock that follows its input, which is what the gate passes
+# while scan_en is 1.
+if {$mode eq "shift"} {
+    set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+    foreach gate $gates {
+        set name [get_full_name $gate]
+        create_generated_clock -name gated_[regsub -all {[^A-Za-z0-9_]} $name _] -divide_by 1 \
+            -source [get_pins $name/CLK] [get_pins $name/GCLK]
+    }
+    set_propagated_clock [all_clocks]
+    progress "[llength $gates] clock gates given a generated clock for shift"
+}
+
+# derate the tile banks
+# The top's constraints derate only the top's own macros. The tile's banks also have only a typical view, so
+# they take the same 10% as in the tile's own constraints.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x32]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x32]
+
+# sort the instances by level
+foreach level [concat top $tiles] { set cells($level) {} }
+foreach instance [get_cells -hierarchical *] {
+    if {![$instance is_leaf]} continue
+    if {[regexp {^u_tile_(sw|nw|ne|se)/} [get_full_name $instance] -> tile]} {
+        lappend cells($tile) $instance
+    } else {
+        lappend cells(top) $instance
+    }
+}
+set from_spine [concat $cells(top) [all_inputs]]
+set to_spine [concat $cells(top) [all_outputs]]
+set tile_cells [concat $cells(sw) $cells(nw) $cells(ne) $cells(se)]
+
+proc ps {value} { return [format %.2f $value] }
+
+# Return the worst path's slack and pins, read at once because the next search deletes the path ends.
+proc worst_path {delay args} {
+    set ends [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1 -sort_by_slack {*}$args]
+    if {![llength $ends]} { return {} }
+    set end [lindex $ends 0]
+    return [list [ps [expr {[$end slack] * 1e12}]] [get_full_name [[[$end path] start_path] pin]] \
+        [get_full_name [$end pin]]]
+}
+
+# time the links
+# Each link is named by its direction, from the sending tile to the receiving one, and takes in every pin that
+# the sender drives into the receiver, ready included. The links are searched with -through and not as path
+# groups, because this OpenSTA puts a path into a group by -from and -to alone and ignores the group's -through.
+set links {
+    sw nw {spine_in_valid spine_in_data* spine_out_ready}
+    nw sw {spine_in_valid spine_in_data* spine_out_ready}
+    ne se {spine_in_valid spine_in_data* spine_out_ready}
+    se ne {spine_in_valid spine_in_data* spine_out_ready}
+    nw ne {row_in_valid row_in_data* row_out_ready}
+    ne nw {row_in_valid row_in_data* row_out_ready}
+}
+set worst {}
+set directions {}
+foreach {from to ports} $links {
+    set pins {}
+    foreach port $ports { lappend pins {*}[get_pins u_tile_$to/$port] }
+    if {[llength $pins] != 194} { error "flat: u_tile_$to has [llength $pins] link pins from $from, not 194" }
+    progress "timing the link $from->$to"
+    foreach check {setup hold} delay {max min} {
+        dict set worst link_${from}_$to $check [worst_path $delay -from $cells($from) -through $pins -to $cells($to)]
+    }
+    lappend directions ${from}_$to
+}
+
+# group the other paths
+# A path may fall in several groups, and each group's worst path is found on its own.
+group_path -name top -from $from_spine -to $to_spine
+group_path -name tile_to_spine -from $tile_cells -to $to_spine
+group_path -name spine_to_tile -from $from_spine -to $tile_cells
+foreach tile $tiles {
+    group_path -name inside -from $cells($tile) -to $cells($tile)
+}
+set groups {top inside tile_to_spine spine_to_tile}
+foreach from $tiles {
+    foreach to $tiles {
+        if {$from eq $to} continue
+        if {"${from}_$to" in $directions} {
+            group_path -name tiles_${from}_$to -from $cells($from) -to $cells($to)
+            lappend groups tiles_${from}_$to
+        } else {
+            group_path -name tiles_other -from $cells($from) -to $cells($to)
+        }
+    }
+}
+lappend groups tiles_other
+
+# time the design
+progress "timing every path"
+foreach check {setup hold} delay {max min} {
+    set path [worst_path $delay]
+    if {![llength $path]} { error "flat: no $check paths at all" }
+    dict set worst all $check $path
+    progress "worst $check slack [lindex $path 0] ps"
+    foreach group $groups {
+        dict set worst $group $check [worst_path $delay -path_group $group]
+    }
+}
+progress "paths timed"
+set groups {all top inside tile_to_spine spine_to_tile}
+foreach direction $directions { lappend groups link_$direction tiles_$direction }
+lappend groups tiles_other
+
+# measure the clock arrivals
+# A sink is the active clock pin of a register or macro. The arrivals are those of the pin's own active edge.
+proc active_edge {pin} {
+    set edges [[lindex [$pin vertices] 0] out_edge_iterator]
+    set edge_name ""
+    while {[$edges has_next]} {
+        set edge [$edges next]
+        if {[$edge role] in {setup "Reg Clk to Q" "Latch En to Q"}} {
+            set edge_name [[lindex [$edge timing_arcs] 0] from_edge_name]
+            break
+        }
+    }
+    $edges finish
+    if {$edge_name eq ""} { error "flat: [get_full_name $pin] has no clocked arc" }
+    return $edge_name
+}
+
+proc arrived {time} { return [expr {[string is double -strict $time] && abs($time) < 1e6}] }
+
+# A sink that the clock never reaches, with its active edge blocked, is listed apart as unclocked.
+proc sink_rows {clock} {
+    set rows {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set name [get_full_name $pin]
+        set level top
+        regexp {^(u_tile_(?:sw|nw|ne|se))/} $name -> level
+        set kind [expr {[get_property [[$pin instance] liberty_cell] is_memory] ? "macro" : "register"}]
+        set edge [active_edge $pin]
+        set late [get_property $pin arrival_max_$edge]
+        set early [get_property $pin arrival_min_$edge]
+        if {[arrived $late] && [arrived $early]} {
+            lappend rows [list $level $kind [ps $late] [ps $early] $name]
+        } else {
+            lappend ::unclocked_rows [list $clock $level $kind $name]
+        }
+    }
+    return $rows
+}
+
+progress "measuring the clock sinks"
+set unclocked_rows {}
+set clk_rows [sink_rows clk]
+set hclk_rows [sink_rows hclk]
+if {[llength $unclocked_rows]} {
+    progress "[llength $unclocked_rows] clock pins get no clock edge, such as [lindex $unclocked_rows 0 3]"
+}
+set hclk_pins {}
+foreach row $hclk_rows { dict set hclk_pins [lindex $row 4] 1 }
+foreach row $clk_rows {
+    if {[dict exists $hclk_pins [lindex $row 4]]} { error "flat: [lindex $row 4] is clocked by both clk and hclk" }
+}
+
+# Each tap is measured at the earliest of the tile's own loads on its clk net, which adds only the short wire
+# from the pin to that load. Hierarchical pins carry no arrival of their own.
+set tap_rows {}
+foreach tile $tiles {
+    set net [get_nets -quiet u_tile_$tile/clk]
+    if {$net eq ""} { error "flat: u_tile_$tile has no clk net" }
+    set best {}
+    foreach pin [get_pins -quiet -of_objects $net] {
+        if {![$pin is_leaf] || ![$pin is_load]} continue
+        set late [get_property $pin arrival_max_rise]
+        if {![llength $best] || $late < [lindex $best 0]} {
+            set best [list $late [get_property $pin arrival_min_rise] [get_full_name $pin]]
+        }
+    }
+    if {![llength $best]} { error "flat: u_tile_$tile/clk drives no cell inside the tile" }
+    lassign $best late early name
+    if {![arrived $late] || ![arrived $early]} { error "flat: clk does not reach $name" }
+    lappend tap_rows [list u_tile_$tile/clk [ps $late] [ps $early] $name]
+}
+
+# write the figures
+set temporary $figures.partial
+file mkdir [file dirname $figures]
+set out [open $temporary w]
+puts $out "# jfp_top flat timing figures, $corner corner, $mode mode"
+puts $out "\[run\]"
+puts $out "corner $corner"
+puts $out "mode $mode"
+puts $out "clk_period_ps [ps [get_property [get_clocks clk] period]]"
+puts $out "hclk_period_ps [ps [get_property [get_clocks hclk] period]]"
+puts $out "top_netlist $top_netlist"
+puts $out "top_spef $top_spef"
+puts $out "tile_netlist $tile_netlist"
+puts $out "tile_spef $tile_spef"
+puts $out "sdc $sdc"
+puts $out "cell_views [llength $cell_views]"
+puts $out "black_boxes [llength $black_boxes]"
+puts $out "unannotated_nets [llength $unannotated]"
+puts $out "unclocked_sinks [llength $unclocked_rows]"
+puts $out "seconds [expr {[clock seconds] - $started}]"
+
+puts $out "\[slack\]"
+puts $out "# group setup_ps hold_ps"
+foreach group $groups {
+    set values {}
+    foreach check {setup hold} {
+        set path [dict get $worst $group $check]
+        if {[llength $path]} { lappend values [lindex $path 0] } else { lappend values none }
+    }
+    puts $out "$group [join $values]"
+}
+
+puts $out "\[paths\]"
+puts $out "# group check slack_ps startpoint endpoint"
+foreach group $groups {
+    foreach check {setup hold} {
+        set path [dict get $worst $group $check]
+        if {[llength $path]} { puts $out "$group $check [join $path]" }
+    }
+}
+
+puts $out "\[taps\]"
+puts $out "# pin late_ps early_ps measured_at"
+foreach row $tap_rows { puts $out [join $row] }
+
+foreach {section rows} [list clk_sinks $clk_rows hclk_sinks $hclk_rows] {
+    puts $out "\[$section\]"
+    puts $out "# level kind late_ps early_ps pin"
+    foreach row $rows { puts $out [join $row] }
+}
+puts $out "\[unclocked_sinks\]"
+puts $out "# clock level kind pin"
+foreach row $unclocked_rows { puts $out [join $row] }
+puts $out "\[end\]"
+close $out
+file rename -force $temporary $figures
+progress "[llength $clk_rows] clk sinks, [llength $hclk_rows] hclk sinks, figures in $figures"
