@@ -60,6 +60,8 @@ PLACE_SCRIPTS := flow/scripts/post_global_place.tcl flow/scripts/post_detail_pla
 CTS_SCRIPTS = flow/backend.mk $(wildcard flow/$(1)/backend.mk) flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl \
 	flow/scripts/hang_macro_clocks.tcl $(wildcard flow/scripts/*_cts_$(1).tcl flow/scripts/htree_$(1).tcl flow/scripts/balance_$(1).tcl)
 ECO_SCRIPTS := flow/eco.mk flow/scripts/eco.tcl
+ECO_jfp_tile := 1
+ECO_jfp_top :=
 # Route scripts named after a level serve that level alone.
 ROUTE_SCRIPTS = $(filter-out $(foreach level,$(filter-out $(1),$(LEVELS)),%_$(level).tcl), \
 	$(wildcard flow/scripts/*route*.tcl flow/scripts/*fill*.tcl))
@@ -109,13 +111,14 @@ $(BUILD)/$(1)/route.done: $(BUILD)/$(1)/route.inputs
 	@touch $$@
 
 # The final stage repairs the routed level with its extracted parasitics, then reports and writes it again.
+# A level whose routing is left with violations skips the repair, whose router would try to clear them all.
 $(BUILD)/$(1)/final.inputs: $(BUILD)/$(1)/route.done FORCE
-	$$(call stamp,cat $(BUILD)/$(1)/route.inputs; sha256sum $(ECO_SCRIPTS))
+	$$(call stamp,cat $(BUILD)/$(1)/route.inputs; sha256sum $(ECO_SCRIPTS)$(if $(ECO_$(1)),,; echo no post-route repair))
 
 $(BUILD)/$(1)/final.done: $(BUILD)/$(1)/final.inputs
 	$$(call run,$(1),do-finish,final)
-	$$(call run,$(1),-f $(CURDIR)/flow/eco.mk jfp-eco,eco)
-	$$(call run,$(1),do-6_report,eco_report)
+	$(if $(ECO_$(1)),$$(call run,$(1),-f $(CURDIR)/flow/eco.mk jfp-eco,eco))
+	$(if $(ECO_$(1)),$$(call run,$(1),do-6_report,eco_report))
 	@touch $$@
 
 $(BUILD)/$(1)/gds.done: $(BUILD)/$(1)/final.done
@@ -197,7 +200,8 @@ $(BUILD)/jfp_top/floorplan.inputs: $(BUILD)/jfp_tile/abstract.done
 
 # sign-off
 # The tile's whole run comes first, since the top's run checks it. The project's own checks follow both runs, and
-# the target fails after all have run if any of them failed.
+# the target fails after all have run if any of them failed. The clock hand-off document and the layout pictures
+# are written from the same run.
 SIGNOFF ?= signoff
 SIGNOFF_ARGS ?=
 OWN_CHECKS ?= flat-timing layout-figures scan-flush xcheck
@@ -208,6 +212,7 @@ signoff: gds-tile gds-top
 	$(MAKE) --no-print-directory signoff-tile || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	$(MAKE) --no-print-directory clock-report layout-picture-tile layout-picture-top || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a run or an own check failed"; exit 1; fi; echo "signoff: every run and check passed"
 
 own-checks: $(OWN_CHECKS)

@@ -19,6 +19,15 @@ First top                  top      global     -528        -1,473    n/a        
 Port bounds fixed, scan    top      detailed   -38.9       -38.9     n/a        n/a    22,037 cells,        top-placement.rst
 stitched                            placement                                          296.8 x 339.2 um,
                                                                                        spine 53.1%
+Routed tile, before repair tile     sign-off   -27.3       -262      +6.1       clean  42,856 cells,        tile-route.rst
+                                    (SS, FF)                                           6,479 um² of cells
+Routed tile, repaired      tile     sign-off   +1.1        0         -18.0      clean  42,856 cells,        tile-route.rst
+                                    (SS, FF)                                           142.6 x 121.0 um
+Top, stacked queues        top      global     n/a         n/a       n/a        n/a    overflow 49,280      top-route.rst
+                                    route                                              (initial)
+Top, queues offset, 10%    top      global     -5.9        n/a       +15.0      n/a    overflow 1,936       top-route.rst
+derating                            route      (tree)                (tree)            after 10 rounds
 ========================== ======== ========== =========== ========= ========== ====== ==================== ==========================
 
-No run has reached global routing, so there are no overflow or DRC figures yet.
+From the routed tile on, slack and hold come from ``signoff run`` (SS for setup, FF for hold, extracted
+parasitics), and DRC is the kit's deck on the GDS. The top's global-route rows give the tree stage's slack.

@@ -12,6 +12,10 @@ export JFP_CLOCK_BALANCE_TCL = $(JFP_SCRIPTS)/balance_jfp_top.tcl
 export JFP_TILE_LATENCY_FILE = $(WORK_HOME)/jfp_tile/abstract/jfp_tile_latency.txt
 
 # routing
+# The spine's global route does not reach zero overflow along the tiles' pin edges, so it ends after ten rounds of
+# rerouting and the detailed router after eight iterations, leaving what remains as listed violations.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+export DETAILED_ROUTE_END_ITERATION = 8
 export PRE_GLOBAL_ROUTE_TCL = $(JFP_SCRIPTS)/pre_global_route_jfp_top.tcl
 
 # GDS

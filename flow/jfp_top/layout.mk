@@ -4,7 +4,9 @@
 # The die is sized from the tile outline and the spine's own cells and macros at 52%.
 export CORE_UTILIZATION = 30
 export CORE_ASPECT_RATIO = 1.2
-export JFP_SPINE_UTILIZATION = 52
+# The outline is sized from the netlist before the floorplan adds port buffers and tie cells, which took the first
+# runs' starting utilization to 53.1% against the 52% that the specification fixes. It aims a point lower.
+export JFP_SPINE_UTILIZATION = 51
 export JFP_TILE_CHANNEL = 12.0
 export JFP_CLOCK_ROUTE_WIDTH = 5.0
 # Two queues stacked at one column leave the spine's lower layers a gap of a few microns to route across, so the
