@@ -64,7 +64,7 @@ ECO_jfp_tile := 1
 ECO_jfp_top :=
 # Route scripts named after a level serve that level alone.
 ROUTE_SCRIPTS = $(filter-out $(foreach level,$(filter-out $(1),$(LEVELS)),%_$(level).tcl), \
-	$(wildcard flow/scripts/*route*.tcl flow/scripts/*fill*.tcl))
+	$(wildcard flow/scripts/*route*.tcl flow/scripts/*fill*.tcl) $(if $(wildcard flow/scripts/global_route_$(1).tcl),flow/route.mk))
 rtl_files = $(shell tclsh scripts/flow/read_filelist.tcl files $(1) || echo MISSING_FILE_LIST)
 
 # level rules
@@ -106,8 +106,10 @@ $(BUILD)/$(1)/cts.done: $(BUILD)/$(1)/cts.inputs
 $(BUILD)/$(1)/route.inputs: $(BUILD)/$(1)/cts.done FORCE
 	$$(call stamp,cat $(BUILD)/$(1)/cts.inputs; sha256sum $(call ROUTE_SCRIPTS,$(1)) </dev/null)
 
+# A level with a global-route script of its own uses it in place of the stock stage.
 $(BUILD)/$(1)/route.done: $(BUILD)/$(1)/route.inputs
-	$$(call run,$(1),do-route,route)
+	$(if $(wildcard flow/scripts/global_route_$(1).tcl),$$(call run,$(1),-f $(CURDIR)/flow/route.mk jfp-global-route,global_route))
+	$$(call run,$(1),$(if $(wildcard flow/scripts/global_route_$(1).tcl),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,do-route),route)
 	@touch $$@
 
 # The final stage repairs the routed level with its extracted parasitics, then reports and writes it again.

@@ -28,7 +28,7 @@ R5  high     A core reset mid-burst leaves beats in the       rst_n resets the f
              fabric that shift later responses; a START       and each synchronized reset clears the other
              acknowledge cut by a reset restarts the job.     domain's half of every crossing.
 R6  high     The top's macro inputs need 55 ps of hold, and   Macros may lead the flops by up to 30 ps, and    Hold-buffer area per level from the
-             the stock hold buffer would need about five a    hold repair uses the HB delay cells.             routed runs (not yet run)
+             the stock hold buffer would need about five a    hold repair uses the HB delay cells.             routed runs (``layout-figures``)
              pin, 20% of the top's cell area.
 R7  medium   A job's last update to a word is followed by a   Forwarding only when the previous update read    ``refill`` (bp_word_a then
              refill and the next job's update to the same     exactly two cycles earlier, with a valid bit     bp_word_b); ``reset_core``
@@ -38,9 +38,9 @@ R8  medium   Backprojection issues on even cycles, so a       Snapshots are take
              window of 2,001 cycles gives 499 samples per     two-cycle issue period.                          figure at several snapshot phases
              1,000 cycles with no sample lost.
 R9  medium   A macro lead of 60 ps with 25 ps of tap spread   Macro lead at most 30 ps; scatter add cycle      Skew and insertion script on the
-             and flop spread exceeds the 100 ps skew limit.   budgeted at 750 ps.                              routed design (not yet run)
-R10 medium   Link budgets of 250 + 450 + 200 ps leave 7.5 ps, Tile output 250, top wire 350, tile input 200    Flat timing of both levels (not
-             before 35 ps of OCV and 25 ps of tap spread.     ps, with the clock terms in the budget.          yet run); the tile's port budgets
+             and flop spread exceeds the 100 ps skew limit.   budgeted at 750 ps.                              routed design (``flat-timing``)
+R10 medium   Link budgets of 250 + 450 + 200 ps leave 7.5 ps, Tile output 250, top wire 350, tile input 200    Flat timing of both levels
+             before 35 ps of OCV and 25 ps of tap spread.     ps, with the clock terms in the budget.          (``flat-timing``); the tile's port budgets
 R11 medium   Scan pins on the tiles' outer edges cannot be    Scan ports on the spine edge.                    Floorplan check script (pin sides)
              reached, since the outer edges are die edges.
 S1  high     With valid and ready both registered at a port,  Every valid/ready port uses a ready latency of   ``stalls`` (random stalls on every

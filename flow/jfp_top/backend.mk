@@ -13,9 +13,10 @@ export JFP_TILE_LATENCY_FILE = $(WORK_HOME)/jfp_tile/abstract/jfp_tile_latency.t
 
 # routing
 # The spine's global route does not reach zero overflow along the tiles' pin edges, so it ends after ten rounds of
-# rerouting and the detailed router after eight iterations, leaving what remains as listed violations.
+# rerouting with the overflow allowed (global_route_jfp_top.tcl), and the detailed router after three iterations,
+# leaving what remains as listed violations.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
-export DETAILED_ROUTE_END_ITERATION = 8
+export DETAILED_ROUTE_END_ITERATION = 3
 export PRE_GLOBAL_ROUTE_TCL = $(JFP_SCRIPTS)/pre_global_route_jfp_top.tcl
 
 # GDS
