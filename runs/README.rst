@@ -27,6 +27,8 @@ Top, stacked queues        top      global     n/a         n/a       n/a        
                                     route                                              (initial)
 Top, queues offset, 10%    top      global     -5.9        n/a       +15.0      n/a    overflow 1,936       top-route.rst
 derating                            route      (tree)                (tree)            after 10 rounds
+Top, three routing         top      sign-off   -167.2      -3,103    -7.4       7,487  22,126 cells,        top-route.rst
+iterations                          (SS, FF)                                           296.8 x 341.4 um
 ========================== ======== ========== =========== ========= ========== ====== ==================== ==========================
 
 From the routed tile on, slack and hold come from ``signoff run`` (SS for setup, FF for hold, extracted

@@ -1,8 +1,8 @@
 Tile clock tree, routing and sign-off
 =====================================
 
-The tile was taken from its placed database (commit ``7d1a70f`` placement, RAY_SLOTS 4) through the clock tree,
-routing, the post-route repair and GDS, and then through a whole ``signoff run``.
+The tile (RAY_SLOTS 4) was taken from its placed database through the clock tree, routing, the post-route repair
+and GDS, and then through a whole ``signoff run``.
 
 Clock tree
 ----------

@@ -48,4 +48,58 @@ off the trunk's centre net and two root nets, the overflow was 1,936:
 Detailed routing
 ----------------
 
-DETAILED_ROUTE_RESULT
+Detailed routing had a budget of eight iterations at first. The second iteration alone took 13 minutes and left
+10,848 violations, so the run was stopped and started again with three (0 to 3), to leave time for the sign-off
+run. It ended after 57 minutes on 8 threads with 7,487 violations:
+
+=========== ===========
+Iteration   Violations
+=========== ===========
+0           25,951
+1           11,952
+2           10,848
+3           7,487
+=========== ===========
+
+Of the last, 2,897 are end-of-line keep-outs, 2,371 shorts, 829 metal spacings, 595 end-of-line spacings and 576
+cut spacings, along the tiles' spine edges where the global route kept its overflow. The post-route repair is
+skipped at the top, since its router would try to clear every one of them. The flow's own extraction gives a
+static drop of 2.44% on VDD and 1.20% on VSS.
+
+Sign-off
+--------
+
+The whole run (``signoff run signoff/jfp_top.toml --record``) passes 19 checks, among them ``bench``,
+``gatesim`` (18 of 18), ``equiv``, ``rtl``, ``crossings``, ``coverage``, ``sdc``, ``constrained``, ``exceptions``,
+``placement``, ``grid``, ``macros``, ``power`` (304.7 mW) and both goals (1000 and 500 samples per 1,000 cycles).
+It fails ``routing``, ``drc`` and ``lvs`` (the unfinished routing), ``slack`` (setup -54.4 ps inside, -167.2 ps on
+``ahb_hrdata``, hold -7.4 ps at FF), ``electrical`` (385 slew pins), ``clocks`` (hclk tree slew 89.8 ps at TT),
+``ir`` (3.0% on VDD), ``levels`` (the tile's own run fails) and, as before, ``mutants`` (24 of 30). Each stands in
+``signoff/pending``. ``structure`` failed on the AHB-Lite inputs that a word-only register block never reads and
+on the fixed burst length; they are now allowed with their reason, and ``--only structure`` passes.
+
+Project checks
+--------------
+
+================================== ============================== ==================================
+Check                              Figure                         Run
+================================== ============================== ==================================
+Scan flush, routed netlists        every chain of both levels     ``make scan-flush-tile``,
+                                   passes (tile 8, top 13)        ``make scan-flush-top``
+Hold-buffer area                   tile 4.15%, top 3.69%          ``make layout-figures``
+SLVT share                         tile 19.8%, top 18.0%          ``make layout-figures``
+Starting utilization               tile 53.6%, top 51.2% (spine)  ``make layout-figures``
+Insertion, south entry to a sink   389.7 ps (limit 595)           flat timing, SS, func
+Skew over all 31,274 ``clk`` sinks 72.3 ps (limit 100)            flat timing, SS, func
+Tap spread                         15.8 ps (limit 25)             flat timing, SS, func
+Neighbor hold, six link directions 92.7 ps at the least           flat timing, SS, func
+Flat setup / hold                  -167.2 / +26.0 ps              flat timing, SS, func
+================================== ============================== ==================================
+
+The flat figures come from the slow corner in functional mode only. The slow shift session did not finish its link
+searches in 20 minutes (the clock gates' generated clocks make them far longer) and was stopped, so the judge,
+which needs all four sessions, has not passed. The fast corner in functional mode ran alone afterwards: hold
+-7.4 ps in the top, +13.5 ps inside the tiles (the tile alone reads -18.0 ps, with its port budgets in place of
+the real drivers), neighbor hold 28.0 ps at the least, skew 72.8 ps and tap spread 14.9 ps. Neither shift session
+has finished. The east taps come 15.8 ps after the west ones,
+since the router took the double-width rule off the trunk's centre net.

@@ -133,3 +133,14 @@ scheme = "qualified"
 from = ["u_tile_ne.status_cycles", "u_tile_ne.status_samples", "u_tile_nw.status_cycles", "u_tile_nw.status_samples", "u_tile_se.status_cycles", "u_tile_se.status_samples", "u_tile_sw.status_cycles", "u_tile_sw.status_samples"]
 to = ["u_ahb_registers.counters"]
 reason = "tile counters are held after a snapshot, and hclk takes them on the synchronized snapshot acknowledge"
+
+# ports that the function does not need
+[[allow]]
+what = "unread_input"
+names = ["ahb_hmastlock", "ahb_haddr[0]", "ahb_haddr[1]", "ahb_hburst", "ahb_hprot", "ahb_htrans[0]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "the register block takes word transfers only, treats NONSEQ and SEQ alike, needs no burst, protection or lock information, and its widest register holds 27 bits"
+
+[[allow]]
+what = "constant_output"
+names = ["mwr_req_len"]
+reason = "every result write is a burst of 256 beats, so the length is always 255"

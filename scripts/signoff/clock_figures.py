@@ -169,10 +169,10 @@ def read_figures(path):
     return figures
 
 
-def load_figures(folder, files):
+def load_figures(folder, files, modes=MODES):
     """Read the figures of every corner and mode, from the files given or from the build folder."""
     if not files:
-        files = [os.path.join(folder, corner, mode, "figures.txt") for corner in CORNERS for mode in MODES]
+        files = [os.path.join(folder, corner, mode, "figures.txt") for corner in CORNERS for mode in modes]
     found = {}
     for path in files:
         figures = read_figures(path)
@@ -181,7 +181,7 @@ def load_figures(folder, files):
             raise FigureError(f"{path} and {found[key]['path']} are both {key[0]} {key[1]}")
         found[key] = figures
     for corner in CORNERS:
-        for mode in MODES:
+        for mode in modes:
             if (corner, mode) not in found:
                 raise FigureError(f"no figures for the {corner} corner in {mode} mode")
     return found

@@ -111,11 +111,14 @@ def write_report(found, out):
     rows.append(row)
     lines.append(table(header, rows))
     lines.append("")
-    difference = max(abs(found[(corner, "func")]["taps"][pin][side] - found[(corner, "shift")]["taps"][pin][side])
-                     for corner in CORNERS for pin in found[(corner, "func")]["taps"] for side in ("late", "early"))
-    if difference < 0.05:
+    if "shift" not in MODES:
+        lines.append("The shift mode was not timed for this document.")
+    elif max(abs(found[(corner, "func")]["taps"][pin][side] - found[(corner, "shift")]["taps"][pin][side])
+             for corner in CORNERS for pin in found[(corner, "func")]["taps"] for side in ("late", "early")) < 0.05:
         lines.append("The shift mode gives the same arrivals.")
     else:
+        difference = max(abs(found[(corner, "func")]["taps"][pin][side] - found[(corner, "shift")]["taps"][pin][side])
+                         for corner in CORNERS for pin in found[(corner, "func")]["taps"] for side in ("late", "early"))
         lines.append(f"The shift mode differs from these arrivals by up to {ps(difference)} ps.")
     lines.append("")
 
@@ -166,13 +169,16 @@ def write_report(found, out):
 
 
 def main():
+    global MODES
     parser = argparse.ArgumentParser(description="Write the clock hand-off document from the flat figures.")
     parser.add_argument("files", nargs="*", help="figures files (default: every corner and mode under --dir)")
     parser.add_argument("--dir", default="build/flat", help="folder with CORNER/MODE/figures.txt")
     parser.add_argument("--out", default="doc/clock_handoff.rst", help="document to write")
+    parser.add_argument("--modes", default=",".join(MODES), help="modes to report, where not all were timed")
     args = parser.parse_args()
+    MODES = tuple(args.modes.split(","))
     try:
-        failures = write_report(load_figures(args.dir, args.files), args.out)
+        failures = write_report(load_figures(args.dir, args.files, MODES), args.out)
     except FigureError as error:
         print(f"clock report: {error}")
         return 2
