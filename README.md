@@ -133,5 +133,5 @@ Every item that the sign-off tool fails stands in `signoff/pending` with its fig
 - With this top, no ray can reach a tile before its brick is loaded, so the tiles' refusal of early rays is only
   exercised by the tile-level self-checks.
 
-The figures above come from commit `LANDING_COMMIT` (RTL unchanged since `d567154`); the tile's whole run and the
+The figures above come from the build of commit `67bfbb6` (RTL unchanged since `d567154`); the tile's whole run and the
 top's whole run are recorded in `runs/signoff.csv`.
