@@ -187,15 +187,18 @@ $(BUILD)/jfp_tile/abstract.done: $(BUILD)/jfp_tile/abstract.inputs
 
 .PHONY: abstract-tile
 abstract-tile: $(BUILD)/jfp_tile/abstract.done
-# The top's netlist needs only the tile's ports from its views, so where no view exists yet, one from the placed
-# tile serves its synthesis. The database is built from the netlist at the floorplan, which depends on the views of
-# the routed tile.
+# The top's netlist needs only the tile's ports from its views, so where no view exists yet, views of the placed
+# tile serve its synthesis and the early check. The database is built from the netlist at the floorplan, which
+# depends on the views of the routed tile.
 $(BUILD)/jfp_tile/abstract/jfp_tile_slow.lib: | $(BUILD)/jfp_tile/place.done
 	cp $(TILE_RESULTS)/3_place.odb $(TILE_RESULTS)/3_place_view.odb
 	grep -v '^set_driving_cell.*get_ports {\?clk}\?\]' $(TILE_RESULTS)/3_place.sdc > $(TILE_RESULTS)/3_place_view.sdc
-	$(call run,jfp_tile,do-generate_abstract ABSTRACT_SOURCE=3_place_view CORNERS=slow,abstract_placed)
+	$(call run,jfp_tile,do-generate_abstract ABSTRACT_SOURCE=3_place_view CORNERS=slow,abstract_placed_slow)
+	$(call run,jfp_tile,do-generate_abstract ABSTRACT_SOURCE=3_place_view CORNERS=fast,abstract_placed_fast)
+	$(call run,jfp_tile,do-generate_abstract ABSTRACT_SOURCE=3_place_view CORNERS=typical \
+		TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)',abstract_placed_typical)
 	@mkdir -p $(@D)
-	cp $(TILE_RESULTS)/jfp_tile.lef $(TILE_RESULTS)/jfp_tile_slow.lib $(@D)/
+	cp $(TILE_RESULTS)/jfp_tile.lef $(foreach corner,slow fast typical,$(TILE_RESULTS)/jfp_tile_$(corner).lib) $(@D)/
 
 $(BUILD)/jfp_top/synth.done: | $(BUILD)/jfp_tile/abstract/jfp_tile_slow.lib
 $(BUILD)/jfp_top/floorplan.inputs: $(BUILD)/jfp_tile/abstract.done
