@@ -5,6 +5,15 @@ if {[env_var_exists_and_non_empty JFP_SCAN_STITCH_TCL]} {
     source $::env(JFP_SCAN_STITCH_TCL)
 }
 
+# split the tie cells' fanout again
+# The floorplan gives each tie load its own tie cell, but the timing-driven placement then removes the buffers
+# behind them, so that one tie cell drove up to 189 inputs (the tile's slew misses at sign-off). Each load gets a
+# tie cell beside it again; the legaliser places them.
+foreach {tie_cell tie_port} [concat $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PORT)] {
+    set tie_library [get_name [get_property [lindex [get_lib_cell $tie_cell] 0] library]]
+    repair_tie_fanout -separation $::env(TIE_SEPARATION) $tie_library/$tie_cell/$tie_port
+}
+
 # re-read the constraints and find patterns that match nothing
 # The flow sources this file inside a procedure, so the list of misses lives in the global namespace.
 set ::unmatched_patterns {}

@@ -125,17 +125,67 @@ set_propagated_clock [all_clocks]
 
 # clock the gated registers in shift mode
 # With SE held at 1, OpenSTA disables the clock gate's rising CLK to GCLK arc and leaves every register behind it
-# unclocked. Each gate's output gets a generated clock that follows its input, which is what the gate passes
-# while scan_en is 1.
-if {$mode eq "shift"} {
-    set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
-    foreach gate $gates {
-        set name [get_full_name $gate]
-        create_generated_clock -name gated_[regsub -all {[^A-Za-z0-9_]} $name _] -divide_by 1 \
-            -source [get_pins $name/CLK] [get_pins $name/GCLK]
+# unclocked. The shift value of scan_en is therefore set on the pins that it reaches, the clock gates' SE pins
+# excepted: each gate then passes its clock, which is what it does while scan_en is 1, and the constants that
+# reach every other pin stay as they were. (Generated clocks on the gates' outputs served too, but the link
+# searches then did not end.)
+proc leaf_constants {} {
+    set values [dict create]
+    foreach instance [get_cells -hierarchical *] {
+        if {![$instance is_leaf]} continue
+        set pins [$instance pin_iterator]
+        while {[$pins has_next]} {
+            set pin [$pins next]
+            set value [sta::pin_sim_logic_value $pin]
+            if {$value in {0 1}} { dict set values [get_full_name $pin] [list $value $pin] }
+        }
+        $pins finish
     }
-    set_propagated_clock [all_clocks]
-    progress "[llength $gates] clock gates given a generated clock for shift"
+    return $values
+}
+if {$mode eq "shift"} {
+    set before [leaf_constants]
+    set held {}
+    set gate_pins {}
+    foreach instance [get_cells -hierarchical *] {
+        if {![$instance is_leaf]} continue
+        set cell [get_property $instance ref_name]
+        set pins [$instance pin_iterator]
+        while {[$pins has_next]} {
+            set pin [$pins next]
+            if {[get_property $pin lib_pin_name] ne "SE"} continue
+            if {[string match ICG* $cell]} {
+                lappend gate_pins $pin
+            } elseif {[dict exists $before [get_full_name $pin]]} {
+                lappend held $pin [lindex [dict get $before [get_full_name $pin]] 0]
+            }
+        }
+        $pins finish
+    }
+    if {![llength $gate_pins]} { error "flat: no clock gate has an SE pin" }
+    unset_case_analysis [get_ports scan_en]
+    foreach {pin value} $held { set_case_analysis $value $pin }
+    # Only the clock gates' SE pins and the buffers between scan_en and the pins held above may lose their value.
+    set after [leaf_constants]
+    set freed {}
+    set changed {}
+    dict for {name entry} $before {
+        lassign $entry value pin
+        if {[dict exists $after $name] && [lindex [dict get $after $name] 0] eq $value} continue
+        set cell [get_property [$pin instance] ref_name]
+        if {$pin in $gate_pins} {
+            lappend freed $name
+        } elseif {![regexp {^(BUF|HB)} $cell]} {
+            lappend changed "$name ($cell)"
+        }
+    }
+    if {[llength $changed]} {
+        error "flat: freeing the clock gates changed [llength $changed] other constants, such as [lrange $changed 0 4]"
+    }
+    if {[llength $freed] != [llength $gate_pins]} {
+        error "flat: [llength $freed] of [llength $gate_pins] clock gates' SE pins were freed"
+    }
+    progress "[llength $gate_pins] clock gates' SE pins freed, [expr {[llength $held] / 2}] scan enables held"
 }
 
 # derate the tile banks
