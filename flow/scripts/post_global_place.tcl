@@ -8,10 +8,21 @@ if {[env_var_exists_and_non_empty JFP_SCAN_STITCH_TCL]} {
 # split the tie cells' fanout again
 # The floorplan gives each tie load its own tie cell, but the timing-driven placement then removes the buffers
 # behind them, so that one tie cell drove up to 189 inputs (the tile's slew misses at sign-off). Each load gets a
-# tie cell beside it again; the legaliser places them.
-foreach {tie_cell tie_port} [concat $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PORT)] {
-    set tie_library [get_name [get_property [lindex [get_lib_cell $tie_cell] 0] library]]
-    repair_tie_fanout -separation $::env(TIE_SEPARATION) $tie_library/$tie_cell/$tie_port
+# tie cell beside it again; the legaliser places them. The placement stage no longer has the platform's tie
+# settings, so the tie cells are taken from the netlist.
+set tie_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![string match TIE* [$master getName]]} continue
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} {
+            set library [get_name [get_property [lindex [get_lib_cell [$master getName]] 0] library]]
+            dict set tie_pins $library/[$master getName]/[$mterm getName] 1
+        }
+    }
+}
+foreach tie_pin [dict keys $tie_pins] {
+    repair_tie_fanout -separation 0 $tie_pin
 }
 
 # re-read the constraints and find patterns that match nothing
