@@ -74,7 +74,9 @@
       "+test=reset_ahb +seed=7",
       "+test=reset_cross +seed=11",
       "+test=errors",
-      "+test=workload"
+      "+test=workload",
+      "+test=long_latency +seed=13",
+      "+test=fairness +seed=17"
     ],
     "timescale": "1ns/1ps"
   },

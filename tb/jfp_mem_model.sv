@@ -44,6 +44,7 @@ module jfp_mem_model (
   // settings
   int unsigned random_state;
   int          read_latency;
+  int          read_latency_max;
   int          read_depth;
   int          read_depth_peak;
   int          stall_chance [4];
@@ -131,6 +132,7 @@ module jfp_mem_model (
   initial begin
     random_state = 32'h2545f491;
     read_latency = 8;
+    read_latency_max = 8;
     read_depth = QUEUE_DEPTH;
     read_depth_peak = 0;
     for (int channel = 0; channel < 4; channel++) begin
@@ -165,6 +167,13 @@ module jfp_mem_model (
     if (random_state == 0)
       random_state = 1;
     read_latency = latency;
+    read_latency_max = latency;
+  endfunction
+
+  // Draw each read burst's latency between the two bounds. Bursts still answer in request order.
+  function automatic void set_read_latency(input int shortest, input int longest);
+    read_latency = shortest;
+    read_latency_max = (longest < shortest) ? shortest : longest;
   endfunction
 
   // The read port sets no limit on requests in flight, so the model can take more than the cluster may send.
@@ -401,7 +410,10 @@ module jfp_mem_model (
           fail("read request queue overflow");
         read_address.push_back(mrd_req_addr);
         read_length.push_back(mrd_req_len);
-        read_due.push_back(cycle + longint'(read_latency));
+        delay = read_latency;
+        if (read_latency_max > read_latency)
+          delay += int'(next_random() % 32'(read_latency_max - read_latency + 1));
+        read_due.push_back(cycle + longint'(delay));
         read_requests++;
         if (read_address.size() > read_depth_peak)
           read_depth_peak = read_address.size();

@@ -727,6 +727,18 @@ module jfp_top_tb;
     run_job("bp_down_z");
   endtask
 
+  // Long and varying read latency, with room for far more read bursts than the cluster keeps in flight, so
+  // that only the cluster's own bookkeeping limits them. Responses still return in request order.
+  task automatic test_long_latency();
+    memory.configure(seed, 8);
+    memory.set_read_depth(64);
+    memory.set_read_latency(600, 1800);
+    run_job("fwd_workload");
+    note($sformatf("up to %0d read bursts were in flight", memory.read_depth_peak));
+    memory.set_read_latency(100, 2400);
+    run_job("fwd_down_y");
+  endtask
+
   // Wait until the memory model has seen the given traffic.
   task automatic wait_read_beats(input int beats);
     longint start = clk_edges;
@@ -1318,6 +1330,120 @@ module jfp_top_tb;
     measure_workload("bp_workload", "backprojection_samples_per_kcycle", 4);
   endtask
 
+  // Build a forward job of single-sample rays through zero bricks, so that every sample ends a segment and every
+  // detector sum is 0. All pixels lie in sum bank 0, which takes one update every two cycles, so results from every
+  // tile wait at the accumulator at once.
+  task automatic load_short_rays(input int rays);
+    logic [255:0] beat;
+
+    for (int index = 0; index < memory.BEATS; index++) begin
+      memory.contents[index] = '0;
+      memory.expect_flag[index] = 1'b0;
+    end
+    case_name = "short rays";
+    case_mode = '0;
+    case_det = 27'h3800;
+    for (int tile = 0; tile < 4; tile++) begin
+      case_brick[tile] = 27'(256 * tile);
+      case_desc[tile] = 27'h0400 + 27'(rays * tile);
+      case_count[tile] = 16'(rays);
+    end
+
+    // descriptors inside the brick, one sample each
+    for (int tile = 0; tile < 4; tile++)
+      for (int ray = 0; ray < rays; ray++) begin
+        beat = '0;
+        for (int axis = 0; axis < 3; axis++)
+          beat[32 * axis +: 32] = {12'd0, 4'(random_below(15)), 16'(next_random())};
+        for (int axis = 3; axis < 6; axis++)
+          beat[32 * axis +: 32] = 32'(next_random());
+        beat[32 * 6 +: 32] = {4'd0, 12'd1, 4'd0, 12'(next_random()) & 12'hFF3};
+        beat[32 * 7 +: 32] = 32'(next_random());
+        memory.contents[int'(case_desc[tile]) + ray] = beat;
+      end
+
+    // every detector beat is written with zeros
+    for (int index = 0; index < 512; index++) begin
+      memory.expected[int'(case_det) + index] = '0;
+      memory.expect_flag[int'(case_det) + index] = 1'b1;
+    end
+    memory.expected_beats = 512;
+    memory.clear_record();
+
+    // register writes
+    case_offsets.delete();
+    case_values.delete();
+    case_offsets.push_back(32'(REG_MODE));
+    case_values.push_back(case_mode);
+    case_offsets.push_back(32'(REG_DET_BASE));
+    case_values.push_back(32'(case_det));
+    for (int tile = 0; tile < 4; tile++) begin
+      case_offsets.push_back(32'(REG_BRICK_BASE) + 32'(4 * tile));
+      case_values.push_back(32'(case_brick[tile]));
+      case_offsets.push_back(32'(REG_DESC_BASE) + 32'(4 * tile));
+      case_values.push_back(32'(case_desc[tile]));
+      case_offsets.push_back(32'(REG_DESC_COUNT) + 32'(4 * tile));
+      case_values.push_back(32'(case_count[tile]));
+      memory.set_region(tile, case_brick[tile], case_desc[tile], rays);
+    end
+    note($sformatf("%0d single-sample rays per tile built", rays));
+  endtask
+
+  // The accumulator serves the four tiles in round-robin order, so while all of them have results waiting, each
+  // one's samples advance at about the same rate.
+  task automatic test_fairness();
+    logic [31:0] idle_samples [4];
+    logic [31:0] idle_cycles [4];
+    logic [31:0] samples [4];
+    logic [31:0] cycles [4];
+    logic [31:0] last_samples [4];
+    logic [31:0] count [4];
+    logic [31:0] most;
+    bit          marching;
+    int          polls = 0;
+
+    load_short_rays(800);
+    program_case();
+    snapshot(idle_samples, idle_cycles);
+    start_job();
+
+    // wait until every tile has its brick and issues samples
+    do begin
+      repeat (100) @(posedge clk);
+      snapshot(samples, cycles);
+      marching = 1'b1;
+      for (int tile = 0; tile < 4; tile++)
+        if (samples[tile] == idle_samples[tile])
+          marching = 1'b0;
+      polls++;
+      if (polls > 100)
+        fail("short rays: not every tile issues samples");
+    end while (!marching);
+
+    // compare the tiles over windows of about 1000 cycles
+    last_samples = samples;
+    for (int window = 0; window < 3; window++) begin
+      repeat (1000 + random_below(50)) @(posedge clk);
+      snapshot(samples, cycles);
+      most = 0;
+      for (int tile = 0; tile < 4; tile++) begin
+        count[tile] = samples[tile] - last_samples[tile];
+        if (count[tile] > most)
+          most = count[tile];
+      end
+      note($sformatf("short rays: window %0d, samples per tile %0d %0d %0d %0d", window, count[0], count[1],
+                     count[2], count[3]));
+      if (most < 100)
+        fail($sformatf("short rays: only %0d samples in window %0d", most, window));
+      for (int tile = 0; tile < 4; tile++)
+        if (2 * count[tile] < most)
+          fail($sformatf("short rays: tile %0d issued %0d samples in window %0d, another tile %0d", tile,
+                         count[tile], window, most));
+      last_samples = samples;
+    end
+    finish_job("short rays", 1'b1);
+  endtask
+
   // Main sequence
 
   initial begin
@@ -1379,6 +1505,8 @@ module jfp_top_tb;
       "backprojection": test_backprojection();
       "refill":         test_refill();
       "stalls":         test_stalls();
+      "long_latency":   test_long_latency();
+      "fairness":       test_fairness();
       "reset_core":     test_reset_core();
       "reset_ahb":      test_reset_ahb();
       "reset_cross":    test_reset_cross();
