@@ -2,7 +2,15 @@
 
 JFP_ECO_SLEW_MARGIN ?= 10
 export JFP_ECO_SLEW_MARGIN
+# hold delay cell, its target slack, rounds, and the setup slack an endpoint keeps after one more cell (ps)
+# The target leaves room for sign-off's own extraction, which read the tile's hold 4 ps worse than the flow's.
+JFP_ECO_HOLD_CELL ?= HB1xp67_ASAP7_75t_R
+JFP_ECO_HOLD_TARGET ?= 8
+JFP_ECO_HOLD_ROUNDS ?= 4
+JFP_ECO_SETUP_GUARD ?= 40
+export JFP_ECO_HOLD_CELL JFP_ECO_HOLD_TARGET JFP_ECO_HOLD_ROUNDS JFP_ECO_SETUP_GUARD
 
 .PHONY: jfp-eco
 jfp-eco:
+	mkdir -p $(LOG_DIR) $(REPORTS_DIR)
 	$(OPENROAD_CMD) $(JFP_ROOT)/flow/scripts/eco.tcl
