@@ -9,6 +9,10 @@ JFP_ECO_HOLD_TARGET ?= 8
 JFP_ECO_HOLD_ROUNDS ?= 4
 JFP_ECO_SETUP_GUARD ?= 40
 export JFP_ECO_HOLD_CELL JFP_ECO_HOLD_TARGET JFP_ECO_HOLD_ROUNDS JFP_ECO_SETUP_GUARD
+# reach of the rerouting around each changed cell (um): a few sites across, the rows above and below
+JFP_ECO_BESIDE_X ?= 1.0
+JFP_ECO_BESIDE_Y ?= 0.3
+export JFP_ECO_BESIDE_X JFP_ECO_BESIDE_Y
 
 .PHONY: jfp-eco
 jfp-eco:

@@ -73,29 +73,79 @@ detailed_placement
 check_placement -verbose
 
 # find the nets whose pins changed or moved
-set touched [dict create]
+proc jfp_touch {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} { dict set ::jfp_touched [$net getName] $net }
+    }
+}
+set ::jfp_touched [dict create]
+set changed {}
 foreach inst [$block getInsts] {
     set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
     set name [$inst getName]
     if {[dict exists $before $name] && [dict get $before $name] eq $now} { continue }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
-    }
+    lappend changed $inst
+    jfp_touch $inst
 }
 set removed 0
 dict for {name -} $before {
     if {[$block findInst $name] eq "NULL"} { incr removed }
 }
-puts "eco: [dict size $touched] nets to route again, $removed cells removed"
-foreach net [dict values $touched] {
+set own [dict size $::jfp_touched]
+
+# add the nets of the cells beside them
+# The router recomputes pin access beside every changed cell, and an untouched pin there can then find no access
+# point that its old wire leaves free (DRT-1231, on a scan flop's SE pin beside a new delay cell). The cells within
+# JFP_ECO_BESIDE_X across and JFP_ECO_BESIDE_Y up or down of a changed cell lose their wires too.
+set beside_x [expr {round($::env(JFP_ECO_BESIDE_X) * $dbu)}]
+set beside_y [expr {round($::env(JFP_ECO_BESIDE_Y) * $dbu)}]
+set bucket [expr {5 * $dbu}]
+set zones [dict create]
+foreach inst $changed {
+    set box [$inst getBBox]
+    set zone [list [expr {[$box xMin] - $beside_x}] [expr {[$box yMin] - $beside_y}] \
+        [expr {[$box xMax] + $beside_x}] [expr {[$box yMax] + $beside_y}]]
+    lassign $zone x0 y0 x1 y1
+    for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket} {incr bx} {
+        for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket} {incr by} { dict lappend zones $bx,$by $zone }
+    }
+}
+set beside 0
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set hit 0
+    for {set bx [expr {[$box xMin] / $bucket}]} {$bx <= [$box xMax] / $bucket && !$hit} {incr bx} {
+        for {set by [expr {[$box yMin] / $bucket}]} {$by <= [$box yMax] / $bucket && !$hit} {incr by} {
+            if {![dict exists $zones $bx,$by]} continue
+            foreach zone [dict get $zones $bx,$by] {
+                lassign $zone x0 y0 x1 y1
+                if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} { set hit 1; break }
+            }
+        }
+    }
+    if {$hit} { jfp_touch $inst; incr beside }
+}
+puts "eco: [llength $changed] cells changed, $removed removed (fillers included), $beside cells beside them"
+puts "eco: [dict size $::jfp_touched] nets to route again, $own of them on the changed cells"
+foreach net [dict values $::jfp_touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 
 # route the touched nets
+# Should a pin still find no access point, every net loses its wires and is routed again on its guides.
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]} {
+    if {![string match *DRT-1231* $message]} { error $message }
+    puts "eco: a pin lost its access point ($message), so every net is routed again"
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+}
 check_antennas
 
 # fill and connect
