@@ -640,6 +640,24 @@ module jfp_top_tb;
     end
   endtask
 
+  // Wait until every tile holds its brick and issues samples.
+  task automatic wait_marching(input string name, input logic [31:0] idle_samples [4],
+                               output logic [31:0] samples [4], output logic [31:0] cycles [4]);
+    bit marching;
+    int polls = 0;
+    do begin
+      repeat (100) @(posedge clk);
+      snapshot(samples, cycles);
+      marching = 1'b1;
+      for (int tile = 0; tile < 4; tile++)
+        if (samples[tile] == idle_samples[tile])
+          marching = 1'b0;
+      polls++;
+      if (polls > 100)
+        fail($sformatf("%s: not every tile issues samples", name));
+    end while (!marching);
+  endtask
+
   // Runs
 
   task automatic test_forward();
@@ -1263,26 +1281,13 @@ module jfp_top_tb;
     int          rate;
     int          lowest = 1 << 30;
     int          window_lowest;
-    bit          marching;
-    int          polls = 0;
 
     load_case(name);
     program_case();
     snapshot(idle_samples, idle_cycles);
     start_job();
 
-    // wait until every tile holds its brick and issues samples
-    do begin
-      repeat (100) @(posedge clk);
-      snapshot(samples, cycles);
-      marching = 1'b1;
-      for (int tile = 0; tile < 4; tile++)
-        if (samples[tile] == idle_samples[tile])
-          marching = 1'b0;
-      polls++;
-      if (polls > 100)
-        fail($sformatf("%s: not every tile issues samples", name));
-    end while (!marching);
+    wait_marching(name, idle_samples, samples, cycles);
     note($sformatf("%s: every tile issues samples", name));
 
     // windows of different lengths and phases
@@ -1399,26 +1404,13 @@ module jfp_top_tb;
     logic [31:0] last_samples [4];
     logic [31:0] count [4];
     logic [31:0] most;
-    bit          marching;
-    int          polls = 0;
 
     load_short_rays(800);
     program_case();
     snapshot(idle_samples, idle_cycles);
     start_job();
 
-    // wait until every tile has its brick and issues samples
-    do begin
-      repeat (100) @(posedge clk);
-      snapshot(samples, cycles);
-      marching = 1'b1;
-      for (int tile = 0; tile < 4; tile++)
-        if (samples[tile] == idle_samples[tile])
-          marching = 1'b0;
-      polls++;
-      if (polls > 100)
-        fail("short rays: not every tile issues samples");
-    end while (!marching);
+    wait_marching("short rays", idle_samples, samples, cycles);
 
     // compare the tiles over windows of about 1000 cycles
     last_samples = samples;
