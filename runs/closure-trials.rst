@@ -125,6 +125,23 @@ loader, the writer and the register block, both west tiles' ``fill`` (x 2 to 31 
 buses, and the buses to the east tiles and queues. The drain buses alone put 512 wires across the west half to
 the accumulator beside the sum banks.
 
-fp1 was not kept. The outline is fixed, so the directions left are in the tile's pin order (``drain`` at the tile
-edge's middle end, beside ``result`` and the sum banks, and ``fill`` at the outer end, next to the loader), and in
-moving demand from M5 to M7 in the spine.
+fp1 was not kept.
+
+Drain pins beside the sum banks (not kept)
+------------------------------------------
+
+Variant ``pins1`` kept the base queue places and moved the tile's spine-edge pins, in a copy of the tile's
+abstract, to the order fill, ray_in, control, scan, spine link, drain, result, so that each tile's ``drain`` bus
+(x 106 to 136 um on the west tiles) ends beside the sum banks. The total overflow rose to 2,118 (M5 549, M6 968),
+and M6 use hardly changed (37.9% against 38.3%), so the drain buses' run across the west half is not what fills
+it. The setup estimate after the global route was -251.5 ps.
+
+======= ====== ====== ====== ====== ====== ====== =======
+Variant M2     M3     M4     M5     M6     M7     Total
+======= ====== ====== ====== ====== ====== ====== =======
+pins1   161    56     256    549    968    128    2,118
+======= ====== ====== ====== ====== ====== ====== =======
+
+The outline is fixed, so what is left to try lies in the west end's own demand (the port registers, loader,
+writer and register block, and their buses to the east half), in the pinch between the west queues, and in
+moving demand from M5 onto M7, which the spine uses at 13%.
