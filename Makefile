@@ -151,7 +151,7 @@ layout-picture-$(2): $(BUILD)/$(1)/gds.done
 
 signoff-$(2): $(BUILD)/$(1)/gds.done
 	@mkdir -p build/signoff
-	set -o pipefail; $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_ARGS) 2>&1 | tee build/signoff/$(1).log
+	set -o pipefail; $$(SIGNOFF) run signoff/$(1).toml $$(SIGNOFF_ARGS) 2>&1 | tee build/signoff/$(1).log
 endef
 
 $(eval $(call level_rules,jfp_tile,tile,$(TILE_FILE_LIST),))
