@@ -13,7 +13,8 @@ First RTL, 8 slots         tile     detailed   -82.8       -6,436    n/a        
 Pipelined weights, 8 slots tile     detailed   -7.3        -26       -15.2      n/a    42,847 cells         trial-synthesis.rst
                                     placement
 Receivers shared, 4 slots, tile     detailed   -1.7        -1.7      -15        n/a    42,864 cells,        trial-synthesis.rst
-scan stitched                       placement                                          142.6 x 121.0 um, 54%
+scan stitched                       placement                                          142.6 x 121.0 um,
+                                                                                       54%
 First top                  top      global     -528        -1,473    n/a        n/a    22,010 cells         top-placement.rst
                                     placement
 Port bounds fixed, scan    top      detailed   -38.9       -38.9     n/a        n/a    22,037 cells,        top-placement.rst
@@ -29,7 +30,18 @@ Top, queues offset, 10%    top      global     -5.9        n/a       +15.0      
 derating                            route      (tree)                (tree)            after 10 rounds
 Top, three routing         top      sign-off   -167.2      -3,103    -7.4       7,487  22,126 cells,        top-route.rst
 iterations                          (SS, FF)                                           296.8 x 341.4 um
+Tile, hold cells in the    tile     post-route +0.03       n/a       +5.4       0      165 delay cells      closure-trials.rst
+repair (copy)                       repair
+Top, queues at the die     top      global     -215.8      n/a       -17.2      n/a    overflow 2,262,      closure-trials.rst
+ends (not kept)                     route                                              not kept
+Top, drain pins beside the top      global     -251.5      n/a       -18.8      n/a    overflow 2,118,      closure-trials.rst
+sum banks (not kept)                route                                              not kept
+Clean build, tile          tile     sign-off   -11.6       -21       +4.0       clean  42,856 cells,        clean-build.rst
+                                    (SS, FF)                                           142.6 x 121.0 um
+Clean build, top           top      sign-off   -187.6      n/a       -13.7      7,570  overflow 1,695,      clean-build.rst
+                                    (SS, FF)                                           296.8 x 341.4 um
 ========================== ======== ========== =========== ========= ========== ====== ==================== ==========================
 
 From the routed tile on, slack and hold come from ``signoff run`` (SS for setup, FF for hold, extracted
-parasitics), and DRC is the kit's deck on the GDS. The top's global-route rows give the tree stage's slack.
+parasitics), and DRC is the kit's deck on the GDS. The top's global-route rows give the tree stage's slack, except the two trials that were not kept, which give
+the global route's own estimate. The repair trial gives the flow's estimate before extraction.

@@ -1,30 +1,30 @@
 name,figure,value
 jfp_tile,bench_backprojection_samples_per_kcycle,500
 jfp_tile,bench_forward_samples_per_kcycle,1000
-jfp_tile,cell_area_um2,6478.58
+jfp_tile,cell_area_um2,6490.75
 jfp_tile,core_area_um2,16679.5
 jfp_tile,die_area_um2,17248.9
 jfp_tile,excepted_endpoints,0
 jfp_tile,exceptions,1
-jfp_tile,hold_slack_ns,-0.018041
+jfp_tile,hold_slack_ns,0.003968
 jfp_tile,period_ns,0.9375
-jfp_tile,power_mw,61.0001
-jfp_tile,setup_slack_ns,0.001129
+jfp_tile,power_mw,60.9674
+jfp_tile,setup_slack_ns,-0.011594
 jfp_tile,synth_cells,42856
 jfp_tile,timed_endpoints,30438
-jfp_tile,wire_length_um,269115
+jfp_tile,wire_length_um,268861
 jfp_top,bench_backprojection_samples_per_kcycle,500
 jfp_top,bench_forward_samples_per_kcycle,1000
-jfp_top,cell_area_um2,3520.43
+jfp_top,cell_area_um2,3523.29
 jfp_top,core_area_um2,101286
 jfp_top,die_area_um2,101316
 jfp_top,excepted_endpoints,6393
 jfp_top,exceptions,9
-jfp_top,hold_slack_ns,-0.007405
+jfp_top,hold_slack_ns,-0.013706
 jfp_top,max_delays_ns,12.9375
 jfp_top,period_ns,0.9375
-jfp_top,power_mw,304.679
-jfp_top,setup_slack_ns,-0.167223
+jfp_top,power_mw,304.541
+jfp_top,setup_slack_ns,-0.187597
 jfp_top,synth_cells,22126
 jfp_top,timed_endpoints,25062
-jfp_top,wire_length_um,737995
+jfp_top,wire_length_um,743669

@@ -14,33 +14,37 @@ south. The routed top is in `runs/pictures/jfp_top_routed.png`.
 
 ## Status
 
-The design is **not signed off**. Both levels have been taken to GDS and through a whole `signoff run`; every
-failing item stands in `signoff/pending` with its figure and cause. The RTL is frozen (see below).
+The design is **not signed off**. Both levels were built from a clean checkout to GDS by `make signoff`, which
+ran a whole `signoff run` on each level and every project check (`runs/clean-build.rst`). Every failing item stands
+in `signoff/pending` with its figure and cause. The RTL is frozen (see below).
 
-The figures come from the runs recorded in `runs/` (the tile's whole `signoff run`, `runs/tile-route.rst`; the
-top's, `runs/top-route.rst`) on the commit named in the last section. Slack is from sign-off's own extraction: setup
-at SS (0.63 V, 100 C), hold at FF, with 5% OCV and 30 ps of setup uncertainty. Figures that touch the SRAM
-macros rest on their typical-only views and are estimates.
+The figures come from that build (the clean clone of commit `6dc1e79`, with the sign-off runs and checks from
+`c69913c`, whose flow stages are the same by content) and are recorded in `runs/signoff.csv`. Slack is from
+sign-off's own extraction: setup at SS (0.63 V, 100 C), hold at FF, with 5% OCV and 30 ps of setup uncertainty.
+Figures that touch the SRAM macros rest on their typical-only views and are estimates.
 
 | Target | Limit | jfp_tile | jfp_top |
 |---|---|---|---|
 | Forward / backprojection throughput | 1000 / 500 samples per 1000 cycles | 1000 / 500 | 1000 / 500 |
-| Bench runs, gatesim | all pass | 12 of 12, gatesim 18 of 18 | 13 of 13, gatesim 18 of 18 |
-| Mutants caught | 85% of 30, 70% of 20 in control | pass | 24 of 30 (open), 18 of 20 |
+| Bench runs, gatesim | all pass | 12 of 12, gatesim 18 of 18 | 15 of 15, gatesim 22 of 22 |
+| Mutants caught | 85% of 30, 70% of 20 in control | pass | pass (26 of 30, 18 of 20) |
 | RTL coverage | 90% lines and branches | pass | pass |
-| Setup slack, routed | 0 | +1.1 ps | -54.4 ps inside, -167.2 ps at `ahb_hrdata` (open) |
-| Hold slack, routed | 0 | -18.0 ps (open) | -7.4 ps (open) |
-| Slew | Liberty's 320 ps | 86 pins over (open) | 385 pins over (open) |
-| DRC / LVS / routing | clean | pass / pass / pass | 7,487 routing violations (open) |
+| Setup slack, routed | 0 | -11.6 ps on 6 port paths (open) | -92.4 ps inside, -187.6 ps at `ahb_hrdata` (open) |
+| Hold slack, routed | 0 | +4.0 ps | -13.7 ps (open) |
+| Slew | Liberty's 320 ps | pass | 328 pins over (open) |
+| Clock slew | 60 ps at TT | 65.2 ps on 4 pins (open) | 174.8 ps on 288 pins (open) |
+| DRC / LVS / routing | clean | pass / pass / pass | 7,570 routing violations, 107 shorts (open) |
 | Static IR drop | 1.5% per level | pass | 3.0% VDD, 2.8% VSS (open) |
-| Power (sign-off workload) | | 61.0 mW | 304.7 mW |
+| Power (sign-off workload) | | 61.0 mW | 304.5 mW |
 | Starting utilization | tile 54%, top 52% (spine) | 53.6% | 51.2% |
-| Hold-buffer area | under 10% of cell area | 4.15% | 3.69% |
-| SLVT share | at most 28% of cells | 19.8% | 18.0% |
-| Insertion, south entry to any sink | 595 ps | 389.7 ps (flat, SS) | |
-| Skew over every `clk` sink / tap spread | 100 ps / 25 ps | 72.3 / 15.8 ps (flat, SS); 72.8 / 14.9 ps (FF) | |
-| Neighbor hold on the links | 0 | 92.7 ps (SS), 28.0 ps (FF) at the least | |
+| Hold-buffer area | under 10% of cell area | 4.24% | 3.78% |
+| SLVT share | at most 28% of cells | 19.43% | 17.93% |
+| Insertion, south entry to any sink | 595 ps | 424.1 ps (flat, SS) | |
+| Skew over every `clk` sink / tap spread | 100 ps / 25 ps | 109.6 / 0.9 ps (SS), 102.0 / 1.1 ps (FF) (skew open) | |
+| Neighbor hold on the links | 0 | 168.4 ps (SS), 63.9 ps (FF) at the least | |
+| Flat setup / hold, both levels | 0 | -187.6 ps (SS) / -13.7 ps (FF) (open) | |
 | Scan chains flushed | every chain | 8 of 8 | 13 of 13 |
+| Four-state reset check | no unknown control output | pass | pass |
 | Cells (synthesized) | 52,000 tile, 28,000 top | 42,856 (RAY_SLOTS 4) | 22,126 own cells |
 
 ## RTL freeze
@@ -110,28 +114,28 @@ regenerates `tests/cases/`. Runs repeat exactly at a fixed `NUM_CORES` (default 
 
 Every item that the sign-off tool fails stands in `signoff/pending` with its figure and cause. In short:
 
-- **Top routing.** The spine's global route keeps an overflow of 1,936 along the tiles' spine edges and between
-  the offset west descriptor queues, and detailed routing stops after three iterations with 7,487 violations. So
-  `routing`, `drc` and `lvs` fail at the top. The floorplan needs more horizontal room there, or fewer buses along
-  the spine edges, before the top can route clean.
-- **Top timing.** Setup -54.4 ps inside and -167.2 ps on `ahb_hrdata`, hold -7.4 ps, 385 slew pins and the hclk
-  tree's clock slew (89.8 ps at TT against 60 ps), since no repair runs after routing at the top.
+- **Top routing.** The spine's global route keeps an overflow of 1,695, and detailed routing stops after three
+  iterations with 7,570 violations, most between the offset west descriptor queues (x 48 to 58 um) and along the
+  west edge. So `routing`, `drc` and `lvs` (107 shorts) fail at the top. Two floorplan trials (queues at the die
+  ends, drain pins beside the sum banks) did not lower the overflow (`runs/closure-trials.rst`); the west end's
+  own demand on M3 to M6 is the next thing to work on, within the frozen outline.
+- **Top timing.** Setup -92.4 ps inside and -187.6 ps at `ahb_hrdata`, hold -13.7 ps, 328 slew pins, and one
+  result-writer flop whose clock arrives 72 ps late with 174.8 ps of slew (clock slew, port skew, and the flat
+  skew of 109.6 ps). No repair runs after routing at the top while its routing is unfinished; a repair on the
+  global route's parasitics was tried and stopped (no progress in 45 minutes).
 - **Top static drop** 3.0% on VDD and 2.8% on VSS against 1.5%.
-- **Tile hold and slew.** Hold -18.0 ps on `spine_in_data` port paths after the post-route repair's Vt swaps, and
-  a tie cell driving 190 inputs in `u_ray_rx`. The repair needs to split tie nets and insert hold buffers on
-  routed parasitics. Inside the flat chip the same paths read +13.5 ps at FF.
-- **Mutants.** The top catches 24 of 30 (85% needed); the six survivors and their reasons are listed.
-- **H-tree rules.** The global router took the double-width rule off the trunk's centre net, one own-tree root and
-  hclk to ease congestion; the east taps then arrive 15.8 ps after the west ones (within the 25 ps spread).
-- **Flat timing in shift mode** did not finish (the slow session was stopped after 20 minutes in its link
-  searches), so `make flat-timing` has not passed; the slow and fast functional sessions ran and are in
-  `runs/top-route.rst`.
-- **`make signoff` end to end.** The recorded runs were made stage by stage on one build, not by one `make signoff`
-  from a clean checkout. The top's stage stamps were brought up to date by hand after its routing stages were run
-  directly while their settings were being changed.
+- **Tile setup and clock slew.** The post-route repair's fallback, which routes every net again when a pin loses
+  its access point, moved the wires of six port paths after the setup pass (-11.6 ps) and rerouted the clock tree
+  (65.2 ps on four bank flops). It should keep the clock nets' wires and repair setup once more on the new wires.
+- **`make signoff`** ends in failure while these stand. `make flat-timing` now runs all four sessions; its judge
+  fails 7 of 54 figures (flat setup and hold, skew), all from the top's misses above.
+- The top's mutants catch 26 of 30; four survivors remain (two found equivalent or unobservable at the ports, two
+  needing an ordering or link-capacity rule that the specification does not give).
 - The tile has more cells than planned (42,856 against about 26,000) at the smallest allowed `RAY_SLOTS`.
 - With this top, no ray can reach a tile before its brick is loaded, so the tiles' refusal of early rays is only
   exercised by the tile-level self-checks.
+- A clone built outside the project's own tree reads `lock` as N/A; `signoff run --only lock` passes at both levels
+  in the project's tree.
 
-The figures above come from the build of commit `67bfbb6` (RTL unchanged since `d567154`); the tile's whole run and the
-top's whole run are recorded in `runs/signoff.csv`.
+The figures above come from the clean build of commit `6dc1e79` with the sign-off runs of commit `c69913c`
+(RTL unchanged since `d567154`); both whole runs are recorded in `runs/signoff.csv`.
