@@ -70,9 +70,11 @@ rtl_files = $(shell tclsh scripts/flow/read_filelist.tcl files $(1) || echo MISS
 # level rules
 # $(1) level, $(2) short name, $(3) file list, $(4) stamps that the floorplan also depends on
 define level_rules
-$(BUILD)/$(1)/flow.sdc: constraints/$(1).func.sdc
-	@mkdir -p $$(@D)
-	@printf '%s\n' '# $(1) flow constraints' 'set ::jfp_test_free 1' 'source $(CURDIR)/constraints/$(1).func.sdc' > $$@
+# The flow's constraints file is rewritten only when its content changes, and carries the mode file's checksum, so
+# that synthesis runs again when the constraints change and not when their dates do.
+$(BUILD)/$(1)/flow.sdc: FORCE
+	$$(call stamp,printf '%s\n' '# $(1) flow constraints' 'set ::jfp_test_free 1' \
+		'source $(CURDIR)/constraints/$(1).func.sdc'; sha256sum constraints/$(1).func.sdc | sed 's/^/# /')
 
 $(BUILD)/$(1)/synth.inputs: FORCE
 	$$(call stamp,test -r $(3) || { echo "$(3) is missing: the RTL has not landed" >&2; exit 1; }; \
