@@ -13,13 +13,14 @@ document (Jackfruit-FP interface).
 Levels
 ------
 
-============================ =========== ========================================== =============
-Level                        Module      Instances                                  Planned cells
-============================ =========== ========================================== =============
-Cluster (top)                ``jfp_top`` 1                                          14,000 own
-Projector tile (partition)   ``jfp_tile`` ``u_tile_sw``, ``u_tile_nw``, ``u_tile_ne``, 26,000 each
-                                         ``u_tile_se``
-============================ =========== ========================================== =============
+============================ ============ ============================================= ======================
+Level                        Module       Instances                                     Planned cells
+============================ ============ ============================================= ======================
+Cluster (top)                ``jfp_top``  1                                             22,000 own (first
+                                                                                        estimate 14,000)
+Projector tile (partition)   ``jfp_tile`` ``u_tile_sw``, ``u_tile_nw``, ``u_tile_ne``,  43,000 each at 4 slots
+                                          ``u_tile_se``                                 (first estimate 26,000)
+============================ ============ ============================================= ======================
 
 The tile is hardened once and placed four times. The chain runs SW (tile index 0), NW (1), NE (2) and SE (3).
 
@@ -123,7 +124,8 @@ Units
 Unit                     Modules                                    Contents
 ======================== ========================================== =====================================================
 Ray-context file         ``jfp_ray_context``                        ``RAY_SLOTS`` states in flops, allocation, admission
-Sample generator         ``jfp_sample_generator``, ``jfp_bank_mapper`` Slot issue, position update, end rules, addresses
+Sample generator         ``jfp_sample_generator``,                  Slot issue, position update, end rules, addresses
+                         ``jfp_bank_mapper``
 Weight generator         ``jfp_weight_generator``                   Two levels of multiplication
 Sample datapath          ``jfp_sample_datapath``                    Bank address registers, fill and drain, cycles 2 to 9
 Interpolator             ``jfp_interpolator``                       Eight 16x10 multipliers, adder tree, ray sums
@@ -158,23 +160,23 @@ computed in the admission stage, before the ray enters its slot.
 Gather pipeline
 ~~~~~~~~~~~~~~~
 
-==== ============================================================================================================
+===== ============================================================================================================
 Cycle Stage
-==== ============================================================================================================
-0    Issue: slot chosen, its state registered
-1    Position split: base and fractions; first half of the position update
-2    Weights: product of the x and y fractions; base registered
-3    Bank mapping into the address registers; weights: the x-y corners and both z weights
-4    Bank read: the address registers drive the banks, which capture at the end of the cycle; weights: one product
-     per bank
-5    Read data with half-select into a register beside each bank. Backprojection: multiply, first half
-6    Forward: multiply, first half (two partial products of 16x5). Backprojection: multiply, second half, and the
-     scatter forwarding select
-7    Forward: multiply, second half. Backprojection: saturating add and write, three edges after the read
-8    Adder tree, eight to two
-9    Adder tree, two to one, and shift by 9; the slot's running sum is fetched
-10   Accumulate into the slot's sum; a last sample sends the sum to its result entry
-==== ============================================================================================================
+===== ============================================================================================================
+0     Issue: slot chosen, its state registered
+1     Position split: base and fractions; first half of the position update
+2     Weights: product of the x and y fractions; base registered
+3     Bank mapping into the address registers; weights: the x-y corners and both z weights
+4     Bank read: the address registers drive the banks, which capture at the end of the cycle; weights: one product
+      per bank
+5     Read data with half-select into a register beside each bank. Backprojection: multiply, first half
+6     Forward: multiply, first half (two partial products of 16x5). Backprojection: multiply, second half, and the
+      scatter forwarding select
+7     Forward: multiply, second half. Backprojection: saturating add and write, three edges after the read
+8     Adder tree, eight to two
+9     Adder tree, two to one, and shift by 9; the slot's running sum is fetched
+10    Accumulate into the slot's sum; a last sample sends the sum to its result entry
+===== ============================================================================================================
 
 The slot's new position, samples left and next rule outcome are written back at the end of cycle 3, so the slot can
 issue again in cycle 4. The weights take three cycles because a 9x9 product with its corrections did not fit one
@@ -216,18 +218,19 @@ entries and two link entries. These depths are the smallest that keep one sample
 Top
 ---
 
-==================== =========================== ============================================================
-Unit                 Module                      Contents
-==================== =========================== ============================================================
-Segment dispatcher   ``jfp_dispatcher``          Descriptor fetch, four 64x256 queues, ray conversion
-Brick loader         ``jfp_brick_loader``        Brick requests, zero fill, fill bus
-Read-port arbiter    ``jfp_read_arbiter``        Brick requests first, descriptor fetches in the gaps
+==================== ============================ ==========================================================
+Unit                 Module                       Contents
+==================== ============================ ==========================================================
+Segment dispatcher   ``jfp_dispatcher``           Descriptor fetch, four 64x256 queues, ray conversion
+Brick loader         ``jfp_brick_loader``         Brick requests, zero fill, fill bus
+Read-port arbiter    ``jfp_read_arbiter``         Brick requests first, descriptor fetches in the gaps
 Detector accumulator ``jfp_detector_accumulator`` Four 256x128 sum banks, arbitration, read-modify-write
-Result writer        ``jfp_result_writer``       Sums or drained bricks to the write port, clearing, acks
-Register block       ``jfp_ahb_registers``       AHB-Lite registers in ``hclk``, crossings to ``clk``
-Job control          ``jfp_job_control``         Settings copy, job sequence, snapshot, busy and done
-Resets               ``jfp_reset_sync``          Reset synchronizers and the tile reset pipeline
-==================== =========================== ============================================================
+Result writer        ``jfp_result_writer``        Sums or drained bricks to the write port, clearing, acks
+Drain merge          ``jfp_drain_merge``          One register stage per tile column merging drains and sums
+Register block       ``jfp_ahb_registers``        AHB-Lite registers in ``hclk``, crossings to ``clk``
+Job control          ``jfp_job_control``          Settings copy, job sequence, snapshot, busy and done
+Resets               ``jfp_reset_sync``           Reset synchronizers and the tile reset pipeline
+==================== ============================ ==========================================================
 
 Pixel p lies in sum bank p[3:2], word p[11:4] and lane p[1:0] (lane 0 is bits 31 to 0). Each sum bank takes one
 update every two cycles with the same three-edge read-modify-write and one forwarding path as the scatter lanes.
@@ -236,6 +239,14 @@ rate that the rays need.
 
 After every core reset, and after every forward result write, all four sum banks are cleared in 256 cycles. START is
 refused while this clear runs.
+
+Bricks drain one tile at a time, and the sums are read only in forward jobs, when nothing drains. The two tiles of
+each column therefore share one 256-bit drain bus: a register stage next to the column's drain pins takes the
+AND-OR of the two tiles' ``drain_data``, each gated by its ``drain_data_valid``. The east column's stage also takes
+the sum banks' read data, gated by the forward mode, and the accumulator chooses the beat's half of the word (banks
+0 and 1 for even beats, 2 and 3 for odd beats) before it. The result writer thus receives two 256-bit buses instead
+of four drain buses and a 512-bit sum bus, one cycle later than without the stage (six cycles from a drain request,
+three from a sum read).
 
 Clocks, resets and modes
 ------------------------
@@ -292,6 +303,19 @@ The outer edges are die edges and carry no pins. The eight banks stand in a row 
 (MY and R0), and each pair's shared pin channel holds its two read and scatter lanes. The tile routes on M1 to M5.
 The top routes on M1 to M7 and uses M6 and M7 over the tiles only for the clock tree, links and power.
 
+The outline was fixed at RTL freeze: the tile is 142.572 x 120.984 um, and the spine is 99.384 um tall, which makes
+the die 296.808 x 341.352 um. The spine's horizontal layers are M2, M4 and M6, and every macro blocks M1 to M4, so a
+macro standing in the spine leaves only M6 for the buses that cross it. The four sum banks (16.72 x 84 um) therefore
+stand side by side at the east end of the spine, halfway up, in two facing pairs with a 10 um pin channel each. No
+east-west bus has to cross them, because every bus that the east end needs (the east tiles' ``fill`` and ``drain``
+pins above and below the banks, and the east drain merge beside them) ends there. The detector accumulator and the
+east column's drain merge sit beside the banks.
+
+Each descriptor queue stands against the spine edge of the tile that it feeds. The north tile's queue is centred on
+its ``ray_in`` pins, or stands just west of the banks where they are in the way, and the south tile's queue stands
+beside it toward the spine centre, so that no two queues face each other across the spine. The west end holds the
+port registers, the brick loader, the result writer and the AHB-Lite block, with no macro in the way of the ports.
+
 Clock tree
 ----------
 
@@ -341,7 +365,10 @@ Delay           Value    Made of
 =============== ======== =========================================================================
 Input, maximum  707.5 ps upstream output 250 + wire 350 + OCV 35 + tap spread 25 + margin 47.5
 Output, maximum 657.5 ps wire 350 + downstream input 200 + OCV 35 + tap spread 25 + margin 47.5
-Input, minimum  0 ps     no credit for the outside path
+Input, minimum  0 ps     no credit for the outside path, except at ``ray_in``
+ray_in minimum  60 ps    a descriptor queue macro drives ``ray_in``: its clock-to-output of at least
+                         196 ps (218 ps typical less the 10% derate, an estimate) less the 100 ps skew
+                         limit and 35 ps of OCV on the unshared clock path
 Output, minimum -35 ps   the link's hold cost of OCV on about 350 ps of unshared clock path
 =============== ======== =========================================================================
 

@@ -44,6 +44,14 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
+name = "ray_in_*"                  # driven by a descriptor queue macro: 196 ps clock-to-output less 100 ps of skew and 35 ps of OCV
+modes = ["func"]
+input_ns = [0.06, 0.7075]
+output_ns = [-0.035, 0.6575]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
 name = "*"
 modes = ["func"]
 input_ns = [0.0, 0.7075]
@@ -56,6 +64,14 @@ name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "ray_in_*"
+modes = ["shift"]
+input_ns = [0.06, 9.77]
+output_ns = [-0.035, 9.72]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 

@@ -11,7 +11,8 @@ module jfp_detector_accumulator (
 
   input  logic         read_valid,
   input  logic [7:0]   read_word,
-  output logic [511:0] read_data,
+  input  logic         read_half,
+  output logic [255:0] read_data,
 
   input  logic         clear_start,
   output logic         clearing,
@@ -66,6 +67,9 @@ module jfp_detector_accumulator (
   logic [7:0]   bank_addr [4];
   logic [127:0] bank_write_data;
   logic [127:0] bank_read_data [4];
+
+  // sum read
+  logic [1:0]   read_half_stage;
 
   // clear
   logic [7:0]   clear_word;
@@ -257,8 +261,16 @@ module jfp_detector_accumulator (
       .read_data   (bank_read_data[bank])
     );
 
-    assign read_data[128 * bank +: 128] = bank_read_data[bank];
   end
+
+  // Each beat is half a word, so the half is chosen here and only one beat
+  // leaves the banks.
+  always_ff @(posedge clk) begin
+    read_half_stage <= {read_half_stage[0], read_half};
+  end
+
+  assign read_data = read_half_stage[1] ? {bank_read_data[3], bank_read_data[2]}
+                                        : {bank_read_data[1], bank_read_data[0]};
 
   assign idle = (queue_count[0] == 3'd0) && (queue_count[1] == 3'd0) &&
                 (queue_count[2] == 3'd0) && (queue_count[3] == 3'd0) &&

@@ -45,6 +45,8 @@ module jfp_read_arbiter (
 
   logic         send;
   logic         last_beat;
+  logic [10:0]  granted_entry;
+  logic [2:0]   next_read_ptr;
   logic [10:0]  head;
 
   // port registers
@@ -83,15 +85,27 @@ module jfp_read_arbiter (
   end
 
   // outstanding requests in request order
+  assign granted_entry = brick_grant ? {1'b1, brick_tile, 8'd255} : {1'b0, fetch_tile, fetch_length};
+
   always_ff @(posedge clk) begin
-    if (brick_grant) begin
-      pending_entry[write_ptr] <= {1'b1, brick_tile, 8'd255};
-    end else if (fetch_grant) begin
-      pending_entry[write_ptr] <= {1'b0, fetch_tile, fetch_length};
+    if (brick_grant || fetch_grant) begin
+      pending_entry[write_ptr] <= granted_entry;
     end
   end
 
-  assign head = pending_entry[read_ptr];
+  // The head entry is kept in a register of its own, so the beat's tile
+  // reaches the dispatcher without the entry multiplexer in its path. It
+  // takes a granted entry written into the next head slot directly.
+  assign next_read_ptr = last_beat ? read_ptr + 3'd1 : read_ptr;
+
+  always_ff @(posedge clk) begin
+    if ((brick_grant || fetch_grant) && (write_ptr == next_read_ptr)) begin
+      head <= granted_entry;
+    end else begin
+      head <= pending_entry[next_read_ptr];
+    end
+  end
+
   assign last_beat = rsp_valid_q && (beat_count == head[7:0]);
 
   always_ff @(posedge clk) begin

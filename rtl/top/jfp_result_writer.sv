@@ -17,13 +17,13 @@ module jfp_result_writer (
 
   output logic          sum_read_valid,
   output logic [7:0]    sum_read_word,
-  input  logic [511:0]  sum_read_data,
+  output logic          sum_read_half,
   output logic          clear_start,
 
   output logic [3:0]    drain_valid,
   output logic [7:0]    drain_addr,
   input  logic [3:0]    drain_data_valid,
-  input  logic [1023:0] drain_data,
+  input  logic [511:0]  drain_data,
 
   output logic          mwr_req_valid,
   input  logic          mwr_req_ready,
@@ -45,8 +45,8 @@ module jfp_result_writer (
     ACKS
   } state_t;
 
-  localparam int unsigned SUM_LATENCY = 2;
-  localparam int unsigned DRAIN_LATENCY = 5;
+  localparam int unsigned SUM_LATENCY = 3;
+  localparam int unsigned DRAIN_LATENCY = 6;
 
   state_t      state;
   logic        req_ready_q;
@@ -67,6 +67,7 @@ module jfp_result_writer (
   logic        out_valid;
   logic [9:0]  out_beat;
   logic [1:0]  out_burst;
+  logic        out_column;
   logic        match;
   logic        can_send;
   logic        send;
@@ -98,6 +99,7 @@ module jfp_result_writer (
   assign out_valid = backprojection ? flight_valid[DRAIN_LATENCY-1] : flight_valid[SUM_LATENCY-1];
   assign out_beat = backprojection ? flight_beat[DRAIN_LATENCY-1] : flight_beat[SUM_LATENCY-1];
   assign out_burst = out_beat[9:8];
+  assign out_column = backprojection ? out_burst[1] : 1'b1;
   assign match = (state == WRITE) && out_valid && (out_beat == next_beat[9:0]);
   assign can_send = data_ready_q && (requests_sent > 3'(out_burst)) &&
                     (!backprojection || drain_data_valid[out_burst]);
@@ -204,6 +206,7 @@ module jfp_result_writer (
   // the accumulator registers the sum read at its banks
   assign sum_read_valid = issue && !backprojection;
   assign sum_read_word = issue_beat[8:1];
+  assign sum_read_half = issue_beat[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -219,13 +222,10 @@ module jfp_result_writer (
     drain_addr <= issue_beat[7:0];
   end
 
-  // beat k holds pixels 8k to 8k+7
+  // Drains and sums arrive merged per tile column, and the sums come on the
+  // east column's bus, beside the banks. Beat k holds pixels 8k to 8k+7.
   always_ff @(posedge clk) begin
-    if (backprojection) begin
-      mwr_data <= drain_data[256 * out_burst +: 256];
-    end else begin
-      mwr_data <= out_beat[0] ? sum_read_data[511:256] : sum_read_data[255:0];
-    end
+    mwr_data <= drain_data[256 * out_column +: 256];
   end
 
 endmodule

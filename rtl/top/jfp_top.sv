@@ -116,6 +116,13 @@ module jfp_top (
   logic [7:0]   drain_addr;
   logic [3:0]   drain_data_valid;
   logic [1023:0] drain_data;
+  logic [1:0]   west_drain_valid;
+  logic [255:0] west_drain_data;
+  logic [1:0]   east_drain_valid;
+  logic [255:0] east_drain_data;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic         east_sum_valid;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0]   tile_busy;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [15:0]  result_flags;
@@ -131,7 +138,8 @@ module jfp_top (
   // accumulator and writer
   logic         sum_read_valid;
   logic [7:0]   sum_read_word;
-  logic [511:0] sum_read_data;
+  logic         sum_read_half;
+  logic [255:0] sum_read_data;
   logic         clear_start;
   logic         clearing;
   logic         accumulator_idle;
@@ -312,6 +320,7 @@ module jfp_top (
     .result_sum   (result_sum),
     .read_valid   (sum_read_valid),
     .read_word    (sum_read_word),
+    .read_half    (sum_read_half),
     .read_data    (sum_read_data),
     .clear_start  (clear_start),
     .clearing     (clearing),
@@ -332,12 +341,12 @@ module jfp_top (
     .clearing        (clearing),
     .sum_read_valid  (sum_read_valid),
     .sum_read_word   (sum_read_word),
-    .sum_read_data   (sum_read_data),
+    .sum_read_half   (sum_read_half),
     .clear_start     (clear_start),
     .drain_valid     (drain_valid),
     .drain_addr      (drain_addr),
-    .drain_data_valid(drain_data_valid),
-    .drain_data      (drain_data),
+    .drain_data_valid({east_drain_valid, west_drain_valid}),
+    .drain_data      ({east_drain_data, west_drain_data}),
     .mwr_req_valid   (mwr_req_valid),
     .mwr_req_ready   (mwr_req_ready),
     .mwr_req_addr    (mwr_req_addr),
@@ -347,6 +356,30 @@ module jfp_top (
     .mwr_data        (mwr_data),
     .mwr_ack         (mwr_ack),
     .job_done        (job_done)
+  );
+
+  // Drains merge per tile column next to the tiles, so one bus of each
+  // column crosses the spine. The sums join the east column's bus.
+  jfp_drain_merge #(
+    .SOURCES(2)
+  ) u_drain_merge_west (
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .select      (drain_data_valid[1:0]),
+    .data        (drain_data[511:0]),
+    .merged_valid(west_drain_valid),
+    .merged_data (west_drain_data)
+  );
+
+  jfp_drain_merge #(
+    .SOURCES(3)
+  ) u_drain_merge_east (
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .select      ({!backprojection, drain_data_valid[3:2]}),
+    .data        ({sum_read_data, drain_data[1023:512]}),
+    .merged_valid({east_sum_valid, east_drain_valid}),
+    .merged_data (east_drain_data)
   );
 
   // top chains 8 to 12 are stitched after synthesis
