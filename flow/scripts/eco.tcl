@@ -20,11 +20,96 @@ proc jfp_eco_report {stage} {
 jfp_eco_report "before repair"
 
 # note where every cell stands
-set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+proc jfp_cell_places {} {
+    set places [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    return $places
 }
+
+# route again the nets whose pins changed or moved
+# The router recomputes pin access beside every changed cell, and an untouched pin there can then find no access
+# point that its old wire leaves free (DRT-1231, on a scan flop's SE pin beside a new delay cell). The cells within
+# JFP_ECO_BESIDE_X across and JFP_ECO_BESIDE_Y up or down of a changed cell lose their wires too. Should a pin still
+# find no access point, every signal net loses its wires and is routed again on its guides. The clock nets keep
+# theirs, so the tree's slew and latency stay as extracted. Returns 1 after such a full reroute.
+proc jfp_touch {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} { dict set ::jfp_touched [$net getName] $net }
+    }
+}
+proc jfp_reroute {before} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set ::jfp_touched [dict create]
+    set changed {}
+    foreach inst [$block getInsts] {
+        set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq $now} { continue }
+        lappend changed $inst
+        jfp_touch $inst
+    }
+    set removed 0
+    dict for {name -} $before {
+        if {[$block findInst $name] eq "NULL"} { incr removed }
+    }
+    set own [dict size $::jfp_touched]
+
+    # add the nets of the cells beside them
+    set beside_x [expr {round($::env(JFP_ECO_BESIDE_X) * $dbu)}]
+    set beside_y [expr {round($::env(JFP_ECO_BESIDE_Y) * $dbu)}]
+    set bucket [expr {5 * $dbu}]
+    set zones [dict create]
+    foreach inst $changed {
+        set box [$inst getBBox]
+        set zone [list [expr {[$box xMin] - $beside_x}] [expr {[$box yMin] - $beside_y}] \
+            [expr {[$box xMax] + $beside_x}] [expr {[$box yMax] + $beside_y}]]
+        lassign $zone x0 y0 x1 y1
+        for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket} {incr bx} {
+            for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket} {incr by} { dict lappend zones $bx,$by $zone }
+        }
+    }
+    set beside 0
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        set hit 0
+        for {set bx [expr {[$box xMin] / $bucket}]} {$bx <= [$box xMax] / $bucket && !$hit} {incr bx} {
+            for {set by [expr {[$box yMin] / $bucket}]} {$by <= [$box yMax] / $bucket && !$hit} {incr by} {
+                if {![dict exists $zones $bx,$by]} continue
+                foreach zone [dict get $zones $bx,$by] {
+                    lassign $zone x0 y0 x1 y1
+                    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} { set hit 1; break }
+                }
+            }
+        }
+        if {$hit} { jfp_touch $inst; incr beside }
+    }
+    puts "eco: [llength $changed] cells changed, $removed removed (fillers included), $beside cells beside them"
+    puts "eco: [dict size $::jfp_touched] nets to route again, $own of them on the changed cells"
+    foreach net [dict values $::jfp_touched] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+
+    # route the touched nets
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]} { return 0 }
+    if {![string match *DRT-1231* $message]} { error $message }
+    puts "eco: a pin lost its access point ($message), so every signal net is routed again"
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+    return 1
+}
+
+set block [ord::get_db_block]
+set before [jfp_cell_places]
 
 # repair
 remove_fillers
@@ -72,79 +157,28 @@ set_dont_use $::env(JFP_HOLD_CELLS)
 detailed_placement
 check_placement -verbose
 
-# find the nets whose pins changed or moved
-proc jfp_touch {inst} {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} { dict set ::jfp_touched [$net getName] $net }
-    }
-}
-set ::jfp_touched [dict create]
-set changed {}
-foreach inst [$block getInsts] {
-    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} { continue }
-    lappend changed $inst
-    jfp_touch $inst
-}
-set removed 0
-dict for {name -} $before {
-    if {[$block findInst $name] eq "NULL"} { incr removed }
-}
-set own [dict size $::jfp_touched]
+# route the changed nets
+set rerouted_all [jfp_reroute $before]
 
-# add the nets of the cells beside them
-# The router recomputes pin access beside every changed cell, and an untouched pin there can then find no access
-# point that its old wire leaves free (DRT-1231, on a scan flop's SE pin beside a new delay cell). The cells within
-# JFP_ECO_BESIDE_X across and JFP_ECO_BESIDE_Y up or down of a changed cell lose their wires too.
-set beside_x [expr {round($::env(JFP_ECO_BESIDE_X) * $dbu)}]
-set beside_y [expr {round($::env(JFP_ECO_BESIDE_Y) * $dbu)}]
-set bucket [expr {5 * $dbu}]
-set zones [dict create]
-foreach inst $changed {
-    set box [$inst getBBox]
-    set zone [list [expr {[$box xMin] - $beside_x}] [expr {[$box yMin] - $beside_y}] \
-        [expr {[$box xMax] + $beside_x}] [expr {[$box yMax] + $beside_y}]]
-    lassign $zone x0 y0 x1 y1
-    for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket} {incr bx} {
-        for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket} {incr by} { dict lappend zones $bx,$by $zone }
+# repair setup once more after a full reroute
+# The new wires move every path's delay. Setup is read again on freshly extracted parasitics and repaired by
+# sizing alone, whose changed nets are then routed again.
+if {$rerouted_all} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/6_1_rerouted.spef
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $::env(RESULTS_DIR)/6_1_rerouted.spef
     }
-}
-set beside 0
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    set hit 0
-    for {set bx [expr {[$box xMin] / $bucket}]} {$bx <= [$box xMax] / $bucket && !$hit} {incr bx} {
-        for {set by [expr {[$box yMin] / $bucket}]} {$by <= [$box yMax] / $bucket && !$hit} {incr by} {
-            if {![dict exists $zones $bx,$by]} continue
-            foreach zone [dict get $zones $bx,$by] {
-                lassign $zone x0 y0 x1 y1
-                if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} { set hit 1; break }
-            }
-        }
+    jfp_eco_report "after the full reroute"
+    if {[sta::worst_slack_cmd max] < 0} {
+        set before [jfp_cell_places]
+        global_route -start_incremental
+        repair_timing -setup -setup_margin 0 -skip_buffering -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
+        detailed_placement
+        check_placement -verbose
+        jfp_reroute $before
     }
-    if {$hit} { jfp_touch $inst; incr beside }
-}
-puts "eco: [llength $changed] cells changed, $removed removed (fillers included), $beside cells beside them"
-puts "eco: [dict size $::jfp_touched] nets to route again, $own of them on the changed cells"
-foreach net [dict values $::jfp_touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-
-# route the touched nets
-# Should a pin still find no access point, every net loses its wires and is routed again on its guides.
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]} {
-    if {![string match *DRT-1231* $message]} { error $message }
-    puts "eco: a pin lost its access point ($message), so every net is routed again"
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 }
 check_antennas
 
