@@ -1,12 +1,11 @@
 # Jackfruit-FP top layout
 
 # floorplan
-# The die is sized from the tile outline and the spine's own cells and macros at 52%.
+# The die is the tile outline's 2x2 array with the spine between the rows. The spine's height was fixed at RTL
+# freeze, from its cells and macros at 52%, which makes the die 296.808 x 341.352 um.
 export CORE_UTILIZATION = 30
 export CORE_ASPECT_RATIO = 1.2
-# The outline is sized from the netlist before the floorplan adds port buffers and tie cells, which took the first
-# runs' starting utilization to 53.1% against the 52% that the specification fixes. It aims a point lower.
-export JFP_SPINE_UTILIZATION = 51
+export JFP_SPINE_HEIGHT = 99.384
 export JFP_TILE_CHANNEL = 12.0
 export JFP_CLOCK_ROUTE_WIDTH = 5.0
 # Two queues stacked at one column leave the spine's lower layers a gap of a few microns to route across, so the
@@ -22,6 +21,7 @@ export JFP_SCAN_CHAINS = clk:8 clk:9 clk:10 clk:11 hclk:12
 export JFP_SCAN_TILE_ORDER = u_tile_sw u_tile_nw u_tile_ne u_tile_se
 
 # routing
-# Every top clock net routes on M6 and M7.
+# The H-tree routes on M6 and M7 alone; the top's own clock trees route like the tile's.
 export MAX_ROUTING_LAYER = M7
-export MIN_CLK_ROUTING_LAYER = M6
+export MIN_CLK_ROUTING_LAYER = M4
+export JFP_HTREE_MIN_LAYER = M6

@@ -2,11 +2,15 @@
 
 # Tiles: NW R0, NE MY, SW MX, SE R180 at the die's corners, so the spine links cross the spine straight and the
 # row link crosses its channel straight. They are placed by odb, because the rows stop up to a site or a row short
-# of the die edge and place_macro keeps macros inside the rows. The outlines keep their pins on the tracks. Descriptor queues: each against the spine edge of the tile it feeds,
-# centred below or above that tile's ray_in pins. Unless they are to be stacked, and the spine is tall enough, the
-# south tile's queue moves outward by its width. Sum banks: two facing pairs (MY, R0) in the middle of
-# the spine, either side of the clock route. The clock route (south channel up to the spine centre) is kept free
-# of cells by a placement blockage.
+# of the die edge and place_macro keeps macros inside the rows. The outlines keep their pins on the tracks.
+# Sum banks: two facing pairs (MY, R0) side by side at the east end of the spine, halfway up. The banks block M2 and
+# M4, the spine's lower horizontal layers, so they stand where only the buses of the east tiles' own pins cross
+# them. The west pair's pin channel is centred on the east tiles' clk pins, so that the H-tree's east branch, the
+# east drain merge and the accumulator's read path can stand in it, next to the drain pins. Descriptor queues: the
+# north tile's queue is centred on its ray_in pins, unless the banks are in the way, and the south tile's queue
+# stands beside it toward the spine centre, within its tile's span, so that the west queues do not face each other
+# across the spine and the east ones overlap as little as the banks allow. The clock route (south channel up to the spine
+# centre) is kept free of cells by a placement blockage.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -54,29 +58,10 @@ foreach term [$tile getMTerms] {
 }
 set ray_centre [expr {($ray_left + $ray_right) / 2}]
 
-# place the descriptor queues
-set queues {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "fakeram7_64x256"} continue
-    if {![regexp {g_queue\\?\[(\d+)\\?\]} [$inst getName] -> index]} { utl::error FLW 962 "top macros: queue [$inst getName] names no tile" }
-    dict set queues $index $inst
-}
-if {[dict size $queues] != 4} { utl::error FLW 963 "top macros: found [dict size $queues] descriptor queues, expected 4" }
-set queue_master [[dict get $queues 0] getMaster]
-set queue_width [micron [$queue_master getWidth]]
-set queue_height [micron [$queue_master getHeight]]
-set stacked [expr {$::env(JFP_QUEUES_STACKED) && 2 * $queue_height + 2.0 <= $spine_top - $spine_bottom}]
-foreach {name place} $tiles {
-    lassign $place orient across up index
-    set x [expr {$across eq "west" ? $ray_centre : $die_width - $ray_centre}]
-    set x [expr {$x - $queue_width / 2}]
-    if {!$stacked && $up eq "south"} {
-        set x [expr {$across eq "west" ? $x - $queue_width - 2.0 : $x + $queue_width + 2.0}]
-    }
-    set x [down $x 0.432]
-    set y [expr {$up eq "south" ? $spine_bottom : [down [expr {$spine_top - $queue_height}] 0.048]}]
-    place_macro -macro_name [[dict get $queues $index] getName] -location [list $x $y] -orientation R0
-}
+# find the tile's clk pin, the centre of its column's H-tree branch
+set clk_term [$tile findMTerm clk]
+if {$clk_term eq "NULL"} { utl::error FLW 965 "top macros: the tile has no clk pin" }
+set clk_x [micron [[$clk_term getBBox] xCenter]]
 
 # place the sum banks
 set banks {}
@@ -90,14 +75,42 @@ set bank_width [micron [$bank_master getWidth]]
 set bank_height [micron [$bank_master getHeight]]
 set pin_channel 10.0
 set y [down [expr {($spine_bottom + $spine_top - $bank_height) / 2}] 0.048]
-set west_x [down [expr {$centre - $channel / 2 - 2 * $bank_width - $pin_channel}] 0.432]
-set east_x [down [expr {$centre + $channel / 2}] 0.432]
-foreach {name x orient} [list \
-        [lindex $banks 0] $west_x MY \
-        [lindex $banks 1] [expr {$west_x + $bank_width + $pin_channel}] R0 \
-        [lindex $banks 2] $east_x MY \
-        [lindex $banks 3] [expr {$east_x + $bank_width + $pin_channel}] R0] {
+set banks_left [down [expr {$die_width - $clk_x - $pin_channel / 2 - $bank_width}] 0.432]
+if {$banks_left + 4 * $bank_width + 2 * $pin_channel > $die_width} { utl::error FLW 966 "top macros: the sum banks overrun the die" }
+set x $banks_left
+foreach {name orient gap} [list [lindex $banks 0] MY $pin_channel [lindex $banks 1] R0 0.0 \
+        [lindex $banks 2] MY $pin_channel [lindex $banks 3] R0 0.0] {
     place_macro -macro_name $name -location [list [down $x 0.054] $y] -orientation $orient
+    set x [expr {$x + $bank_width + $gap}]
+}
+puts [format "top macros: sum banks from %.3f to %.3f um across" $banks_left $x]
+
+# place the descriptor queues
+set queues {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram7_64x256"} continue
+    if {![regexp {g_queue\\?\[(\d+)\\?\]} [$inst getName] -> index]} { utl::error FLW 962 "top macros: queue [$inst getName] names no tile" }
+    dict set queues $index $inst
+}
+if {[dict size $queues] != 4} { utl::error FLW 963 "top macros: found [dict size $queues] descriptor queues, expected 4" }
+set queue_master [[dict get $queues 0] getMaster]
+set queue_width [micron [$queue_master getWidth]]
+set queue_height [micron [$queue_master getHeight]]
+set stacked [expr {$::env(JFP_QUEUES_STACKED) && 2 * $queue_height + 2.0 <= $spine_top - $spine_bottom}]
+foreach {column north south} {west 1 0 east 2 3} {
+    if {$column eq "west"} {
+        set x [expr {$ray_centre - $queue_width / 2}]
+        set inward [expr {$queue_width + 2.0}]
+    } else {
+        set x [expr {min($die_width - $ray_centre - $queue_width / 2, $banks_left - 1.0 - $queue_width)}]
+        set inward [expr {-$queue_width - 2.0}]
+    }
+    set north_x $x
+    set south_x [expr {$stacked ? $x : $x + $inward}]
+    if {$column eq "east"} { set south_x [expr {max($south_x, $die_width - $tile_width)}] }
+    set north_y [down [expr {$spine_top - $queue_height}] 0.048]
+    place_macro -macro_name [[dict get $queues $north] getName] -location [list [down $north_x 0.432] $north_y] -orientation R0
+    place_macro -macro_name [[dict get $queues $south] getName] -location [list [down $south_x 0.432] $spine_bottom] -orientation R0
 }
 
 # fix every macro

@@ -416,7 +416,8 @@ if {$level eq "jfp_tile"} {
         set spine_bottom [$sw yMax]
         set spine_top [$nw yMin]
         set utilization [expr {100.0 * ($cell_area + $macro_area - 4 * [um [$nw getDX]] * [um [$nw getDY]]) / ([um [$core dx]] * [um [expr {$spine_top - $spine_bottom}]])}]
-        pass [format "spine utilization %.1f%% (planned %s%%)" $utilization [setting JFP_SPINE_UTILIZATION]]
+        pass [format "spine utilization %.1f%%, spine %.3f um tall (fixed at RTL freeze: %s um)" $utilization \
+            [um [expr {$spine_top - $spine_bottom}]] [setting JFP_SPINE_HEIGHT]]
 
         # south channel kept free
         set kept 0
@@ -442,14 +443,18 @@ if {$level eq "jfp_tile"} {
             pass "a descriptor queue against each tile"
         }
 
-        # sum banks in the middle
-        set centre [expr {([$core xMin] + [$core xMax]) / 2}]
+        # sum banks at the east end, east of every descriptor queue
+        set queues_east [$core xMin]
+        foreach inst [macros_of $block fakeram7_64x256] { set queues_east [expr {max($queues_east, [[$inst getBBox] xMax])}] }
+        set banks 0
         foreach inst [macros_of $block fakeram_256x128] {
             set box [$inst getBBox]
-            if {abs(([$box xMin] + [$box xMax]) / 2 - $centre) > [$core dx] / 4 || [$box yMin] < $spine_bottom || [$box yMax] > $spine_top} {
-                fail "sum bank [$inst getName] is not in the middle of the spine"
+            incr banks
+            if {[$box xMin] < $queues_east || [$box yMin] < $spine_bottom || [$box yMax] > $spine_top} {
+                fail "sum bank [$inst getName] is not at the east end of the spine"
             }
         }
+        if {$banks == 4} { pass "four sum banks at the east end of the spine" } else { fail "found $banks sum banks, expected 4" }
 
         # top pin sides
         set wrong 0
