@@ -45,6 +45,7 @@ help:
 	@echo "targets: synth-tile place-tile cts-tile route-tile gds-tile abstract-tile signoff-tile"
 	@echo "         synth-top place-top cts-top route-top gds-top signoff-top"
 	@echo "         check-floorplan-tile check-floorplan-top picture-tile picture-top clean-flow"
+	@echo "         handoff handoff-tile handoff-top handoff-selftest"
 	@echo "settings: NUM_CORES=$(NUM_CORES), FLOW_HOME=$(FLOW_HOME)"
 
 FORCE:
@@ -167,13 +168,16 @@ TILE_ABSTRACT_SOURCE ?= 6_final
 TILE_RESULTS = $(BUILD)/results/asap7/jfp_tile/base
 
 $(BUILD)/jfp_tile/abstract.inputs: $(BUILD)/jfp_tile/final.done FORCE
-	$(call stamp,cat $(BUILD)/jfp_tile/final.inputs; sha256sum flow/scripts/sink_latency.tcl; echo $(TILE_ABSTRACT_SOURCE) slow fast typical)
+	$(call stamp,cat $(BUILD)/jfp_tile/final.inputs; sha256sum flow/scripts/sink_latency.tcl; \
+		echo $(TILE_ABSTRACT_SOURCE) slow fast typical, extracted parasitics)
 
-# The views are written from a copy of the database whose constraints leave out the clock port's driving cell.
+# The views are written from a copy of the database whose constraints leave out the clock port's driving cell, with
+# the extracted parasitics beside it, which the abstract step reads only under the copy's name.
 TILE_VIEW_SOURCE = $(TILE_ABSTRACT_SOURCE)_view
 
 $(BUILD)/jfp_tile/abstract.done: $(BUILD)/jfp_tile/abstract.inputs
 	cp $(TILE_RESULTS)/$(TILE_ABSTRACT_SOURCE).odb $(TILE_RESULTS)/$(TILE_VIEW_SOURCE).odb
+	cp $(TILE_RESULTS)/$(TILE_ABSTRACT_SOURCE).spef $(TILE_RESULTS)/$(TILE_VIEW_SOURCE).spef
 	grep -v '^set_driving_cell.*get_ports {\?clk}\?\]' $(TILE_RESULTS)/$(TILE_ABSTRACT_SOURCE).sdc > $(TILE_RESULTS)/$(TILE_VIEW_SOURCE).sdc
 	@if cmp -s $(TILE_RESULTS)/$(TILE_ABSTRACT_SOURCE).sdc $(TILE_RESULTS)/$(TILE_VIEW_SOURCE).sdc; then \
 		echo "jfp_tile: $(TILE_ABSTRACT_SOURCE).sdc sets no driving cell on clk to leave out" >&2; exit 1; fi
@@ -207,8 +211,8 @@ $(BUILD)/jfp_top/floorplan.inputs: $(BUILD)/jfp_tile/abstract.done
 
 # sign-off
 # The tile's whole run comes first, since the top's run checks it. The project's own checks follow both runs, and
-# the target fails after all have run if any of them failed. The clock hand-off document and the layout pictures
-# are written from the same run.
+# the target fails after all have run if any of them failed. The clock hand-off document, the layout pictures and
+# the hand-off views are written from the same run.
 SIGNOFF ?= signoff
 SIGNOFF_ARGS ?=
 OWN_CHECKS ?= flat-timing layout-figures scan-flush xcheck
@@ -220,6 +224,7 @@ signoff: gds-tile gds-top
 	$(MAKE) --no-print-directory signoff-top || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	$(MAKE) --no-print-directory clock-report layout-picture-tile layout-picture-top || status=1; \
+	$(MAKE) --no-print-directory -k handoff || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a run or an own check failed"; exit 1; fi; echo "signoff: every run and check passed"
 
 own-checks: $(OWN_CHECKS)
@@ -231,4 +236,5 @@ clean-flow:
 # verification and CI targets
 include tests/tests.mk
 include scripts/signoff/flat.mk scripts/signoff/layout.mk
+include scripts/handoff/handoff.mk
 -include scripts/scan/scan.mk
