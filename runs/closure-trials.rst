@@ -145,3 +145,30 @@ pins1   161    56     256    549    968    128    2,118
 The outline is fixed, so what is left to try lies in the west end's own demand (the port registers, loader,
 writer and register block, and their buses to the east half), in the pinch between the west queues, and in
 moving demand from M5 onto M7, which the spine uses at 13%.
+
+Drains merged, sum banks at the east end (variant e1)
+------------------------------------------------------
+
+The changed top (drains merged per tile column, the sums on the east column's bus, the sum banks side by side at
+the east end with the west pair's pin channel on the east tiles' clk x, the south queues beside the north ones
+toward the spine centre, the spine's height fixed at 99.384 um, the H-tree's nets alone on M6 and M7) was taken
+from synthesis to global route as variant ``e1``, on the tile views of the clean build. Its netlist has the drain
+merge but not yet the read arbiter's head register. Two runs stopped on the way and were mended before it went
+through: the south-east queue stood 0.03 um west of its tile's span (floorplan check), and a tap cell of a row
+that now starts beside the south-west queue fell inside the clock route's blockage (``DPL-0004``), so the row
+script moves such taps to the first site east of the blockage.
+
+======= ====== ====== ====== ====== ====== ====== ======= ==================
+Variant M2     M3     M4     M5     M6     M7     Total   Setup (GRT, SS)
+======= ====== ====== ====== ====== ====== ====== ======= ==================
+base    149    55     288    370    942    132    1,936
+e1      0      0      577    987    463    142    2,169   -149.8 ps
+======= ====== ====== ====== ====== ====== ====== ======= ==================
+
+M6 lost half of its overflow, as the merged buses no longer cross a wall of banks, but the total rose. A demand
+map from the guides (per 10 um cell against raw tracks) shows where: M4 and M2 in the 7.7 um strips above and
+below the banks (x 200 to 260 um), where the east tiles' ``fill``, ``drain`` and ``ray_in`` pins leave the tile
+edges, reach 66 to 75% of the whole cell's tracks, so the strips themselves are full; M3 and M5 in the banks'
+west pin channel (x 220 to 230 um) reach 70 to 80%; and M5 along the west tiles' ``drain`` pins (x 40 to 50 um)
+reaches 66%. M7 stays at 14% and M6 at the west end below 15%, so the router keeps the vertical demand on M5
+rather than lifting it to M7.

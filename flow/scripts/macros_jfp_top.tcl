@@ -107,7 +107,7 @@ foreach {column north south} {west 1 0 east 2 3} {
     }
     set north_x $x
     set south_x [expr {$stacked ? $x : $x + $inward}]
-    if {$column eq "east"} { set south_x [expr {max($south_x, $die_width - $tile_width)}] }
+    if {$column eq "east"} { set south_x [expr {max($south_x, $die_width - $tile_width + 0.432)}] }
     set north_y [down [expr {$spine_top - $queue_height}] 0.048]
     place_macro -macro_name [[dict get $queues $north] getName] -location [list [down $north_x 0.432] $north_y] -orientation R0
     place_macro -macro_name [[dict get $queues $south] getName] -location [list [down $south_x 0.432] $spine_bottom] -orientation R0

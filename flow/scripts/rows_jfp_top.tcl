@@ -56,3 +56,31 @@ foreach inst [$block getInsts] {
 }
 foreach entry $doomed { odb::dbRow_destroy [lindex $entry 0] }
 puts "top rows: [llength $doomed] rows within a macro halo or under a blockage removed"
+
+# move tap cells out of the clock route
+# A row that starts beside a macro can put a tap cell inside the clock route's blockage, where the detailed placer
+# counts it as off its row (DPL-0004). Such a tap moves to the first site east of the blockage.
+set moved 0
+foreach inst [$block getInsts] {
+    if {![string match TAPCELL* [[$inst getMaster] getName]]} continue
+    set cell [$inst getBBox]
+    foreach area $blocked {
+        lassign $area area_left area_bottom area_right area_top
+        if {[$cell xMax] <= $area_left || [$cell xMin] >= $area_right || [$cell yMax] <= $area_bottom || [$cell yMin] >= $area_top} continue
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            if {[$box yMin] != [$cell yMin] || [$box xMin] > [$cell xMin] || [$box xMax] < [$cell xMax]} continue
+            set site [[$row getSite] getWidth]
+            set x [expr {[$box xMin] + (($area_right - [$box xMin] + $site - 1) / $site) * $site}]
+            if {$x + [$cell getDX] > [$box xMax]} { utl::error FLW 967 "top rows: no site east of the clock route for [$inst getName]" }
+            set status [$inst getPlacementStatus]
+            $inst setPlacementStatus PLACED
+            $inst setLocation $x [$cell yMin]
+            $inst setPlacementStatus $status
+            incr moved
+            break
+        }
+        break
+    }
+}
+puts "top rows: $moved tap cells moved out of the clock route"
