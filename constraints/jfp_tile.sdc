@@ -34,18 +34,26 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x32]
 # port budgets
 # Every tile port is registered inside the tile and faces a register in a neighbor tile or in the spine.
 # The link budget (plan, section "Timing budgets") is, of the 937.5 ps period:
-#   tile output 250 + top wire 350 + tile input 200 + uncertainty 30 + clock OCV 35 + tap spread 25 = 890,
+#   tile output 250 + top wire 250 + tile input 300 + uncertainty 30 + clock OCV 35 + tap spread 25 = 890,
 #   leaving 47.5 ps of margin.
 # The tile keeps the uncertainty, so the rest lies outside:
-#   input  707.5 = upstream output 250 + wire 350 + OCV 35 + tap spread 25 + margin 47.5
-#   output 657.5 = wire 350 + downstream input 200 + OCV 35 + tap spread 25 + margin 47.5
+#   input  607.5 = upstream output 250 + wire 250 + OCV 35 + tap spread 25 + margin 47.5
+#   output 657.5 = wire 250 + downstream input 300 + OCV 35 + tap spread 25 + margin 47.5
+# The other inputs keep 200 ps inside and 350 ps of wire (input 707.5 ps).
 # Link hold costs about 35 ps of OCV on the unshared H-tree branches. The output side carries it (-35 ps),
 # and the input side assumes no outside delay.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-set budget_inputs [get_ports -filter "direction == input" {rst_n tile_index* cfg_* fill_* drain_valid drain_addr* ray_in_valid ray_in_data* result_ready spine_in_valid spine_in_data* spine_out_ready row_in_valid row_in_data* row_out_ready}]
+# The link and ray_in inputs take 300 ps inside and leave 250 ps to the top's wire (input 607.5 ps). Reason: the
+# flat timing of the earlier clean build's layouts (runs/port-budgets.rst) left at least 281 ps of their 707.5 ps
+# unused at SS, because the links cross the spine or the row channel straight and the ray_in sources stand beside
+# the ray_in pins, while the tile alone missed ray_in by 11.8 ps at 707.5 ps.
+set near_inputs [get_ports -filter "direction == input" {ray_in_valid ray_in_data* spine_in_valid spine_in_data* spine_out_ready row_in_valid row_in_data* row_out_ready}]
+set budget_inputs [get_ports -filter "direction == input" {rst_n tile_index* cfg_* fill_* drain_valid drain_addr* result_ready}]
 set budget_outputs [get_ports -filter "direction == output" {drain_data* ray_in_ready result_valid result_pixel* result_sum* result_flags* spine_in_ready spine_out_valid spine_out_data* row_in_ready row_out_valid row_out_data* status_*}]
+set_input_delay {*}$outside -max [expr {$core_period - 30 - 300}] $near_inputs
+set_input_delay {*}$outside -min 0 $near_inputs
 set_input_delay {*}$outside -max [expr {$core_period - 30 - 200}] $budget_inputs
 set_input_delay {*}$outside -min 0 $budget_inputs
 # A descriptor queue macro drives ray_in straight from its output. Its clock-to-output is at least 196 ps (218 ps
@@ -57,9 +65,13 @@ set_output_delay {*}$outside -max [expr {$core_period - 30 - 250}] $budget_outpu
 set_output_delay {*}$outside -min -35 $budget_outputs
 
 # scan ports
-set_input_delay {*}$outside -max [expr {$scan_fraction * $core_period}] [get_ports scan_in*]
+# The outside of a scan port is the top's scan budget at its own ports plus the top's route between the west edge
+# and the tile, since chains 0 to 7 enter SW and leave SE. Reason for the 250 ps: the flat timing of the earlier
+# clean build's layouts (runs/port-budgets.rst) measured that route at up to 225 ps, and the top's share alone, the
+# earlier budget, left nothing for it.
+set_input_delay {*}$outside -max [expr {$scan_fraction * $core_period + 250}] [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max [expr {$scan_fraction * $core_period}] [get_ports scan_out*]
+set_output_delay {*}$outside -max [expr {$scan_fraction * $core_period + 250}] [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # test controls in the implementation flow

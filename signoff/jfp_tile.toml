@@ -38,15 +38,47 @@ model = ["tb/models/fakeram_256x128.v"]
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.46875]
-output_ns = [0.0, 0.46875]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "ray_in_*"                  # driven by a descriptor queue macro: 196 ps clock-to-output less 100 ps of skew and 35 ps of OCV
 modes = ["func"]
-input_ns = [0.06, 0.7075]
+input_ns = [0.06, 0.6075]
+output_ns = [-0.035, 0.6575]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "spine_in_*"               # link input: 300 ps inside, 250 ps of top wire
+modes = ["func"]
+input_ns = [0.0, 0.6075]
+output_ns = [-0.035, 0.6575]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "spine_out_ready"          # link input: 300 ps inside, 250 ps of top wire
+modes = ["func"]
+input_ns = [0.0, 0.6075]
+output_ns = [-0.035, 0.6575]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "row_in_*"                 # link input: 300 ps inside, 250 ps of top wire
+modes = ["func"]
+input_ns = [0.0, 0.6075]
+output_ns = [-0.035, 0.6575]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "row_out_ready"            # link input: 300 ps inside, 250 ps of top wire
+modes = ["func"]
+input_ns = [0.0, 0.6075]
 output_ns = [-0.035, 0.6575]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10

@@ -45,20 +45,20 @@ reason = "scan flops are swapped in and stitched by location after synthesis"
 [[timing.port]]
 name = "scan_in[12]"               # chain 12, on hclk
 modes = ["func"]
-input_ns = [0.0, 1.0]
+input_ns = [0.0, 0.8]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "scan_out[12]"
 modes = ["func"]
-output_ns = [0.0, 1.0]
+output_ns = [0.0, 0.8]
 load_ff = 10
 
 [[timing.port]]
 name = "scan_*"                    # chains 0 to 11, on clk
 modes = ["func"]
-input_ns = [0.0, 0.46875]
-output_ns = [0.0, 0.46875]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
