@@ -56,11 +56,12 @@ set_input_delay {*}$outside -max [expr {$core_period - 30 - 300}] $near_inputs
 set_input_delay {*}$outside -min 0 $near_inputs
 set_input_delay {*}$outside -max [expr {$core_period - 30 - 200}] $budget_inputs
 set_input_delay {*}$outside -min 0 $budget_inputs
-# A descriptor queue macro drives ray_in straight from its output. Its clock-to-output is at least 196 ps (218 ps
-# typical less the 10% derate), its clock arrives at most 100 ps (the skew limit) before the tile's mean, and OCV on
-# the unshared clock path costs 35 ps, so ray_in changes no earlier than 61 ps after the mean arrival. The minimum
-# of 60 ps spares the port paths the hold buffers that a zero minimum asks for.
-set_input_delay {*}$outside -min 60 [get_ports {ray_in_valid ray_in_data*}]
+# A descriptor queue macro drives ray_in_data straight from its output. Its clock-to-output is at least 196 ps (218
+# ps typical less the 10% derate), its clock arrives at most 100 ps (the skew limit) before the tile's mean, and OCV
+# on the unshared clock path costs 35 ps, so ray_in_data changes no earlier than 61 ps after the mean arrival. The
+# minimum of 60 ps spares those port paths the hold buffers that a zero minimum asks for. ray_in_valid comes from a
+# register and keeps the zero minimum.
+set_input_delay {*}$outside -min 60 [get_ports {ray_in_data*}]
 set_output_delay {*}$outside -max [expr {$core_period - 30 - 250}] $budget_outputs
 set_output_delay {*}$outside -min -35 $budget_outputs
 

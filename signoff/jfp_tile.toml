@@ -44,6 +44,14 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
+name = "ray_in_valid"              # from a dispatcher register
+modes = ["func"]
+input_ns = [0.0, 0.6075]
+output_ns = [-0.035, 0.6575]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
 name = "ray_in_*"                  # driven by a descriptor queue macro: 196 ps clock-to-output less 100 ps of skew and 35 ps of OCV
 modes = ["func"]
 input_ns = [0.06, 0.6075]
@@ -100,9 +108,49 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
-name = "ray_in_*"
+name = "ray_in_valid"              # from a dispatcher register
 modes = ["shift"]
-input_ns = [0.06, 9.77]
+input_ns = [0.0, 9.67]
+output_ns = [-0.035, 9.72]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "ray_in_*"                  # driven by a descriptor queue macro
+modes = ["shift"]
+input_ns = [0.06, 9.67]
+output_ns = [-0.035, 9.72]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "spine_in_*"                # link input: 300 ps inside
+modes = ["shift"]
+input_ns = [0.0, 9.67]
+output_ns = [-0.035, 9.72]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "spine_out_ready"
+modes = ["shift"]
+input_ns = [0.0, 9.67]
+output_ns = [-0.035, 9.72]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "row_in_*"
+modes = ["shift"]
+input_ns = [0.0, 9.67]
+output_ns = [-0.035, 9.72]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "row_out_ready"
+modes = ["shift"]
+input_ns = [0.0, 9.67]
 output_ns = [-0.035, 9.72]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
