@@ -223,7 +223,7 @@ signoff: gds-tile gds-top
 	$(MAKE) --no-print-directory signoff-tile || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
-	$(MAKE) --no-print-directory clock-report layout-picture-tile layout-picture-top || status=1; \
+	$(MAKE) --no-print-directory clock-report port-report layout-picture-tile layout-picture-top || status=1; \
 	$(MAKE) --no-print-directory -k handoff || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a run or an own check failed"; exit 1; fi; echo "signoff: every run and check passed"
 

@@ -343,7 +343,7 @@ Scatter add cycle Register, 16-bit saturating add and merge to the macro's ``wd_
                   up to 30 ps of macro clock lead, about 750 ps
 Memory ports      420 ps outside leaves about 480 ps inside, so the port registers stand at the west edge
 AHB-Lite          1,000 ps of 2,000 ps outside
-Tile links        Tile output 250, top wire 350 and tile input 200 ps, plus 30 ps of uncertainty, 35 ps of OCV
+Tile links        Tile output 250, top wire 250 and tile input 300 ps, plus 30 ps of uncertainty, 35 ps of OCV
                   on the unshared clock path and 25 ps of tap spread, is 890 of 937.5 ps
 Link hold         The two tiles' clocks part at the H-tree, so OCV on about 350 ps of unshared clock path
                   costs about 35 ps of hold
@@ -352,25 +352,142 @@ Link hold         The two tiles' clocks part at the H-tree, so OCV on about 350 
 Tile port budgets
 ~~~~~~~~~~~~~~~~~
 
-Every tile port is registered inside the tile and faces a register in a neighbor tile or in the spine, so one budget
-serves every tile port. It follows from the link budget above. Of the 937.5 ps period, the tile output takes 250 ps,
-the top wire 350 ps and the tile input 200 ps, and 30 ps of uncertainty, 35 ps of OCV on the unshared clock path and
-25 ps of tap spread bring the sum to 890 ps, which leaves 47.5 ps of margin.
+Every tile port is registered inside the tile and faces a register at the far end of its path in the cluster, in a
+neighbor tile or in the spine (table below). The link budget therefore serves every tile port but scan, with the
+spine register in the place of the neighbor tile. The sending side takes 250 ps, and 30 ps of uncertainty, 35 ps of
+OCV on the unshared clock path and 25 ps of tap spread leave 47.5 ps of margin to the period, so the wire and the
+receiving side share 550 ps. The link and ``ray_in`` inputs take 300 ps inside and leave 250 ps to the top's wire,
+because each link crosses the spine or the row channel straight and each descriptor queue stands against the spine
+edge of its tile. Every other input may cross the spine from either end, and takes 200 ps inside for 350 ps of
+wire. Every output takes 250 ps inside, and its wire and far-end input share the 550 ps (350 and 200 ps toward the
+spine, 250 and 300 ps toward a neighbor tile).
 
-The tile keeps the 30 ps of uncertainty in its own checks. Everything else lies outside the tile and becomes its port
-delay, counted from the mean clock arrival at the tile's registers.
+The tile keeps the 30 ps of setup uncertainty in its own checks. Everything else lies outside the tile and becomes
+its port delay, counted from the mean clock arrival at the tile's registers. In shift mode the inside times stay the
+same, and the outside takes the rest of the 10 ns period. The scan ports take the top's scan budget (section "Top
+port budgets") and 250 ps more for the top's route between the west edge and the first tile (SW) or the last (SE)
+of chains 0 to 7.
 
-=============== ======== =========================================================================
-Delay           Value    Made of
-=============== ======== =========================================================================
-Input, maximum  707.5 ps upstream output 250 + wire 350 + OCV 35 + tap spread 25 + margin 47.5
-Output, maximum 657.5 ps wire 350 + downstream input 200 + OCV 35 + tap spread 25 + margin 47.5
-Input, minimum  0 ps     no credit for the outside path, except at ``ray_in``
-ray_in minimum  60 ps    a descriptor queue macro drives ``ray_in``: its clock-to-output of at least
-                         196 ps (218 ps typical less the 10% derate, an estimate) less the 100 ps skew
-                         limit and 35 ps of OCV on the unshared clock path
-Output, minimum -35 ps   the link's hold cost of OCV on about 350 ps of unshared clock path
-=============== ======== =========================================================================
+=========================== ============ ========== ======================================================
+Delay                       Functional   Shift      Made of
+=========================== ============ ========== ======================================================
+Link and ``ray_in`` input,  607.5 ps     9,670 ps   period - 30 - 300: upstream output 250, wire 250,
+maximum                                             OCV 35, tap spread 25, margin 47.5
+Other input, maximum        707.5 ps     9,770 ps   period - 30 - 200: upstream output 250, wire 350,
+                                                    OCV 35, tap spread 25, margin 47.5
+Output, maximum             657.5 ps     9,720 ps   period - 30 - 250: wire and far-end input 550, OCV 35,
+                                                    tap spread 25, margin 47.5
+``ray_in_data`` input,      60 ps        60 ps      the descriptor queue's clock-to-output of at least
+minimum                                             196 ps (218 ps typical less the 10% derate, an
+                                                    estimate), less the 100 ps skew limit and 35 ps of
+                                                    OCV on the unshared clock path
+Other input, minimum        0            0          no credit for the outside path (``ray_in_valid`` comes
+                                                    from a dispatcher register)
+Output, minimum             -35 ps       -35 ps     the link's hold cost of OCV on about 350 ps of
+                                                    unshared clock path
+Scan, maximum               625 ps       4,250 ps   the top's 40% of the period and 250 ps of the top's
+                                                    route to SW or SE
+Scan, minimum               0            0          no credit for the outside path
+=========================== ============ ========== ======================================================
 
-A tile input path therefore has 200 ps and a tile output path 250 ps after uncertainty. The scan ports take half
-the period outside in functional mode and 40% in shift mode.
+The far end of each group's path, which takes the outside time, is given below. ``scan_en`` and ``test_mode`` have
+no budget, since sign-off holds them at the mode's value.
+
+================= ======================================== ==========================================================
+Group             Ports                                    Far end
+================= ======================================== ==========================================================
+Spine link        ``spine_in_*``, ``spine_out_*``          The link registers of the tile across the spine
+Row link          ``row_in_*``, ``row_out_*``              The link registers of the tile in the same row. SW and SE
+                                                           have no row neighbor, and the top ties their row inputs
+                                                           to 0.
+``ray_in``        ``ray_in_valid``, ``ray_in_data``,       The tile's descriptor queue, whose read port drives
+                  ``ray_in_ready``                         ``ray_in_data``, and the dispatcher's valid and ready
+                                                           registers
+Fill              ``fill_*``                               The brick loader's fill registers at the west end of the
+                                                           spine, across the spine for the east tiles
+Drain             ``drain_valid``, ``drain_addr``,         The result writer's drain request registers at the west
+                  ``drain_data_valid``, ``drain_data``     end, and the drain merge register of the tile's column
+Result            ``result_*``                             The detector accumulator's queue and ready registers
+                                                           beside the sum banks at the east end
+Configuration     ``cfg_*``                                Job control's settings and start registers
+Status            ``status_*``                             Job control and the result writer in ``clk`` for
+                                                           ``status_busy`` and ``status_loaded``. The counters
+                                                           cross into ``hclk``, a path bounded to 937.5 ps.
+``tile_index``    ``tile_index``                           None. The top ties it, so no path is timed in the
+                                                           cluster.
+Reset             ``rst_n``                                The last register of the top's core reset pipeline
+Scan              ``scan_in``, ``scan_out``                The neighbor tile's scan ports, or the top's scan
+                                                           ports for SW's inputs and SE's outputs
+================= ======================================== ==========================================================
+
+Top port budgets
+~~~~~~~~~~~~~~~~
+
+The top's ports face the chip. Each budget is the time outside the cluster, counted from the mean clock arrival
+at the cluster's registers, with a ``BUFx4`` driving every input and 10 fF on every output. The hold budgets are
+0, so the cluster meets hold with no outside delay.
+
+======================= ============ ============ ================================================================
+Ports                   Functional   Shift        Derivation
+======================= ============ ============ ================================================================
+``mrd_*``, ``mwr_*``    420 ps       420 ps       The channel controller of the memory fabric runs on ``clk``.
+                                                  Of the 907.5 ps after uncertainty it takes 420 ps for its own
+                                                  register and the chip's route to the west edge, and the
+                                                  remaining 487.5 ps cover the route from the pin to the port
+                                                  register inside. The fabric's timing does not change in shift
+                                                  mode, so the figure stays.
+``ahb_*``               1,000 ps     1,000 ps     Half of the 2,000 ps ``hclk`` period goes to the bus fabric,
+                                                  and the other half, less uncertainty, covers the register
+                                                  block's input registers and its read multiplexer. The figure
+                                                  stays in shift mode.
+``rst_n``               937.5 ps     937.5 ps     Asynchronous. Its paths are bounded to one functional ``clk``
+                        (max. delay) (max. delay) period, clock latency ignored, and hold is not timed. Its path
+                                                  through the bus-side synchronizer to the AHB-Lite outputs is
+                                                  bounded to one ``hclk`` period, 2,000 ps, or 10 ns in shift
+                                                  mode.
+``hresetn``             2,000 ps     2,000 ps     As ``rst_n``, bounded to one functional ``hclk`` period
+                        (max. delay) (max. delay)
+``scan_in``,            375 ps       4,000 ps     40% of the ``clk`` period outside. The scan ports carry nothing
+``scan_out``, chains                              in functional mode.
+0 to 11
+``scan_in[12]``,        800 ps       4,000 ps     40% of the ``hclk`` period outside
+``scan_out[12]``
+======================= ============ ============ ================================================================
+
+Port budgets against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each level's sign-off times it alone against its budgets, so the budgets themselves are checked by flat timing: it
+links both final netlists, annotates every tile instance with the tile's own parasitics and times each port group
+across both levels at both corners and in both modes. ``make port-report`` runs it, times the tile alone under its
+own budgets with the same parasitics, and writes the table below, which names the run that made it. A group's
+margin is the part of its outside budget that the top's path leaves unused. A negative flat slack is a miss of the
+cluster, and a negative margin means that the top's path takes more than its budget, even where the tile alone
+passes. A margin far above what the tile alone needs holds the tile tighter than necessary.
+
+.. include:: port_slack.rst
+
+Budget changes
+^^^^^^^^^^^^^^
+
+The flat timing of the earlier clean build's layouts, under the budgets then in force, led to three changes (run
+record "Flat timing of the port budgets", first pass). Each is written with its reason beside the delay in the
+constraints.
+
+=================== ================ ================ ==============================================================
+Budget              Before           After            Reason
+=================== ================ ================ ==============================================================
+Link and            707.5 ps         607.5 ps         At least 281 ps of the outside time stayed unused (spine link
+``ray_in`` inputs,  (shift 9,770 ps) (shift 9,670 ps) 373, row link 514, ``ray_in`` 281 ps at SS), while the tile
+maximum                                               alone missed ``ray_in`` by 11.8 ps. 100 ps move into the tile.
+Tile scan ports,    468.75 ps        625 ps           The tile's budget was the top's own and left nothing for the
+maximum             (shift 4,000 ps) (shift 4,250 ps) top's route to SW and from SE, which took up to 225 ps (margins
+                                                      -159 and -225 ps). The budget adds 250 ps for it.
+Top scan ports,     468.75 ps        375 ps           The path from SE's last scan register to ``scan_out[7]`` missed
+maximum, functional (chain 12:       (chain 12:       by 18.4 ps at SS. The scan ports carry nothing in functional
+mode                1,000 ps)        800 ps)          mode, so they take the 40% of shift mode.
+=================== ================ ================ ==============================================================
+
+The other budgets stay. The same runs found the fill path into SE 153.3 ps short at SS, which no division of the
+period closes, and output hold margins down to -28.8 ps at FF behind two top registers clocked late. Both are left
+to the top's own repair, and the run record gives the analysis.

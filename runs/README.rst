@@ -5,43 +5,53 @@ Each row is one run that decided something. Slack is at the slow corner (SS, 0.6
 setup uncertainty, from the flow's own report at the stage named. Hold is at the fast corner before the clock tree,
 so it is ideal-clock hold. Cells are the synthesized count of the level's own logic.
 
-========================== ======== ========== =========== ========= ========== ====== ==================== ==========================
-Run                        Level    Stage      WNS (ps)    TNS (ps)  Hold (ps)  DRC    Area                 Record
-========================== ======== ========== =========== ========= ========== ====== ==================== ==========================
-First RTL, 8 slots         tile     detailed   -82.8       -6,436    n/a        n/a    50,064 cells,        trial-synthesis.rst
-                                    placement                                          10,576 um² at 56%
-Pipelined weights, 8 slots tile     detailed   -7.3        -26       -15.2      n/a    42,847 cells         trial-synthesis.rst
-                                    placement
-Receivers shared, 4 slots, tile     detailed   -1.7        -1.7      -15        n/a    42,864 cells,        trial-synthesis.rst
-scan stitched                       placement                                          142.6 x 121.0 um,
-                                                                                       54%
-First top                  top      global     -528        -1,473    n/a        n/a    22,010 cells         top-placement.rst
-                                    placement
-Port bounds fixed, scan    top      detailed   -38.9       -38.9     n/a        n/a    22,037 cells,        top-placement.rst
-stitched                            placement                                          296.8 x 339.2 um,
-                                                                                       spine 53.1%
-Routed tile, before repair tile     sign-off   -27.3       -262      +6.1       clean  42,856 cells,        tile-route.rst
-                                    (SS, FF)                                           6,479 um² of cells
-Routed tile, repaired      tile     sign-off   +1.1        0         -18.0      clean  42,856 cells,        tile-route.rst
-                                    (SS, FF)                                           142.6 x 121.0 um
-Top, stacked queues        top      global     n/a         n/a       n/a        n/a    overflow 49,280      top-route.rst
-                                    route                                              (initial)
-Top, queues offset, 10%    top      global     -5.9        n/a       +15.0      n/a    overflow 1,936       top-route.rst
-derating                            route      (tree)                (tree)            after 10 rounds
-Top, three routing         top      sign-off   -167.2      -3,103    -7.4       7,487  22,126 cells,        top-route.rst
-iterations                          (SS, FF)                                           296.8 x 341.4 um
-Tile, hold cells in the    tile     post-route +0.03       n/a       +5.4       0      165 delay cells      closure-trials.rst
-repair (copy)                       repair
-Top, queues at the die     top      global     -215.8      n/a       -17.2      n/a    overflow 2,262,      closure-trials.rst
-ends (not kept)                     route                                              not kept
-Top, drain pins beside the top      global     -251.5      n/a       -18.8      n/a    overflow 2,118,      closure-trials.rst
-sum banks (not kept)                route                                              not kept
-Clean build, tile          tile     sign-off   -11.6       -21       +4.0       clean  42,856 cells,        clean-build.rst
-                                    (SS, FF)                                           142.6 x 121.0 um
-Clean build, top           top      sign-off   -187.6      n/a       -13.7      7,570  overflow 1,695,      clean-build.rst
-                                    (SS, FF)                                           296.8 x 341.4 um
-========================== ======== ========== =========== ========= ========== ====== ==================== ==========================
+========================== ===== ========== ======== ======== ========= ============ ===== ================== ===================
+Run                        Level Stage      WNS (ps) TNS (ps) Hold (ps) Overflow     DRC   Area               Record
+========================== ===== ========== ======== ======== ========= ============ ===== ================== ===================
+First RTL, 8 slots         tile  detailed   -82.8    -6,436   n/a       —            n/a   50,064 cells,      trial-synthesis.rst
+                                 placement                                                 10,576 um² at 56%
+Pipelined weights, 8 slots tile  detailed   -7.3     -26      -15.2     —            n/a   42,847 cells       trial-synthesis.rst
+                                 placement
+Receivers shared, 4 slots, tile  detailed   -1.7     -1.7     -15       —            n/a   42,864 cells,      trial-synthesis.rst
+scan stitched                    placement                                                 142.6 x 121.0 um,
+                                                                                           54%
+First top                  top   global     -528     -1,473   n/a       —            n/a   22,010 cells       top-placement.rst
+                                 placement
+Port bounds fixed, scan    top   detailed   -38.9    -38.9    n/a       —            n/a   22,037 cells,      top-placement.rst
+stitched                         placement                                                 296.8 x 339.2 um,
+                                                                                           spine 53.1%
+Routed tile, before repair tile  sign-off   -27.3    -262     +6.1      0            clean 42,856 cells,      tile-route.rst
+                                 (SS, FF)                                                  6,479 um² of cells
+Routed tile, repaired      tile  sign-off   +1.1     0        -18.0     0            clean 42,856 cells,      tile-route.rst
+                                 (SS, FF)                                                  142.6 x 121.0 um
+Top, stacked queues        top   global     n/a      n/a      n/a       49,280       n/a   n/a                top-route.rst
+                                 route                                  (initial)
+Top, queues offset, 10%    top   global     -5.9     n/a      +15.0     1,936 after  n/a   n/a                top-route.rst
+derating                         route      (tree)            (tree)    10 rounds
+Top, three routing         top   sign-off   -167.2   -3,103   -7.4      1,936        7,487 22,126 cells,      top-route.rst
+iterations                       (SS, FF)                                                  296.8 x 341.4 um
+Tile, hold cells in the    tile  post-route +0.03    n/a      +5.4      not recorded 0     165 delay cells    closure-trials.rst
+repair (copy)                    repair
+Top, queues at the die     top   global     -215.8   n/a      -17.2     2,262        n/a   not kept           closure-trials.rst
+ends (not kept)                  route
+Top, drain pins beside the top   global     -251.5   n/a      -18.8     2,118        n/a   not kept           closure-trials.rst
+sum banks (not kept)             route
+Clean build, tile          tile  sign-off   -11.6    -21      +4.0      not recorded clean 42,856 cells,      clean-build.rst
+                                 (SS, FF)                                                  142.6 x 121.0 um
+Clean build, top           top   sign-off   -187.6   n/a      -13.7     1,695        7,570 296.8 x 341.4 um   clean-build.rst
+                                 (SS, FF)
+Port budgets, flat timing  both  flat       -187.6   n/a      -3.0      —            n/a   n/a                port-budgets.rst
+of the clean build               timing     (ports)           (ports)
+Top, drains merged, sum    top   global     -149.8   n/a      not       2,169        n/a   296.8 x 341.4 um   closure-trials.rst
+banks at the east end (e1)       route                        recorded
+========================== ===== ========== ======== ======== ========= ============ ===== ================== ===================
 
 From the routed tile on, slack and hold come from ``signoff run`` (SS for setup, FF for hold, extracted
-parasitics), and DRC is the kit's deck on the GDS. The top's global-route rows give the tree stage's slack, except the two trials that were not kept, which give
-the global route's own estimate. The repair trial gives the flow's estimate before extraction.
+parasitics), and DRC is the kit's deck on the GDS. The top's global-route rows give the tree stage's slack, except
+the two trials that were not kept and variant e1, which give the global route's own estimate. The repair trial
+gives the flow's estimate before extraction. The flat timing row gives the worst flat slack through a port group of
+either level (setup at SS, hold at FF).
+
+Overflow is the global route's total after its rerouting rounds, except the stacked queues' row, which gives the
+figure at the start. A run that stopped before global routing reads "—", and a routed run whose record gives no
+overflow reads "not recorded".

@@ -35,7 +35,7 @@ CI_FUNCTION ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-flow ci-early
 
-ci: model-test xcheck xcheck-selftest flat-timing-selftest ci-function ci-flow ci-early
+ci: model-test xcheck xcheck-selftest flat-timing-selftest port-report-selftest ci-function ci-flow ci-early
 	@echo "ci: every step passed"
 
 ci-function:

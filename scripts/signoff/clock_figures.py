@@ -41,8 +41,8 @@ def number(text, where):
     return value
 
 
-def read_figures(path):
-    """Read one figures file into its sections, refusing anything incomplete."""
+def read_sections(path, names):
+    """Read a file of [section] blocks that ends in [end]: {name: [(where, fields)]}, every name present."""
     if not os.path.isfile(path):
         raise FigureError(f"{path} is missing")
     sections = {}
@@ -61,7 +61,7 @@ def read_figures(path):
                 if name == "end":
                     ended = True
                     continue
-                if name not in SECTIONS:
+                if name not in names:
                     raise FigureError(f"{where}: unknown section [{name}]")
                 if name in sections:
                     raise FigureError(f"{where}: section [{name}] appears twice")
@@ -72,9 +72,16 @@ def read_figures(path):
             current.append((where, text.split()))
     if not ended:
         raise FigureError(f"{path}: no [end], so the file is cut short")
-    for name in SECTIONS:
+    for name in names:
         if name not in sections:
             raise FigureError(f"{path}: section [{name}] is missing")
+    return sections
+
+
+def read_figures(path):
+    """Read one figures file into its sections, refusing anything incomplete."""
+    sections = read_sections(path, SECTIONS)
+    for name in SECTIONS:
         if not sections[name] and name not in MAY_BE_EMPTY:
             raise FigureError(f"{path}: section [{name}] is empty")
 
@@ -320,16 +327,27 @@ def write_sample(folder):
                 out.write("[unclocked_sinks]\n[end]\n")
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Judge the flat clock and timing figures of jfp_top.")
-    parser.add_argument("files", nargs="*", help="figures files (default: every corner and mode under --dir)")
-    parser.add_argument("--dir", default="build/flat", help="folder with CORNER/MODE/figures.txt")
+def sample_parser(description, folder):
+    """Start the command line of a reader of the flat figures, with --dir and --sample."""
+    parser = argparse.ArgumentParser(description=description)
+    parser.add_argument("--dir", default="build/flat", help=f"folder with {folder}")
     parser.add_argument("--sample", metavar="FOLDER", help="write a passing sample set and stop")
-    args = parser.parse_args()
+    return parser
 
+
+def wrote_sample(args, write, name):
+    """Write the sample set where --sample asks for one."""
     if args.sample:
-        write_sample(args.sample)
-        print(f"clock figures: sample set in {args.sample}")
+        write(args.sample)
+        print(f"{name}: sample set in {args.sample}")
+    return bool(args.sample)
+
+
+def main():
+    parser = sample_parser("Judge the flat clock and timing figures of jfp_top.", "CORNER/MODE/figures.txt")
+    parser.add_argument("files", nargs="*", help="figures files (default: every corner and mode under --dir)")
+    args = parser.parse_args()
+    if wrote_sample(args, write_sample, "clock figures"):
         return 0
 
     judge = Judge()

@@ -9,6 +9,7 @@ import textwrap
 
 from clock_figures import (CORNERS, DIRECTIONS, INSERTION_LIMIT, MACRO_LEAD_LIMIT, MODES, SKEW_LIMIT,
                            TAP_SPREAD_LIMIT, TILES, FigureError, Judge, judge_figures, load_figures, spread)
+from htree_layers import HTREE_NETS, htree_lengths, layer_order
 
 TITLE = "Jackfruit-FP clock hand-off"
 
@@ -28,6 +29,22 @@ def ps(value):
     return f"{value:.1f}"
 
 
+def wrap(lines):
+    """Wrap the paragraphs, leaving titles, tables and lists alone.
+
+    Spaces inside a literal or before a unit are held, so that neither is broken over two lines.
+    """
+    text = []
+    for line in lines:
+        if len(line) > 118 and not line.startswith("=") and "  " not in line:
+            held = re.sub(r"``[^`]*``|\d ps", lambda match: match.group(0).replace(" ", "\0"), line)
+            text += [part.replace("\0", " ") for part in
+                     textwrap.wrap(held, 118, break_on_hyphens=False, subsequent_indent="  " * held.startswith("* "))]
+        else:
+            text.append(line)
+    return text
+
+
 def macro_lead(sinks, levels):
     worst = None
     for level in levels:
@@ -40,7 +57,35 @@ def macro_lead(sinks, levels):
     return worst
 
 
-def write_report(found, out):
+def htree_section(def_file, lengths):
+    layers = sorted({layer for net in lengths.values() for layer in net}, key=layer_order)
+    rows = []
+    for net in HTREE_NETS:
+        rows.append([f"``{net}``"] + [um(lengths[net].get(layer, 0.0)) for layer in layers]
+                    + [um(sum(lengths[net].values()))])
+    totals = [sum(net.get(layer, 0.0) for net in lengths.values()) for layer in layers]
+    rows.append(["Total"] + [um(value) for value in totals] + [um(sum(totals))])
+    planned = sum(value for layer, value in zip(layers, totals) if layer in ("M6", "M7"))
+    lines = ["H-tree wire length per layer", "----------------------------", ""]
+    lines.append(
+        f"The H-tree's nets run from the ``clk`` port through the trunk to the column buffers and the four tile "
+        f"pins. Their routed lengths come from the top's routed DEF (``{shown(def_file)}``), in um, with patches "
+        f"and vias left out. {um(planned)} of {um(sum(totals))} um ({100 * planned / sum(totals):.1f}%) lie on "
+        f"M6 and M7.")
+    lines += ["", table(["Net"] + layers + ["Total"], rows), ""]
+    return lines
+
+
+def um(value):
+    return f"{value:,.1f}"
+
+
+def shown(path):
+    """Show a layout file from the build folder on, wherever the build lies."""
+    return path[path.index("build/"):] if "build/" in path else path
+
+
+def write_report(found, out, def_file, lengths):
     judge = Judge()
     for corner in CORNERS:
         for mode in MODES:
@@ -54,9 +99,10 @@ def write_report(found, out):
     lines.append(
         "The cluster ``jfp_top`` holds four hardened tiles (``u_tile_sw``, ``u_tile_nw``, ``u_tile_ne`` and "
         "``u_tile_se``). Sign-off times each level alone, so the figures below come from a flat timing run in "
-        "OpenSTA instead. The top's final netlist (``" + run["top_netlist"] + "``) was linked with the tile's "
-        "final netlist (``" + run["tile_netlist"] + "``), and each tile instance was annotated with the tile's "
-        "own parasitics (``" + run["tile_spef"] + "``) beside the top's (``" + run["top_spef"] + "``). Every "
+        "OpenSTA instead. The top's final netlist (``" + shown(run["top_netlist"]) + "``) was linked with the "
+        "tile's final netlist (``" + shown(run["tile_netlist"]) + "``), and each tile instance was annotated with "
+        "the tile's own parasitics (``" + shown(run["tile_spef"]) + "``) beside the top's (``"
+        + shown(run["top_spef"]) + "``). Every "
         "corner and mode ran in a session of its own with the committed constraints, propagated clocks, the "
         "slow (SS) or fast (FF) cell views of all three threshold voltages and the macros' typical views. "
         "An arrival counts from the ``clk`` port at the middle of the south edge, and a late arrival carries "
@@ -139,6 +185,8 @@ def write_report(found, out):
                        rows))
     lines.append("")
 
+    lines += htree_section(def_file, lengths)
+
     lines += ["Result", "------", ""]
     if judge.failures:
         lines.append(f"{len(judge.failures)} of {judge.judged} figures fail their limits:")
@@ -152,16 +200,7 @@ def write_report(found, out):
                      f"negative in any corner or mode.")
     lines.append("")
 
-    # wrap the paragraphs, leaving titles, tables and lists alone
-    # Spaces inside a literal or before a unit are held, so that neither is broken over two lines.
-    text = []
-    for line in lines:
-        if len(line) > 118 and not line.startswith("=") and "  " not in line:
-            held = re.sub(r"``[^`]*``|\d ps", lambda match: match.group(0).replace(" ", "\0"), line)
-            text += [part.replace("\0", " ") for part in
-                     textwrap.wrap(held, 118, break_on_hyphens=False, subsequent_indent="  " * held.startswith("* "))]
-        else:
-            text.append(line)
+    text = wrap(lines)
     os.makedirs(os.path.dirname(out) or ".", exist_ok=True)
     with open(out, "w") as handle:
         handle.write("\n".join(text))
@@ -174,12 +213,17 @@ def main():
     parser.add_argument("files", nargs="*", help="figures files (default: every corner and mode under --dir)")
     parser.add_argument("--dir", default="build/flat", help="folder with CORNER/MODE/figures.txt")
     parser.add_argument("--out", default="doc/clock_handoff.rst", help="document to write")
+    parser.add_argument("--def", dest="def_file", default="build/flow/results/asap7/jfp_top/base/6_final.def",
+                        help="the top's routed DEF, for the H-tree's wire per layer")
     parser.add_argument("--modes", default=",".join(MODES), help="modes to report, where not all were timed")
     args = parser.parse_args()
     MODES = tuple(args.modes.split(","))
     try:
-        failures = write_report(load_figures(args.dir, args.files, MODES), args.out)
-    except FigureError as error:
+        found = load_figures(args.dir, args.files, MODES)
+        print(f"clock report: reading {args.def_file}")
+        lengths = htree_lengths(args.def_file)
+        failures = write_report(found, args.out, args.def_file, lengths)
+    except (FigureError, OSError, ValueError) as error:
         print(f"clock report: {error}")
         return 2
     print(f"clock report: {args.out} written, {failures} figures fail")

@@ -1,57 +1,21 @@
 # Jackfruit-FP flat timing
 
-# Take a setting from FLAT_<NAME> in the environment or from a Tcl variable flat_<name>.
-proc setting {name {default ""}} {
-    set variable flat_[string tolower $name]
-    if {[info exists ::$variable]} { return [set ::$variable] }
-    if {[info exists ::env(FLAT_$name)] && $::env(FLAT_$name) ne ""} { return $::env(FLAT_$name) }
-    if {$default eq ""} { error "flat: FLAT_$name is not set" }
-    return $default
-}
+source [file join [file dirname [file normalize [info script]]] timing_common.tcl]
 
-set root [file normalize [file join [file dirname [info script]] .. ..]]
-set results [setting RESULTS $root/build/flow/results/asap7]
-set corner [setting CORNER slow]
-set mode [setting MODE func]
 set top_netlist [setting TOP_NETLIST $results/jfp_top/base/6_final.v]
 set top_spef [setting TOP_SPEF $results/jfp_top/base/6_final.spef]
-set tile_netlist [setting TILE_NETLIST $results/jfp_tile/base/6_final.v]
-set tile_spef [setting TILE_SPEF $results/jfp_tile/base/6_final.spef]
 set sdc $root/constraints/jfp_top.$mode.sdc
 set figures [setting OUT $root/build/flat/$corner/$mode/figures.txt]
+set ports_file [setting PORTS [file join [file dirname $figures] ports.txt]]
 set unannotated_limit [setting UNANNOTATED_LIMIT 4]
 set tiles {sw nw ne se}
 
-set started [clock seconds]
-proc progress {text} {
-    puts "flat: $::corner $::mode: $text ([expr {[clock seconds] - $::started}] s)"
-    flush stdout
-}
-
-# check the inputs
-if {$corner ni {slow fast}} { error "flat: corner '$corner' is neither slow nor fast" }
-if {![info exists ::env(FLOW_HOME)]} { error "flat: FLOW_HOME is not set" }
-set cell_views [setting LIBERTY]
-set macro_views {}
-foreach macro {fakeram7_256x32 fakeram7_64x256 fakeram_256x128} {
-    lappend macro_views $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/$macro.lib
-}
-foreach file [concat $cell_views $macro_views $top_netlist $top_spef $tile_netlist $tile_spef $sdc] {
+# read the views
+foreach file [list $top_netlist $top_spef $tile_netlist $tile_spef $sdc] {
     if {![file readable $file]} { error "flat: $file is missing" }
 }
-
-# The standard-cell views must be the corner's own and cover all three threshold voltages.
-set process [dict get {slow SS fast FF} $corner]
-foreach view $cell_views {
-    if {![string match *_${process}_* [file tail $view]]} { error "flat: $view is no $corner view" }
-}
-foreach vt {RVT LVT SLVT} {
-    if {[lsearch -glob $cell_views *_${vt}_*] < 0} { error "flat: the $corner views have no $vt library" }
-}
-
-# read the views
-progress "reading [llength $cell_views] cell views and [llength $macro_views] macro views"
-foreach view [concat $cell_views $macro_views] { read_liberty $view }
+set cell_views [setting LIBERTY]
+read_views $corner $cell_views {fakeram7_256x32 fakeram7_64x256 fakeram_256x128}
 
 # link both levels
 progress "reading $top_netlist and $tile_netlist"
@@ -82,117 +46,19 @@ foreach tile $tiles {
 }
 
 # check the annotation
-# A driver without loads (a dummy clock load, an unused macro output or input port) has no net to extract, so
-# only drivers with loads count. A partly annotated driver counts as unannotated; its loads, listed below it with
-# a deeper indent, are skipped.
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set annotation [sta::redirect_string_end]
-set unannotated {}
-set unannotated_inside {}
-foreach line [split $annotation \n] {
-    if {![regexp {^ (\S+)$} $line -> name]} continue
-    set port [get_ports -quiet $name]
-    if {$port ne ""} {
-        set pin [sta::get_port_pin $port]
-    } else {
-        set pin [get_pins -quiet $name]
-        if {$pin eq ""} { error "flat: can't find '$name' from the annotation report" }
-    }
-    set loads 0
-    set connected [$pin connected_pin_iterator]
-    while {[$connected has_next]} {
-        set other [$connected next]
-        if {[$other is_load] && ([$other is_leaf] || [$other is_top_level_port])} { incr loads }
-    }
-    $connected finish
-    if {!$loads} continue
-    lappend unannotated $name
-    if {$port eq ""} { lappend unannotated_inside $name }
-}
-progress "[llength $unannotated] loaded nets without parasitics"
-if {[llength $unannotated_inside] || [llength $unannotated] > $unannotated_limit} {
-    error "flat: [llength $unannotated] loaded nets have no parasitics, [llength $unannotated_inside] of them inside\
-        (at most $unannotated_limit input ports may have none): [lrange $unannotated 0 9]"
-}
+set unannotated [check_annotation $unannotated_limit]
 
 # read the constraints
-# The port budgets count from the mean clock arrival, which the SDC measures only on a built tree.
-progress "reading $sdc"
-set ::clock_tree_built 1
-read_sdc $sdc
-set_propagated_clock [all_clocks]
-
-# clock the gated registers in shift mode
-# With SE held at 1, OpenSTA disables the clock gate's rising CLK to GCLK arc and leaves every register behind it
-# unclocked. The shift value of scan_en is therefore set on the pins that it reaches, the clock gates' SE pins
-# excepted: each gate then passes its clock, which is what it does while scan_en is 1, and the constants that
-# reach every other pin stay as they were. (Generated clocks on the gates' outputs served too, but the link
-# searches then did not end.)
-proc leaf_constants {} {
-    set values [dict create]
-    foreach instance [get_cells -hierarchical *] {
-        if {![$instance is_leaf]} continue
-        set pins [$instance pin_iterator]
-        while {[$pins has_next]} {
-            set pin [$pins next]
-            set value [sta::pin_sim_logic_value $pin]
-            if {$value in {0 1}} { dict set values [get_full_name $pin] [list $value $pin] }
-        }
-        $pins finish
-    }
-    return $values
-}
-if {$mode eq "shift"} {
-    set before [leaf_constants]
-    set held {}
-    set gate_pins {}
-    foreach instance [get_cells -hierarchical *] {
-        if {![$instance is_leaf]} continue
-        set cell [get_property $instance ref_name]
-        set pins [$instance pin_iterator]
-        while {[$pins has_next]} {
-            set pin [$pins next]
-            if {[get_property $pin lib_pin_name] ne "SE"} continue
-            if {[string match ICG* $cell]} {
-                lappend gate_pins $pin
-            } elseif {[dict exists $before [get_full_name $pin]]} {
-                lappend held $pin [lindex [dict get $before [get_full_name $pin]] 0]
-            }
-        }
-        $pins finish
-    }
-    if {![llength $gate_pins]} { error "flat: no clock gate has an SE pin" }
-    unset_case_analysis [get_ports scan_en]
-    foreach {pin value} $held { set_case_analysis $value $pin }
-    # Only the clock gates' SE pins and the buffers between scan_en and the pins held above may lose their value.
-    set after [leaf_constants]
-    set freed {}
-    set changed {}
-    dict for {name entry} $before {
-        lassign $entry value pin
-        if {[dict exists $after $name] && [lindex [dict get $after $name] 0] eq $value} continue
-        set cell [get_property [$pin instance] ref_name]
-        if {$pin in $gate_pins} {
-            lappend freed $name
-        } elseif {![regexp {^(BUF|HB)} $cell]} {
-            lappend changed "$name ($cell)"
-        }
-    }
-    if {[llength $changed]} {
-        error "flat: freeing the clock gates changed [llength $changed] other constants, such as [lrange $changed 0 4]"
-    }
-    if {[llength $freed] != [llength $gate_pins]} {
-        error "flat: [llength $freed] of [llength $gate_pins] clock gates' SE pins were freed"
-    }
-    progress "[llength $gate_pins] clock gates' SE pins freed, [expr {[llength $held] / 2}] scan enables held"
-}
+read_constraints $sdc
 
 # derate the tile banks
 # The top's constraints derate only the top's own macros. The tile's banks also have only a typical view, so
 # they take the same 10% as in the tile's own constraints.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x32]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x32]
+
+# read back the top's port budgets, before the path groups below swell the constraints
+set budgets [port_budgets [file rootname $ports_file].sdc]
 
 # sort the instances by level
 foreach level [concat top $tiles] { set cells($level) {} }
@@ -207,17 +73,6 @@ foreach instance [get_cells -hierarchical *] {
 set from_spine [concat $cells(top) [all_inputs]]
 set to_spine [concat $cells(top) [all_outputs]]
 set tile_cells [concat $cells(sw) $cells(nw) $cells(ne) $cells(se)]
-
-proc ps {value} { return [format %.2f $value] }
-
-# Return the worst path's slack and pins, read at once because the next search deletes the path ends.
-proc worst_path {delay args} {
-    set ends [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1 -sort_by_slack {*}$args]
-    if {![llength $ends]} { return {} }
-    set end [lindex $ends 0]
-    return [list [ps [expr {[$end slack] * 1e12}]] [get_full_name [[[$end path] start_path] pin]] \
-        [get_full_name [$end pin]]]
-}
 
 # time the links
 # Each link is named by its direction, from the sending tile to the receiving one, and takes in every pin that
@@ -281,6 +136,37 @@ progress "paths timed"
 set groups {all top inside tile_to_spine spine_to_tile}
 foreach direction $directions { lappend groups link_$direction tiles_$direction }
 lappend groups tiles_other
+
+# time the port groups
+# A tile group takes the paths through its pins on all four instances, and a top group those from or to its
+# ports. The top's budgets are read back from the constraints in force; the tile's own apply only to the tile
+# alone (tile_ports.tcl).
+foreach tile $tiles {
+    check_grouping tile $tile_port_groups $tile_ungrouped [get_pins u_tile_$tile/*] u_tile_$tile
+}
+check_grouping top $top_port_groups $top_ungrouped [get_ports *]
+foreach level {tile top} {
+    foreach {group direction patterns} [set ${level}_port_groups] {
+        if {$level eq "tile"} {
+            set members {}
+            foreach tile $tiles {
+                set pins [group_members $patterns $direction u_tile_$tile]
+                foreach row [port_pin_slacks $pins $direction u_tile_$tile] {
+                    add_port_row pins [list tile $group $direction u_tile_$tile {*}$row]
+                }
+                lappend members {*}$pins
+            }
+            time_port_group $level $group $direction $members [list -through $members]
+        } else {
+            set members [group_members $patterns $direction]
+            add_port_row budgets [list $level $group $direction {*}[group_budget $budgets $members]]
+            time_port_group $level $group $direction $members
+        }
+    }
+}
+write_port_file $ports_file "jfp_top flat slack per port group, $corner corner, $mode mode" [list level flat \
+    corner $corner mode $mode top_netlist $top_netlist top_spef $top_spef tile_netlist $tile_netlist \
+    tile_spef $tile_spef sdc $sdc]
 
 # measure the clock arrivals
 # A sink is the active clock pin of a register or macro. The arrivals are those of the pin's own active edge.
