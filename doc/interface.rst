@@ -227,6 +227,9 @@ Write order
 Forward results are written as two bursts of 256 beats, to ``DET_BASE`` and ``DET_BASE`` + 256. Backprojection
 results are written as four bursts of 256 beats, one for each tile. Addresses wrap at 2^27.
 
+The write port carries one beat per cycle. While ``mwr_req_ready`` and ``mwr_data_ready`` stay 1, the 512 or 1,024
+beats of a job's results follow in consecutive cycles, from the first beat to the last.
+
 Tile ports
 ----------
 
@@ -326,11 +329,22 @@ tile_index   next tile up the chain next tile down
 Tile job control
 ~~~~~~~~~~~~~~~~
 
-``cfg_start`` clears ``status_loaded`` and takes the mode, axis and direction. From then until a fill write to word
-255, ``ray_in_ready`` and both link ``ready`` outputs are 0, so no ray enters a tile before its brick is complete.
-The top sends ``cfg_start``, fill and drain only while the tile's ``status_busy`` is 0. Fill and drain writes and
-reads all eight banks in one cycle. Drain data is the content of the word after every update that completed before
-the drain read.
+``cfg_start`` clears ``status_loaded`` and takes the mode, axis and direction. From the second cycle after
+``cfg_start`` until a fill write to word 255, ``ray_in_ready`` and both link ``ready`` outputs are 0, so no ray
+enters a tile before its brick is complete. A ``ready`` seen in the cycle of ``cfg_start`` or the cycle after it was
+given in the job before. A ray sent on it is taken into the receiver and waits there until the fill has written word
+255. The top sends ``cfg_start``, fill and drain only while the tile's ``status_busy`` is 0. Fill and drain writes
+and reads all eight banks in one cycle. Drain data is the content of the word after every update that completed
+before the drain read.
+
+Link capacity
+~~~~~~~~~~~~~
+
+A tile whose slots are all held still takes four rays from its link, three into its receiver and one into its
+admission stage. The sending tile holds two more in its exit queue. Six rays therefore wait on a link whose
+receiving tile is full, and a seventh ray that is to be handed over waits in its slot at its last sample. Such a
+wait holds only that slot. Rays that end in the sending tile go on in its other slots, so a full link never stops
+a ray that retires.
 
 Where requests meet
 -------------------
@@ -355,7 +369,20 @@ A reset of hclk alone during a job               The job runs on to the end on i
                                                  event is lost if it arrives while the hclk side is in reset.
                                                  STATUS.busy shows when it ends.
 A reset of hclk alone while a START is on its    Either the job starts, or it does not start. STATUS.busy after the
-way to the core                                  reset tells which.
+way to the core                                  reset tells which. A START already taken by the core (STATUS.busy
+                                                 was 1) is not affected.
+A reset of hclk alone while a SNAPSHOT crosses   The snapshot is dropped. STATUS.snapshot_done reads 0 after the
+                                                 reset until a later SNAPSHOT completes.
+A reset of clk alone while a START or SNAPSHOT   No job runs after the reset. A snapshot that had completed keeps
+crosses                                          STATUS.snapshot_done at 1, and one cut by the reset never completes.
+A SNAPSHOT written while rst_n is 0              OKAY response. No snapshot is taken, and STATUS.snapshot_done stays
+                                                 0 until a later SNAPSHOT completes.
+A reset of clk alone near the end of a job       A job cut before its last acknowledge is cancelled and sets no
+                                                 done. A done already set in IRQ_STATUS stays set, and one still
+                                                 crossing to hclk may be lost. Beats that were written and
+                                                 acknowledged stay in memory.
+Both resets together, in any overlap             As a reset of clk alone, and every register takes its reset value.
+                                                 IRQ_STATUS.done is 0 after both resets.
 A link ray and a new ray for one free slot       The link ray takes it.
 ================================================ ================================================================
 
@@ -380,3 +407,12 @@ Reset       Minimum assertion                                   First access aft
 ``hresetn`` 4 ``hclk`` cycles and 16 ``clk`` cycles, with both   An AHB-Lite transfer in the first cycle after
             clocks running                                      release is held and completed.
 =========== =================================================== ===============================================
+
+Both minimum lengths also hold at power-up, whatever state the registers and memories start in.
+
+Cycles after a release are counted from the first edge of the clock after it, which begins cycle 1. After
+``rst_n`` the memory ports stay idle through cycle 5, and ``mrd_rsp_ready`` is 1 from cycle 6 on. The far side may
+offer ``mrd_req_ready``, ``mwr_req_ready`` and ``mwr_data_ready`` from cycle 1. A START in the first ``hclk`` cycle
+after ``rst_n`` rises ends with ERROR, because the sum clear has not ended. After ``hresetn`` a running job's memory
+traffic goes on in every cycle, and a START or SNAPSHOT written in the first ``hclk`` cycle takes effect as at any
+other time.

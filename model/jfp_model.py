@@ -244,6 +244,11 @@ def issue_cycles(mode, samples):
     return samples * (2 if mode == BACKPROJECTION else 1)
 
 
+def write_cycles(mode):
+    """Core cycles from a job's first result beat to the cycle after its last, with both write readies held at 1."""
+    return BRICK_BEATS * TILES if mode == BACKPROJECTION else DETECTOR_BEATS
+
+
 # whole job
 @dataclass
 class Job:

@@ -64,6 +64,8 @@ module jfp_mem_model (
   int          write_requests;
   int          write_beats;
   int          acks_sent;
+  longint      first_write_cycle;
+  longint      last_write_cycle;
   int          brick_beats [4];
   int          desc_beats [4];
   int          mismatches;
@@ -97,6 +99,7 @@ module jfp_mem_model (
   bit          data_ready_2;
 
   int          stall_left [4];
+  int          gap_beat = -1;
   int          reset_edges;
   int          run_edges;
   bit          failed = 1'b0;
@@ -191,6 +194,12 @@ module jfp_mem_model (
     ack_delay_max = (longest < shortest) ? shortest : longest;
   endfunction
 
+  // Drop mwr_data_ready for one cycle once the given count of result beats is written, without counting it as a
+  // stall, so that the bench's check of back-to-back beats sees a gap it does not expect.
+  function automatic void set_write_gap(input int beat);
+    gap_beat = beat;
+  endfunction
+
   function automatic void set_slow_bricks(input bit enable, input int delay);
     slow_bricks = enable;
     slow_delay = delay;
@@ -212,6 +221,8 @@ module jfp_mem_model (
     write_requests = 0;
     write_beats = 0;
     acks_sent = 0;
+    first_write_cycle = -1;
+    last_write_cycle = -1;
     mismatches = 0;
     duplicates = 0;
     unexpected = 0;
@@ -315,6 +326,11 @@ module jfp_mem_model (
       fail($sformatf("%s: empty memory image or expected result", directory));
     clear_record();
   endtask
+
+  // true when neither write channel has been set to stall
+  function automatic bit writes_unstalled();
+    return stall_chance[WRITE_REQUEST] == 0 && stall_chance[WRITE_DATA] == 0;
+  endfunction
 
   function automatic int missing_beats();
     int missing = 0;
@@ -481,6 +497,9 @@ module jfp_mem_model (
         if (write_address.size() == 0)
           fail("write data beat before its burst request");
         record_write(write_address[0] + 27'(write_beat), mwr_data);
+        if (write_beats == 0)
+          first_write_cycle = cycle;
+        last_write_cycle = cycle;
         write_beats++;
         write_beat++;
         if (write_beat > int'(write_length[0])) begin
@@ -494,7 +513,7 @@ module jfp_mem_model (
       end
       data_ready_2 = data_ready_1;
       data_ready_1 = data_ready_now;
-      data_ready_now = !stalled(WRITE_DATA);
+      data_ready_now = !stalled(WRITE_DATA) && !(mwr_data_valid && write_beats == gap_beat);
       mwr_data_ready <= data_ready_now;
 
       // one acknowledge per burst, in order

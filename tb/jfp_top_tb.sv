@@ -242,6 +242,67 @@ module jfp_top_tb;
     end
   end
 
+  // check that the memory ports act in the sixth clk cycle after rst_n rises, counted from the first edge after it
+  int   release_edges = 1 << 20;
+  int   releases_checked = 0;
+  int   idle_cycles = 5;
+  real  core_release_time = 0.0;
+
+  initial
+    void'($value$plusargs("idle_cycles=%d", idle_cycles));
+
+  always @(posedge rst_n)
+    release_edges = 0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b1 && release_edges < (1 << 20)) begin
+      release_edges++;
+      // The value sampled at this edge is the one of the cycle before it.
+      if (release_edges <= idle_cycles + 1 && (mrd_rsp_ready !== 1'b0 || mrd_req_valid !== 1'b0 ||
+                                               mwr_req_valid !== 1'b0 || mwr_data_valid !== 1'b0))
+        fail($sformatf("memory port active in cycle %0d after rst_n rose: mrd_rsp_ready %b, mrd_req_valid %b, mwr_req_valid %b, mwr_data_valid %b",
+                       release_edges - 1, mrd_rsp_ready, mrd_req_valid, mwr_req_valid, mwr_data_valid));
+      if (release_edges == idle_cycles + 2 && mrd_rsp_ready !== 1'b1)
+        fail($sformatf("mrd_rsp_ready is %b in cycle %0d after rst_n rose", mrd_rsp_ready, idle_cycles + 1));
+      if (release_edges == idle_cycles + 2)
+        releases_checked++;
+    end
+  end
+
+  // Port event times
+
+  real last_ack_time = 0.0;
+  real last_data_time = 0.0;
+  real core_assert_time = 0.0;
+  real fabric_assert_time = 0.0;
+  real fabric_release_time = 0.0;
+  int  first_cycle_transfers = 0;
+
+  always @(posedge clk)
+    if (rst_n) begin
+      if (mwr_ack)
+        last_ack_time = $realtime;
+      if (mwr_data_valid)
+        last_data_time = $realtime;
+    end
+
+  always @(negedge rst_n)
+    core_assert_time = $realtime;
+
+  always @(negedge hresetn)
+    fabric_assert_time = $realtime;
+
+  always @(posedge hresetn)
+    fabric_release_time = $realtime;
+
+  // count memory transfers in the first clk cycle after hresetn ends
+  always @(posedge hresetn) begin
+    @(posedge clk);
+    @(posedge clk);
+    if (rst_n && (mrd_req_valid || mrd_rsp_valid || mwr_req_valid || mwr_data_valid || mwr_ack))
+      first_cycle_transfers++;
+  end
+
   // AHB-Lite master
 
   // The bench drives every input a little after the clock edge and reads the outputs of the cycle at that point,
@@ -399,6 +460,7 @@ module jfp_top_tb;
     end
     #(DRIVE_DELAY);
     rst_n = 1'b1;
+    core_release_time = $realtime;
   endtask
 
   // Hold hresetn for 4 hclk edges and 16 clk edges, then release it just after an hclk edge.
@@ -413,20 +475,43 @@ module jfp_top_tb;
     hresetn = 1'b1;
   endtask
 
-  // Assert the chosen resets now, at their minimum length.
-  task automatic pulse_reset(input int kind);
-    if (kind != CORE) begin
-      hresetn = 1'b0;
-      irq_enabled = 1'b0;
-      ahb_idle();
-    end
-    if (kind != FABRIC)
-      rst_n = 1'b0;
+  function automatic string mode_name(input bit backprojection);
+    return backprojection ? string'("backprojection") : string'("forward");
+  endfunction
+
+  function automatic string transfer_name(input bit on_snapshot);
+    return on_snapshot ? string'("SNAPSHOT") : string'("START");
+  endfunction
+
+  function automatic string reset_name(input int kind);
+    if (kind == CORE)
+      return "rst_n";
+    if (kind == FABRIC)
+      return "hresetn";
+    return "both resets";
+  endfunction
+
+  // Assert the chosen resets at their minimum length, hresetn skew_ns after rst_n when both are chosen (a
+  // negative skew asserts hresetn first). A variant of 0 or more presents that AHB-Lite transfer in the first hclk
+  // cycle after hresetn ends, while rst_n may still be held.
+  task automatic pulse_reset(input int kind, input real skew_ns = 0.0, input int access_variant = -1);
     fork
-      if (kind != FABRIC)
+      if (kind != FABRIC) begin
+        if (kind == BOTH && skew_ns < 0.0)
+          #(-skew_ns);
+        rst_n = 1'b0;
         hold_core_reset();
-      if (kind != CORE)
+      end
+      if (kind != CORE) begin
+        if (kind == BOTH && skew_ns > 0.0)
+          #(skew_ns);
+        hresetn = 1'b0;
+        irq_enabled = 1'b0;
+        ahb_idle();
         hold_fabric_reset();
+        if (access_variant >= 0)
+          access_after_release(access_variant);
+      end
     join
   endtask
 
@@ -525,7 +610,7 @@ module jfp_top_tb;
       fail($sformatf("%s/regs.hex has no end marker", directory));
     for (int tile = 0; tile < 4; tile++)
       memory.set_region(tile, case_brick[tile], case_desc[tile], int'(case_count[tile]));
-    note($sformatf("case %s loaded: %s, %0d expected beats", name, case_mode[0] ? "backprojection" : "forward",
+    note($sformatf("case %s loaded: %s, %0d expected beats", name, mode_name(case_mode[0]),
                    memory.expected_beats));
   endtask
 
@@ -557,6 +642,10 @@ module jfp_top_tb;
         fail($sformatf("%s: burst %0d to %h with length %0d, expected %h with 255", label, burst,
                        memory.burst_address[burst], memory.burst_length[burst], address));
     end
+    // the write port carries one beat per cycle while it is never stalled
+    if (memory.writes_unstalled() && memory.last_write_cycle - memory.first_write_cycle != longint'(memory.write_beats - 1))
+      fail($sformatf("%s: %0d result beats took %0d cycles with mwr_req_ready and mwr_data_ready at 1", label,
+                     memory.write_beats, memory.last_write_cycle - memory.first_write_cycle + 1));
     note($sformatf("%s: %0d result beats in %0d bursts match", label, memory.write_beats, bursts));
   endtask
 
@@ -895,14 +984,12 @@ module jfp_top_tb;
     next_hclk();
   endtask
 
-  // Release hresetn and present a transfer in the first hclk cycle after it.
-  task automatic first_cycle_access(input int variant);
+  // Present a transfer in the first hclk cycle after hresetn ends, and check that it is completed.
+  task automatic access_after_release(input int variant);
     logic [31:0] data;
     logic [31:0] value;
     bit          error;
 
-    ahb_idle();
-    pulse_reset(FABRIC);
     value = 32'(next_random()) & 32'h07FF_FFFF;
     fabric_drives_hready = 1'b1;
     case (variant)
@@ -959,6 +1046,19 @@ module jfp_top_tb;
       end
 
       // a read of ID in the first cycle
+      // a SNAPSHOT or a START in the first cycle, which the caller follows up
+      4, 5: begin
+        fabric_hready = 1'b1;
+        ahb_address(1'b1, REG_CTRL, WORD);
+        next_hclk();
+        fabric_drives_hready = 1'b0;
+        ahb_idle();
+        ahb_hwdata = variant == 4 ? 32'h2 : 32'h1;
+        finish_data_phase(data, error);
+        if (error)
+          fail($sformatf("%s in the first cycle after hresetn ended with ERROR", transfer_name(variant == 4)));
+      end
+
       default: begin
         fabric_hready = 1'b1;
         ahb_address(1'b0, REG_ID, WORD);
@@ -971,6 +1071,11 @@ module jfp_top_tb;
       end
     endcase
     note($sformatf("first-cycle access %0d after hresetn completed", variant));
+  endtask
+
+  task automatic first_cycle_access(input int variant);
+    ahb_idle();
+    pulse_reset(FABRIC, 0.0, variant);
   endtask
 
   task automatic test_reset_ahb();
@@ -1019,8 +1124,10 @@ module jfp_top_tb;
     run_job("fwd_down_y");
   endtask
 
-  // One reset of the given kind in one cycle of a START or SNAPSHOT transfer, then exactly one job.
-  task automatic cross_point(input int kind, input bit on_snapshot, input int offset);
+  // One reset of the given kind in one cycle of a START or SNAPSHOT transfer, then exactly one job. With
+  // past_handshake the reset comes after STATUS could already show the transfer complete, so its outcome is fixed.
+  task automatic cross_point(input int kind, input bit on_snapshot, input int offset, input bit past_handshake = 1'b0,
+                             input real skew_ns = 0.0);
     logic [31:0] status;
     logic [31:0] unused;
     logic [31:0] samples [4];
@@ -1032,12 +1139,7 @@ module jfp_top_tb;
     real         delay;
     string       label;
 
-    if (kind == CORE)
-      label = "rst_n";
-    else if (kind == FABRIC)
-      label = "hresetn";
-    else
-      label = "both resets";
+    label = reset_name(kind);
     if (on_snapshot)
       label = {label, $sformatf(" in cycle %0d of a SNAPSHOT", offset)};
     else
@@ -1067,7 +1169,7 @@ module jfp_top_tb;
       ahb_transfer(1'b1, REG_CTRL, WORD, on_snapshot ? 32'h2 : 32'h1, unused, error, waits, aborted);
       begin
         #(delay);
-        pulse_reset(kind);
+        pulse_reset(kind, skew_ns);
       end
     join
     repeat (8) @(posedge hclk);
@@ -1083,6 +1185,13 @@ module jfp_top_tb;
       fail($sformatf("%s: a job runs after the core reset, STATUS %h", label, status));
     if (kind == FABRIC && on_snapshot && !job_running)
       fail($sformatf("%s: hresetn stopped the job, STATUS %h", label, status));
+    if (kind == FABRIC && past_handshake && !job_running)
+      fail($sformatf("%s: hresetn after the START was taken stopped the job, STATUS %h", label, status));
+    if (kind != CORE && status[SNAPSHOT_DONE])
+      fail($sformatf("%s: STATUS.snapshot_done is 1 with no SNAPSHOT since hresetn, STATUS %h", label, status));
+    if (kind == CORE && on_snapshot && past_handshake && !status[SNAPSHOT_DONE])
+      fail($sformatf("%s: a completed snapshot lost its STATUS.snapshot_done in a core reset, STATUS %h", label,
+                     status));
 
     if (job_running) begin
       finish_job({label, ", job kept"}, 1'b1);
@@ -1090,6 +1199,13 @@ module jfp_top_tb;
       activity_allowed = 1'b0;
       job_active = 1'b0;
       wait_core_ready();
+      begin
+        logic [31:0] later;
+        read_status(later);
+        if (on_snapshot && later[SNAPSHOT_DONE] !== status[SNAPSHOT_DONE])
+          fail($sformatf("%s: STATUS.snapshot_done went from %0d to %0d after the reset", label,
+                         status[SNAPSHOT_DONE], later[SNAPSHOT_DONE]));
+      end
       repeat (100) @(posedge clk);
       program_case();
       start_job();
@@ -1114,6 +1230,403 @@ module jfp_top_tb;
       for (int offset = 0; offset < 20; offset++)
         cross_point(CORE, transfer == 1, offset);
     end
+  endtask
+
+  // Measure how long a START or SNAPSHOT takes from its address phase until STATUS shows it complete.
+  task automatic measure_handshake(input bit on_snapshot, output real length_ns);
+    logic [31:0] status;
+    bit          accepted;
+    real         begun;
+
+    load_case(case_name);
+    program_case();
+    activity_allowed = 1'b1;
+    job_active = 1'b1;
+    next_hclk();
+    begun = $realtime;
+    if (on_snapshot) begin
+      reg_write(REG_CTRL, 32'h2);
+    end else begin
+      write_start(accepted);
+      if (!accepted)
+        fail("START refused while measuring its handshake");
+    end
+    do
+      read_status(status);
+    while (on_snapshot ? !status[SNAPSHOT_DONE] : status[START_PENDING] || !status[BUSY]);
+    length_ns = $realtime - begun;
+    if (!on_snapshot)
+      finish_job("handshake measurement", 1'b1);
+    activity_allowed = 1'b0;
+    job_active = 1'b0;
+    note($sformatf("a %s is complete at STATUS %0.1f ns after its address phase", transfer_name(on_snapshot),
+                   length_ns));
+  endtask
+
+  // Sweep each reset over every cycle of the START and SNAPSHOT crossings, from the address phase until three
+  // hclk cycles after STATUS shows the transfer complete.
+  task automatic test_reset_handshake();
+    real length_ns;
+    int  points;
+    int  kinds [3] = '{CORE, FABRIC, BOTH};
+    real step;
+
+    load_case("bp_word_a");
+    for (int transfer = 0; transfer < 2; transfer++) begin
+      measure_handshake(transfer == 1, length_ns);
+      foreach (kinds[index]) begin
+        step = kinds[index] == CORE ? period_ns : HCLK_PERIOD;
+        points = int'((length_ns + 3.0 * HCLK_PERIOD) / step) + 1;
+        note($sformatf("%s sweep of %0d points", reset_name(kinds[index]), points));
+        for (int offset = 0; offset < points; offset++)
+          cross_point(kinds[index], transfer == 1, offset, real'(offset) * step > length_ns,
+                      real'(random_below(801) - 400) / 100.0);
+      end
+    end
+    note($sformatf("%0d core reset releases checked at the memory ports", releases_checked));
+  endtask
+
+  // Done event, busy and clearing levels
+
+  localparam real EVENT_MARGIN = 16.0;
+
+  // Build the job of a done sweep: a forward job of short rays, whose done waits for the sum clear, or a
+  // backprojection job, whose done waits for the last acknowledge.
+  task automatic load_done_job(input bit backprojection);
+    if (backprojection)
+      load_case("bp_word_a");
+    else
+      load_short_rays(4);
+    program_case();
+  endtask
+
+  // Run a job without a reset and measure how long after its last data beat STATUS shows it done.
+  task automatic measure_done(input bit backprojection, output real latency_ns);
+    logic [31:0] status;
+
+    load_done_job(backprojection);
+    start_job();
+    wait_write_beats(backprojection ? 1024 : 512);
+    do
+      read_status(status);
+    while (status[BUSY]);
+    latency_ns = $realtime - last_data_time;
+    finish_job("done measurement", 1'b1);
+    note($sformatf("%s job: STATUS shows done %0.1f ns after the last data beat",
+                   mode_name(backprojection), latency_ns));
+  endtask
+
+  // One reset at offset clk cycles from the point where the measurement saw STATUS show the job done, then the
+  // done event that the specification allows.
+  task automatic done_point(input int kind, input bit backprojection, input int offset, input real latency_ns);
+    logic [31:0] status;
+    logic [31:0] irq_status;
+    real         done_time;
+    real         target;
+    bit          complete;
+    bit          accepted;
+    bit          must_set;
+    bit          must_clear;
+    string       label;
+
+    label = $sformatf("%s at cycle %0d from the %s done", reset_name(kind), offset,
+                      mode_name(backprojection));
+    load_done_job(backprojection);
+    start_job();
+    wait_write_beats(backprojection ? 1024 : 512);
+    done_time = last_data_time + latency_ns;
+    target = done_time + (real'(offset) + real'(random_below(1000)) / 1000.0) * period_ns;
+    if (target > $realtime)
+      #(target - $realtime);
+    complete = memory.acks_outstanding() == 0 && memory.missing_beats() == 0;
+    pulse_reset(kind, 0.0, kind == CORE ? -1 : random_below(4));
+
+    // START in the first cycle after a core reset
+    if (kind != FABRIC) begin
+      write_start(accepted);
+      if (accepted)
+        fail($sformatf("%s: START accepted in the first cycle after the core reset", label));
+    end
+
+    // the job's end and its results
+    repeat (8) @(posedge hclk);
+    #(DRIVE_DELAY);
+    read_status(status);
+    if (status[START_PENDING])
+      fail($sformatf("%s: STATUS %h after the reset", label, status));
+    if (kind != FABRIC && status[BUSY])
+      fail($sformatf("%s: a job runs after the core reset, STATUS %h", label, status));
+    if (kind == FABRIC) begin
+      finish_job(label, 1'b0);
+    end else begin
+      if (complete)
+        check_results(label);
+      activity_allowed = 1'b0;
+      job_active = 1'b0;
+    end
+
+    // The done event crosses shortly before done_time. A core reset cancels it with the job, and hresetn clears
+    // it when it came before and loses it while the hclk side is in reset.
+    reg_read(REG_IRQ_STATUS, irq_status);
+    must_set = 1'b0;
+    must_clear = 1'b1;
+    if (kind == CORE) begin
+      must_set = core_assert_time > done_time + EVENT_MARGIN / 2.0;
+      must_clear = !complete || core_assert_time < done_time - EVENT_MARGIN;
+    end else if (kind == FABRIC) begin
+      must_set = fabric_release_time < done_time - EVENT_MARGIN;
+      must_clear = fabric_assert_time > done_time + EVENT_MARGIN / 2.0;
+    end
+    if (must_set && irq_status != 32'h1)
+      fail($sformatf("%s: IRQ_STATUS %h, the done event was lost", label, irq_status));
+    if (must_clear && irq_status != 32'h0)
+      fail($sformatf("%s: IRQ_STATUS %h, expected no done event", label, irq_status));
+    note($sformatf("%s: asserted %0.1f ns from the done, IRQ_STATUS.done %0d, results %s", label,
+                   (kind == FABRIC ? fabric_assert_time : core_assert_time) - done_time, irq_status[0],
+                   complete || kind == FABRIC ? string'("complete") : string'("cut")));
+
+    if (kind != FABRIC)
+      wait_core_ready();
+    reg_write(REG_IRQ_STATUS, 32'h1);
+  endtask
+
+  // Step through a sweep in single cycles within 8 cycles of the centre and in steps of coarse elsewhere.
+  function automatic int next_offset(input int offset, input int centre, input int coarse);
+    return (offset >= centre - 8 && offset < centre + 8) ? offset + 1 : offset + coarse;
+  endfunction
+
+  // Sweep each reset over the cycles in which a job's done event, its busy level and the end of the sum clear
+  // cross to hclk. The window reaches back until hresetn ends before the done event.
+  task automatic test_reset_done();
+    real latency_ns;
+    int  first;
+    int  last;
+    int  fabric_cycles;
+
+    memory.set_ack_delay(60, 60);
+    fabric_cycles = int'(16.0 * HCLK_PERIOD / period_ns) / 2;
+    for (int backprojection = 0; backprojection < 2; backprojection++) begin
+      measure_done(backprojection == 1, latency_ns);
+      first = -int'(EVENT_MARGIN / period_ns) - 4;
+      last = int'(EVENT_MARGIN / period_ns / 2.0) + 4;
+      for (int offset = first; offset <= last; offset = next_offset(offset, 0, 3))
+        done_point(CORE, backprojection == 1, offset, latency_ns);
+      for (int offset = first - fabric_cycles; offset <= last; offset = next_offset(offset, -fabric_cycles, 4))
+        done_point(FABRIC, backprojection == 1, offset, latency_ns);
+      for (int offset = first; offset <= last; offset += 3)
+        done_point(BOTH, backprojection == 1, offset, latency_ns);
+    end
+    load_case("fwd_down_y");
+    program_case();
+    start_job();
+    finish_job("fwd_down_y after the done sweep", 1'b1);
+  endtask
+
+  // Resets at random points
+
+  bit traffic_stop = 1'b0;
+  bit traffic_done = 1'b1;
+
+  // Read registers and rewrite the job's settings until told to stop, as a second bus master would. A transfer
+  // cut by hresetn is dropped.
+  task automatic background_traffic();
+    logic [31:0] data;
+    logic [11:0] address;
+    bit          write;
+    bit          error;
+    int          waits;
+    bit          aborted;
+    int          pick;
+
+    traffic_done = 1'b0;
+    while (!traffic_stop && hresetn) begin
+      pick = random_below(4);
+      write = pick == 3;
+      address = pick == 0 ? REG_STATUS : pick == 1 ? REG_ID : REG_MODE;
+      data = '0;
+      if (write) begin
+        pick = random_below(case_offsets.size());
+        address = case_offsets[pick][11:0];
+        data = case_values[pick];
+      end
+      ahb_transfer(write, address, WORD, data, data, error, waits, aborted);
+      if (aborted)
+        break;
+      if (error || waits != 0)
+        fail($sformatf("background transfer to %h, write %0d: error %0d, %0d wait states", address, write, error,
+                       waits));
+      if (!write && address == REG_ID && data !== ID_VALUE)
+        fail($sformatf("background read of ID gave %h", data));
+      repeat (random_below(3)) next_hclk();
+    end
+    traffic_done = 1'b1;
+  endtask
+
+  // Check the settings after a core reset, which keeps them, or after hresetn, which clears them. The first
+  // access after hresetn may have written DET_BASE, BRICK_BASE[2] or DESC_BASE[1].
+  task automatic check_settings(input int kind, input string label);
+    logic [31:0] data;
+    logic [31:0] expected;
+    foreach (case_offsets[index]) begin
+      if (kind != CORE && case_offsets[index][11:0] inside {REG_DET_BASE, REG_BRICK_BASE + 12'h8, REG_DESC_BASE + 12'h4})
+        continue;
+      reg_read(case_offsets[index][11:0], data);
+      expected = kind == CORE ? case_values[index] : 32'h0;
+      if (data !== expected)
+        fail($sformatf("%s: register %h reads %h, expected %h", label, case_offsets[index], data, expected));
+    end
+    reg_expect(REG_IRQ_ENABLE, kind == CORE ? 32'h1 : 32'h0);
+  endtask
+
+  // One reset of the given kind at a point drawn from the first span cycles of a job, with the bus busy, then the
+  // outcome that the specification gives and the same job once more.
+  localparam int ANYWHERE = 0;
+  localparam int DURING_READS = 1;
+  localparam int DURING_WRITES = 2;
+
+  task automatic reset_point(input int kind, input string name, input int span, input int phase);
+    logic [31:0] status;
+    logic [31:0] irq_status;
+    bit          complete;
+    bit          done_before;
+    bit          must_set;
+    bit          must_clear;
+    real         skew;
+    int          transfers;
+    string       label;
+
+    label = $sformatf("%s in %s", reset_name(kind), name);
+    load_case(name);
+    program_case();
+    memory.set_read_latency(8 + random_below(16), 24 + random_below(80));
+    memory.set_ack_delay(4, 4 + random_below(200));
+    start_job();
+
+    // random start state, with the bus busy
+    traffic_stop = 1'b0;
+    fork
+      background_traffic();
+    join_none
+    // A brick burst goes on for at least 40 beats after the reset, so the far side sends a response beat in the
+    // first cycle after hresetn ends.
+    if (phase == DURING_READS)
+      wait_read_beats(random_below(case_mode[0] ? 1 : 4) * 256 + 16 + random_below(200));
+    else if (phase == DURING_WRITES)
+      wait_write_beats(random_below(case_mode[0] ? 4 : 2) * 256 + 16 + random_below(200));
+    else
+      repeat (random_below(span)) @(posedge clk);
+    #(real'(random_below(1000)) * period_ns / 1000.0);
+    skew = kind == BOTH ? real'(random_below(1601) - 800) / 100.0 : 0.0;
+    complete = memory.acks_outstanding() == 0 && memory.missing_beats() == 0;
+    done_before = ahb_irq;
+    note($sformatf("%s after %0d read and %0d written beats, skew %0.2f ns", label, memory.read_beats,
+                   memory.write_beats, skew));
+    transfers = first_cycle_transfers;
+    traffic_stop = 1'b1;
+    pulse_reset(kind, skew, kind == CORE ? -1 : random_below(4));
+    wait (traffic_done);
+    if (kind != FABRIC)
+      note($sformatf("%s: rst_n held for %0.1f ns", label, core_release_time - core_assert_time));
+    if (kind != CORE)
+      note($sformatf("%s: hresetn held for %0.1f ns", label, fabric_release_time - fabric_assert_time));
+    if (phase == DURING_READS && kind == FABRIC && first_cycle_transfers == transfers)
+      fail($sformatf("%s: no memory transfer in the first clk cycle after hresetn", label));
+
+    if (kind == FABRIC) begin
+      // the job runs on, and its done event counts only if it comes after the release
+      check_settings(kind, label);
+      finish_job(label, 1'b0);
+      reg_read(REG_IRQ_STATUS, irq_status);
+      must_set = last_ack_time > fabric_release_time + EVENT_MARGIN;
+      must_clear = done_before;
+      if ((must_set && irq_status != 32'h1) || (must_clear && irq_status != 32'h0))
+        fail($sformatf("%s: IRQ_STATUS %h with the last acknowledge at %0.1f ns and hresetn from %0.1f to %0.1f ns",
+                       label, irq_status, last_ack_time, fabric_assert_time, fabric_release_time));
+      program_case();
+    end else begin
+      // the core starts afresh: START refused until the sum clear ends
+      activity_allowed = 1'b0;
+      job_active = 1'b0;
+      expect_start_refused_during_clear();
+      check_settings(kind, label);
+      reg_read(REG_IRQ_STATUS, irq_status);
+      if (kind == BOTH && irq_status != 32'h0)
+        fail($sformatf("%s: IRQ_STATUS %h after both resets", label, irq_status));
+      if (kind == CORE && !complete && irq_status != 32'h0)
+        fail($sformatf("%s: IRQ_STATUS %h for a job cut by the core reset", label, irq_status));
+      if (kind == CORE && done_before && irq_status != 32'h1)
+        fail($sformatf("%s: IRQ_STATUS %h, a core reset cleared the done of a finished job", label, irq_status));
+      if (kind == BOTH)
+        program_case();
+      else
+        reg_write(REG_IRQ_STATUS, 32'h1);
+    end
+
+    // the same job again
+    start_job();
+    finish_job({label, ", run again"}, 1'b1);
+  endtask
+
+  // A SNAPSHOT, then a START, in the first cycle after hresetn with the core idle. The START runs a job from the
+  // reset values of the settings: a forward job with no rays, bricks from beat 0 and the sums to beat 0.
+  task automatic start_after_release();
+    logic [31:0] status;
+    int          polls = 0;
+
+    ahb_idle();
+    pulse_reset(FABRIC, 0.0, 4);
+    do begin
+      read_status(status);
+      polls++;
+      if (polls > 100)
+        fail($sformatf("SNAPSHOT in the first cycle after hresetn never completed, STATUS %h", status));
+    end while (!status[SNAPSHOT_DONE]);
+
+    begin_zero_case("reset values", '0);
+    for (int tile = 0; tile < 4; tile++) begin
+      case_brick[tile] = '0;
+      case_desc[tile] = '0;
+      case_count[tile] = '0;
+    end
+    build_case_writes();
+    activity_allowed = 1'b1;
+    job_active = 1'b1;
+    pulse_reset(FABRIC, 0.0, 5);
+    read_status(status);
+    if (!status[BUSY] && !status[START_PENDING])
+      fail($sformatf("START in the first cycle after hresetn started no job, STATUS %h", status));
+    finish_job("START in the first cycle after hresetn", 1'b0);
+  endtask
+
+  // A SNAPSHOT written while rst_n is 0 ends with OKAY and takes no snapshot.
+  task automatic snapshot_in_core_reset();
+    logic [31:0] status;
+    rst_n = 1'b0;
+    next_hclk();
+    reg_write(REG_CTRL, 32'h2);
+    hold_core_reset();
+    wait_core_ready();
+    repeat (100) @(posedge clk);
+    read_status(status);
+    if (status[SNAPSHOT_DONE])
+      fail($sformatf("a SNAPSHOT written while rst_n was 0 completed, STATUS %h", status));
+    note("a SNAPSHOT written during the core reset took no snapshot");
+  endtask
+
+  task automatic test_reset_points();
+    string names [4] = '{"fwd_up_x", "bp_up_x", "fwd_down_y", "bp_down_z"};
+    int    kinds [3] = '{CORE, FABRIC, BOTH};
+    for (int round = 0; round < 3; round++)
+      foreach (kinds[index])
+        reset_point(kinds[index], names[random_below(4)], 3200, ANYWHERE);
+    reset_point(FABRIC, "fwd_up_x", 0, DURING_READS);
+    reset_point(FABRIC, "bp_up_x", 0, DURING_WRITES);
+    reset_point(CORE, "fwd_down_y", 0, DURING_READS);
+    reset_point(BOTH, "bp_down_z", 0, DURING_WRITES);
+    start_after_release();
+    snapshot_in_core_reset();
+    note($sformatf("%0d core reset releases checked at the memory ports, %0d hresetn releases with a memory transfer in the first cycle",
+                   releases_checked, first_cycle_transfers));
   endtask
 
   // Sizes other than 32 bits end with ERROR and change nothing.
@@ -1338,16 +1851,49 @@ module jfp_top_tb;
   // Build a forward job of single-sample rays through zero bricks, so that every sample ends a segment and every
   // detector sum is 0. All pixels lie in sum bank 0, which takes one update every two cycles, so results from every
   // tile wait at the accumulator at once.
-  task automatic load_short_rays(input int rays);
-    logic [255:0] beat;
-
+  // Clear the memory image and expect a forward job that writes zero sums to det.
+  task automatic begin_zero_case(input string name, input logic [26:0] det);
     for (int index = 0; index < memory.BEATS; index++) begin
       memory.contents[index] = '0;
       memory.expect_flag[index] = 1'b0;
     end
-    case_name = "short rays";
+    case_name = name;
     case_mode = '0;
-    case_det = 27'h3800;
+    case_det = det;
+    for (int index = 0; index < 512; index++) begin
+      memory.expected[int'(det) + index] = '0;
+      memory.expect_flag[int'(det) + index] = 1'b1;
+    end
+    memory.expected_beats = 512;
+    memory.clear_record();
+  endtask
+
+  // Turn the case settings into register writes, and give the memory model each tile's regions.
+  task automatic build_case_writes();
+    case_offsets.delete();
+    case_values.delete();
+    case_offsets.push_back(32'(REG_MODE));
+    case_values.push_back(case_mode);
+    case_offsets.push_back(32'(REG_DET_BASE));
+    case_values.push_back(32'(case_det));
+    for (int tile = 0; tile < 4; tile++) begin
+      case_offsets.push_back(32'(REG_BRICK_BASE) + 32'(4 * tile));
+      case_values.push_back(32'(case_brick[tile]));
+      case_offsets.push_back(32'(REG_DESC_BASE) + 32'(4 * tile));
+      case_values.push_back(32'(case_desc[tile]));
+      case_offsets.push_back(32'(REG_DESC_COUNT) + 32'(4 * tile));
+      case_values.push_back(32'(case_count[tile]));
+      memory.set_region(tile, case_brick[tile], case_desc[tile], int'(case_count[tile]));
+    end
+  endtask
+
+  // Build a forward job of single-sample rays through zero bricks, so that every sample ends a segment and every
+  // detector sum is 0. All pixels lie in sum bank 0, which takes one update every two cycles, so results from every
+  // tile wait at the accumulator at once.
+  task automatic load_short_rays(input int rays);
+    logic [255:0] beat;
+
+    begin_zero_case("short rays", 27'h3800);
     for (int tile = 0; tile < 4; tile++) begin
       case_brick[tile] = 27'(256 * tile);
       case_desc[tile] = 27'h0400 + 27'(rays * tile);
@@ -1366,32 +1912,111 @@ module jfp_top_tb;
         beat[32 * 7 +: 32] = 32'(next_random());
         memory.contents[int'(case_desc[tile]) + ray] = beat;
       end
-
-    // every detector beat is written with zeros
-    for (int index = 0; index < 512; index++) begin
-      memory.expected[int'(case_det) + index] = '0;
-      memory.expect_flag[int'(case_det) + index] = 1'b1;
-    end
-    memory.expected_beats = 512;
-    memory.clear_record();
-
-    // register writes
-    case_offsets.delete();
-    case_values.delete();
-    case_offsets.push_back(32'(REG_MODE));
-    case_values.push_back(case_mode);
-    case_offsets.push_back(32'(REG_DET_BASE));
-    case_values.push_back(32'(case_det));
-    for (int tile = 0; tile < 4; tile++) begin
-      case_offsets.push_back(32'(REG_BRICK_BASE) + 32'(4 * tile));
-      case_values.push_back(32'(case_brick[tile]));
-      case_offsets.push_back(32'(REG_DESC_BASE) + 32'(4 * tile));
-      case_values.push_back(32'(case_desc[tile]));
-      case_offsets.push_back(32'(REG_DESC_COUNT) + 32'(4 * tile));
-      case_values.push_back(32'(case_count[tile]));
-      memory.set_region(tile, case_brick[tile], case_desc[tile], rays);
-    end
+    build_case_writes();
     note($sformatf("%0d single-sample rays per tile built", rays));
+  endtask
+
+  // Rays offered before the fill ends
+
+  // Set by a bench that drives SE's ray_in port in place of the dispatcher.
+  bit ray_driver_present = 1'b0;
+  bit early_rays_armed = 1'b0;
+  int early_ray_count = 0;
+
+  // SE's descriptors are left out of the list that the dispatcher reads, and the driver offers them on SE's ray_in
+  // port from cfg_start on, so the rays that the last ready of the job before permits reach SE during its fill. SE
+  // holds another case's brick until then, and the results must still be those of the whole case.
+  task automatic test_early_ray();
+    if (!ray_driver_present)
+      fail("early_ray needs the ray driver in tests/early_ray");
+    run_job("fwd_down_y");
+    load_case("fwd_up_x");
+    program_case();
+    early_ray_count = int'(case_count[3]);
+    reg_write(REG_DESC_COUNT + 12'hC, 32'h0);
+    memory.set_region(3, case_brick[3], case_desc[3], 0);
+    early_rays_armed = 1'b1;
+    start_job();
+    finish_job("fwd_up_x with SE's rays from the driver", 1'b1);
+    early_rays_armed = 1'b0;
+    repeat (4) @(posedge clk);
+  endtask
+
+  // Link capacity
+
+  localparam int VOXEL = 65536;
+
+  // A descriptor at x along the chain axis, stepping step_x, with y and z fixed inside the brick.
+  function automatic logic [255:0] x_descriptor(input int x, input int step_x, input int count);
+    logic [255:0] beat = '0;
+    beat[31:0] = 32'(x);
+    beat[63:32] = 32'(7 * VOXEL + VOXEL / 4);
+    beat[95:64] = 32'(5 * VOXEL + VOXEL / 2);
+    beat[127:96] = 32'(step_x);
+    beat[223:192] = {4'd0, 12'(count), 4'd0, 12'(next_random())};
+    return beat;
+  endfunction
+
+  // In a forward job up x through zero bricks, NW's four slots are held by long rays of its own for thousands of
+  // cycles. SW sends seven rays toward it and has 24 rays that end in SW. Six of the seven fit the link (four
+  // taken by NW, two in SW's exit queue). The seventh, the longest, waits at its last sample, and every ray that
+  // ends in SW is traced meanwhile.
+  task automatic test_link_hold();
+    int          handoff_samples [7] = '{60, 60, 60, 60, 60, 60, 116};
+    int          retiring = 24;
+    int          long_count = 1000;
+    int          room = 6;
+    int          expected;
+    logic [31:0] idle_samples [4];
+    logic [31:0] idle_cycles [4];
+    logic [31:0] samples [4];
+    logic [31:0] cycles [4];
+
+    begin_zero_case("link hold", 27'h3800);
+    for (int tile = 0; tile < 4; tile++) begin
+      case_brick[tile] = 27'(256 * tile);
+      case_desc[tile] = 27'h0400 + 27'(64 * tile);
+      case_count[tile] = '0;
+    end
+    case_count[0] = 16'(7 + retiring);
+    case_count[1] = 16'd4;
+
+    // SW: rays that cross x = 15 after their samples in SW, then rays that end in SW
+    expected = 0;
+    foreach (handoff_samples[ray]) begin
+      memory.contents[int'(case_desc[0]) + ray] = x_descriptor(15 * VOXEL - handoff_samples[ray] * VOXEL / 8, VOXEL / 8,
+                                                               handoff_samples[ray] + 20);
+      expected += handoff_samples[ray];
+    end
+    for (int ray = 0; ray < retiring; ray++) begin
+      memory.contents[int'(case_desc[0]) + 7 + ray] = x_descriptor(2 * VOXEL, VOXEL / 4, 8);
+      expected += 8;
+    end
+    // the rays that do not fit the link have not issued their last sample
+    void'($value$plusargs("link_room=%d", room));
+    for (int ray = room; ray < $size(handoff_samples); ray++)
+      expected -= 1;
+
+    // NW: long rays that barely move
+    for (int ray = 0; ray < 4; ray++)
+      memory.contents[int'(case_desc[1]) + ray] = x_descriptor(VOXEL, 1, long_count);
+    build_case_writes();
+
+    program_case();
+    snapshot(idle_samples, idle_cycles);
+    start_job();
+    wait_read_beats(1024 + 7 + retiring + 4);
+    repeat (2000) @(posedge clk);
+    snapshot(samples, cycles);
+    if (samples[1] - idle_samples[1] >= 32'(4 * long_count - 200))
+      fail($sformatf("link hold: NW issued %0d samples, so its long rays no longer hold its slots",
+                     samples[1] - idle_samples[1]));
+    if (samples[0] - idle_samples[0] != 32'(expected))
+      fail($sformatf("link hold: SW issued %0d samples while NW took no ray, expected %0d with room for %0d rays",
+                     samples[0] - idle_samples[0], expected, room));
+    note($sformatf("link hold: SW issued %0d samples while NW took no ray, as expected with room for %0d rays",
+                   expected, room));
+    finish_job("link hold", 1'b1);
   endtask
 
   // The accumulator serves the four tiles in round-robin order, so while all of them have results waiting, each
@@ -1436,10 +2061,36 @@ module jfp_top_tb;
     finish_job("short rays", 1'b1);
   endtask
 
+  task automatic run_test(input string name);
+    case (name)
+      "forward":        test_forward();
+      "backprojection": test_backprojection();
+      "refill":         test_refill();
+      "stalls":         test_stalls();
+      "long_latency":   test_long_latency();
+      "fairness":       test_fairness();
+      "link_hold":      test_link_hold();
+      "early_ray":      test_early_ray();
+      "reset_core":     test_reset_core();
+      "reset_ahb":      test_reset_ahb();
+      "reset_cross":    test_reset_cross();
+      "reset_points":   test_reset_points();
+      "reset_handshake":test_reset_handshake();
+      "reset_done":     test_reset_done();
+      "errors":         test_errors();
+      "workload":       test_workload();
+      default:          fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   // Main sequence
 
   initial begin
-    real watchdog_ns;
+    real   watchdog_ns;
+    real   skew;
+    string powerup = "long";
+    string tests [$];
+    int    write_gap = -1;
 
     period_ns = 0.9375;
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -1447,6 +2098,9 @@ module jfp_top_tb;
     void'($value$plusargs("seed=%d", seed));
     if (!$value$plusargs("test=%s", test_name))
       fail("no +test=NAME given");
+    void'($value$plusargs("powerup=%s", powerup));
+    if (powerup != "long" && powerup != "minimum")
+      fail($sformatf("+powerup=%s is neither long nor minimum", powerup));
     bench_state = (seed * 32'h01000193) ^ 32'h811C9DC5;
     if (bench_state == 0)
       bench_state = 1;
@@ -1454,7 +2108,17 @@ module jfp_top_tb;
     while (real'(core_reset_cycles) * period_ns < 4.0 * HCLK_PERIOD)
       core_reset_cycles++;
     memory.configure(seed, 8);
+    if ($value$plusargs("write_gap=%d", write_gap))
+      memory.set_write_gap(write_gap);
     note($sformatf("test %s, seed %0d, clk period %0.4f ns", test_name, seed, period_ns));
+
+    // split the test list at its commas
+    tests.push_back("");
+    foreach (test_name[index])
+      if (test_name[index] == ",")
+        tests.push_back("");
+      else
+        tests[$] = {tests[$], test_name.substr(index, index)};
 
     // start both clocks
     fork
@@ -1466,7 +2130,7 @@ module jfp_top_tb;
     join_none
 
     // arm the watchdog
-    watchdog_ns = 400_000.0;
+    watchdog_ns = 400_000.0 * real'(tests.size());
     fork
       begin
         #(watchdog_ns);
@@ -1476,36 +2140,44 @@ module jfp_top_tb;
 
     // power-up reset of both domains
     ahb_idle();
-    repeat (32) @(posedge clk);
-    fork
-      begin
-        next_hclk();
-        hresetn = 1'b1;
-      end
-      begin
-        next_clk();
-        rst_n = 1'b1;
-      end
-    join
+    if (powerup == "minimum") begin
+      // Hold each reset for its minimum, counted in edges of both clocks, and start one up to 8 ns after the other.
+      skew = real'(random_below(1601) - 800) / 100.0;
+      note($sformatf("power-up resets at their minimum length, hresetn %0.2f ns after rst_n", skew));
+      fork
+        begin
+          if (skew < 0.0)
+            #(-skew);
+          hold_core_reset();
+        end
+        begin
+          if (skew > 0.0)
+            #(skew);
+          hold_fabric_reset();
+        end
+      join
+    end else begin
+      repeat (32) @(posedge clk);
+      fork
+        begin
+          next_hclk();
+          hresetn = 1'b1;
+        end
+        begin
+          next_clk();
+          rst_n = 1'b1;
+        end
+      join
+    end
     repeat (4) @(posedge hclk);
     reg_expect(REG_ID, ID_VALUE);
     wait_core_ready();
     note("out of reset");
 
-    case (test_name)
-      "forward":        test_forward();
-      "backprojection": test_backprojection();
-      "refill":         test_refill();
-      "stalls":         test_stalls();
-      "long_latency":   test_long_latency();
-      "fairness":       test_fairness();
-      "reset_core":     test_reset_core();
-      "reset_ahb":      test_reset_ahb();
-      "reset_cross":    test_reset_cross();
-      "errors":         test_errors();
-      "workload":       test_workload();
-      default:          fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (tests[index]) begin
+      note($sformatf("test %s begins", tests[index]));
+      run_test(tests[index]);
+    end
 
     // nothing may move once the last job has ended
     repeat (200) @(posedge clk);

@@ -6,7 +6,7 @@ VERILATOR ?= verilator
 TOP_FILES = $(shell cat rtl/files_top.f)
 BENCH_FILES = tb/models/*.v tb/jfp_mem_model.sv tb/jfp_top_tb.sv
 
-.PHONY: model-test xcheck xcheck-selftest bench-slots
+.PHONY: model-test xcheck xcheck-selftest bench-slots early-ray early-ray-selftest bench-selftest
 
 # model tests and case files
 model-test:
@@ -28,6 +28,65 @@ xcheck-selftest: build/xcheck/xcheck.vvp
 	@grep -qx 'XCHECK FAIL' build/xcheck/selftest.log || { echo "xcheck-selftest: the check did not fail"; exit 1; }
 	@echo "xcheck-selftest: the check fails with the resets left released, as it must"
 
+# rays offered to SE before its fill ends, by a driver that takes over SE's ray_in port
+# The sign-off bench may not reach inside the design, so this bench wraps it and runs on its own. Verilator inlines
+# the bench's tasks into one process of some 250,000 lines, which takes over 20 minutes to optimise, so the build
+# is not optimised.
+EARLY_DIR = build/early_ray
+EARLY_BENCH = tests/early_ray/jfp_early_ray_tb.sv
+
+$(EARLY_DIR)/obj/Vtb: rtl/files_top.f $(TOP_FILES) $(wildcard $(BENCH_FILES)) $(EARLY_BENCH)
+	@mkdir -p $(EARLY_DIR)
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -j 2 --output-split-cfuncs 1000 \
+		-MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" \
+		--Mdir $(EARLY_DIR)/obj --top-module jfp_early_ray_tb -o Vtb $(TOP_FILES) $(BENCH_FILES) $(EARLY_BENCH) \
+		> $(EARLY_DIR)/build.log 2>&1 || { tail -20 $(EARLY_DIR)/build.log; exit 1; }
+
+early-ray: $(EARLY_DIR)/obj/Vtb
+	@$< +test=early_ray > $(EARLY_DIR)/run.log 2>&1; grep -v '^- ' $(EARLY_DIR)/run.log
+	@grep -qx 'BENCH PASS' $(EARLY_DIR)/run.log && ! grep -q 'BENCH FAIL' $(EARLY_DIR)/run.log || \
+		{ echo "early-ray: failed"; exit 1; }
+
+# The early-ray run fails on the present RTL and stands as an open miss (README, open items): SE takes the rays sent
+# on the ready of the cycle after cfg_start and marches them on the previous job's brick. CI runs it and stops if it
+# passes, so that the miss is taken off the list with its fix, or if it fails in any other way.
+EARLY_RAY_MISS = BENCH FAIL fwd_up_x with SE's rays from the driver: 2 wrong, 0 repeated, 0 unexpected and 0 missing result beats
+
+.PHONY: early-ray-open
+early-ray-open: $(EARLY_DIR)/obj/Vtb
+	@if $(MAKE) --no-print-directory early-ray > $(EARLY_DIR)/open.log 2>&1; then \
+		cat $(EARLY_DIR)/open.log; echo "early-ray-open: the run passes now; take it off the open items and run early-ray in CI"; exit 1; fi
+	@grep -F "$(EARLY_RAY_MISS)" $(EARLY_DIR)/run.log || \
+		{ cat $(EARLY_DIR)/open.log; echo "early-ray-open: the run failed in a way that is not the listed miss"; exit 1; }
+	@echo "early-ray-open: the run fails as listed (open miss)"
+
+# the ready check must fail when it starts in the cycle after cfg_start
+early-ray-selftest: $(EARLY_DIR)/obj/Vtb
+	@$< +test=early_ray +check_from=1 > $(EARLY_DIR)/selftest.log 2>&1 || true
+	@grep -q 'BENCH FAIL early rays: ray_in_ready is 1 in cycle 1 after cfg_start' $(EARLY_DIR)/selftest.log || \
+		{ echo "early-ray-selftest: the check did not fail"; exit 1; }
+	@echo "early-ray-selftest: the check fails when started in the cycle after cfg_start, as it must"
+
+# each bench check of a stated rule must fail on a bad input
+# The wrapped bench runs every test of the sign-off bench, so it serves here too. Each entry gives the plusargs
+# and the start of the failure that they must print.
+BENCH_SELFTESTS = \
+	'+test=link_hold +link_room=7|BENCH FAIL link hold: SW issued 667 samples while NW took no ray, expected 668' \
+	'+test=forward +write_gap=100|BENCH FAIL fwd_up_x: 512 result beats took 516 cycles' \
+	'+test=backprojection +write_gap=700|BENCH FAIL bp_up_x: 1024 result beats took' \
+	'+test=reset_core +seed=5 +idle_cycles=6|BENCH FAIL memory port active in cycle 6 after rst_n rose: mrd_rsp_ready 1' \
+	'+test=reset_core +seed=5 +idle_cycles=4|BENCH FAIL mrd_rsp_ready is 0 in cycle 5 after rst_n rose'
+
+bench-selftest: $(EARLY_DIR)/obj/Vtb
+	@for entry in $(BENCH_SELFTESTS); do \
+		args=$${entry%%|*}; expected=$${entry#*|}; \
+		echo "bench-selftest: $$args"; \
+		$< $$args > $(EARLY_DIR)/selftest_bench.log 2>&1 || true; \
+		grep -F "$$expected" $(EARLY_DIR)/selftest_bench.log || \
+			{ echo "bench-selftest: $$args did not fail with: $$expected"; grep 'BENCH' $(EARLY_DIR)/selftest_bench.log; exit 1; }; \
+	done
+	@echo "bench-selftest: every check failed on its bad input, as it must"
+
 # continuous integration
 # The sign-off tool judges the bench, its coverage, mutants and early constraints; each run gets its own folder.
 SIGNOFF ?= signoff
@@ -35,7 +94,7 @@ CI_FUNCTION ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-flow ci-early
 
-ci: model-test xcheck xcheck-selftest flat-timing-selftest port-report-selftest ci-function ci-flow ci-early
+ci: model-test xcheck xcheck-selftest early-ray-open early-ray-selftest bench-selftest flat-timing-selftest port-report-selftest ci-function ci-flow ci-early
 	@echo "ci: every step passed"
 
 ci-function:

@@ -4,7 +4,7 @@ import pytest
 
 from jfp_model import (BACKPROJECTION, DOWN, FORWARD, SPAN, UP, VOXEL, Job, corner_weight, decode_mode,
                        descriptor_words, detector_to_beats, mode_register, order_independent, run_job,
-                       samples_per_kcycle, split_position, voxel_index)
+                       result_beats, samples_per_kcycle, split_position, voxel_index, write_cycles)
 
 LENGTH = 61
 
@@ -147,3 +147,18 @@ def test_counters():
     print("check the samples-per-kcycle figure across a wrap of both 32-bit counters")
     assert samples_per_kcycle(2**32 - 500, 2**32 - 1000, 500, 1000) == 500
     assert samples_per_kcycle(0, 0, 1999, 2000) == 999
+
+
+@pytest.mark.parametrize("mode", [FORWARD, BACKPROJECTION])
+def test_results_fill_the_write_port(mode):
+    bricks = [[0] * 4096 for _ in range(4)]
+    job = Job(mode, 0, UP, [[descriptor_words((VOXEL, VOXEL, VOXEL), (VOXEL // 4, 0, 0), 8, 5, 100)], [], [], []],
+              bricks)
+    bases = [0x1000, 0x2000, 0x3000, 0x4000]
+    beats = result_beats(job, run_job(job), bases, 0x7FFFF00)
+    assert len(beats) == write_cycles(mode)
+
+    # every burst of 256 beats runs through consecutive addresses, wrapping at 2^27
+    for first in range(0, len(beats), 256):
+        burst = [address for address, _ in beats[first:first + 256]]
+        assert burst == [(burst[0] + k) % 2**27 for k in range(256)]
