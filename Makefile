@@ -210,19 +210,28 @@ $(BUILD)/jfp_top/synth.done: | $(BUILD)/jfp_tile/abstract/jfp_tile_slow.lib
 $(BUILD)/jfp_top/floorplan.inputs: $(BUILD)/jfp_tile/abstract.done
 
 # sign-off
-# The tile's whole run comes first, since the top's run checks it. The project's own checks follow both runs, and
-# the target fails after all have run if any of them failed. The clock hand-off document, the layout pictures and
-# the hand-off views are written from the same run.
+# The tile's run goes on while the top is built, and the top's run beside the project's own checks, since none of
+# them writes what another reads. The top's run checks the tile's, so it starts after it. The target fails after
+# all have run if any of them failed. The clock hand-off document, the layout pictures and the hand-off views are
+# written from the same run. The two runs call the sign-off command directly, so that no second make works on the
+# flow's stamps at the same time.
 SIGNOFF ?= signoff
 SIGNOFF_ARGS ?=
 OWN_CHECKS ?= flat-timing layout-figures scan-flush xcheck
+signoff_run = { mkdir -p build/signoff; set -o pipefail; $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_ARGS) 2>&1 | \
+	tee build/signoff/$(1).log | grep --line-buffered -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)'; }
 
 .PHONY: signoff own-checks
-signoff: gds-tile gds-top
+signoff: gds-tile
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-tile || status=1; \
-	$(MAKE) --no-print-directory signoff-top || status=1; \
+	echo "signoff: jfp_tile's run (log build/signoff/jfp_tile.log) while jfp_top is built"; \
+	$(call signoff_run,jfp_tile) & tile=$$!; \
+	$(MAKE) --no-print-directory gds-top || status=1; \
+	wait $$tile || status=1; \
+	echo "signoff: jfp_top's run (log build/signoff/jfp_top.log) beside the own checks"; \
+	$(call signoff_run,jfp_top) & top=$$!; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	wait $$top || status=1; \
 	$(MAKE) --no-print-directory clock-report port-report layout-picture-tile layout-picture-top || status=1; \
 	$(MAKE) --no-print-directory -k handoff || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a run or an own check failed"; exit 1; fi; echo "signoff: every run and check passed"

@@ -172,3 +172,45 @@ edges, reach 66 to 75% of the whole cell's tracks, so the strips themselves are 
 west pin channel (x 220 to 230 um) reach 70 to 80%; and M5 along the west tiles' ``drain`` pins (x 40 to 50 um)
 reaches 66%. M7 stays at 14% and M6 at the west end below 15%, so the router keeps the vertical demand on M5
 rather than lifting it to M7.
+
+Sum banks under the spine links (variant b1, not kept)
+------------------------------------------------------
+
+In e1 the sum banks stand right under the east tiles' ``fill``, ``drain`` and ``ray_in`` pins, whose wires must
+turn along the spine edge in the 7.7 um strips above and below the banks. Variant ``b1`` stood one facing pair under
+each tile column's spine link pins (x 92.5 to 136.0 um and 160.8 to 204.3 um), whose wires cross the spine straight
+on M5 and pass over the banks, and stacked each column's two descriptor queues on its ``ray_in`` pins. The floorplan
+check then held every sum bank clear of the fill, drain and ray_in pins.
+
+Both variants were built from one netlist of the present RTL on views of the placed tile, since no routed tile
+existed yet, with hold repair left out of the clock tree stage (the placed views put -2.3 ns of hold on the scan
+ports). Their timing figures are therefore meaningless, and their overflow can only be compared with each other:
+
+======= ====== ====== ====== ====== ====== ====== ======= ==================
+Variant M2     M3     M4     M5     M6     M7     Total   Wire (um)
+======= ====== ====== ====== ====== ====== ====== ======= ==================
+e1      0      0      731    1,482  695    536    3,444   713,104
+b1      26     0      411    2,520  2,300  278    5,535   755,913
+======= ====== ====== ====== ====== ====== ====== ======= ==================
+
+Two bank walls across the spine put every east-west bus of the west end onto M6 over the banks again, as in the
+first floorplan, and the links' M5 tracks over the banks leave the banks' pin channels short of vertical tracks.
+The router also dropped the double spacing of four clock nets (``GRT-0273``) in its last rounds. b1 was not kept.
+
+Spine links on M7 (variant e1L, not kept)
+-----------------------------------------
+
+The e1 route above keeps half of its overflow on M5, while M7 over the spine carries only the H-tree's two column
+branches and power. On the same tree database, variant ``e1L`` gave the 776 spine link nets (a tile pin at each
+end) the H-tree's layers, M6 and M7, during the global route, so that their straight crossings would leave M5:
+
+======= ====== ====== ====== ====== ====== ====== =======
+Variant M2     M3     M4     M5     M6     M7     Total
+======= ====== ====== ====== ====== ====== ====== =======
+e1      0      0      731    1,482  695    536    3,444
+e1L     0      0      699    624    631    5,185  7,139
+======= ====== ====== ====== ====== ====== ====== =======
+
+M5 lost 858 of its overflow, but M7 gained 4,649. The link pins stand 0.112 um apart on M5, so 388 links of a
+column take more than half of M7's tracks above them, beside the power straps and the tree, and each needs a via
+stack to M7 right at the tile edge. e1L was not kept; the link nets stay on the signal layers.
