@@ -59,15 +59,20 @@ S5  medium   A ray that crosses the handoff face and another  Handoff only when 
              face in one step is handed over and samples the  in [0, 15) on all three axes; otherwise it        of the two-face case
              opposite face.                                   retires.
 S6  medium   A tile accepts rays before its brick is loaded   Each tile refuses rays from job start until its  ``stalls`` (first brick beats
-             or zeroed, so it samples the old brick.          fill has written word 255; descriptors are       delayed)
-                                                              fetched only into reserved queue space.
+             or zeroed, so it samples the old brick.          fill has written word 255; descriptors are       delayed); ``early-ray`` drives SE's
+                                                              fetched only into reserved queue space.          ``ray_in`` from the bench and fails:
+                                                                                                               SE marches the two rays sent on the
+                                                                                                               ready of the cycle after
+                                                                                                               ``cfg_start`` (open)
 T1  high     With the banks flush at the east end, the east   The west pair's pin channel is centred on the    Global-route trial of the new
              tiles' ``fill``, ``drain`` and ``ray_in`` pins   east tiles' clk x (banks from 203.5 to 290.4     floorplan (``runs/closure-trials.rst``,
              lie over them, and 1,600 to 1,860 nets cross     um), so the east drain merge, the accumulator's  top variant e1); floorplan check
              x = 212 um on M6 alone (1,552 tracks).           read path and the H-tree's east node stand next  (sum banks east of every queue)
                                                               to the drain pins; about 1,100 nets remain.
-T2  low      The ``ray_in`` minimum of 90 ps charged no OCV,  60 ps: 196 ps clock-to-output less the 100 ps    Flat timing hold at FF across both
-             though every other boundary hold does (35 ps).   skew limit and 35 ps of OCV.                     levels (``flat-timing``)
+T2  low      The ``ray_in`` minimum of 90 ps charged no OCV,  60 ps on ``ray_in_data``: 196 ps clock-to-       Flat timing hold at FF across both
+             though every other boundary hold does (35 ps).   output less the 100 ps skew limit and 35 ps of   levels (``flat-timing``)
+                                                              OCV. ``ray_in_valid`` comes from a register and
+                                                              keeps 0.
 T3  low      The H-tree's east node (x = 225.5 um) fell       Same placement as T1: the node stands in the     H-tree placement report of the
              inside the first bank, where no buffer fits.     west pair's pin channel.                         clock-tree stage
 === ======== ================================================ ================================================ ===================================
@@ -75,4 +80,4 @@ T3  low      The H-tree's east node (x = 225.5 um) fell       Same placement as 
 The review of the changed top also worked through a backprojection drain that passes from one tile of a column to
 the other in adjacent beats, a rewind in the middle of a drain, a forward sum read at beat boundaries and a core
 reset in mid-drain, and found the merge stage and the new latencies (six cycles from a drain request, three from a
-sum read) sound. The bench (15 runs) and the mutant check pass on the changed RTL.
+sum read) sound. The bench and the mutant check pass on the changed RTL.

@@ -235,47 +235,47 @@ Tile ports
 
 Every tile port is registered inside the tile. Widths are given for the tile as built.
 
-================== ===== ===== ===========================================================================
-Port               Dir   Width Description
-================== ===== ===== ===========================================================================
-``clk``            in    1     Core clock, at the centre of the spine edge.
-``rst_n``          in    1     Synchronous reset, active low, from the top's reset pipeline.
-``scan_en``        in    1     Scan shift enable. Also the test enable of the clock gates.
-``test_mode``      in    1     Test mode.
-``scan_in``        in    8     Scan chain inputs.
-``scan_out``       out   8     Scan chain outputs.
-``tile_index``     in    2     Strap: position in the chain (0 SW, 1 NW, 2 NE, 3 SE).
-``cfg_start``      in    1     One-cycle pulse that starts a job in this tile.
-``cfg_mode``       in    1     0 forward, 1 backprojection. Taken at ``cfg_start``.
-``cfg_axis``       in    2     Chain axis. Taken at ``cfg_start``.
-``cfg_dir``        in    1     Chain direction. Taken at ``cfg_start``.
-``cfg_snapshot``   in    1     One-cycle pulse: capture the counters at the next issue period start.
-``fill_valid``     in    1     Write one word of every bank.
-``fill_addr``      in    8     Word address (beat number of the brick).
-``fill_data``      in    256   Beat in the brick layout: bank b takes bits 32b+31 to 32b.
-``drain_valid``    in    1     Read one word of every bank.
-``drain_addr``     in    8     Word address.
-``drain_data_valid`` out 1     Read data valid, exactly four cycles after ``drain_valid``.
-``drain_data``     out   256   Read data in the brick layout.
-``ray_in_valid``   in    1     A new ray state from the dispatcher.
-``ray_in_ready``   out   1     Permission two cycles later.
-``ray_in_data``    in    192   Ray state.
-``result_valid``   out   1     A forward segment end.
-``result_ready``   in    1     Permission two cycles later.
-``result_pixel``   out   12    Pixel of the ray.
-``result_sum``     out   32    Partial sum of the segment in this tile.
-``result_flags``   out   4     Why the segment ended (below).
-``spine_in_*``     in/out      ``valid`` (in), ``ready`` (out), ``data`` (in, 192): link from the tile across
-                               the spine.
-``spine_out_*``    out/in      ``valid`` (out), ``ready`` (in), ``data`` (out, 192): link to the tile across
-                               the spine.
-``row_in_*``       in/out      Link from the tile in the same row, as ``spine_in_*``.
-``row_out_*``      out/in      Link to the tile in the same row, as ``spine_out_*``.
-``status_busy``    out   1     The tile holds a ray or an update, or has a transfer in flight.
-``status_loaded``  out   1     The brick of the current job has been written.
-``status_samples`` out   32    Samples-issued counter at the last snapshot.
-``status_cycles``  out   32    Cycle counter at the last snapshot.
-================== ===== ===== ===========================================================================
+==================== ====== ===== ===========================================================================
+Port                 Dir    Width Description
+==================== ====== ===== ===========================================================================
+``clk``              in     1     Core clock, at the centre of the spine edge.
+``rst_n``            in     1     Synchronous reset, active low, from the top's reset pipeline.
+``scan_en``          in     1     Scan shift enable. Also the test enable of the clock gates.
+``test_mode``        in     1     Test mode.
+``scan_in``          in     8     Scan chain inputs.
+``scan_out``         out    8     Scan chain outputs.
+``tile_index``       in     2     Strap: position in the chain (0 SW, 1 NW, 2 NE, 3 SE).
+``cfg_start``        in     1     One-cycle pulse that starts a job in this tile.
+``cfg_mode``         in     1     0 forward, 1 backprojection. Taken at ``cfg_start``.
+``cfg_axis``         in     2     Chain axis. Taken at ``cfg_start``.
+``cfg_dir``          in     1     Chain direction. Taken at ``cfg_start``.
+``cfg_snapshot``     in     1     One-cycle pulse: capture the counters at the next issue period start.
+``fill_valid``       in     1     Write one word of every bank.
+``fill_addr``        in     8     Word address (beat number of the brick).
+``fill_data``        in     256   Beat in the brick layout: bank b takes bits 32b+31 to 32b.
+``drain_valid``      in     1     Read one word of every bank.
+``drain_addr``       in     8     Word address.
+``drain_data_valid`` out    1     Read data valid, exactly four cycles after ``drain_valid``.
+``drain_data``       out    256   Read data in the brick layout.
+``ray_in_valid``     in     1     A new ray state from the dispatcher.
+``ray_in_ready``     out    1     Permission two cycles later.
+``ray_in_data``      in     192   Ray state.
+``result_valid``     out    1     A forward segment end.
+``result_ready``     in     1     Permission two cycles later.
+``result_pixel``     out    12    Pixel of the ray.
+``result_sum``       out    32    Partial sum of the segment in this tile.
+``result_flags``     out    4     Why the segment ended (below).
+``spine_in_*``       in/out       ``valid`` (in), ``ready`` (out), ``data`` (in, 192): link from the tile across
+                                  the spine.
+``spine_out_*``      out/in       ``valid`` (out), ``ready`` (in), ``data`` (out, 192): link to the tile across
+                                  the spine.
+``row_in_*``         in/out       Link from the tile in the same row, as ``spine_in_*``.
+``row_out_*``        out/in       Link to the tile in the same row, as ``spine_out_*``.
+``status_busy``      out    1     The tile holds a ray or an update, or has a transfer in flight.
+``status_loaded``    out    1     The brick of the current job has been written.
+``status_samples``   out    32    Samples-issued counter at the last snapshot.
+``status_cycles``    out    32    Cycle counter at the last snapshot.
+==================== ====== ===== ===========================================================================
 
 Ray state
 ~~~~~~~~~
@@ -315,14 +315,14 @@ Link sides
 The side that leads to each neighbor follows from ``tile_index``. A tile never sends on a side with no neighbor, and
 the top ties the unused link inputs of SW and SE to 0.
 
-============ ===================== =====================
-tile_index   next tile up the chain next tile down
-============ ===================== =====================
-0 (SW)       spine (NW)            none
-1 (NW)       row (NE)              spine (SW)
-2 (NE)       spine (SE)            row (NW)
-3 (SE)       none                  spine (NE)
-============ ===================== =====================
+============ ====================== =====================
+tile_index   next tile up the chain  next tile down
+============ ====================== =====================
+0 (SW)       spine (NW)             none
+1 (NW)       row (NE)               spine (SW)
+2 (NE)       spine (SE)             row (NW)
+3 (SE)       none                   spine (NE)
+============ ====================== =====================
 
 "Up" is toward increasing tile index, the direction of a job with ``MODE`` chain direction 0.
 
