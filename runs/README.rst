@@ -44,13 +44,20 @@ Port budgets, flat timing  both  flat       -187.6   n/a      -3.0      —     
 of the clean build               timing     (ports)           (ports)
 Top, drains merged, sum    top   global     -149.8   n/a      not       2,169        n/a   296.8 x 341.4 um   closure-trials.rst
 banks at the east end (e1)       route                        recorded
+Top e1 on placed-tile      top   global     n/a      n/a      n/a       3,444        n/a   296.8 x 341.4 um   closure-trials.rst
+views (reference)                route
+Top, banks under the links top   global     n/a      n/a      n/a       5,535        n/a   not kept           closure-trials.rst
+(b1, not kept)                   route
+Top, links on M6 and M7    top   global     n/a      n/a      n/a       7,139        n/a   not kept           closure-trials.rst
+(e1L, not kept)                  route
 ========================== ===== ========== ======== ======== ========= ============ ===== ================== ===================
 
 From the routed tile on, slack and hold come from ``signoff run`` (SS for setup, FF for hold, extracted
 parasitics), and DRC is the kit's deck on the GDS. The top's global-route rows give the tree stage's slack, except
 the two trials that were not kept and variant e1, which give the global route's own estimate. The repair trial
 gives the flow's estimate before extraction. The flat timing row gives the worst flat slack through a port group of
-either level (setup at SS, hold at FF).
+either level (setup at SS, hold at FF). The three rows on placed-tile views give no timing, because those views
+put nanoseconds of false slack on the tiles' scan ports, and their overflow compares only among themselves.
 
 Overflow is the global route's total after its rerouting rounds, except the stacked queues' row, which gives the
 figure at the start. A run that stopped before global routing reads "—", and a routed run whose record gives no
