@@ -11,8 +11,9 @@ Conventions
 -----------
 
 Every memory port and tile port is sampled or driven by a register, with no logic between the pin and the register.
-The AHB-Lite outputs come from registers through the read multiplexer, which the 1,000 ps budget of that port
-allows. All ports except the AHB-Lite group and ``hresetn`` belong to ``clk``.
+The AHB-Lite outputs come from registers. The read data register is loaded at the end of a read's address phase
+with the value that the read names in its data phase, so reads keep no wait state. Only STATUS.busy,
+STATUS.clearing and STATUS.core_reset pass one gate after it, from their synchronizers. All ports except the AHB-Lite group and ``hresetn`` belong to ``clk``.
 
 Valid/ready interfaces
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -131,8 +131,8 @@ reason = "job settings are held in hclk from START until the acknowledge, and cl
 [[crossing]]
 scheme = "qualified"
 from = ["u_tile_ne.status_cycles", "u_tile_ne.status_samples", "u_tile_nw.status_cycles", "u_tile_nw.status_samples", "u_tile_se.status_cycles", "u_tile_se.status_samples", "u_tile_sw.status_cycles", "u_tile_sw.status_samples"]
-to = ["u_ahb_registers.counters"]
-reason = "tile counters are held after a snapshot, and hclk takes them on the synchronized snapshot acknowledge"
+to = ["u_ahb_registers.counters", "u_ahb_registers.read_data"]
+reason = "tile counters are held after a snapshot, and hclk takes them on the synchronized snapshot acknowledge, into the counters and, for a read in that cycle, into the read data register"
 
 # ports that the function does not need
 [[allow]]

@@ -80,6 +80,24 @@ module jfp_ahb_registers (
   logic [26:0] det_base;
   logic [31:0] counters [8];
 
+  // next register state
+  logic [3:0]  mode_next;
+  logic        irq_enable_next;
+  logic        irq_done_next;
+  logic        snapshot_done_next;
+  logic [26:0] brick_base_next [4];
+  logic [26:0] desc_base_next [4];
+  logic [15:0] desc_count_next [4];
+  logic [26:0] det_base_next;
+  logic [31:0] counters_next [8];
+  logic        start_pending_next;
+
+  // read data
+  logic [9:0]  read_addr;
+  logic [31:0] read_next;
+  logic [31:0] read_data;
+  logic        status_read;
+
   // crossings
   logic        start_pending;
   logic        snapshot_pending;
@@ -183,65 +201,98 @@ module jfp_ahb_registers (
   assign done_event = cross_rst_n && (done_sync != done_seen);
   assign start_allowed = !busy_sync && !clearing_sync && !core_reset_status && !start_pending;
 
-  // settings and interrupt
-  always_ff @(posedge hclk) begin
-    if (!rst_n) begin
-      mode <= '0;
-      irq_enable <= 1'b0;
-      irq_done <= 1'b0;
-      snapshot_done <= 1'b0;
-      det_base <= '0;
-      ahb_irq <= 1'b0;
+  // settings, interrupt and counters
+  // The next state is kept apart from the registers because the read data register loads it too.
+  always_comb begin
+    mode_next = mode;
+    irq_enable_next = irq_enable;
+    irq_done_next = irq_done;
+    snapshot_done_next = snapshot_done;
+    det_base_next = det_base;
+    for (int tile = 0; tile < 4; tile++) begin
+      brick_base_next[tile] = brick_base[tile];
+      desc_base_next[tile] = desc_base[tile];
+      desc_count_next[tile] = desc_count[tile];
+    end
+    for (int index = 0; index < 8; index++) begin
+      counters_next[index] = counters[index];
+    end
+    if (write_now) begin
+      case (addr_q)
+        ADDR_MODE: mode_next = ahb_hwdata[3:0];
+        ADDR_IRQ_ENABLE: irq_enable_next = ahb_hwdata[0];
+        ADDR_DET_BASE: det_base_next = ahb_hwdata[26:0];
+        default: begin
+        end
+      endcase
       for (int tile = 0; tile < 4; tile++) begin
-        brick_base[tile] <= '0;
-        desc_base[tile] <= '0;
-        desc_count[tile] <= '0;
-      end
-    end else begin
-      ahb_irq <= irq_done && irq_enable;
-      if (write_now) begin
-        case (addr_q)
-          ADDR_MODE: mode <= ahb_hwdata[3:0];
-          ADDR_IRQ_ENABLE: irq_enable <= ahb_hwdata[0];
-          ADDR_DET_BASE: det_base <= ahb_hwdata[26:0];
-          default: begin
-          end
-        endcase
-        for (int tile = 0; tile < 4; tile++) begin
-          if (addr_q == 10'(8 + tile)) begin
-            brick_base[tile] <= ahb_hwdata[26:0];
-          end
-          if (addr_q == 10'(12 + tile)) begin
-            desc_base[tile] <= ahb_hwdata[26:0];
-          end
-          if (addr_q == 10'(16 + tile)) begin
-            desc_count[tile] <= ahb_hwdata[15:0];
-          end
+        if (addr_q == 10'(8 + tile)) begin
+          brick_base_next[tile] = ahb_hwdata[26:0];
+        end
+        if (addr_q == 10'(12 + tile)) begin
+          desc_base_next[tile] = ahb_hwdata[26:0];
+        end
+        if (addr_q == 10'(16 + tile)) begin
+          desc_count_next[tile] = ahb_hwdata[15:0];
         end
       end
-      if (done_event) begin
-        irq_done <= 1'b1;
-      end else if (write_now && (addr_q == ADDR_IRQ_STATUS) && ahb_hwdata[0]) begin
-        irq_done <= 1'b0;
+    end
+    if (done_event) begin
+      irq_done_next = 1'b1;
+    end else if (write_now && (addr_q == ADDR_IRQ_STATUS) && ahb_hwdata[0]) begin
+      irq_done_next = 1'b0;
+    end
+    if (snapshot_ack_event) begin
+      snapshot_done_next = 1'b1;
+    end else if (snapshot_request) begin
+      snapshot_done_next = 1'b0;
+    end
+
+    // take the counters on the synchronized snapshot acknowledge
+    if (snapshot_ack_event) begin
+      for (int index = 0; index < 8; index++) begin
+        counters_next[index] = tile_counters[32 * index +: 32];
       end
-      if (snapshot_ack_event) begin
-        snapshot_done <= 1'b1;
-      end else if (snapshot_request) begin
-        snapshot_done <= 1'b0;
+    end
+
+    if (!rst_n) begin
+      mode_next = '0;
+      irq_enable_next = 1'b0;
+      irq_done_next = 1'b0;
+      snapshot_done_next = 1'b0;
+      det_base_next = '0;
+      for (int tile = 0; tile < 4; tile++) begin
+        brick_base_next[tile] = '0;
+        desc_base_next[tile] = '0;
+        desc_count_next[tile] = '0;
+      end
+      for (int index = 0; index < 8; index++) begin
+        counters_next[index] = '0;
       end
     end
   end
 
-  // counters taken on the synchronized snapshot acknowledge
+  always_ff @(posedge hclk) begin
+    mode <= mode_next;
+    irq_enable <= irq_enable_next;
+    irq_done <= irq_done_next;
+    snapshot_done <= snapshot_done_next;
+    det_base <= det_base_next;
+    for (int tile = 0; tile < 4; tile++) begin
+      brick_base[tile] <= brick_base_next[tile];
+      desc_base[tile] <= desc_base_next[tile];
+      desc_count[tile] <= desc_count_next[tile];
+    end
+    for (int index = 0; index < 8; index++) begin
+      counters[index] <= counters_next[index];
+    end
+  end
+
   always_ff @(posedge hclk) begin
     if (!rst_n) begin
-      for (int index = 0; index < 8; index++) begin
-        counters[index] <= '0;
-      end
-    end else if (snapshot_ack_event) begin
-      for (int index = 0; index < 8; index++) begin
-        counters[index] <= tile_counters[32 * index +: 32];
-      end
+      ahb_irq <= 1'b0;
+    end else begin
+      ahb_irq <= irq_done && irq_enable;
     end
   end
 
@@ -295,10 +346,15 @@ module jfp_ahb_registers (
     .data_out(core_reset_sync)
   );
 
+  assign start_pending_next = cross_rst_n && (start_accept || (start_pending && !start_ack_event));
+
+  always_ff @(posedge hclk) begin
+    start_pending <= start_pending_next;
+  end
+
   always_ff @(posedge hclk) begin
     if (!cross_rst_n) begin
       start_toggle <= 1'b0;
-      start_pending <= 1'b0;
       start_ack_seen <= 1'b0;
       snapshot_toggle <= 1'b0;
       snapshot_pending <= 1'b0;
@@ -310,9 +366,6 @@ module jfp_ahb_registers (
       done_seen <= done_sync;
       if (start_accept) begin
         start_toggle <= !start_toggle;
-        start_pending <= 1'b1;
-      end else if (start_ack_event) begin
-        start_pending <= 1'b0;
       end
       if (snapshot_request && !snapshot_pending) begin
         snapshot_toggle <= !snapshot_toggle;
@@ -323,35 +376,50 @@ module jfp_ahb_registers (
     end
   end
 
-  // read data from the sampled address
+  // read data for the next data phase
+  // The read data register loads the next state, so that it shows exactly what the registers
+  // hold in the data phase. The address is the one that addr_q takes at the same edge.
+  assign read_addr = ahb_hready ? ahb_haddr[11:2] : addr_q;
+
   always_comb begin
-    ahb_hrdata = '0;
-    case (addr_q)
-      ADDR_ID: ahb_hrdata = ID_VALUE;
-      ADDR_STATUS: ahb_hrdata = {27'd0, start_pending, snapshot_done, core_reset_status, clearing_sync, busy_sync};
-      ADDR_MODE: ahb_hrdata = {28'd0, mode};
-      ADDR_IRQ_ENABLE: ahb_hrdata = {31'd0, irq_enable};
-      ADDR_IRQ_STATUS: ahb_hrdata = {31'd0, irq_done};
-      ADDR_DET_BASE: ahb_hrdata = {5'd0, det_base};
+    read_next = '0;
+    case (read_addr)
+      ADDR_ID: read_next = ID_VALUE;
+      ADDR_STATUS: read_next = {27'd0, start_pending_next, snapshot_done_next, 3'd0};
+      ADDR_MODE: read_next = {28'd0, mode_next};
+      ADDR_IRQ_ENABLE: read_next = {31'd0, irq_enable_next};
+      ADDR_IRQ_STATUS: read_next = {31'd0, irq_done_next};
+      ADDR_DET_BASE: read_next = {5'd0, det_base_next};
       default: begin
       end
     endcase
     for (int tile = 0; tile < 4; tile++) begin
-      if (addr_q == 10'(8 + tile)) begin
-        ahb_hrdata = {5'd0, brick_base[tile]};
+      if (read_addr == 10'(8 + tile)) begin
+        read_next = {5'd0, brick_base_next[tile]};
       end
-      if (addr_q == 10'(12 + tile)) begin
-        ahb_hrdata = {5'd0, desc_base[tile]};
+      if (read_addr == 10'(12 + tile)) begin
+        read_next = {5'd0, desc_base_next[tile]};
       end
-      if (addr_q == 10'(16 + tile)) begin
-        ahb_hrdata = {16'd0, desc_count[tile]};
+      if (read_addr == 10'(16 + tile)) begin
+        read_next = {16'd0, desc_count_next[tile]};
       end
     end
     for (int index = 0; index < 8; index++) begin
-      if (addr_q == 10'(32 + index)) begin
-        ahb_hrdata = counters[index];
+      if (read_addr == 10'(32 + index)) begin
+        read_next = counters_next[index];
       end
     end
   end
+
+  always_ff @(posedge hclk) begin
+    read_data <= read_next;
+    status_read <= read_addr == ADDR_STATUS;
+  end
+
+  // The busy, clearing and core reset bits join after the register. Their next state is a
+  // synchronizer's first stage, which must feed nothing but its second stage, and the core reset
+  // flag asserts at any time. Their sources already reach ahb_hreadyout through START's check.
+  assign ahb_hrdata = {read_data[31:3],
+                       read_data[2:0] | ({3{status_read}} & {core_reset_status, clearing_sync, busy_sync})};
 
 endmodule
