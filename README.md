@@ -14,14 +14,27 @@ south. The routed top is in `runs/pictures/jfp_top_routed.png`.
 
 ## Status
 
-The design is **not signed off**. Both levels were built from a clean checkout to GDS by `make signoff`, which
-ran a whole `signoff run` on each level and every project check (`runs/clean-build.rst`). Every failing item stands
-in `signoff/pending` with its figure and cause. The RTL is frozen (see below).
+The design is **not signed off**, and release 1.0 has not been made: no `make signoff` from a clean checkout has run
+on the present design to its end.
 
-The figures come from that build (the clean clone of commit `6dc1e79`, with the sign-off runs and checks from
-`c69913c`, whose flow stages are the same by content) and are recorded in `runs/signoff.csv`. Slack is from
-sign-off's own extraction: setup at SS (0.63 V, 100 C), hold at FF, with 5% OCV and 30 ps of setup uncertainty.
-Figures that touch the SRAM macros rest on their typical-only views and are estimates.
+The table below comes from the earlier clean build (the clean clone of commit `6dc1e79`, with the sign-off runs
+and checks from `c69913c`, whose flow stages are the same by content), recorded in `runs/clean-build.rst` and
+`runs/signoff.csv`. Slack is from sign-off's own extraction: setup at SS (0.63 V, 100 C), hold at FF, with 5% OCV
+and 30 ps of setup uncertainty. Figures that touch the SRAM macros rest on their typical-only views and are
+estimates.
+
+Since that build the design has changed: the drains are merged per tile column, the sum banks stand at the east
+end of the spine and the H-tree routes on M6 and M7 alone (`runs/closure-trials.rst`, variant e1), the read
+arbiter's head entry is registered, `ahb_hrdata` comes from a read data register, the tile's link and `ray_in`
+inputs take 300 ps inside, and the bench checks the reset rules, the write order and the link capacity. A rebuild
+from an empty build folder started on commit `8ff9467` (`make abstract-tile gds-tile`, then `make signoff`):
+
+- The tile's whole sign-off run fails `slack` (hold -9.6 ps at FF on 11 `fill_data` input paths; setup now
+  passes), `clocks` (clock slew 100.2 ps at TT on 6 bank flops) and `lvs` (1 short, VDD to a bank data net), after
+  the post-route repair's full reroute ended with 209 routing violations (`runs/tile-rebuild.rst`).
+- The top reached detailed routing. Its global route kept an overflow of 2,974, with a setup estimate of
+  -149.1 ps and hold +3.4 ps (`runs/top-rebuild.rst`). The top's sign-off, the flat timing and the hand-off views
+  were not run on it.
 
 | Target | Limit | jfp_tile | jfp_top |
 |---|---|---|---|
@@ -73,7 +86,7 @@ of a row (11.664 um) carry the clock trunk, the row link and tie cells only.
 | `scripts/signoff/` | Flat timing and clock figures across both levels, layout figures |
 | `scripts/scan/` | Scan-shift flush simulation of the routed netlists |
 | `designs/`, `signoff/` | Design descriptions and sign-off configurations per level |
-| `doc/` | The plan (specification), the interface, the design review, the clock hand-off report |
+| `doc/` | The plan (specification), the interface, the design review, the integration notes, the hand-off views, the clock hand-off report |
 | `runs/` | Run table, run records, layout pictures, `signoff.csv` |
 
 ## Building and testing
@@ -86,17 +99,19 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the model tests, the four-state reset check (and sees it fail with the resets left released), the self-test
-of the clock-figure judge, the sign-off tool's `lock`, `design`, `bench`, `coverage` and `mutants` checks on both
-levels, the tile flow through global and detailed placement with the floorplan and scan check, and
-`signoff run --early` on the placed tile and on the top's netlist.
+It runs the model tests, the four-state reset check (and sees it fail with the resets left released), the
+directed early-ray run and the self-tests of the bench's rule checks, the clock-figure judge and the port report,
+the sign-off tool's `lock`, `design`, `bench`, `coverage` and `mutants` checks on both levels, the tile flow
+through global and detailed placement with the floorplan and scan check, and `signoff run --early` on the placed
+tile and on the top's netlist.
 
     make signoff
 
-builds both levels to GDS (the tile first, then its views, then the top), runs `signoff run` on the tile and then
-on the top, and then the project's own checks: flat timing with the clock figures (`flat-timing`), the layout
+builds both levels to GDS (the tile first, then its views, then the top), runs `signoff run` on the tile while
+the top is built and on the top beside the project's own checks: flat timing with the clock figures (`flat-timing`), the layout
 figures (`layout-figures`), the scan flush (`scan-flush`) and the four-state check (`xcheck`). It writes
-`doc/clock_handoff.rst` and the layout pictures, and fails at the end if any run or check failed. The checks the
+`doc/clock_handoff.rst`, the port report, the layout pictures and the hand-off views (`doc/handoff.rst`), and
+fails at the end if any run or check failed. The checks the
 sign-off tool does not make are these:
 
 | Target | Judges | Self-test |
@@ -114,28 +129,29 @@ regenerates `tests/cases/`. Runs repeat exactly at a fixed `NUM_CORES` (default 
 
 Every item that the sign-off tool fails stands in `signoff/pending` with its figure and cause. In short:
 
-- **Top routing.** The spine's global route keeps an overflow of 1,695, and detailed routing stops after three
-  iterations with 7,570 violations, most between the offset west descriptor queues (x 48 to 58 um) and along the
-  west edge. So `routing`, `drc` and `lvs` (107 shorts) fail at the top. Two floorplan trials (queues at the die
-  ends, drain pins beside the sum banks) did not lower the overflow (`runs/closure-trials.rst`); the west end's
-  own demand on M3 to M6 is the next thing to work on, within the frozen outline.
-- **Top timing.** Setup -92.4 ps inside and -187.6 ps at `ahb_hrdata`, hold -13.7 ps, 328 slew pins, and one
-  result-writer flop whose clock arrives 72 ps late with 174.8 ps of slew (clock slew, port skew, and the flat
-  skew of 109.6 ps). No repair runs after routing at the top while its routing is unfinished; a repair on the
-  global route's parasitics was tried and stopped (no progress in 45 minutes).
-- **Top static drop** 3.0% on VDD and 2.8% on VSS against 1.5%.
-- **Tile setup and clock slew.** The post-route repair's fallback, which routes every net again when a pin loses
-  its access point, moved the wires of six port paths after the setup pass (-11.6 ps) and rerouted the clock tree
-  (65.2 ps on four bank flops). It should keep the clock nets' wires and repair setup once more on the new wires.
-- **`make signoff`** ends in failure while these stand. `make flat-timing` now runs all four sessions; its judge
-  fails 7 of 54 figures (flat setup and hold, skew), all from the top's misses above.
-- The top's mutants catch 26 of 30; four survivors remain (two found equivalent or unobservable at the ports, two
-  needing an ordering or link-capacity rule that the specification does not give).
+- **Top routing.** Five floorplan and routing trials are recorded in `runs/closure-trials.rst` (queues at the die
+  ends, drain pins beside the sum banks, drains merged with the sum banks at the east end, the sum banks under the
+  spine links, the spine links on M6 and M7). The committed floorplan (e1) removed half of M6's overflow, but the
+  strips above and below the sum banks and the banks' pin channel leave M4 and M5 short: 2,974 in the rebuild.
+  So `routing`, `drc` and `lvs` fail at the top.
+- **Top timing.** The rebuild's global route estimates setup -149.1 ps. The top has no repair after routing while
+  its routing is unfinished.
+- **Top static drop** 3.0% on VDD against 1.5% in the last sign-off run. The analysis takes each tile's 61 mW at one
+  terminal node, and that node alone carries the drop; without the tiles' power the top's worst is 1.19%
+  (`runs/top-ir.rst`, an estimate on a trial database). The drop with each tile's current spread over its straps
+  has not been analysed.
+- **Tile repair.** The post-route repair's fallback, which routes every signal net again when a pin loses its
+  access point, now keeps the clock tree's wires and repairs setup afterwards, but its router then stalls at about
+  200 violations (`runs/tile-rebuild.rst`), so the rebuilt tile fails `lvs` with one short, and hold by 9.6 ps on
+  `fill_data`. Its clock slew is 100.2 ps on six bank flops.
+- **Early rays (review case S6).** `make early-ray` drives SE's `ray_in` from the bench and fails on the RTL that
+  was built: SE marches the two rays sent on the ready of the cycle after `cfg_start` on the previous job's brick
+  (2 wrong result beats). CI runs it as `early-ray-open`, which stops if the run passes or fails another way.
+- **`make signoff`** ends in failure while these stand. The flat timing's judge failed 7 of 54 figures in the clean
+  build (flat setup and hold, skew), all from the top's misses.
+- The top's mutants catch 27 of 30 and the control set 19 of 20. Survivors: 8 (`stage_slot[4]` in the sample
+  datapath), 11 (the bus-side reset synchronizer's first stage stuck at 1) and 14 (`cfg_snapshot` under
+  `!cross_rst_n` in job control), and control 108 (NW's exit queue `busy` stuck at 0).
 - The tile has more cells than planned (42,856 against about 26,000) at the smallest allowed `RAY_SLOTS`.
-- With this top, no ray can reach a tile before its brick is loaded, so the tiles' refusal of early rays is only
-  exercised by the tile-level self-checks.
 - A clone built outside the project's own tree reads `lock` as N/A; `signoff run --only lock` passes at both levels
   in the project's tree.
-
-The figures above come from the clean build of commit `6dc1e79` with the sign-off runs of commit `c69913c`
-(RTL unchanged since `d567154`); both whole runs are recorded in `runs/signoff.csv`.
