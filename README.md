@@ -29,9 +29,13 @@ arbiter's head entry is registered, `ahb_hrdata` comes from a read data register
 inputs take 300 ps inside, and the bench checks the reset rules, the write order and the link capacity. A rebuild
 from an empty build folder started on commit `8ff9467` (`make abstract-tile gds-tile`, then `make signoff`):
 
-- The tile's whole sign-off run fails `slack` (hold -9.6 ps at FF on 11 `fill_data` input paths; setup now
-  passes), `clocks` (clock slew 100.2 ps at TT on 6 bank flops) and `lvs` (1 short, VDD to a bank data net), after
-  the post-route repair's full reroute ended with 209 routing violations (`runs/tile-rebuild.rst`).
+- The tile's whole sign-off run (`signoff run signoff/jfp_tile.toml -j 4 --record`) passes 24 checks, among them
+  `bench` (12 of 12), `gatesim` (18 of 18), `mutants`, `coverage`, `equiv`, `drc`, `ir` and `power` (60.9 mW), and
+  setup now passes (+0.3 ps). It fails `routing` (8 violations, 6 of them M4 shorts of VDD with bank data nets),
+  `lvs` (2 of those shorts) and `slack` (hold -9.6 ps at FF on 11 `fill_data` input paths), and `clocks` is open
+  (clock slew 100.2 ps at TT on 6 bank flops). The post-route repair's full reroute had stalled at 209 router
+  violations (`runs/tile-rebuild.rst`). Its figures replace the tile's rows of `runs/signoff.csv`; the top's rows
+  there are still the clean build's.
 - The top reached detailed routing. Its global route kept an overflow of 2,974, with a setup estimate of
   -149.1 ps and hold +3.4 ps (`runs/top-rebuild.rst`). The top's sign-off, the flat timing and the hand-off views
   were not run on it.
