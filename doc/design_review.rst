@@ -59,11 +59,10 @@ S5  medium   A ray that crosses the handoff face and another  Handoff only when 
              face in one step is handed over and samples the  in [0, 15) on all three axes; otherwise it        of the two-face case
              opposite face.                                   retires.
 S6  medium   A tile accepts rays before its brick is loaded   Each tile refuses rays from job start until its  ``stalls`` (first brick beats
-             or zeroed, so it samples the old brick.          fill has written word 255; descriptors are       delayed); ``early-ray`` drives SE's
-                                                              fetched only into reserved queue space.          ``ray_in`` from the bench and fails:
-                                                                                                               SE marches the two rays sent on the
-                                                                                                               ready of the cycle after
-                                                                                                               ``cfg_start`` (open)
+             or zeroed, so it samples the old brick.          fill has written word 255; descriptors are       delayed); ``early-ray``, which drives
+                                                              fetched only into reserved queue space. Rays     SE's ``ray_in`` from the bench, failed
+                                                              sent on a ready of the job before wait in the    until the admission waited for the
+                                                              receiver until then.                             fill
 T1  high     With the banks flush at the east end, the east   The west pair's pin channel is centred on the    Global-route trial of the new
              tiles' ``fill``, ``drain`` and ``ray_in`` pins   east tiles' clk x (banks from 203.5 to 290.4     floorplan (``runs/closure-trials.rst``,
              lie over them, and 1,600 to 1,860 nets cross     um), so the east drain merge, the accumulator's  top variant e1); floorplan check

@@ -47,19 +47,6 @@ early-ray: $(EARLY_DIR)/obj/Vtb
 	@grep -qx 'BENCH PASS' $(EARLY_DIR)/run.log && ! grep -q 'BENCH FAIL' $(EARLY_DIR)/run.log || \
 		{ echo "early-ray: failed"; exit 1; }
 
-# The early-ray run fails on the present RTL and stands as an open miss (README, open items): SE takes the rays sent
-# on the ready of the cycle after cfg_start and marches them on the previous job's brick. CI runs it and stops if it
-# passes, so that the miss is taken off the list with its fix, or if it fails in any other way.
-EARLY_RAY_MISS = BENCH FAIL fwd_up_x with SE's rays from the driver: 2 wrong, 0 repeated, 0 unexpected and 0 missing result beats
-
-.PHONY: early-ray-open
-early-ray-open: $(EARLY_DIR)/obj/Vtb
-	@if $(MAKE) --no-print-directory early-ray > $(EARLY_DIR)/open.log 2>&1; then \
-		cat $(EARLY_DIR)/open.log; echo "early-ray-open: the run passes now; take it off the open items and run early-ray in CI"; exit 1; fi
-	@grep -F "$(EARLY_RAY_MISS)" $(EARLY_DIR)/run.log || \
-		{ cat $(EARLY_DIR)/open.log; echo "early-ray-open: the run failed in a way that is not the listed miss"; exit 1; }
-	@echo "early-ray-open: the run fails as listed (open miss)"
-
 # the ready check must fail when it starts in the cycle after cfg_start
 early-ray-selftest: $(EARLY_DIR)/obj/Vtb
 	@$< +test=early_ray +check_from=1 > $(EARLY_DIR)/selftest.log 2>&1 || true
@@ -94,7 +81,7 @@ CI_FUNCTION ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-flow ci-early
 
-ci: model-test xcheck xcheck-selftest early-ray-open early-ray-selftest bench-selftest flat-timing-selftest port-report-selftest ci-function ci-flow ci-early
+ci: model-test xcheck xcheck-selftest early-ray early-ray-selftest bench-selftest flat-timing-selftest port-report-selftest ci-function ci-flow ci-early
 	@echo "ci: every step passed"
 
 ci-function:

@@ -240,17 +240,18 @@ module jfp_tile #(
 
     // ray contexts
     // The slot clock gates take scan_en straight from the port, because a registered copy would
-    // itself shift with the chain.
+    // itself shift with the chain. Rays sent on a ready of the job before wait in the receivers
+    // until the fill has written word 255, so none marches on the old brick.
     jfp_ray_context #(
         .RAY_SLOTS (RAY_SLOTS)
     ) u_ray_context (
         .clk                 (clk),
         .rst_n               (reset_n),
         .test_enable         (scan_en),
-        .link_valid          (link_head_valid),
+        .link_valid          (link_head_valid && status_loaded),
         .link_data           (link_head),
         .link_take           (link_head_take),
-        .ray_valid           (ray_head_valid),
+        .ray_valid           (ray_head_valid && status_loaded),
         .ray_data            (ray_head),
         .ray_take            (ray_head_take),
         .admit_next_position (admit_next_position),

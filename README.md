@@ -148,9 +148,11 @@ Every item that the sign-off tool fails stands in `signoff/pending` with its fig
   access point, now keeps the clock tree's wires and repairs setup afterwards, but its router then stalls at about
   200 violations (`runs/tile-rebuild.rst`), so the rebuilt tile fails `lvs` with one short, and hold by 9.6 ps on
   `fill_data`. Its clock slew is 100.2 ps on six bank flops.
-- **Early rays (review case S6).** `make early-ray` drives SE's `ray_in` from the bench and fails on the RTL that
-  was built: SE marches the two rays sent on the ready of the cycle after `cfg_start` on the previous job's brick
-  (2 wrong result beats). CI runs it as `early-ray-open`, which stops if the run passes or fails another way.
+- **Early rays (review case S6).** `make early-ray` drives SE's `ray_in` from the bench. It failed on the RTL of
+  the rebuild: SE marched the two rays sent on the ready of the cycle after `cfg_start` on the previous job's
+  brick (2 wrong result beats). The tile's admission now waits for the fill to end, and the run passes, but the
+  layouts and sign-off figures above are of the RTL before that change (commit `8ff9467`); the tile and the top
+  must be built again.
 - **`make signoff`** ends in failure while these stand. The flat timing's judge failed 7 of 54 figures in the clean
   build (flat setup and hold, skew), all from the top's misses.
 - The top's mutants catch 27 of 30 and the control set 19 of 20. Survivors: 8 (`stage_slot[4]` in the sample
