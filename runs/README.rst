@@ -50,6 +50,10 @@ Top, banks under the links top   global     n/a      n/a      n/a       5,535   
 (b1, not kept)                   route
 Top, links on M6 and M7    top   global     n/a      n/a      n/a       7,139        n/a   not kept           closure-trials.rst
 (e1L, not kept)                  route
+Tile rebuild, new port     tile  sign-off   +0.3     0        -9.6      not recorded 8     42,856 cells,      tile-rebuild.rst
+budgets                          (SS, FF)                                                  142.6 x 121.0 um
+Top rebuild on the rebuilt top   detailed   -149.1   n/a      +3.4      2,974        627   296.8 x 341.4 um   top-rebuild.rst
+tile                             route      (global)          (global)
 ========================== ===== ========== ======== ======== ========= ============ ===== ================== ===================
 
 From the routed tile on, slack and hold come from ``signoff run`` (SS for setup, FF for hold, extracted

@@ -26,3 +26,19 @@ M6 and M7 stay where e1 left them, and M4 and M5 rose by 407 and 323. The e1 row
 tile views and on a netlist without the head register and the AHB-Lite change. Which of the differences (the two
 RTL changes, the new tile views, or the tree stage's 1,169 delay cells) raised M4 and M5 was not checked. The
 detailed route below started from this global route with three iterations.
+
+Detailed routing at twelve threads:
+
+=========== ================= =========================
+Iteration   Violations        Clean build (8 threads)
+=========== ================= =========================
+0           14,270            25,951
+1           3,159             11,952
+2           2,918             10,848
+3           627               7,487
+=========== ================= =========================
+
+The detailed router thus ended the three iterations with 627 violations, a twelfth of the clean build's, though the
+global route's total overflow is larger. Which of the changes since the clean build made the difference was not
+checked, and the run stopped there, so the top's fill, final report, sign-off, flat timing and hand-off views were
+not reached before the end of the session. More iterations are the next step.

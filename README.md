@@ -36,9 +36,9 @@ from an empty build folder started on commit `8ff9467` (`make abstract-tile gds-
   (clock slew 100.2 ps at TT on 6 bank flops). The post-route repair's full reroute had stalled at 209 router
   violations (`runs/tile-rebuild.rst`). Its figures replace the tile's rows of `runs/signoff.csv`; the top's rows
   there are still the clean build's.
-- The top reached detailed routing. Its global route kept an overflow of 2,974, with a setup estimate of
-  -149.1 ps and hold +3.4 ps (`runs/top-rebuild.rst`). The top's sign-off, the flat timing and the hand-off views
-  were not run on it.
+- The top's global route kept an overflow of 2,974, with a setup estimate of -149.1 ps and hold +3.4 ps, and its
+  three detailed-routing iterations ended with 627 violations, against 7,487 in the clean build
+  (`runs/top-rebuild.rst`). The top's sign-off, the flat timing and the hand-off views were not run on it.
 
 | Target | Limit | jfp_tile | jfp_top |
 |---|---|---|---|
@@ -136,8 +136,9 @@ Every item that the sign-off tool fails stands in `signoff/pending` with its fig
 - **Top routing.** Five floorplan and routing trials are recorded in `runs/closure-trials.rst` (queues at the die
   ends, drain pins beside the sum banks, drains merged with the sum banks at the east end, the sum banks under the
   spine links, the spine links on M6 and M7). The committed floorplan (e1) removed half of M6's overflow, but the
-  strips above and below the sum banks and the banks' pin channel leave M4 and M5 short: 2,974 in the rebuild.
-  So `routing`, `drc` and `lvs` fail at the top.
+  strips above and below the sum banks and the banks' pin channel leave M4 and M5 short: 2,974 in the rebuild,
+  whose three detailed-routing iterations still ended with 627 violations. So `routing`, `drc` and `lvs` fail at
+  the top.
 - **Top timing.** The rebuild's global route estimates setup -149.1 ps. The top has no repair after routing while
   its routing is unfinished.
 - **Top static drop** 3.0% on VDD against 1.5% in the last sign-off run. The analysis takes each tile's 61 mW at one
