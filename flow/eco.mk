@@ -13,6 +13,9 @@ export JFP_ECO_HOLD_CELL JFP_ECO_HOLD_TARGET JFP_ECO_HOLD_ROUNDS JFP_ECO_SETUP_G
 JFP_ECO_BESIDE_X ?= 1.0
 JFP_ECO_BESIDE_Y ?= 0.3
 export JFP_ECO_BESIDE_X JFP_ECO_BESIDE_Y
+# rounds of rerouting around pins that lose their access point, before every net is routed again
+JFP_ECO_ACCESS_ROUNDS ?= 3
+export JFP_ECO_ACCESS_ROUNDS
 
 .PHONY: jfp-eco
 jfp-eco:

@@ -30,19 +30,81 @@ proc jfp_cell_places {} {
 
 # route again the nets whose pins changed or moved
 # The router recomputes pin access beside every changed cell, and an untouched pin there can then find no access
-# point that its old wire leaves free (DRT-1231, on a scan flop's SE pin beside a new delay cell). The cells within
-# JFP_ECO_BESIDE_X across and JFP_ECO_BESIDE_Y up or down of a changed cell lose their wires too. Should a pin still
-# find no access point, every signal net loses its wires and is routed again on its guides. The clock nets keep
-# theirs, so the tree's slew and latency stay as extracted. Returns 1 after such a full reroute.
+# point that its old wire leaves free (DRT-1231, on a scan flop's SI or SE pin beside a new delay cell). The cells
+# within JFP_ECO_BESIDE_X across and JFP_ECO_BESIDE_Y up or down of a changed cell lose their wires too. Should a pin
+# still find no access point, the router's message names it: the nets of its cell and of the cells beside that cell,
+# within three times that reach, lose their wires, and the router runs again, for up to JFP_ECO_ACCESS_ROUNDS rounds.
+# Only after those does every net lose its wires, the clock nets included, and get routed again on its guides (the
+# earlier builds' fallback, which kept the clock wires, stalled at 209 violations; with them freed it converged).
+# Returns 1 after such a full reroute.
 proc jfp_touch {inst} {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} { dict set ::jfp_touched [$net getName] $net }
     }
 }
-proc jfp_reroute {before} {
+# the cells whose boxes come within reach_x across and reach_y up or down of any of the given cells
+proc jfp_beside {insts reach_x reach_y} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
+    set beside_x [expr {round($reach_x * $dbu)}]
+    set beside_y [expr {round($reach_y * $dbu)}]
+    set bucket [expr {5 * $dbu}]
+    set zones [dict create]
+    foreach inst $insts {
+        set box [$inst getBBox]
+        set zone [list [expr {[$box xMin] - $beside_x}] [expr {[$box yMin] - $beside_y}] \
+            [expr {[$box xMax] + $beside_x}] [expr {[$box yMax] + $beside_y}]]
+        lassign $zone x0 y0 x1 y1
+        for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket} {incr bx} {
+            for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket} {incr by} { dict lappend zones $bx,$by $zone }
+        }
+    }
+    set found {}
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        set hit 0
+        for {set bx [expr {[$box xMin] / $bucket}]} {$bx <= [$box xMax] / $bucket && !$hit} {incr bx} {
+            for {set by [expr {[$box yMin] / $bucket}]} {$by <= [$box yMax] / $bucket && !$hit} {incr by} {
+                if {![dict exists $zones $bx,$by]} continue
+                foreach zone [dict get $zones $bx,$by] {
+                    lassign $zone x0 y0 x1 y1
+                    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} { set hit 1; break }
+                }
+            }
+        }
+        if {$hit} { lappend found $inst }
+    }
+    return $found
+}
+proc jfp_destroy_touched {} {
+    foreach net [dict values $::jfp_touched] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+}
+# runs the detailed router; returns the cells named by DRT-1231, or an empty list once it finishes
+proc jfp_detailed_route {} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} { return {} }
+    if {![string match *DRT-1231* $message]} { error $message }
+    set block [ord::get_db_block]
+    set cells {}
+    foreach {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {
+        set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $name]] }
+        if {$inst eq "NULL"} { error "eco: DRT-1231 names pin $pin, whose cell is not in the block" }
+        puts "eco: pin $pin has no access point"
+        lappend cells $inst
+    }
+    if {![llength $cells]} { error "eco: DRT-1231 without a pin that the message names: $message" }
+    return $cells
+}
+proc jfp_reroute {before} {
+    set block [ord::get_db_block]
     set ::jfp_touched [dict create]
     set changed {}
     foreach inst [$block getInsts] {
@@ -59,48 +121,27 @@ proc jfp_reroute {before} {
     set own [dict size $::jfp_touched]
 
     # add the nets of the cells beside them
-    set beside_x [expr {round($::env(JFP_ECO_BESIDE_X) * $dbu)}]
-    set beside_y [expr {round($::env(JFP_ECO_BESIDE_Y) * $dbu)}]
-    set bucket [expr {5 * $dbu}]
-    set zones [dict create]
-    foreach inst $changed {
-        set box [$inst getBBox]
-        set zone [list [expr {[$box xMin] - $beside_x}] [expr {[$box yMin] - $beside_y}] \
-            [expr {[$box xMax] + $beside_x}] [expr {[$box yMax] + $beside_y}]]
-        lassign $zone x0 y0 x1 y1
-        for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket} {incr bx} {
-            for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket} {incr by} { dict lappend zones $bx,$by $zone }
-        }
-    }
-    set beside 0
-    foreach inst [$block getInsts] {
-        set box [$inst getBBox]
-        set hit 0
-        for {set bx [expr {[$box xMin] / $bucket}]} {$bx <= [$box xMax] / $bucket && !$hit} {incr bx} {
-            for {set by [expr {[$box yMin] / $bucket}]} {$by <= [$box yMax] / $bucket && !$hit} {incr by} {
-                if {![dict exists $zones $bx,$by]} continue
-                foreach zone [dict get $zones $bx,$by] {
-                    lassign $zone x0 y0 x1 y1
-                    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} { set hit 1; break }
-                }
-            }
-        }
-        if {$hit} { jfp_touch $inst; incr beside }
-    }
-    puts "eco: [llength $changed] cells changed, $removed removed (fillers included), $beside cells beside them"
+    set beside [jfp_beside $changed $::env(JFP_ECO_BESIDE_X) $::env(JFP_ECO_BESIDE_Y)]
+    foreach inst $beside { jfp_touch $inst }
+    puts "eco: [llength $changed] cells changed, $removed removed (fillers included), [llength $beside] cells beside them"
     puts "eco: [dict size $::jfp_touched] nets to route again, $own of them on the changed cells"
-    foreach net [dict values $::jfp_touched] {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
+    jfp_destroy_touched
 
     # route the touched nets
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]} { return 0 }
-    if {![string match *DRT-1231* $message]} { error $message }
-    puts "eco: a pin lost its access point ($message), so every signal net is routed again"
+    for {set round 1} {$round <= $::env(JFP_ECO_ACCESS_ROUNDS)} {incr round} {
+        set cells [jfp_detailed_route]
+        if {![llength $cells]} { return 0 }
+        set ::jfp_touched [dict create]
+        foreach inst [jfp_beside $cells [expr {3 * $::env(JFP_ECO_BESIDE_X)}] [expr {3 * $::env(JFP_ECO_BESIDE_Y)}]] {
+            jfp_touch $inst
+        }
+        puts "eco: access round $round: [llength $cells] cells without access, [dict size $::jfp_touched] nets beside them lose their wires"
+        jfp_destroy_touched
+    }
+    puts "eco: pins still lack access points after $::env(JFP_ECO_ACCESS_ROUNDS) rounds, so every net is routed again"
     foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
