@@ -62,7 +62,7 @@ CTS_SCRIPTS = flow/backend.mk $(wildcard flow/$(1)/backend.mk) flow/scripts/pre_
 	flow/scripts/hang_macro_clocks.tcl $(wildcard flow/scripts/*_cts_$(1).tcl flow/scripts/htree_$(1).tcl flow/scripts/balance_$(1).tcl)
 ECO_SCRIPTS := flow/eco.mk flow/scripts/eco.tcl
 ECO_jfp_tile := 1
-ECO_jfp_top :=
+ECO_jfp_top := 1
 # Route scripts named after a level serve that level alone.
 ROUTE_SCRIPTS = $(filter-out $(foreach level,$(filter-out $(1),$(LEVELS)),%_$(level).tcl), \
 	$(wildcard flow/scripts/*route*.tcl flow/scripts/*fill*.tcl) $(if $(wildcard flow/scripts/global_route_$(1).tcl),flow/route.mk))
@@ -116,7 +116,6 @@ $(BUILD)/$(1)/route.done: $(BUILD)/$(1)/route.inputs
 	@touch $$@
 
 # The final stage repairs the routed level with its extracted parasitics, then reports and writes it again.
-# A level whose routing is left with violations skips the repair, whose router would try to clear them all.
 $(BUILD)/$(1)/final.inputs: $(BUILD)/$(1)/route.done FORCE
 	$$(call stamp,cat $(BUILD)/$(1)/route.inputs; sha256sum $(ECO_SCRIPTS)$(if $(ECO_$(1)),,; echo no post-route repair))
 

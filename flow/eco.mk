@@ -14,8 +14,13 @@ JFP_ECO_BESIDE_X ?= 1.0
 JFP_ECO_BESIDE_Y ?= 0.3
 export JFP_ECO_BESIDE_X JFP_ECO_BESIDE_Y
 # rounds of rerouting around pins that lose their access point, before every net is routed again
+# The top takes hours to route again, so it stops there instead.
 JFP_ECO_ACCESS_ROUNDS ?= 3
-export JFP_ECO_ACCESS_ROUNDS
+JFP_ECO_FULL_REROUTE ?= 1
+export JFP_ECO_ACCESS_ROUNDS JFP_ECO_FULL_REROUTE
+# the incremental global route's options (the top keeps its overflow)
+JFP_ECO_GRT_ARGS ?=
+export JFP_ECO_GRT_ARGS
 
 .PHONY: jfp-eco
 jfp-eco:

@@ -13,12 +13,19 @@ export JFP_TILE_LATENCY_FILE = $(WORK_HOME)/jfp_tile/abstract/jfp_tile_latency.t
 
 # routing
 # The spine's global route does not reach zero overflow along the tiles' pin edges, so it ends after ten rounds of
-# rerouting with the overflow allowed (global_route_jfp_top.tcl), and the detailed router after three iterations,
-# leaving what remains as listed violations.
+# rerouting with the overflow allowed (global_route_jfp_top.tcl). The detailed router cleared most of that overflow
+# in its first three iterations (627 violations left), and gets twenty.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
-export DETAILED_ROUTE_END_ITERATION = 3
+export DETAILED_ROUTE_END_ITERATION = 20
 export PRE_GLOBAL_ROUTE_TCL = $(JFP_SCRIPTS)/pre_global_route_jfp_top.tcl
 
 # GDS
 # The tiles' layout is merged from their own run.
 export ADDITIONAL_GDS = $(WORK_HOME)/results/asap7/jfp_tile/base/6_final.gds
+
+# post-route repair
+# The top keeps its global-route overflow in the repair's incremental route, and stops rather than route every net
+# again. test_mode is held at 0 there, since sign-off times no path that switches it.
+export JFP_ECO_GRT_ARGS = -allow_congestion
+export JFP_ECO_FULL_REROUTE = 0
+export JFP_ECO_CASE = test_mode 0

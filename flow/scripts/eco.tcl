@@ -11,6 +11,13 @@ foreach corner $::env(CORNERS) {
 }
 set_propagated_clock [all_clocks]
 
+# hold the ports that JFP_ECO_CASE names
+# The flow leaves test_mode free, and times its switching at the whole period. Sign-off holds it in both modes, so
+# at the top its paths through the reset bypass would draw the setup repair away from the paths that sign-off times.
+foreach {port value} [expr {[info exists ::env(JFP_ECO_CASE)] ? $::env(JFP_ECO_CASE) : {}}] {
+    set_case_analysis $value [get_ports $port]
+}
+
 proc jfp_eco_report {stage} {
     puts "eco: $stage"
     report_worst_slack -max
@@ -128,7 +135,7 @@ proc jfp_reroute {before} {
     jfp_destroy_touched
 
     # route the touched nets
-    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(JFP_ECO_GRT_ARGS)
     for {set round 1} {$round <= $::env(JFP_ECO_ACCESS_ROUNDS)} {incr round} {
         set cells [jfp_detailed_route]
         if {![llength $cells]} { return 0 }
@@ -138,6 +145,9 @@ proc jfp_reroute {before} {
         }
         puts "eco: access round $round: [llength $cells] cells without access, [dict size $::jfp_touched] nets beside them lose their wires"
         jfp_destroy_touched
+    }
+    if {!$::env(JFP_ECO_FULL_REROUTE)} {
+        error "eco: pins still lack access points after $::env(JFP_ECO_ACCESS_ROUNDS) rounds"
     }
     puts "eco: pins still lack access points after $::env(JFP_ECO_ACCESS_ROUNDS) rounds, so every net is routed again"
     foreach net [$block getNets] {
@@ -155,6 +165,7 @@ set before [jfp_cell_places]
 # repair
 remove_fillers
 source $::env(FASTROUTE_TCL)
+if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} { source $::env(PRE_GLOBAL_ROUTE_TCL) }
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin $::env(JFP_ECO_SLEW_MARGIN) -cap_margin $::env(JFP_ECO_SLEW_MARGIN)
