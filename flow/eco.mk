@@ -9,15 +9,18 @@ JFP_ECO_HOLD_TARGET ?= 8
 JFP_ECO_HOLD_ROUNDS ?= 4
 JFP_ECO_SETUP_GUARD ?= 40
 export JFP_ECO_HOLD_CELL JFP_ECO_HOLD_TARGET JFP_ECO_HOLD_ROUNDS JFP_ECO_SETUP_GUARD
-# reach of the rerouting around each changed cell (um): a few sites across, the rows above and below
-JFP_ECO_BESIDE_X ?= 1.0
-JFP_ECO_BESIDE_Y ?= 0.3
+# reach of the rerouting around each changed cell (um)
+JFP_ECO_BESIDE_X ?= 0
+JFP_ECO_BESIDE_Y ?= 0
 export JFP_ECO_BESIDE_X JFP_ECO_BESIDE_Y
-# rounds of rerouting around pins that lose their access point, before every net is routed again
-# The top takes hours to route again, so it stops there instead.
+# reach around a pin that loses its access point (um), a few sites across and the rows above and below, and the
+# rounds of such rerouting before every net is routed again
+JFP_ECO_ACCESS_X ?= 1.0
+JFP_ECO_ACCESS_Y ?= 0.3
 JFP_ECO_ACCESS_ROUNDS ?= 3
+# The top takes hours to route again, so it stops there instead.
 JFP_ECO_FULL_REROUTE ?= 1
-export JFP_ECO_ACCESS_ROUNDS JFP_ECO_FULL_REROUTE
+export JFP_ECO_ACCESS_X JFP_ECO_ACCESS_Y JFP_ECO_ACCESS_ROUNDS JFP_ECO_FULL_REROUTE
 # the incremental global route's options (the top keeps its overflow)
 JFP_ECO_GRT_ARGS ?=
 export JFP_ECO_GRT_ARGS

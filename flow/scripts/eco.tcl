@@ -37,13 +37,14 @@ proc jfp_cell_places {} {
 
 # route again the nets whose pins changed or moved
 # The router recomputes pin access beside every changed cell, and an untouched pin there can then find no access
-# point that its old wire leaves free (DRT-1231, on a scan flop's SI or SE pin beside a new delay cell). The cells
-# within JFP_ECO_BESIDE_X across and JFP_ECO_BESIDE_Y up or down of a changed cell lose their wires too. Should a pin
-# still find no access point, the router's message names it: the nets of its cell and of the cells beside that cell,
-# within three times that reach, lose their wires, and the router runs again, for up to JFP_ECO_ACCESS_ROUNDS rounds.
-# Only after those does every net lose its wires, the clock nets included, and get routed again on its guides (the
-# earlier builds' fallback, which kept the clock wires, stalled at 209 violations; with them freed it converged).
-# Returns 1 after such a full reroute.
+# point that its old wire leaves free (DRT-1231, on a scan flop's SI or SE pin beside a new delay cell). The router's
+# message names the pin: the nets of its cell and of the cells within JFP_ECO_ACCESS_X across and JFP_ECO_ACCESS_Y
+# up or down of it lose their wires, and the router runs again, for up to JFP_ECO_ACCESS_ROUNDS rounds. The cells
+# within JFP_ECO_BESIDE_X and JFP_ECO_BESIDE_Y of every changed cell can lose their wires from the start, though at
+# 1.0 and 0.3 um that took 5,169 nets in the tile, which the router left at 5,800 violations after two iterations.
+# Only after those rounds does every net lose its wires, the clock nets included, and get routed again on its
+# guides (the earlier builds' fallback, which kept the clock wires, stalled at 209 violations; with them freed it
+# converged). Returns 1 after such a full reroute.
 proc jfp_touch {inst} {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -140,7 +141,7 @@ proc jfp_reroute {before} {
         set cells [jfp_detailed_route]
         if {![llength $cells]} { return 0 }
         set ::jfp_touched [dict create]
-        foreach inst [jfp_beside $cells [expr {3 * $::env(JFP_ECO_BESIDE_X)}] [expr {3 * $::env(JFP_ECO_BESIDE_Y)}]] {
+        foreach inst [jfp_beside $cells $::env(JFP_ECO_ACCESS_X) $::env(JFP_ECO_ACCESS_Y)] {
             jfp_touch $inst
         }
         puts "eco: access round $round: [llength $cells] cells without access, [dict size $::jfp_touched] nets beside them lose their wires"
