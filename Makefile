@@ -45,7 +45,7 @@ help:
 	@echo "targets: synth-tile place-tile cts-tile route-tile gds-tile abstract-tile signoff-tile"
 	@echo "         synth-top place-top cts-top route-top gds-top signoff-top"
 	@echo "         check-floorplan-tile check-floorplan-top picture-tile picture-top clean-flow"
-	@echo "         handoff handoff-tile handoff-top handoff-selftest"
+	@echo "         handoff handoff-tile handoff-top handoff-selftest ir-spread ir-spread-selftest"
 	@echo "settings: NUM_CORES=$(NUM_CORES), FLOW_HOME=$(FLOW_HOME)"
 
 FORCE:
@@ -245,4 +245,5 @@ clean-flow:
 include tests/tests.mk
 include scripts/signoff/flat.mk scripts/signoff/layout.mk
 include scripts/handoff/handoff.mk
+include scripts/power/power.mk
 -include scripts/scan/scan.mk

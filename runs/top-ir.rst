@@ -34,3 +34,8 @@ analysis takes all of it at one point. The tile's own run, which loads every cel
 Not checked: the drop with each tile's current spread over its straps, which needs an analysis of its own. Both
 figures above use the tool's default activity rather than the sign-off workload, and a placed-tile database rather
 than the release layout, so they are estimates.
+
+The drop with each tile's current spread over its straps is now analysed by the project's own check, described in
+the run record "Top static drop with the tiles' current spread". On the routed top before its final stage, with
+8 x 8 stand-ins a tile, the tiles' worst nodes read 0.55% on either rail. The worst node of each rail is then a
+spine cell, at 1.53% on VDD and 1.51% on VSS, whether or not the tiles draw current.
