@@ -45,7 +45,7 @@ help:
 	@echo "targets: synth-tile place-tile cts-tile route-tile gds-tile abstract-tile signoff-tile"
 	@echo "         synth-top place-top cts-top route-top gds-top signoff-top"
 	@echo "         check-floorplan-tile check-floorplan-top picture-tile picture-top clean-flow"
-	@echo "         handoff handoff-tile handoff-top handoff-selftest ir-spread ir-spread-selftest"
+	@echo "         handoff handoff-tile handoff-top handoff-selftest ir-spread ir-spread-power ir-spread-selftest"
 	@echo "settings: NUM_CORES=$(NUM_CORES), FLOW_HOME=$(FLOW_HOME)"
 
 FORCE:
@@ -212,8 +212,9 @@ $(BUILD)/jfp_top/floorplan.inputs: $(BUILD)/jfp_tile/abstract.done
 # The tile's run goes on while the top is built, and the top's run beside the project's own checks, since none of
 # them writes what another reads. The top's run checks the tile's, so it starts after it. The target fails after
 # all have run if any of them failed. The clock hand-off document, the layout pictures and the hand-off views are
-# written from the same run. The two runs call the sign-off command directly, so that no second make works on the
-# flow's stamps at the same time.
+# written from the same run, and the top's static drop with the tiles' current spread from the top's power table.
+# The two runs call the sign-off command directly, so that no second make works on the flow's stamps at the same
+# time.
 SIGNOFF ?= signoff
 SIGNOFF_ARGS ?=
 OWN_CHECKS ?= flat-timing layout-figures scan-flush xcheck
@@ -231,7 +232,7 @@ signoff: gds-tile
 	$(call signoff_run,jfp_top) & top=$$!; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	wait $$top || status=1; \
-	$(MAKE) --no-print-directory clock-report port-report layout-picture-tile layout-picture-top || status=1; \
+	$(MAKE) --no-print-directory -k clock-report port-report ir-spread layout-picture-tile layout-picture-top || status=1; \
 	$(MAKE) --no-print-directory -k handoff || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a run or an own check failed"; exit 1; fi; echo "signoff: every run and check passed"
 

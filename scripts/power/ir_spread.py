@@ -18,6 +18,9 @@ RAILS = ("VDD", "VSS")
 SCRIPT = Path(__file__).with_suffix(".tcl")
 # [power] keys that this check follows. Any other would change what sign-off analyses, so it stops the check.
 POWER_KEYS = {"mode", "macro_mw"}
+POWER_COLUMNS = ("instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w")
+# share of the sign-off total that the loads may miss in a power-only run
+POWER_TOLERANCE = 0.01
 
 
 class CheckError(Exception):
@@ -82,7 +85,7 @@ def settings(config_path, root):
     return limit, wanted, sdc, macro_mw
 
 
-def tile_power(path):
+def report_power(path):
     try:
         figures = json.loads(readable(path).read_text()).get("figures")
     except json.JSONDecodeError as error:
@@ -95,14 +98,71 @@ def tile_power(path):
     return power
 
 
-def supply_volts(liberty):
-    """The nominal voltage of the first cell view, which sign-off takes as the supply."""
+def power_table(path, tile, written):
+    """Check sign-off's instance power table and write its instance, cell and total for the session."""
+    with open(readable(path), newline="") as stream:
+        reader = csv.reader(stream, delimiter="\t")
+        header = next(reader, [])
+        if missing := [name for name in POWER_COLUMNS if name not in header]:
+            raise CheckError(f"{path} has no column {missing[0]}")
+        column = {name: header.index(name) for name in POWER_COLUMNS}
+        rows, seen = [], set()
+        for line, fields in enumerate(reader, 2):
+            if len(fields) != len(header):
+                raise CheckError(f"{path}, line {line}: {len(fields)} fields, where the header has {len(header)}")
+            name, cell = fields[column["instance"]], fields[column["cell"]]
+            if not name or name in seen:
+                raise CheckError(f"{path}, line {line}: the instance {name!r} is empty or listed twice")
+            seen.add(name)
+            watts = {}
+            for key in POWER_COLUMNS[2:]:
+                try:
+                    watts[key] = float(fields[column[key]])
+                except ValueError:
+                    watts[key] = math.nan
+                if not math.isfinite(watts[key]):
+                    raise CheckError(f"{path}, line {line}: {key} of {name} is {fields[column[key]]!r}, which is not a number")
+            if watts["total_w"] < 0:
+                raise CheckError(f"{path}, line {line}: total_w of {name} is {watts['total_w']:g}, not a power")
+            # A tile's abstract has no power of its own, so its row can hold only the switching of the nets that it
+            # drives. Anything more may be the tile's own run's power, which the stand-ins take already.
+            parts = watts["internal_w"] + watts["switching_w"] + watts["leakage_w"]
+            inner = watts["internal_w"] + watts["leakage_w"] + abs(watts["total_w"] - parts)
+            if cell == tile and inner > 1e-4 * watts["total_w"] + 1e-12:
+                raise CheckError(f"{path}, line {line}: the row of {name} holds {1e3 * inner:.4g} mW besides the "
+                                 f"switching of its nets, so the tile's own power would be counted twice")
+            rows.append(f"{name}\t{cell}\t{watts['total_w']!r}\n")
+    if not rows:
+        raise CheckError(f"{path} holds no row")
+    written.write_text("".join(rows))
+    return len(rows)
+
+
+def load_totals(path):
+    """The session's totals by kind, as (count, watts)."""
+    totals = {}
+    for line in readable(path).read_text().splitlines():
+        kind, count, watts = line.split()
+        totals[kind] = (int(count), float(watts))
+    if set(totals) != {"cells", "macros", "physical", "tiles"}:
+        raise CheckError(f"{path} does not give the loads of every kind")
+    return totals
+
+
+def first_view(liberty, header):
+    """The nominal voltage of the first cell view, which sign-off takes as the supply. Its library header, without
+    the cells, is written to HEADER, to give a session the same units without any cell's power."""
     first = readable(liberty[0])
     opener = gzip.open if first.suffix == ".gz" else open
     with opener(first, "rt") as stream:
-        found = re.search(r'\bnom_voltage\s*:\s*"?([\d.]+)', stream.read())
+        text = stream.read()
+    found = re.search(r'\bnom_voltage\s*:\s*"?([\d.]+)', text)
     if not found:
         raise CheckError(f"{first} states no nom_voltage")
+    cell = re.search(r"^\s*cell\s*\(", text, re.M)
+    if not cell:
+        raise CheckError(f"{first} holds no cell")
+    header.write_text(text[:cell.start()] + "\n}\n")
     return float(found[1])
 
 
@@ -163,6 +223,11 @@ def main():
     parser.add_argument("--odb", required=True)
     parser.add_argument("--tile-lef", required=True)
     parser.add_argument("--tile-report", required=True)
+    parser.add_argument("--activity", choices=("workload", "default"), default="workload",
+                        help="workload: every instance at its row of --power; default: the tool's default activity")
+    parser.add_argument("--power", help="sign-off's instance power table of the layout (power/instances.tsv)")
+    parser.add_argument("--power-only", metavar="REPORT",
+                        help="set the loads, compare their total with REPORT's figures.power_mw and stop")
     parser.add_argument("--tile", default="jfp_tile")
     parser.add_argument("--config", required=True)
     parser.add_argument("--liberty", required=True, help="cell views of the power corner, separated by spaces")
@@ -174,32 +239,68 @@ def main():
     root = Path.cwd()
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
-    for stale in [*(out / name for name in ("report.txt", "loads.txt", "sources.txt", "standins.lef")),
+    for stale in [*(out / name for name in ("report.txt", "loads.txt", "sources.txt", "standins.lef", "power.txt",
+                                             "power_table.tsv", "default_power.tsv", "units.lib")),
                   *(out / f"{rail}.voltage.csv" for rail in RAILS)]:
         stale.unlink(missing_ok=True)
 
     # read the inputs
     limit, mode, sdc, macro_mw = settings(Path(arguments.config), root)
-    power = tile_power(arguments.tile_report)
+    # As in sign-off, a hardened tile draws its own run's power unless power.macro_mw names it.
+    if arguments.tile in macro_mw:
+        power, power_source = macro_mw.pop(arguments.tile), f"power.macro_mw.{arguments.tile}"
+    else:
+        power, power_source = report_power(arguments.tile_report), arguments.tile_report
     liberty = arguments.liberty.split()
     if not liberty:
         raise CheckError("no cell view of the power corner was given")
-    volts = supply_volts(liberty)
-    odb, tile_lef = readable(arguments.odb), readable(arguments.tile_lef)
-    say(f"{odb}, tile {tile_lef} at {power:g} mW in {arguments.parts} x {arguments.parts} stand-ins, "
-        f"{volts:g} V, {mode} mode, limit {limit:g}% a rail")
+    volts = first_view(liberty, out / "units.lib")
+    odb = readable(arguments.odb)
+    tile_lef = readable(arguments.tile_lef) if arguments.power_only is None else None
+    target = report_power(arguments.power_only) if arguments.power_only is not None else None
+    if arguments.activity == "workload":
+        if not arguments.power:
+            raise CheckError("no power table was given; the tool's default activity is taken only with --activity default")
+        rows = power_table(arguments.power, arguments.tile, out / "power_table.tsv")
+        activity = f"the sign-off workload's, {rows} rows of {arguments.power}"
+    else:
+        activity = (f"the tool's default, as asked with --activity default (IR_SPREAD_ACTIVITY=default), on the typical "
+                    f"views with the {mode} mode's constraints")
+    if target is None:
+        say(f"{odb}, tile {tile_lef} at {power:g} mW in {arguments.parts} x {arguments.parts} stand-ins, "
+            f"{volts:g} V, {mode} mode, limit {limit:g}% a rail")
+    else:
+        say(f"{odb}, loads only, tile at {power:g} mW, to be compared with {arguments.power_only}")
+    say(f"activity: {activity}")
 
-    # solve both rails
+    # set the loads and solve both rails
     started = time.monotonic()
     environment = {
         "IR_SPREAD_PARTS": str(arguments.parts), "IR_SPREAD_TILE_MW": repr(power), "IR_SPREAD_VOLTS": repr(volts),
         "IR_SPREAD_OUT": str(out.resolve()), "IR_SPREAD_TILE": arguments.tile, "IR_SPREAD_LIBERTY": " ".join(liberty),
-        "IR_SPREAD_ODB": str(odb.resolve()), "IR_SPREAD_TILE_LEF": str(tile_lef.resolve()),
+        "IR_SPREAD_ODB": str(odb.resolve()), "IR_SPREAD_TILE_LEF": str(tile_lef.resolve()) if tile_lef else "",
         "IR_SPREAD_SDC": " ".join(str(path.resolve()) for path in sdc),
         "IR_SPREAD_MACRO_MW": " ".join(f"{name} {mw!r}" for name, mw in macro_mw.items()),
+        "IR_SPREAD_ACTIVITY": arguments.activity, "IR_SPREAD_POWER_ONLY": "1" if target is not None else "0",
+        "IR_SPREAD_POWER_TABLE": str((out / "power_table.tsv").resolve()),
+        "IR_SPREAD_UNITS": str((out / "units.lib").resolve()),
     }
     run_tool(arguments, environment, out / "openroad.log", arguments.timeout)
     minutes = (time.monotonic() - started) / 60
+    totals = load_totals(out / "power.txt")
+    total_mw = 1e3 * sum(totals[kind][1] for kind in ("cells", "macros", "tiles"))
+    spread = ", ".join(f"{kind} {1e3 * totals[kind][1]:.4f} mW ({totals[kind][0]})" for kind in ("cells", "macros", "tiles"))
+
+    # compare the loads with sign-off's total
+    if target is not None:
+        off = total_mw / target - 1
+        say(f"loads {total_mw:.4f} mW ({spread}), {arguments.power_only} gives {target:.4f} mW, {100 * off:+.3f}%, "
+            f"{minutes:.1f} minutes")
+        if abs(off) > POWER_TOLERANCE:
+            say(f"FAIL: the loads are over {100 * POWER_TOLERANCE:g}% off sign-off's power")
+            return 1
+        say(f"PASS: the loads are within {100 * POWER_TOLERANCE:g}% of sign-off's power")
+        return 0
 
     # judge each rail over the loads
     loads = {name.replace("\\", "") for name in readable(out / "loads.txt").read_text().split()}
@@ -220,11 +321,12 @@ def main():
         "Top static drop with the tiles' current spread over their supply pins",
         "",
         f"layout      {odb}",
-        f"tile        {tile_lef}, {power:g} mW from {arguments.tile_report}",
-        f"stand-ins   {arguments.parts} x {arguments.parts} a tile, {power / arguments.parts ** 2:.4g} mW each",
-        f"activity    the tool's default, on the typical views with the {mode} mode's constraints, at {volts:g} V",
+        f"tile        {tile_lef}, {power:g} mW from {power_source}, and its row",
+        f"stand-ins   {arguments.parts} x {arguments.parts} a tile, each {power / arguments.parts ** 2:.4g} mW and its share of the row",
+        f"activity    {activity}, at {volts:g} V",
         "macros      " + (", ".join(f"{name} {mw:g} mW" for name, mw in macro_mw.items()) + " more each"
-                            if macro_mw else "their Liberty power alone"),
+                            if macro_mw else "their rows alone"),
+        f"loads       {total_mw:.4f} mW: {spread}",
         f"sources     {'; '.join(sources[rail] for rail in RAILS)}",
         f"limit       {limit:g}% a rail, the top's share",
         f"run         {minutes:.1f} minutes",

@@ -18,12 +18,21 @@ set tile_mw [setting IR_SPREAD_TILE_MW]
 set volts [setting IR_SPREAD_VOLTS]
 set out [setting IR_SPREAD_OUT]
 set tile_name [setting IR_SPREAD_TILE]
+set activity [setting IR_SPREAD_ACTIVITY]
+set power_only [setting IR_SPREAD_POWER_ONLY]
+if {$activity ni {workload default}} { error "ir_spread: IR_SPREAD_ACTIVITY is '$activity', not workload or default" }
 if {![string is integer -strict $parts] || $parts < 1} { error "ir_spread: IR_SPREAD_PARTS is '$parts', not a whole number from 1" }
 if {![string is double -strict $tile_mw] || $tile_mw <= 0} { error "ir_spread: the tile power '$tile_mw' is not a positive number" }
 file mkdir $out
 
 # read the cell views and the layout
-foreach lib [setting IR_SPREAD_LIBERTY] { read_liberty [readable $lib] }
+# The solver adds the timer's power of an instance to the power set for it. With the workload's table no cell view
+# is read, so that every instance draws its row alone. The first view's header alone then gives the units.
+if {$activity eq "default"} {
+    foreach lib [setting IR_SPREAD_LIBERTY] { read_liberty [readable $lib] }
+} else {
+    read_liberty [readable [setting IR_SPREAD_UNITS]]
+}
 say "reading [setting IR_SPREAD_ODB]"
 read_db [readable [setting IR_SPREAD_ODB]]
 set block [ord::get_db_block]
@@ -39,14 +48,21 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] && $master ne $tile_name} { dict lappend macros $master [$inst getName] }
 }
 dict for {master names} $macros {
-    say "macro $master, [llength $names] instances, view $kit_views/$master.lib"
-    read_liberty [readable $kit_views/$master.lib]
+    if {$activity eq "default"} {
+        say "macro $master, [llength $names] instances, view $kit_views/$master.lib"
+        read_liberty [readable $kit_views/$master.lib]
+    } else {
+        say "macro $master, [llength $names] instances"
+    }
 }
 
 # read the constraints and estimate the wires
-foreach sdc [setting IR_SPREAD_SDC] { read_sdc [readable $sdc] }
+# The kit's layer figures are read in both modes, because they also set the grid's resistances.
 source [readable $::env(FLOW_HOME)/platforms/asap7/setRC.tcl]
-estimate_parasitics -placement
+if {$activity eq "default"} {
+    foreach sdc [setting IR_SPREAD_SDC] { read_sdc [readable $sdc] }
+    estimate_parasitics -placement
+}
 
 # set the kit's resistances
 # The platform gives M8 and M9 none, which stops the solver (PSM-0021). They take the extraction rules' figures.
@@ -58,6 +74,104 @@ foreach name {M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7 V7 M8 V8 M9} {
     lappend held "$name $ohms"
 }
 say "ohms a square or a cut: [join $held {, }]"
+
+# Tell whether a master has a pin other than its supplies.
+proc signal_pins {master} {
+    set name [$master getName]
+    if {![info exists ::signal($name)]} {
+        set ::signal($name) [llength [lsearch -all -not -inline -regexp [lmap term [$master getMTerms] { $term getSigType }] {POWER|GROUND}]]
+    }
+    return $::signal($name)
+}
+
+# read the power of every instance
+# The table names instances without the layout's escapes, as the timer does. At the default activity the timer's
+# figures are written in the sign-off table's columns, for comparison and for the self-test.
+set table {}
+if {$activity eq "workload"} {
+    set stream [open [readable [setting IR_SPREAD_POWER_TABLE]]]
+    while {[gets $stream line] >= 0} {
+        lassign [split $line \t] name cell watts
+        dict set table $name [list $cell $watts]
+    }
+    close $stream
+    say "power table: [dict size $table] rows"
+} else {
+    set written [open $out/default_power.tsv w]
+    puts $written [join {instance cell internal_w switching_w leakage_w total_w} \t]
+    foreach leaf [sta::network_leaf_instances] {
+        set inst [sta::sta_to_db_inst $leaf]
+        set name [sta::get_full_name $leaf]
+        set cell [[$inst getMaster] getName]
+        set figures [expr {[signal_pins [$inst getMaster]] ? [sta::instance_power $leaf [sta::cmd_scene]] : {0.0 0.0 0.0 0.0}}]
+        puts $written [join [list $name $cell {*}$figures] \t]
+        dict set table $name [list $cell [lindex $figures 3]]
+    }
+    close $written
+    say "default activity: [dict size $table] instances, written to $out/default_power.tsv"
+}
+
+# give every instance its power
+# A cell without a signal pin draws nothing, as in sign-off. The other macros take power.macro_mw on top of their
+# row, and each tile keeps its row for its stand-ins. At the default activity the solver finds the rows itself, so
+# only power.macro_mw is set. It finds them after the tiles are replaced, so the cells that the tiles drive draw less
+# than their rows there (2.6 mW less in all on the routed top).
+set extra [expr {[info exists ::env(IR_SPREAD_MACRO_MW)] ? $::env(IR_SPREAD_MACRO_MW) : ""}]
+dict for {master mw} $extra {
+    if {![dict exists $macros $master]} { error "ir_spread: power.macro_mw names $master, which the layout does not hold" }
+}
+array set sum {cells 0.0 macros 0.0 physical 0.0}
+array set count {cells 0 macros 0 physical 0}
+set tile_rows {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set cell [$master getName]
+    set name [string map {\\ {}} [$inst getName]]
+    set row [expr {[dict exists $table $name] ? [dict get $table $name] : ""}]
+    dict unset table $name
+    if {![signal_pins $master]} {
+        if {$row ne ""} { set sum(physical) [expr {$sum(physical) + [lindex $row 1]}] }
+        incr count(physical)
+        continue
+    }
+    if {$row eq ""} { error "ir_spread: $name ($cell) has a signal pin and no row in the power table" }
+    lassign $row listed watts
+    if {$listed ne $cell} { error "ir_spread: the power table gives $name as $listed, the layout as $cell" }
+    if {$cell eq $tile_name} {
+        dict set tile_rows [$inst getName] $watts
+        continue
+    }
+    set kind [expr {[$master isBlock] ? "macros" : "cells"}]
+    set added [expr {[dict exists $extra $cell] ? [dict get $extra $cell] * 1e-3 : 0.0}]
+    set watts [expr {$watts + $added}]
+    if {$activity eq "workload"} {
+        set_pdnsim_inst_power -inst [$inst getName] -power $watts
+    } elseif {$added > 0} {
+        set_pdnsim_inst_power -inst [$inst getName] -power $added
+    }
+    set sum($kind) [expr {$sum($kind) + $watts}]
+    incr count($kind)
+}
+if {[dict size $table]} {
+    error "ir_spread: the power table's row of [lindex [dict keys $table] 0] names no instance of the layout ([dict size $table] such rows)"
+}
+dict for {master mw} $extra { say "macro $master: its row and $mw mW more, each" }
+say "[format %.4f [expr {$sum(cells) * 1e3}]] mW in $count(cells) cells, [format %.4f [expr {$sum(macros) * 1e3}]] mW in\
+    $count(macros) macros, [dict size $tile_rows] tiles, $count(physical) cells without a signal pin at 0 (their rows\
+    [format %.4f [expr {$sum(physical) * 1e3}]] mW)"
+
+# total the loads
+# Each tile draws its own run's power and its row, which holds only what the timer gives its abstract.
+set tiles_w 0.0
+dict for {name watts} $tile_rows { set tiles_w [expr {$tiles_w + $watts + $tile_mw * 1e-3}] }
+set totals [open $out/power.txt w]
+foreach kind {cells macros physical} { puts $totals "$kind $count($kind) $sum($kind)" }
+puts $totals "tiles [dict size $tile_rows] $tiles_w"
+close $totals
+if {$power_only} {
+    say "done"
+    exit
+}
 
 # read the tile's supply pins from its abstract
 # Only the VDD and VSS pins are read. They must match the tile master in the layout, or the abstract is not the
@@ -161,7 +275,7 @@ foreach inst [$block getInsts] {
                 puts $lef "    END\n  END $rail"
             }
             puts $lef "END $part\n"
-            lappend standins [list $part $x0 $y0]
+            lappend standins [list $part $x0 $y0 [$inst getName]]
         }
     }
     odb::dbInst_destroy $inst
@@ -173,26 +287,17 @@ say "[llength $tiles] tiles ([join $tiles {, }]) replaced by $parts x $parts sta
 
 # place the stand-ins and give each its share
 read_lef -library $out/standins.lef
-set share [expr {$tile_mw * 1e-3 / ($parts * $parts)}]
 foreach standin $standins {
-    lassign $standin part x y
+    lassign $standin part x y tile
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $part] $part]
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
     foreach rail {VDD VSS} { [$inst findITerm $rail] connect [$block findNet $rail] }
-    set_pdnsim_inst_power -inst $part -power $share
+    set_pdnsim_inst_power -inst $part -power [expr {([dict get $tile_rows $tile] + $tile_mw * 1e-3) / ($parts * $parts)}]
 }
-say "each stand-in draws [format %.4f [expr {$share * 1e3}]] mW of the tile's $tile_mw mW"
-
-# add the sign-off's macro power to the other macros
-set extra [expr {[info exists ::env(IR_SPREAD_MACRO_MW)] ? $::env(IR_SPREAD_MACRO_MW) : ""}]
-dict for {master mw} $extra {
-    if {![dict exists $macros $master]} { error "ir_spread: power.macro_mw names $master, which the layout does not hold" }
-    foreach name [dict get $macros $master] {
-        set own [lindex [sta::instance_power [sta::find_instance $name] [sta::cmd_scene]] 3]
-        set_pdnsim_inst_power -inst $name -power [expr {$own + $mw * 1e-3}]
-    }
-    say "macro $master: its Liberty power at the default activity and $mw mW more, each"
+dict for {tile watts} $tile_rows {
+    say "each stand-in of $tile draws [format %.4f [expr {($watts + $tile_mw * 1e-3) * 1e3 / ($parts * $parts)}]] mW,\
+        of its $tile_mw mW and [format %.4f [expr {$watts * 1e3}]] mW of its row"
 }
 
 # list the loads that are judged
@@ -200,8 +305,7 @@ dict for {master mw} $extra {
 set loads [open $out/loads.txt w]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set signal [llength [lsearch -all -not -inline -regexp [lmap term [$master getMTerms] { $term getSigType }] {POWER|GROUND}]]
-    if {[$master isBlock] || ($signal && [string match CORE* [$master getType]])} { puts $loads [$inst getName] }
+    if {[$master isBlock] || ([signal_pins $master] && [string match CORE* [$master getType]])} { puts $loads [$inst getName] }
 }
 close $loads
 
