@@ -28,3 +28,67 @@ spacings, spread over the whole tile; 49 name a clock net and 71 a supply net). 
 Keeping the clock tree's wires fixed through a full reroute thus left the router unable to clear the last
 violations. The repair needs a pin-access fix that avoids the full reroute (the cell beside the pin, not the whole
 routing), or a full reroute that frees the clock nets too and repairs the clock slew after it.
+
+Rebuild with the targeted reroute
+---------------------------------
+
+The tile was built again from synthesis on commit ``df403ca`` (the tile's admission waiting for the fill, and the
+repair's new routing step), at eight threads. The repair now frees only the wires of the nets on changed cells. A
+pin that loses its access point is named by the router's message, and only the nets of its cell and its neighbours
+within 1.0 um across and 0.3 um up or down lose their wires before the router runs again, for up to three rounds.
+Only then does every net, the clock nets included, lose its wires.
+
+Before that change, a copy of the earlier rebuild's routed tile (commit ``8ff9467``) went through the repair at four
+threads with the nets of every cell within 1.0 um across and 0.3 um up or down of a changed cell freed as well. It
+took 5,169 nets, and the router's first two iterations stayed at 5,790 and 5,834 violations at half-way, so the
+neighbours' nets were dropped from the first route. The same copy with only the changed cells' 955 nets then
+routed clean in four iterations (891, 69, 52, 0).
+
+On the new tile the repair ran as follows (flow's extraction):
+
+=============================== ==================
+Step                            Figure
+=============================== ==================
+Before repair                   setup -16.00 ps, hold +8.54 ps
+Setup repair                    67 cells swapped to a faster flavour, +0.003 ps
+Hold                            2 buffers, then 55 and 31 delay cells in two rounds
+Changed cells, nets routed      778 cells, 1,465 nets
+Router iterations               1,264, 89, 72, 0
+Estimate after repair           setup +1.20 ps, hold -1.10 ps
+=============================== ==================
+
+No pin lost its access point in either run, so the rounds around a named pin did not run, and the access step
+itself has not yet been exercised on a real database. The whole repair took about 35 minutes at eight threads,
+against about two hours for the full reroute of the earlier rebuild.
+
+The tile's whole sign-off run (``signoff run signoff/jfp_tile.toml -j 4 --record``, started by ``make signoff``)
+read:
+
+=============================== ======================= =======================
+Figure                          Earlier rebuild         This rebuild
+=============================== ======================= =======================
+Setup, SS                       +0.3 ps                 -1.9 ps (3 endpoints)
+Hold, FF                        -9.6 ps                 +7.1 ps
+Clock slew, TT (limit 60 ps)    100.2 ps                59.8 ps
+Router violations, LVS shorts   8, 2                    0, 0
+Static drop                     0.79%                   0.82%
+Power (sign-off workload)       60.9 mW                 61.1 mW
+=============================== ======================= =======================
+
+Routing, LVS, clock slew and hold now pass. The run still ends in SIGNOFF FAIL: their four pending rows no longer
+had anything to list, which the command counts as a failure, and setup misses by 1.9 ps on ``fill_data[42]`` and
+two more ``fill_data`` paths into ``u_control``, in both modes:
+
+::
+
+    0.7075    0.8963 v input external delay
+    0.1148    1.0132 v hold7362/Y (HB4xp67_ASAP7_75t_R)
+    0.0320    1.0452 v input245/Y (BUFx2_ASAP7_75t_L)
+                                        1.0453   data arrival time
+                                        1.0434   data required time
+                                       -0.0019   slack (VIOLATED)
+
+The capture flop is clocked 30 ps ahead of the reference flop that the port budget counts from, and the clock
+tree stage's hold cell takes 115 ps. The repair met these paths by 1.2 ps in the flow's estimate, with no setup
+margin. The stale rows are gone from the pending list, the setup miss has a row of its own, and the repair is to
+keep a setup margin of 5 ps in the next build.
