@@ -2,6 +2,11 @@
 
 JFP_ECO_SLEW_MARGIN ?= 10
 export JFP_ECO_SLEW_MARGIN
+# setup margin (ps)
+# The repaired tile met setup by 1.2 ps in the flow's estimate and missed by 1.9 ps on three fill_data paths in
+# sign-off's extraction and routing.
+JFP_ECO_SETUP_MARGIN ?= 5
+export JFP_ECO_SETUP_MARGIN
 # hold delay cell, its target slack, rounds, and the setup slack an endpoint keeps after one more cell (ps)
 # The target leaves room for sign-off's own extraction, which read the tile's hold 4 ps worse than the flow's.
 JFP_ECO_HOLD_CELL ?= HB1xp67_ASAP7_75t_R
@@ -21,6 +26,11 @@ JFP_ECO_ACCESS_ROUNDS ?= 3
 # The top takes hours to route again, so it stops there instead.
 JFP_ECO_FULL_REROUTE ?= 1
 export JFP_ECO_ACCESS_X JFP_ECO_ACCESS_Y JFP_ECO_ACCESS_ROUNDS JFP_ECO_FULL_REROUTE
+# detailed-routing iterations of each repair route
+# The tile's repair routes cleared in four or five. The top's routing keeps some violations from its own stage,
+# which the repair's router would otherwise work on for 64 iterations.
+JFP_ECO_ROUTE_ITERATIONS ?= 20
+export JFP_ECO_ROUTE_ITERATIONS
 # the incremental global route's options (the top keeps its overflow)
 JFP_ECO_GRT_ARGS ?=
 export JFP_ECO_GRT_ARGS

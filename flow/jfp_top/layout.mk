@@ -13,6 +13,11 @@ export JFP_CLOCK_ROUTE_WIDTH = 5.0
 export JFP_QUEUES_STACKED = 0
 export POST_TAPCELL_TCL = $(JFP_SCRIPTS)/rows_jfp_top.tcl
 
+# power grid
+# spine M5 straps' offset, and the M6 straps' offset, width, spacing and pitch (um), which the west pins keep clear of
+export JFP_PDN_M5_OFFSET = 2.460
+export JFP_PDN_M6 = 0.513 0.288 0.096 5.4
+
 # scan
 # The reset synchronizers have asynchronous resets, so they stay plain flops outside the chains. Chains 0 to 7
 # run through the tiles in the RTL.

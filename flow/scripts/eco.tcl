@@ -94,7 +94,7 @@ proc jfp_destroy_touched {} {
 # runs the detailed router; returns the cells named by DRT-1231, or an empty list once it finishes
 proc jfp_detailed_route {} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]
+    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter $::env(JFP_ECO_ROUTE_ITERATIONS) -verbose 1} message]
     set log [utl::teeStringEnd]
     if {!$failed} { return {} }
     if {![string match *DRT-1231* $message]} { error $message }
@@ -156,7 +156,7 @@ proc jfp_reroute {before} {
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
-    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter $::env(JFP_ECO_ROUTE_ITERATIONS) -verbose 1
     return 1
 }
 
@@ -170,9 +170,9 @@ if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} { source $::env(PRE_GLO
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin $::env(JFP_ECO_SLEW_MARGIN) -cap_margin $::env(JFP_ECO_SLEW_MARGIN)
-repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -setup -setup_margin $::env(JFP_ECO_SETUP_MARGIN) -repair_tns 100
 unset_dont_use $::env(JFP_HOLD_CELLS)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(JFP_ECO_SETUP_MARGIN)
 
 # mend the hold misses that the repair leaves
 # With only extracted parasitics, repair_timing -hold inserted nothing on the tile's port paths (RSZ-0064), though
@@ -227,7 +227,7 @@ if {$rerouted_all} {
     if {[sta::worst_slack_cmd max] < 0} {
         set before [jfp_cell_places]
         global_route -start_incremental
-        repair_timing -setup -setup_margin 0 -skip_buffering -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
+        repair_timing -setup -setup_margin $::env(JFP_ECO_SETUP_MARGIN) -skip_buffering -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
         detailed_placement
         check_placement -verbose
         jfp_reroute $before

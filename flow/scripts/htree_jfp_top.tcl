@@ -142,8 +142,10 @@ $own_net rename clk_own
 foreach iterm $own_sinks { $iterm connect $own_net }
 puts "htree: [llength $own_sinks] own sinks on clk_own"
 
-# double the trunk's width and spacing
-create_ndr -name jfp_htree -spacing *2 -width *2
+# double the trunk's spacing, and its width on M6 and M7
+# Wide wires in the via stacks from the buffers up to M6 broke the rectangle-only rule at every join (48 of the 63
+# violations that the detailed router left), so the lower layers keep the default width.
+create_ndr -name jfp_htree -spacing *2 -width {M6 *2 M7 *2}
 foreach net [list $entry_net $repeater_net $centre_net $west_net $east_net] {
     assign_ndr -ndr jfp_htree -net [$net getName]
 }

@@ -38,6 +38,29 @@ foreach term [$block getBTerms] {
     if {[lsearch -exact $placed [$term getName]] < 0} { utl::error FLW 951 "top pins: port [$term getName] belongs to no group" }
 }
 
+# find the M6 rows clear of the supply straps
+# The M6 straps run out to the west edge, so a pin in a strap's rows, or within two tracks of them, has no way in.
+lassign $::env(JFP_PDN_M6) ::jfp_m6_offset ::jfp_m6_width ::jfp_m6_spacing ::jfp_m6_pitch
+set ::jfp_m6_halo 0.128
+proc clear_of_m6_straps {y} {
+    set phase [expr {$y - $::jfp_m6_offset + $::jfp_m6_width / 2 + $::jfp_m6_halo}]
+    set phase [expr {$phase - floor($phase / $::jfp_m6_pitch) * $::jfp_m6_pitch}]
+    return [expr {$phase > 2 * $::jfp_m6_width + $::jfp_m6_spacing + 2 * $::jfp_m6_halo}]
+}
+set ::jfp_m6_taken [dict create]
+proc m6_place {y} {
+    for {set step 0} {$step < 40} {incr step} {
+        foreach candidate [list [expr {$y + $step * 0.064}] [expr {$y - $step * 0.064}]] {
+            set key [format %.3f $candidate]
+            if {[clear_of_m6_straps $candidate] && ![dict exists $::jfp_m6_taken $key]} {
+                dict set ::jfp_m6_taken $key 1
+                return $candidate
+            }
+        }
+    }
+    utl::error FLW 953 [format "top pins: no free M6 row near %.3f um" $y]
+}
+
 # place the west edge across the spine
 set high [expr {$die_height - $tile_height - $corner}]
 set low [expr {$tile_height + $corner}]
@@ -50,7 +73,8 @@ foreach name $west {
     if {$slot % 2} {
         place_pin -pin_name $name -layer M4 -location [list 0 [snap $y 0.012 0.048]] -pin_size [list $pin_length 0.024] -force_to_die_boundary
     } else {
-        place_pin -pin_name $name -layer M6 -location [list 0 [snap $y 0.016 0.064]] -pin_size [list $pin_length 0.032] -force_to_die_boundary
+        set y [m6_place [snap $y 0.016 0.064]]
+        place_pin -pin_name $name -layer M6 -location [list 0 $y] -pin_size [list $pin_length 0.032] -force_to_die_boundary
     }
     incr slot
 }
