@@ -54,6 +54,10 @@ Tile rebuild, new port     tile  sign-off   +0.3     0        -9.6      not reco
 budgets                          (SS, FF)                                                  142.6 x 121.0 um
 Top rebuild on the rebuilt top   detailed   -149.1   n/a      +3.4      2,974        627   296.8 x 341.4 um   top-rebuild.rst
 tile                             route      (global)          (global)
+Tile, repair reroute of    tile  sign-off   -1.9     -4       +7.1      not recorded 0     42,845 cells,      tile-rebuild.rst
+changed cells only               (SS, FF)                                                  142.6 x 121.0 um
+Top, twenty routing        top   detailed   -117.0   n/a      +0.7      3,194        63    296.8 x 341.4 um   top-rebuild.rst
+iterations                       route      (global)          (global)
 ========================== ===== ========== ======== ======== ========= ============ ===== ================== ===================
 
 From the routed tile on, slack and hold come from ``signoff run`` (SS for setup, FF for hold, extracted

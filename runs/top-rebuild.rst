@@ -42,3 +42,66 @@ The detailed router thus ended the three iterations with 627 violations, a twelf
 global route's total overflow is larger. Which of the changes since the clean build made the difference was not
 checked, and the run stopped there, so the top's fill, final report, sign-off, flat timing and hand-off views were
 not reached before the end of the session. More iterations are the next step.
+
+Twenty detailed-routing iterations
+----------------------------------
+
+The top was built again from its floorplan on commit ``4ad07d1``, on the views of the tile rebuilt with the
+targeted repair reroute (runs record "Tile rebuild with the new port budgets", last section), with twenty
+detailed-routing iterations, at eleven threads while the tile's sign-off ran beside it.
+
+================================ ============================================
+Stage                            Flow's estimate (SS setup, FF hold)
+================================ ============================================
+Clock tree (1,095 hold buffers)  setup -25.54 ps, hold +15.04 ps
+Global route (overflow 3,194)    setup -116.97 ps, hold +0.65 ps
+================================ ============================================
+
+The flow's setup figures include paths from ``test_mode``, which the flow leaves free and sign-off holds in both
+modes. On the previous rebuild's global route, the worst such path (``test_mode`` through the reset bypass to
+``u_ahb_registers/read_data``) read -149.1 ps, and with ``test_mode`` and ``scan_en`` held at 0 the worst was
+-54.1 ps on ``u_drain_merge_east/merged_data`` (36 endpoints, TNS -758 ps). The post-route repair therefore holds
+``test_mode`` at 0.
+
+The global route kept M4 942, M5 1,154, M6 820 and M7 278 of overflow. The detailed router then went:
+
+=========== ============= =========== =============
+Iteration   Violations    Iteration   Violations
+=========== ============= =========== =============
+0           11,255        10          305
+1           3,284         11 to 14    295 to 241
+2           2,822         15 to 18    227 to 223
+3           550           19          219
+4 to 9      437 to 313    20          63
+=========== ============= =========== =============
+
+Iterations 4 to 19 took about three minutes each. The router's report at iteration 10 placed 196 of the 305
+violations at the west edge (x below 20 um), nearly all between a west-edge signal pin and VDD or VSS:
+
+::
+
+    Lef58EolKeepOut | srcs: net:mwr_data[200] net:VDD | bbox = (0.4400, 151.9920) - (0.4410, 151.9980) on Layer M4
+    Metal Spacing   | srcs: net:mwr_data[81] net:VDD  | bbox = (0.4560, 168.0960) - (0.4910, 168.1530) on Layer M6
+
+The spine's first M5 strap pair stood at x = 0.24 to 0.55 um, inside the pins' length of 0.384 um, and its via
+stacks down to the M2 rails put an M4 pad in every row there, so a pin on M4 in a pad's row could neither end nor
+leave. The M6 straps run out to x = 0.456 um, and 63 of the 358 M6 pins lay within 80 nm of one. At iteration 20
+what was left was:
+
+============================================ =====
+Violation                                    Count
+============================================ =====
+Rectangle-only, H-tree nets, M2 to M6        48
+West-edge pins against the supply, M4        14
+Metal spacing, M5                            1
+============================================ =====
+
+The rectangle-only errors lie in the via stacks from the H-tree's buffers up to M6, where the trunk's doubled
+width met default-width vias on every layer. Commit ``0665577`` answers all three causes: the first M5 strap pair
+starts 2.4 um in, the M6 pins skip the straps' rows (on the new floorplan, 0 of 358 lie within 80 nm of a strap),
+and the trunk's width is doubled on M6 and M7 only, with double spacing kept on every layer. Its routing has not
+run yet.
+
+The make run that routed this top was stopped at the start of its final stage, once the causes were found, since
+the repair's router would have worked on the 63 violations for up to 64 iterations. The top's repair, sign-off,
+flat timing and hand-off views were not run on it.

@@ -26,19 +26,27 @@ estimates.
 Since that build the design has changed: the drains are merged per tile column, the sum banks stand at the east
 end of the spine and the H-tree routes on M6 and M7 alone (`runs/closure-trials.rst`, variant e1), the read
 arbiter's head entry is registered, `ahb_hrdata` comes from a read data register, the tile's link and `ray_in`
-inputs take 300 ps inside, and the bench checks the reset rules, the write order and the link capacity. A rebuild
-from an empty build folder started on commit `8ff9467` (`make abstract-tile gds-tile`, then `make signoff`):
+inputs take 300 ps inside, the tile's admission waits for its fill to end, and the bench checks the reset rules,
+the write order and the link capacity. The latest builds, from the tile's synthesis on the flow of commit
+`4ad07d1`:
 
-- The tile's whole sign-off run (`signoff run signoff/jfp_tile.toml -j 4 --record`) passes 24 checks, among them
-  `bench` (12 of 12), `gatesim` (18 of 18), `mutants`, `coverage`, `equiv`, `drc`, `ir` and `power` (60.9 mW), and
-  setup now passes (+0.3 ps). It fails `routing` (8 violations, 6 of them M4 shorts of VDD with bank data nets),
-  `lvs` (2 of those shorts) and `slack` (hold -9.6 ps at FF on 11 `fill_data` input paths), and `clocks` is open
-  (clock slew 100.2 ps at TT on 6 bank flops). The post-route repair's full reroute had stalled at 209 router
-  violations (`runs/tile-rebuild.rst`). Its figures replace the tile's rows of `runs/signoff.csv`; the top's rows
-  there are still the clean build's.
-- The top's global route kept an overflow of 2,974, with a setup estimate of -149.1 ps and hold +3.4 ps, and its
-  three detailed-routing iterations ended with 627 violations, against 7,487 in the clean build
-  (`runs/top-rebuild.rst`). The top's sign-off, the flat timing and the hand-off views were not run on it.
+- **Tile** (`runs/tile-rebuild.rst`, last section). The post-route repair now routes only the changed cells' nets
+  (1,465, clean in four iterations, about 35 minutes). The tile's whole sign-off run passes routing, LVS, DRC, hold
+  (+7.1 ps at FF), clock slew (59.8 ps at TT), static drop (0.82%), power (61.1 mW), bench (12 of 12), gatesim
+  (18 of 18), mutants, coverage and equivalence. Setup misses by 1.9 ps at SS on three `fill_data` paths, which
+  the repair met by 1.2 ps in the flow's estimate. Its figures replace the tile's rows of `runs/signoff.csv`; the
+  top's rows there are still the clean build's.
+- **Top** (`runs/top-rebuild.rst`, last section). The global route kept an overflow of 3,194, and twenty
+  detailed-routing iterations ended at 63 violations: 48 rectangle-only errors in the H-tree's wide via stacks
+  and 14 at the west-edge pins, which stood against the supply grid's first strap pair. The top's repair,
+  sign-off, flat timing and hand-off views were not run on it.
+- Commit `0665577` answers those causes (the grid's first M5 pair 2.4 um in from the west edge, the M6 pins off
+  the M6 straps, the H-tree wide on M6 and M7 only) and gives the tile's repair a setup margin of 5 ps. A
+  `make signoff` on it had started when these figures were written; its results are not in this README.
+
+In the tile's column, the rows that the sign-off tool measures come from the latest tile build's sign-off run;
+the rows of the project's own checks (utilization, hold-buffer area, SLVT share, the clock and flat figures, the
+scan flush and the four-state check) and the whole top column come from the clean build.
 
 | Target | Limit | jfp_tile | jfp_top |
 |---|---|---|---|
@@ -46,13 +54,13 @@ from an empty build folder started on commit `8ff9467` (`make abstract-tile gds-
 | Bench runs, gatesim | all pass | 12 of 12, gatesim 18 of 18 | 15 of 15, gatesim 22 of 22 |
 | Mutants caught | 85% of 30, 70% of 20 in control | pass | pass (26 of 30, 18 of 20) |
 | RTL coverage | 90% lines and branches | pass | pass |
-| Setup slack, routed | 0 | -11.6 ps on 6 port paths (open) | -92.4 ps inside, -187.6 ps at `ahb_hrdata` (open) |
-| Hold slack, routed | 0 | +4.0 ps | -13.7 ps (open) |
+| Setup slack, routed | 0 | -1.9 ps on 3 `fill_data` paths (open) | -92.4 ps inside, -187.6 ps at `ahb_hrdata` (open) |
+| Hold slack, routed | 0 | +7.1 ps | -13.7 ps (open) |
 | Slew | Liberty's 320 ps | pass | 328 pins over (open) |
-| Clock slew | 60 ps at TT | 65.2 ps on 4 pins (open) | 174.8 ps on 288 pins (open) |
+| Clock slew | 60 ps at TT | 59.8 ps | 174.8 ps on 288 pins (open) |
 | DRC / LVS / routing | clean | pass / pass / pass | 7,570 routing violations, 107 shorts (open) |
-| Static IR drop | 1.5% per level | pass | 3.0% VDD, 2.8% VSS (open) |
-| Power (sign-off workload) | | 61.0 mW | 304.5 mW |
+| Static IR drop | 1.5% per level | 0.82% | 3.0% VDD, 2.8% VSS (open); own check with the tiles spread 1.53% VDD, 1.51% VSS (estimate, later layout) |
+| Power (sign-off workload) | | 61.1 mW | 304.5 mW |
 | Starting utilization | tile 54%, top 52% (spine) | 53.6% | 51.2% |
 | Hold-buffer area | under 10% of cell area | 4.24% | 3.78% |
 | SLVT share | at most 28% of cells | 19.43% | 17.93% |
@@ -62,7 +70,7 @@ from an empty build folder started on commit `8ff9467` (`make abstract-tile gds-
 | Flat setup / hold, both levels | 0 | -187.6 ps (SS) / -13.7 ps (FF) (open) | |
 | Scan chains flushed | every chain | 8 of 8 | 13 of 13 |
 | Four-state reset check | no unknown control output | pass | pass |
-| Cells (synthesized) | 52,000 tile, 28,000 top | 42,856 (RAY_SLOTS 4) | 22,126 own cells |
+| Cells (synthesized) | 52,000 tile, 28,000 top | 42,845 (RAY_SLOTS 4) | 22,126 own cells |
 
 ## RTL freeze
 
@@ -112,11 +120,12 @@ tile and on the top's netlist.
     make signoff
 
 builds both levels to GDS (the tile first, then its views, then the top), runs `signoff run` on the tile while
-the top is built and on the top beside the project's own checks: flat timing with the clock figures (`flat-timing`), the layout
-figures (`layout-figures`), the scan flush (`scan-flush`) and the four-state check (`xcheck`). It writes
-`doc/clock_handoff.rst`, the port report, the layout pictures and the hand-off views (`doc/handoff.rst`), and
-fails at the end if any run or check failed. The checks the
-sign-off tool does not make are these:
+the top is built and on the top beside the project's own checks: flat timing with the clock figures
+(`flat-timing`), the layout figures (`layout-figures`), the scan flush (`scan-flush`) and the four-state check
+(`xcheck`). After the top's run it analyses the top's static drop with the tiles' current spread (`ir-spread`),
+and writes `doc/clock_handoff.rst`, the port report, the layout pictures and the hand-off views
+(`doc/handoff.rst`). It fails at the end if any run or check failed. The checks the sign-off tool does not make
+are these:
 
 | Target | Judges | Self-test |
 |---|---|---|
@@ -124,6 +133,7 @@ sign-off tool does not make are these:
 | `layout-figures` | hold-buffer area (under 10%), SLVT share (28%), starting utilization, clock-pin slew where the SDC limits it | `layout-figures-selftest` |
 | `scan-flush` | every chain of both routed netlists flushed in Verilator, lengths, polarity, clocks and order against a static trace | `scan-flush-selftest` |
 | `xcheck` | no control output unknown after reset, in Icarus | `xcheck-selftest` |
+| `ir-spread` | the top's static drop per rail with each tile's current spread over its straps, at the sign-off workload's power (stands in for sign-off's `ir` at the top) | `ir-spread-selftest` |
 
 Other targets: `make place-tile`, `make place-top` and the later stages (`cts-`, `route-`, `gds-`),
 `make layout-picture-tile`, `make bench-slots SLOTS=10`, `make model-test`. `python3 model/make_cases.py`
@@ -133,27 +143,22 @@ regenerates `tests/cases/`. Runs repeat exactly at a fixed `NUM_CORES` (default 
 
 Every item that the sign-off tool fails stands in `signoff/pending` with its figure and cause. In short:
 
-- **Top routing.** Five floorplan and routing trials are recorded in `runs/closure-trials.rst` (queues at the die
-  ends, drain pins beside the sum banks, drains merged with the sum banks at the east end, the sum banks under the
-  spine links, the spine links on M6 and M7). The committed floorplan (e1) removed half of M6's overflow, but the
-  strips above and below the sum banks and the banks' pin channel leave M4 and M5 short: 2,974 in the rebuild,
-  whose three detailed-routing iterations still ended with 627 violations. So `routing`, `drc` and `lvs` fail at
-  the top.
-- **Top timing.** The rebuild's global route estimates setup -149.1 ps. The top has no repair after routing while
-  its routing is unfinished.
-- **Top static drop** 3.0% on VDD against 1.5% in the last sign-off run. The analysis takes each tile's 61 mW at one
-  terminal node, and that node alone carries the drop; without the tiles' power the top's worst is 1.19%
-  (`runs/top-ir.rst`, an estimate on a trial database). The drop with each tile's current spread over its straps
-  has not been analysed.
-- **Tile repair.** The post-route repair's fallback, which routes every signal net again when a pin loses its
-  access point, now keeps the clock tree's wires and repairs setup afterwards, but its router then stalls at about
-  200 violations (`runs/tile-rebuild.rst`), so the rebuilt tile fails `lvs` with one short, and hold by 9.6 ps on
-  `fill_data`. Its clock slew is 100.2 ps on six bank flops.
+- **Top routing.** Five floorplan and routing trials are recorded in `runs/closure-trials.rst`. The committed
+  floorplan (e1) keeps a global-route overflow of about 3,000 in the strips above and below the sum banks and in
+  their pin channel. The detailed router clears it to 63 violations in twenty iterations, whose two causes are
+  fixed in the flow but not yet routed. `routing`, `drc` and `lvs` fail at the top until a run shows them clean.
+- **Top timing.** The last sign-off run of the top is the clean build's. The post-route repair is now on at the
+  top, with `test_mode` held at 0 (its flow-only paths read -149.1 ps at global route, the paths that sign-off
+  times -54.1 ps); it has not run yet.
+- **Top static drop.** The sign-off analysis loads each tile at one node and reads 3.0% there, which is a limit
+  of the command (a `tool:` row). The project's own check, `make ir-spread`, spreads each tile's current over its
+  straps: the tiles then read 0.55%, and a spine cell of the accumulator 1.53% on VDD and 1.51% on VSS, over the
+  top's share of 1.5%, at the tool's default activity (`runs/top-ir-spread.rst`, an estimate). `make signoff` runs
+  it on the sign-off workload's power once the top's run has written it.
+- **Tile setup** misses by 1.9 ps on three `fill_data` paths (see Status).
 - **Early rays (review case S6).** `make early-ray` drives SE's `ray_in` from the bench. It failed on the RTL of
-  the rebuild: SE marched the two rays sent on the ready of the cycle after `cfg_start` on the previous job's
-  brick (2 wrong result beats). The tile's admission now waits for the fill to end, and the run passes, but the
-  layouts and sign-off figures above are of the RTL before that change (commit `8ff9467`); the tile and the top
-  must be built again.
+  commit `8ff9467` (2 wrong result beats), and passes since the tile's admission waits for the fill to end. The
+  latest tile and top are built on that RTL.
 - **`make signoff`** ends in failure while these stand. The flat timing's judge failed 7 of 54 figures in the clean
   build (flat setup and hold, skew), all from the top's misses.
 - The top's mutants catch 27 of 30 and the control set 19 of 20. Survivors: 8 (`stage_slot[4]` in the sample
