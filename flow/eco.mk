@@ -3,9 +3,10 @@
 JFP_ECO_SLEW_MARGIN ?= 10
 export JFP_ECO_SLEW_MARGIN
 # setup margin (ps)
-# The repaired tile met setup by 1.2 ps in the flow's estimate and missed by 1.9 ps on three fill_data paths in
-# sign-off's extraction and routing.
-JFP_ECO_SETUP_MARGIN ?= 5
+# Sign-off read the repaired tile's fill port paths 3 ps worse than the flow's last estimate, and the hold cells
+# and routing after the setup repair took another 2 ps: with no margin the tile missed by 1.9 ps, and with 5 ps
+# by 0.06 ps.
+JFP_ECO_SETUP_MARGIN ?= 10
 export JFP_ECO_SETUP_MARGIN
 # hold delay cell, its target slack, rounds, and the setup slack an endpoint keeps after one more cell (ps)
 # The target leaves room for sign-off's own extraction, which read the tile's hold 4 ps worse than the flow's.
