@@ -90,5 +90,16 @@ two more ``fill_data`` paths into ``u_control``, in both modes:
 
 The capture flop is clocked 30 ps ahead of the reference flop that the port budget counts from, and the clock
 tree stage's hold cell takes 115 ps. The repair met these paths by 1.2 ps in the flow's estimate, with no setup
-margin. The stale rows are gone from the pending list, the setup miss has a row of its own, and the repair is to
-keep a setup margin of 5 ps in the next build.
+margin. The stale rows are gone from the pending list, and the setup miss has a row of its own.
+
+A copy of this tile's routed database went through the repair again with a setup margin of 5 ps, at four threads.
+The setup repair reached +5.1 ps (123 cells resized), the hold rounds put in 144 delay cells, 1,652 nets routed
+clean in four iterations, and the flow's last estimate was +2.9 ps. Sign-off's slack check on the copy read
+-0.06 ps on ``fill_addr[3]``, whose path holds three hold buffers of the clock tree stage, and hold +6.9 ps:
+
+::
+
+    fail setup/func/SS: -6.4e-05 ns (at least 0), fill_addr[3] to u_control/bank_fill_addr[3]$_DFF_P_/D
+
+Sign-off thus reads the fill port paths about 3 ps worse than the flow's last estimate, and the hold cells and
+routing after the setup repair cost another 2 ps. The repair now keeps a margin of 10 ps (commit ``2fb15ff``).

@@ -41,7 +41,7 @@ the write order and the link capacity. The latest builds, from the tile's synthe
   and 14 at the west-edge pins, which stood against the supply grid's first strap pair. The top's repair,
   sign-off, flat timing and hand-off views were not run on it.
 - Commit `0665577` answers those causes (the grid's first M5 pair 2.4 um in from the west edge, the M6 pins off
-  the M6 straps, the H-tree wide on M6 and M7 only) and gives the tile's repair a setup margin of 5 ps. A
+  the M6 straps, the H-tree wide on M6 and M7 only) and gives the tile's repair a setup margin (10 ps, commit `2fb15ff`). A
   `make signoff` on it had started when these figures were written; its results are not in this README.
 
 In the tile's column, the rows that the sign-off tool measures come from the latest tile build's sign-off run;
