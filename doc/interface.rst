@@ -377,7 +377,9 @@ A reset of hclk alone while a SNAPSHOT crosses   The snapshot is dropped. STATUS
 A reset of clk alone while a START or SNAPSHOT   No job runs after the reset. A snapshot that had completed keeps
 crosses                                          STATUS.snapshot_done at 1, and one cut by the reset never completes.
 A SNAPSHOT written while rst_n is 0              OKAY response. No snapshot is taken, and STATUS.snapshot_done stays
-                                                 0 until a later SNAPSHOT completes.
+                                                 0 until a later SNAPSHOT completes. This holds for every SNAPSHOT
+                                                 whose address phase is sampled while rst_n is 0, even when rst_n
+                                                 rises during its data phase.
 A reset of clk alone near the end of a job       A job cut before its last acknowledge is cancelled and sets no
                                                  done. A done already set in IRQ_STATUS stays set, and one still
                                                  crossing to hclk may be lost. Beats that were written and

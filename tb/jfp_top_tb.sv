@@ -448,6 +448,57 @@ module jfp_top_tb;
     next_hclk();
   endtask
 
+  // Self-test knobs
+
+  // Each knob spoils the stimulus of a reset outcome check (cross_point, done_point, reset_point and the SNAPSHOT
+  // in a core reset), so that bench-selftest can see every one of them fail. No sign-off run gives them.
+  string skip_reset = "";
+  string extra_reset = "";
+  string stray = "";
+  int    reset_settle = 8;
+  int    rst_n_lag = 0;
+  int    hresetn_lag = 0;
+  real   both_skew_ns = 0.0;
+  bit    both_skew_given = 1'b0;
+
+  initial begin
+    void'($value$plusargs("skip_reset=%s", skip_reset));
+    void'($value$plusargs("extra_reset=%s", extra_reset));
+    void'($value$plusargs("stray=%s", stray));
+    void'($value$plusargs("reset_settle=%d", reset_settle));
+    void'($value$plusargs("rst_n_lag=%d", rst_n_lag));
+    void'($value$plusargs("hresetn_lag=%d", hresetn_lag));
+    both_skew_given = $value$plusargs("both_skew_ns=%f", both_skew_ns);
+    if ((skip_reset != "" && skip_reset != "rst_n" && skip_reset != "hresetn") ||
+        (extra_reset != "" && extra_reset != "rst_n" && extra_reset != "hresetn"))
+      fail($sformatf("+skip_reset=%s or +extra_reset=%s names no reset", skip_reset, extra_reset));
+    if (stray != "" && stray != "start" && stray != "snapshot" && stray != "irq_clear")
+      fail($sformatf("+stray=%s is no known write", stray));
+  end
+
+  // Give the lag in clk cycles between the point that the checks judge and a reset of this kind.
+  function automatic int reset_lag(input int kind);
+    return kind == CORE ? rst_n_lag : kind == FABRIC ? hresetn_lag : 0;
+  endfunction
+
+  // Write as a second bus master would, if +stray names this write. A stray START may start a job, so memory
+  // traffic is allowed from then on.
+  task automatic stray_write(input string name);
+    logic [31:0] unused;
+    bit          error;
+    int          waits;
+    bit          aborted;
+    if (stray != name)
+      return;
+    note($sformatf("stray %s written", name));
+    if (name == "start")
+      activity_allowed = 1'b1;
+    if (name == "irq_clear")
+      ahb_transfer(1'b1, REG_IRQ_STATUS, WORD, 32'h1, unused, error, waits, aborted);
+    else
+      ahb_transfer(1'b1, REG_CTRL, WORD, name == "start" ? 32'h1 : 32'h2, unused, error, waits, aborted);
+  endtask
+
   // Resets
 
   // Hold rst_n for 16 clk edges and 4 hclk edges, then release it just after a clk edge.
@@ -495,15 +546,23 @@ module jfp_top_tb;
   // negative skew asserts hresetn first). A variant of 0 or more presents that AHB-Lite transfer in the first hclk
   // cycle after hresetn ends, while rst_n may still be held.
   task automatic pulse_reset(input int kind, input real skew_ns = 0.0, input int access_variant = -1);
+    bit core = (kind != FABRIC || extra_reset == "rst_n") && skip_reset != "rst_n";
+    bit fabric = (kind != CORE || extra_reset == "hresetn") && skip_reset != "hresetn";
+
+    if (kind == BOTH && both_skew_given)
+      skew_ns = both_skew_ns;
+    // An extra hresetn leads rst_n by 10 ns, so it has ended when the next transfer comes, and that one is not held.
+    if (kind == CORE && fabric)
+      skew_ns = -10.0;
     fork
-      if (kind != FABRIC) begin
-        if (kind == BOTH && skew_ns < 0.0)
+      if (core) begin
+        if (fabric && skew_ns < 0.0)
           #(-skew_ns);
         rst_n = 1'b0;
         hold_core_reset();
       end
-      if (kind != CORE) begin
-        if (kind == BOTH && skew_ns > 0.0)
+      if (fabric) begin
+        if (core && skew_ns > 0.0)
           #(skew_ns);
         hresetn = 1'b0;
         irq_enabled = 1'b0;
@@ -865,6 +924,16 @@ module jfp_top_tb;
     end
   endtask
 
+  // Wait until ahb_irq shows the job done.
+  task automatic wait_irq();
+    longint start = clk_edges;
+    while (ahb_irq !== 1'b1) begin
+      @(posedge clk);
+      if (clk_edges - start > JOB_TIMEOUT)
+        fail($sformatf("ahb_irq still 0 after %0d cycles", JOB_TIMEOUT));
+    end
+  endtask
+
   // After a core reset: START is refused until the sum clear ends, then the core takes a job.
   task automatic expect_start_refused_during_clear();
     logic [31:0] status;
@@ -1172,7 +1241,7 @@ module jfp_top_tb;
         pulse_reset(kind, skew_ns);
       end
     join
-    repeat (8) @(posedge hclk);
+    repeat (reset_settle) @(posedge hclk);
     if (!aborted && (on_snapshot ? error || waits > 1 : waits < 1 || waits > 2))
       fail($sformatf("%s: the write ended with error %0d after %0d wait states", label, error, waits));
 
@@ -1192,6 +1261,7 @@ module jfp_top_tb;
     if (kind == CORE && on_snapshot && past_handshake && !status[SNAPSHOT_DONE])
       fail($sformatf("%s: a completed snapshot lost its STATUS.snapshot_done in a core reset, STATUS %h", label,
                      status));
+    stray_write("snapshot");
 
     if (job_running) begin
       finish_job({label, ", job kept"}, 1'b1);
@@ -1213,6 +1283,7 @@ module jfp_top_tb;
     end
 
     // no second job, and snapshots still work
+    stray_write("start");
     repeat (100) @(posedge clk);
     read_status(status);
     if (status[BUSY] || status[START_PENDING])
@@ -1329,13 +1400,13 @@ module jfp_top_tb;
     bit          must_clear;
     string       label;
 
-    label = $sformatf("%s at cycle %0d from the %s done", reset_name(kind), offset,
+    label = $sformatf("%s at cycle %0d from the %s done", reset_name(kind), offset + reset_lag(kind),
                       mode_name(backprojection));
     load_done_job(backprojection);
     start_job();
     wait_write_beats(backprojection ? 1024 : 512);
     done_time = last_data_time + latency_ns;
-    target = done_time + (real'(offset) + real'(random_below(1000)) / 1000.0) * period_ns;
+    target = done_time + (real'(offset + reset_lag(kind)) + real'(random_below(1000)) / 1000.0) * period_ns;
     if (target > $realtime)
       #(target - $realtime);
     complete = memory.acks_outstanding() == 0 && memory.missing_beats() == 0;
@@ -1347,9 +1418,10 @@ module jfp_top_tb;
       if (accepted)
         fail($sformatf("%s: START accepted in the first cycle after the core reset", label));
     end
+    stray_write("start");
 
     // the job's end and its results
-    repeat (8) @(posedge hclk);
+    repeat (reset_settle) @(posedge hclk);
     #(DRIVE_DELAY);
     read_status(status);
     if (status[START_PENDING])
@@ -1483,6 +1555,7 @@ module jfp_top_tb;
   localparam int ANYWHERE = 0;
   localparam int DURING_READS = 1;
   localparam int DURING_WRITES = 2;
+  localparam int AFTER_DONE = 3;
 
   task automatic reset_point(input int kind, input string name, input int span, input int phase);
     logic [31:0] status;
@@ -1513,6 +1586,10 @@ module jfp_top_tb;
       wait_read_beats(random_below(case_mode[0] ? 1 : 4) * 256 + 16 + random_below(200));
     else if (phase == DURING_WRITES)
       wait_write_beats(random_below(case_mode[0] ? 4 : 2) * 256 + 16 + random_below(200));
+    else if (phase == AFTER_DONE) begin
+      wait_irq();
+      repeat (random_below(200)) @(posedge clk);
+    end
     else
       repeat (random_below(span)) @(posedge clk);
     #(real'(random_below(1000)) * period_ns / 1000.0);
@@ -1522,6 +1599,8 @@ module jfp_top_tb;
     note($sformatf("%s after %0d read and %0d written beats, skew %0.2f ns", label, memory.read_beats,
                    memory.write_beats, skew));
     transfers = first_cycle_transfers;
+    if (reset_lag(kind) > 0)
+      #(real'(reset_lag(kind)) * period_ns);
     traffic_stop = 1'b1;
     pulse_reset(kind, skew, kind == CORE ? -1 : random_below(4));
     wait (traffic_done);
@@ -1534,14 +1613,15 @@ module jfp_top_tb;
 
     if (kind == FABRIC) begin
       // the job runs on, and its done event counts only if it comes after the release
-      check_settings(kind, label);
       finish_job(label, 1'b0);
+      stray_write("irq_clear");
       reg_read(REG_IRQ_STATUS, irq_status);
       must_set = last_ack_time > fabric_release_time + EVENT_MARGIN;
       must_clear = done_before;
       if ((must_set && irq_status != 32'h1) || (must_clear && irq_status != 32'h0))
         fail($sformatf("%s: IRQ_STATUS %h with the last acknowledge at %0.1f ns and hresetn from %0.1f to %0.1f ns",
                        label, irq_status, last_ack_time, fabric_assert_time, fabric_release_time));
+      check_settings(kind, label);
       program_case();
     end else begin
       // the core starts afresh: START refused until the sum clear ends
@@ -1549,6 +1629,7 @@ module jfp_top_tb;
       job_active = 1'b0;
       expect_start_refused_during_clear();
       check_settings(kind, label);
+      stray_write("irq_clear");
       reg_read(REG_IRQ_STATUS, irq_status);
       if (kind == BOTH && irq_status != 32'h0)
         fail($sformatf("%s: IRQ_STATUS %h after both resets", label, irq_status));
@@ -1598,7 +1679,8 @@ module jfp_top_tb;
     finish_job("START in the first cycle after hresetn", 1'b0);
   endtask
 
-  // A SNAPSHOT written while rst_n is 0 ends with OKAY and takes no snapshot.
+  // A SNAPSHOT written while rst_n is 0 ends with OKAY and takes no snapshot, also when rst_n rises in its data
+  // phase.
   task automatic snapshot_in_core_reset();
     logic [31:0] status;
     rst_n = 1'b0;
@@ -1611,11 +1693,37 @@ module jfp_top_tb;
     if (status[SNAPSHOT_DONE])
       fail($sformatf("a SNAPSHOT written while rst_n was 0 completed, STATUS %h", status));
     note("a SNAPSHOT written during the core reset took no snapshot");
+
+    // release rst_n just after the edge that samples the address phase
+    // The core's synchronized reset rises before the next hclk edge, so the bus half of the crossings leaves reset
+    // on the edge that ends the data phase, too late to take the SNAPSHOT.
+    rst_n = 1'b0;
+    repeat (2 * core_reset_cycles) @(posedge clk);
+    next_hclk();
+    fork
+      begin
+        next_hclk();
+        reg_write(REG_CTRL, 32'h2);
+      end
+      begin
+        #(2.0 * HCLK_PERIOD + real'(rst_n_lag) * period_ns);
+        rst_n = 1'b1;
+        core_release_time = $realtime;
+      end
+    join
+    wait_core_ready();
+    repeat (100) @(posedge clk);
+    read_status(status);
+    if (status[SNAPSHOT_DONE])
+      fail($sformatf("a SNAPSHOT sampled in the last hclk cycle of rst_n completed, STATUS %h", status));
+    note("a SNAPSHOT sampled in the last hclk cycle of rst_n took no snapshot");
   endtask
 
   task automatic test_reset_points();
     string names [4] = '{"fwd_up_x", "bp_up_x", "fwd_down_y", "bp_down_z"};
     int    kinds [3] = '{CORE, FABRIC, BOTH};
+    reset_point(FABRIC, "bp_down_z", 0, AFTER_DONE);
+    reset_point(CORE, "fwd_up_x", 0, AFTER_DONE);
     for (int round = 0; round < 3; round++)
       foreach (kinds[index])
         reset_point(kinds[index], names[random_below(4)], 3200, ANYWHERE);
@@ -2077,6 +2185,7 @@ module jfp_top_tb;
       "reset_points":   test_reset_points();
       "reset_handshake":test_reset_handshake();
       "reset_done":     test_reset_done();
+      "snapshot_reset": snapshot_in_core_reset();
       "errors":         test_errors();
       "workload":       test_workload();
       default:          fail($sformatf("unknown test %s", name));

@@ -161,9 +161,18 @@ Every item that the sign-off tool fails stands in `signoff/pending` with its fig
   latest tile and top are built on that RTL.
 - **`make signoff`** ends in failure while these stand. The flat timing's judge failed 7 of 54 figures in the clean
   build (flat setup and hold, skew), all from the top's misses.
-- The top's mutants catch 27 of 30 and the control set 19 of 20. Survivors: 8 (`stage_slot[4]` in the sample
-  datapath), 11 (the bus-side reset synchronizer's first stage stuck at 1) and 14 (`cfg_snapshot` under
-  `!cross_rst_n` in job control), and control 108 (NW's exit queue `busy` stuck at 0).
+- The top's mutants catch 28 of 30 and the control set 19 of 20. Mutant 12 (the first stage of the core reset's
+  synchronizer into `hclk` stuck at 1) is now caught by a SNAPSHOT whose address phase is sampled in the last `hclk`
+  cycle of `rst_n`. The three survivors change nothing at the ports. Mutant 9 (`stage_slot[4]` inverted in NE's
+  sample datapath) swaps the running sums of two slots for every sample alike. Mutant 15 (`cfg_snapshot` at 1 while
+  job control's half of the crossings is in reset) makes the tiles capture counters that `hresetn` keeps out of
+  `COUNTERS` and the next snapshot overwrites. Control mutant 109 (NW's exit queue `busy` stuck at 0) hides a result
+  only from its sum until an idle accumulator takes it, three cycles at most, and the result writer waits for four
+  quiet cycles (the bench runs saw at most one).
+- Every reset outcome check of the bench fails on a spoiled stimulus in `make bench-selftest` (25 entries). The
+  transfer-response check inside the crossing points and the checks of a START refused during a clear have no such
+  entry yet, and several entries name the cycles of the present random sequence, so a change of the bench's draws
+  means new expected messages.
 - The tile has more cells than planned (42,856 against about 26,000) at the smallest allowed `RAY_SLOTS`.
 - A clone built outside the project's own tree reads `lock` as N/A; `signoff run --only lock` passes at both levels
   in the project's tree.
