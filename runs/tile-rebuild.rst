@@ -103,3 +103,8 @@ clean in four iterations, and the flow's last estimate was +2.9 ps. Sign-off's s
 
 Sign-off thus reads the fill port paths about 3 ps worse than the flow's last estimate, and the hold cells and
 routing after the setup repair cost another 2 ps. The repair now keeps a margin of 10 ps (commit ``2fb15ff``).
+
+The tile's final stage then ran again in ``make signoff`` with the 10 ps margin: the setup repair reached +10.03 ps
+(208 cells resized), the hold rounds put in 191 delay cells, the router cleared the 1,847 changed nets in four
+iterations (1,350, 95, 83, 0), and the flow's last estimate was setup +6.73 ps and hold -1.10 ps. Its sign-off run
+had not ended when this record was written.
