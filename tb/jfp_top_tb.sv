@@ -157,9 +157,13 @@ module jfp_top_tb;
   // Report only the first failure, because $finish lets the current time step run to its end.
   bit failed = 1'b0;
 
+  // A reset sweep names its point here, after the reason, so that a failure begins alike at every point.
+  string point_detail = "";
+
   function automatic void fail(input string reason);
+    string where = point_detail == "" ? point_detail : {point_detail, ", "};
     if (!failed && !memory.failed)
-      $display("BENCH FAIL %s (at %0.1f ns, clk cycle %0d)", reason, $realtime, clk_edges);
+      $display("BENCH FAIL %s (%sat %0.1f ns, clk cycle %0d)", reason, where, $realtime, clk_edges);
     failed = 1'b1;
     $finish;
   endfunction
@@ -450,11 +454,14 @@ module jfp_top_tb;
 
   // Self-test knobs
 
-  // Each knob spoils the stimulus of a reset outcome check (cross_point, done_point, reset_point and the SNAPSHOT
-  // in a core reset), so that bench-selftest can see every one of them fail. No sign-off run gives them.
+  // Each knob spoils the stimulus of a reset outcome check (cross_point, done_point, reset_point, the SNAPSHOT in
+  // a core reset and the START refused during the sum clear), or the bench's own expectation where no stimulus
+  // can, so that bench-selftest can see every one of them fail. No sign-off run gives them.
   string skip_reset = "";
   string extra_reset = "";
   string stray = "";
+  string cross_write = "";
+  int    clear_cycles = 200;
   int    reset_settle = 8;
   int    rst_n_lag = 0;
   int    hresetn_lag = 0;
@@ -465,6 +472,8 @@ module jfp_top_tb;
     void'($value$plusargs("skip_reset=%s", skip_reset));
     void'($value$plusargs("extra_reset=%s", extra_reset));
     void'($value$plusargs("stray=%s", stray));
+    void'($value$plusargs("cross_write=%s", cross_write));
+    void'($value$plusargs("clear_cycles=%d", clear_cycles));
     void'($value$plusargs("reset_settle=%d", reset_settle));
     void'($value$plusargs("rst_n_lag=%d", rst_n_lag));
     void'($value$plusargs("hresetn_lag=%d", hresetn_lag));
@@ -474,12 +483,20 @@ module jfp_top_tb;
       fail($sformatf("+skip_reset=%s or +extra_reset=%s names no reset", skip_reset, extra_reset));
     if (stray != "" && stray != "start" && stray != "snapshot" && stray != "irq_clear")
       fail($sformatf("+stray=%s is no known write", stray));
+    if (cross_write != "" && cross_write != "byte" && cross_write != "mode")
+      fail($sformatf("+cross_write=%s is no known write", cross_write));
   end
 
   // Give the lag in clk cycles between the point that the checks judge and a reset of this kind.
   function automatic int reset_lag(input int kind);
     return kind == CORE ? rst_n_lag : kind == FABRIC ? hresetn_lag : 0;
   endfunction
+
+  // Delay a reset by its lag knob, when the lag is positive.
+  task automatic wait_reset_lag(input int kind);
+    if (reset_lag(kind) > 0)
+      #(real'(reset_lag(kind)) * period_ns);
+  endtask
 
   // Write as a second bus master would, if +stray names this write. A stray START may start a job, so memory
   // traffic is allowed from then on.
@@ -944,15 +961,14 @@ module jfp_top_tb;
     write_start(accepted);
     if (accepted)
       fail("START accepted right after a core reset");
-    while (clk_edges - release_edge < 200) begin
+    while (clk_edges - release_edge < clear_cycles) begin
       read_status(status);
       if (status[BUSY] || status[START_PENDING])
         fail($sformatf("STATUS %h after a core reset", status));
       clearing_seen |= status[CLEARING];
       write_start(accepted);
       if (accepted)
-        fail($sformatf("START accepted %0d cycles after a core reset, during the sum clear",
-                       clk_edges - release_edge));
+        fail($sformatf("START accepted during the sum clear, %0d cycles after a core reset", clk_edges - release_edge));
     end
     if (!clearing_seen)
       fail("STATUS.clearing never seen after a core reset");
@@ -990,6 +1006,7 @@ module jfp_top_tb;
     start_job();
     wait_read_beats(150 + random_below(300));
     #(real'(random_below(1000)) * period_ns / 1000.0);
+    wait_reset_lag(CORE);
     note("minimum core reset during brick reads");
     pulse_reset(CORE);
     activity_allowed = 1'b0;
@@ -1003,6 +1020,7 @@ module jfp_top_tb;
     wait_read_beats(1024);
     repeat (20 + random_below(150)) @(posedge clk);
     #(real'(random_below(1000)) * period_ns / 1000.0);
+    wait_reset_lag(CORE);
     note("minimum core reset while rays march");
     pulse_reset(CORE);
     activity_allowed = 1'b0;
@@ -1017,6 +1035,7 @@ module jfp_top_tb;
     program_case();
     start_job();
     wait_write_beats(300 + random_below(400));
+    wait_reset_lag(CORE);
     note("minimum core reset during result writes");
     pulse_reset(CORE);
     activity_allowed = 1'b0;
@@ -1206,13 +1225,16 @@ module jfp_top_tb;
     bit          aborted;
     bit          job_running;
     real         delay;
+    logic [11:0] address;
+    logic [2:0]  size;
     string       label;
 
-    label = reset_name(kind);
-    if (on_snapshot)
-      label = {label, $sformatf(" in cycle %0d of a SNAPSHOT", offset)};
-    else
-      label = {label, $sformatf(" in cycle %0d of a START", offset)};
+    label = $sformatf("%s in a %s", reset_name(kind), transfer_name(on_snapshot));
+    point_detail = $sformatf("cycle %0d of the transfer", offset);
+
+    // A spoiled crossing write is of byte size, which ends with ERROR, or goes to MODE, which has no wait state.
+    address = cross_write == "mode" ? REG_MODE : REG_CTRL;
+    size = cross_write == "byte" ? 3'd0 : WORD;
 
     // random start state
     repeat (random_below(16)) @(posedge hclk);
@@ -1235,7 +1257,7 @@ module jfp_top_tb;
     else
       delay = (real'(offset) + real'(random_below(1000)) / 1000.0) * HCLK_PERIOD;
     fork
-      ahb_transfer(1'b1, REG_CTRL, WORD, on_snapshot ? 32'h2 : 32'h1, unused, error, waits, aborted);
+      ahb_transfer(1'b1, address, size, on_snapshot ? 32'h2 : 32'h1, unused, error, waits, aborted);
       begin
         #(delay);
         pulse_reset(kind, skew_ns);
@@ -1289,6 +1311,7 @@ module jfp_top_tb;
     if (status[BUSY] || status[START_PENDING])
       fail($sformatf("%s: a second job after one START, STATUS %h", label, status));
     snapshot(samples, cycles);
+    point_detail = "";
   endtask
 
   task automatic test_reset_cross();
@@ -1400,8 +1423,8 @@ module jfp_top_tb;
     bit          must_clear;
     string       label;
 
-    label = $sformatf("%s at cycle %0d from the %s done", reset_name(kind), offset + reset_lag(kind),
-                      mode_name(backprojection));
+    label = $sformatf("%s around the %s done", reset_name(kind), mode_name(backprojection));
+    point_detail = $sformatf("cycle %0d from the done", offset + reset_lag(kind));
     load_done_job(backprojection);
     start_job();
     wait_write_beats(backprojection ? 1024 : 512);
@@ -1453,13 +1476,14 @@ module jfp_top_tb;
       fail($sformatf("%s: IRQ_STATUS %h, the done event was lost", label, irq_status));
     if (must_clear && irq_status != 32'h0)
       fail($sformatf("%s: IRQ_STATUS %h, expected no done event", label, irq_status));
-    note($sformatf("%s: asserted %0.1f ns from the done, IRQ_STATUS.done %0d, results %s", label,
+    note($sformatf("%s, %s: asserted %0.1f ns from the done, IRQ_STATUS.done %0d, results %s", label, point_detail,
                    (kind == FABRIC ? fabric_assert_time : core_assert_time) - done_time, irq_status[0],
                    complete || kind == FABRIC ? string'("complete") : string'("cut")));
 
     if (kind != FABRIC)
       wait_core_ready();
     reg_write(REG_IRQ_STATUS, 32'h1);
+    point_detail = "";
   endtask
 
   // Step through a sweep in single cycles within 8 cycles of the centre and in steps of coarse elsewhere.
@@ -1557,6 +1581,16 @@ module jfp_top_tb;
   localparam int DURING_WRITES = 2;
   localparam int AFTER_DONE = 3;
 
+  function automatic string phase_name(input int phase);
+    if (phase == DURING_READS)
+      return "during reads";
+    if (phase == DURING_WRITES)
+      return "during writes";
+    if (phase == AFTER_DONE)
+      return "after the done";
+    return "at a drawn point";
+  endfunction
+
   task automatic reset_point(input int kind, input string name, input int span, input int phase);
     logic [31:0] status;
     logic [31:0] irq_status;
@@ -1568,7 +1602,8 @@ module jfp_top_tb;
     int          transfers;
     string       label;
 
-    label = $sformatf("%s in %s", reset_name(kind), name);
+    label = $sformatf("%s in a job", reset_name(kind));
+    point_detail = {name, " ", phase_name(phase)};
     load_case(name);
     program_case();
     memory.set_read_latency(8 + random_below(16), 24 + random_below(80));
@@ -1596,11 +1631,10 @@ module jfp_top_tb;
     skew = kind == BOTH ? real'(random_below(1601) - 800) / 100.0 : 0.0;
     complete = memory.acks_outstanding() == 0 && memory.missing_beats() == 0;
     done_before = ahb_irq;
-    note($sformatf("%s after %0d read and %0d written beats, skew %0.2f ns", label, memory.read_beats,
-                   memory.write_beats, skew));
+    note($sformatf("%s, %s, after %0d read and %0d written beats, skew %0.2f ns", label, point_detail,
+                   memory.read_beats, memory.write_beats, skew));
     transfers = first_cycle_transfers;
-    if (reset_lag(kind) > 0)
-      #(real'(reset_lag(kind)) * period_ns);
+    wait_reset_lag(kind);
     traffic_stop = 1'b1;
     pulse_reset(kind, skew, kind == CORE ? -1 : random_below(4));
     wait (traffic_done);
@@ -1646,6 +1680,7 @@ module jfp_top_tb;
     // the same job again
     start_job();
     finish_job({label, ", run again"}, 1'b1);
+    point_detail = "";
   endtask
 
   // A SNAPSHOT, then a START, in the first cycle after hresetn with the core idle. The START runs a job from the

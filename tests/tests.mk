@@ -59,32 +59,41 @@ early-ray-selftest: $(EARLY_DIR)/obj/Vtb
 # The wrapped bench runs every test of the sign-off bench, so it serves here too. Each entry gives the plusargs
 # and the start of the failure that they must print. The reset outcome checks are spoiled by the bench's
 # self-test knobs: a reset left out (skip_reset) or added (extra_reset), a lag before it or a skew of both, an
-# outcome read sooner (reset_settle), or a stray write from another master.
+# outcome read sooner (reset_settle), a stray write from another master, or a crossing write of byte size or to
+# MODE (cross_write). The checks of START during the sum clear are spoiled by a job that the core reset misses
+# and by a watch window of another length (clear_cycles), because the clear's length is the design's own. A
+# reset sweep prints its point after the reason, so that no entry names a cycle or case of the bench's draws.
 BENCH_SELFTESTS = \
 	'+test=link_hold +link_room=7|BENCH FAIL link hold: SW issued 667 samples while NW took no ray, expected 668' \
-	'+test=forward +write_gap=100|BENCH FAIL fwd_up_x: 512 result beats took 516 cycles' \
+	'+test=forward +write_gap=100|BENCH FAIL fwd_up_x: 512 result beats took' \
 	'+test=backprojection +write_gap=700|BENCH FAIL bp_up_x: 1024 result beats took' \
 	'+test=reset_core +seed=5 +idle_cycles=6|BENCH FAIL memory port active in cycle 6 after rst_n rose: mrd_rsp_ready 1' \
 	'+test=reset_core +seed=5 +idle_cycles=4|BENCH FAIL mrd_rsp_ready is 0 in cycle 5 after rst_n rose' \
-	'+test=reset_cross +skip_reset=hresetn +reset_settle=0|BENCH FAIL hresetn in cycle 0 of a START: START still pending' \
-	'+test=reset_handshake +skip_reset=rst_n|BENCH FAIL rst_n in cycle 0 of a START: a job runs after the core reset' \
-	'+test=reset_cross +extra_reset=rst_n|BENCH FAIL hresetn in cycle 0 of a SNAPSHOT: hresetn stopped the job' \
-	'+test=reset_handshake +extra_reset=rst_n|BENCH FAIL hresetn in cycle 10 of a START: hresetn after the START was taken stopped the job' \
-	'+test=reset_cross +skip_reset=hresetn|BENCH FAIL hresetn in cycle 1 of a START: STATUS.snapshot_done is 1 with no SNAPSHOT since hresetn' \
-	'+test=reset_handshake +extra_reset=hresetn|BENCH FAIL rst_n in cycle 28 of a SNAPSHOT: a completed snapshot lost its STATUS.snapshot_done in a core reset' \
-	'+test=reset_cross +stray=snapshot|BENCH FAIL both resets in cycle 0 of a SNAPSHOT: STATUS.snapshot_done went from 0 to 1 after the reset' \
-	'+test=reset_cross +stray=start|BENCH FAIL hresetn in cycle 0 of a START: a second job after one START' \
-	'+test=reset_done +skip_reset=rst_n +rst_n_lag=40|BENCH FAIL rst_n at cycle 19 from the forward done: START accepted in the first cycle after the core reset' \
-	'+test=reset_done +stray=start +reset_settle=0|BENCH FAIL hresetn at cycle -34 from the forward done: STATUS 00000010 after the reset' \
-	'+test=reset_done +skip_reset=rst_n +rst_n_lag=-40|BENCH FAIL rst_n at cycle -61 from the forward done: a job runs after the core reset' \
-	'+test=reset_done +extra_reset=hresetn|BENCH FAIL rst_n at cycle -2 from the forward done: IRQ_STATUS 00000000, the done event was lost' \
-	'+test=reset_done +skip_reset=rst_n|BENCH FAIL rst_n at cycle -21 from the forward done: IRQ_STATUS 00000001, expected no done event' \
-	'+test=reset_points +hresetn_lag=4000|BENCH FAIL hresetn in fwd_up_x: no memory transfer in the first clk cycle after hresetn' \
-	'+test=reset_points +skip_reset=hresetn|BENCH FAIL hresetn in bp_down_z: IRQ_STATUS 00000001 with the last acknowledge at' \
-	'+test=reset_points +both_skew_ns=-4000|BENCH FAIL both resets in bp_down_z: IRQ_STATUS 00000001 after both resets' \
-	'+test=reset_points +rst_n_lag=4000|BENCH FAIL rst_n in fwd_up_x: IRQ_STATUS 00000001 for a job cut by the core reset' \
-	'+test=reset_points +stray=irq_clear|BENCH FAIL rst_n in fwd_up_x: IRQ_STATUS 00000000, a core reset cleared the done of a finished job' \
-	'+test=reset_points +extra_reset=hresetn|BENCH FAIL rst_n in fwd_up_x: register 00000020 reads 00000000, expected 00000400' \
+	'+test=reset_core +seed=5 +skip_reset=rst_n +rst_n_lag=800|BENCH FAIL STATUS 00000001 after a core reset' \
+	'+test=reset_core +seed=5 +clear_cycles=1000|BENCH FAIL START accepted during the sum clear' \
+	'+test=reset_core +seed=5 +clear_cycles=0|BENCH FAIL STATUS.clearing never seen after a core reset' \
+	'+test=reset_cross +skip_reset=hresetn +reset_settle=0|BENCH FAIL hresetn in a START: START still pending' \
+	'+test=reset_handshake +skip_reset=rst_n|BENCH FAIL rst_n in a START: a job runs after the core reset' \
+	'+test=reset_cross +extra_reset=rst_n|BENCH FAIL hresetn in a SNAPSHOT: hresetn stopped the job' \
+	'+test=reset_handshake +extra_reset=rst_n|BENCH FAIL hresetn in a START: hresetn after the START was taken stopped the job' \
+	'+test=reset_cross +skip_reset=hresetn|BENCH FAIL hresetn in a START: STATUS.snapshot_done is 1 with no SNAPSHOT since hresetn' \
+	'+test=reset_handshake +extra_reset=hresetn|BENCH FAIL rst_n in a SNAPSHOT: a completed snapshot lost its STATUS.snapshot_done in a core reset' \
+	'+test=reset_cross +stray=snapshot|BENCH FAIL both resets in a SNAPSHOT: STATUS.snapshot_done went from 0 to 1 after the reset' \
+	'+test=reset_cross +stray=start|BENCH FAIL hresetn in a START: a second job after one START' \
+	'+test=reset_cross +cross_write=mode|BENCH FAIL hresetn in a START: the write ended with error 0 after 0 wait states' \
+	'+test=reset_cross +cross_write=byte|BENCH FAIL hresetn in a SNAPSHOT: the write ended with error 1 after 1 wait states' \
+	'+test=reset_done +skip_reset=rst_n +rst_n_lag=40|BENCH FAIL rst_n around the forward done: START accepted in the first cycle after the core reset' \
+	'+test=reset_done +stray=start +reset_settle=0|BENCH FAIL hresetn around the forward done: STATUS 00000010 after the reset' \
+	'+test=reset_done +skip_reset=rst_n +rst_n_lag=-40|BENCH FAIL rst_n around the forward done: a job runs after the core reset' \
+	'+test=reset_done +extra_reset=hresetn|BENCH FAIL rst_n around the forward done: IRQ_STATUS 00000000, the done event was lost' \
+	'+test=reset_done +skip_reset=rst_n|BENCH FAIL rst_n around the forward done: IRQ_STATUS 00000001, expected no done event' \
+	'+test=reset_points +skip_reset=rst_n|BENCH FAIL START accepted right after a core reset' \
+	'+test=reset_points +hresetn_lag=4000|BENCH FAIL hresetn in a job: no memory transfer in the first clk cycle after hresetn' \
+	'+test=reset_points +skip_reset=hresetn|BENCH FAIL hresetn in a job: IRQ_STATUS 00000001 with the last acknowledge at' \
+	'+test=reset_points +both_skew_ns=-4000|BENCH FAIL both resets in a job: IRQ_STATUS 00000001 after both resets' \
+	'+test=reset_points +rst_n_lag=4000|BENCH FAIL rst_n in a job: IRQ_STATUS 00000001 for a job cut by the core reset' \
+	'+test=reset_points +stray=irq_clear|BENCH FAIL rst_n in a job: IRQ_STATUS 00000000, a core reset cleared the done of a finished job' \
+	'+test=reset_points +extra_reset=hresetn|BENCH FAIL rst_n in a job: register 00000020 reads 00000000' \
 	'+test=snapshot_reset +rst_n_lag=-4|BENCH FAIL a SNAPSHOT sampled in the last hclk cycle of rst_n completed'
 
 bench-selftest: $(EARLY_DIR)/obj/Vtb

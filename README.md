@@ -169,10 +169,11 @@ Every item that the sign-off tool fails stands in `signoff/pending` with its fig
   `COUNTERS` and the next snapshot overwrites. Control mutant 109 (NW's exit queue `busy` stuck at 0) hides a result
   only from its sum until an idle accumulator takes it, three cycles at most, and the result writer waits for four
   quiet cycles (the bench runs saw at most one).
-- Every reset outcome check of the bench fails on a spoiled stimulus in `make bench-selftest` (25 entries). The
-  transfer-response check inside the crossing points and the checks of a START refused during a clear have no such
-  entry yet, and several entries name the cycles of the present random sequence, so a change of the bench's draws
-  means new expected messages.
+- Every reset outcome check of the bench, the response check of the crossing write in the reset sweeps and every
+  check of a START refused during the sum clear fail on a spoiled input in `make bench-selftest` (31 entries). The
+  clear's length is the design's own, so two of the clear checks are spoiled through the bench's watch window
+  rather than the stimulus. A reset sweep prints its cycle or case after the reason, so the expected messages
+  name no draw of the bench.
 - The tile has more cells than planned (42,856 against about 26,000) at the smallest allowed `RAY_SLOTS`.
 - A clone built outside the project's own tree reads `lock` as N/A; `signoff run --only lock` passes at both levels
   in the project's tree.
