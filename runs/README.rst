@@ -58,6 +58,10 @@ Tile, repair reroute of    tile  sign-off   -1.9     -4       +7.1      not reco
 changed cells only               (SS, FF)                                                  142.6 x 121.0 um
 Top, twenty routing        top   detailed   -117.0   n/a      +0.7      3,194        63    296.8 x 341.4 um   top-rebuild.rst
 iterations                       route      (global)          (global)
+Tile, 10 ps repair margin, tile  sign-off   +4.5     0        +6.5      not recorded 0     42,845 cells,      tile-rebuild.rst
+SIGNOFF PASS                     (SS, FF)                                                  142.6 x 121.0 um
+Top, grid and pin fixes,   top   sign-off   -104.4   -5,471   -5.9      2,442        2     296.8 x 341.4 um   top-rebuild.rst
+before repair                    (SS, FF)
 ========================== ===== ========== ======== ======== ========= ============ ===== ================== ===================
 
 From the routed tile on, slack and hold come from ``signoff run`` (SS for setup, FF for hold, extracted

@@ -105,3 +105,47 @@ run yet.
 The make run that routed this top was stopped at the start of its final stage, once the causes were found, since
 the repair's router would have worked on the 63 violations for up to 64 iterations. The top's repair, sign-off,
 flat timing and hand-off views were not run on it.
+
+Routed with the grid, pin and H-tree fixes
+------------------------------------------
+
+The top was built again from its floorplan on the flow of commit ``2fb15ff`` (the tile's views from its signed-off
+database), in ``make signoff`` at eleven threads beside the tile's sign-off run. The global route ended with less
+overflow than before, and the detailed router reached 2 violations in its twenty iterations:
+
+====== ======== ========
+Layer  Before   Now
+====== ======== ========
+M4     942      878
+M5     1,154    717
+M6     820      569
+M7     278      277
+Total  3,194    2,442
+====== ======== ========
+
+::
+
+    violations by iteration: 13604 2730 2362 398 248 187 132 132 109 103 61 50 50 13 13 13 3 3 3 2 2
+
+None of the 48 rectangle-only errors and 14 west-edge pin errors of the last routing came back. The two left lie
+at x = 168.9 um, where the NE tile's ``ray_in`` pins meet the spine beside queue 2's RAM: a short on M6 between
+``ray_in_data[422]`` and ``ray_in_data[423]``, and an M2 spacing error between ``east_drain_data[99]`` and the
+RAM. Routing took two hours, with four other threads busy beside it.
+
+Before the post-route repair, the routed database was read by sign-off's ``routing``, ``lvs``, ``slack``,
+``electrical`` and ``clocks`` checks (``--only``, on a copy):
+
+=============================== ==========================================================================
+Check                           Result
+=============================== ==========================================================================
+Routing, LVS                    the 2 router violations; 1 short (``ray_in_data[422]`` to ``[423]``)
+Setup, SS                       -104.4 ps, ``u_job_control/backprojection`` to ``u_drain_merge_east/merged_data[106]``, 179 endpoints
+Hold, FF                        -5.9 ps, ``u_dispatcher/ram_enable[2]`` to queue 2's RAM ``ce_in``, 26 endpoints
+Slew                            274 pins over 320 ps at SS (worst 463 ps)
+Clock slew, TT (60 ps)          84.4 ps, 292 of 4,476 clock pins over
+Port skew                       passes (it failed in the clean build)
+=============================== ==========================================================================
+
+The clock slew misses sit on 13 leaf nets of the top's own tree and 2 of ``hclk``, each driven by one
+``BUFx12f`` with 13 to 26 flops (63 to 84 ps at the flops). The tree builder chose clusters of 20 within 50 um.
+A trial of the tree stage with clusters of 12 within 30 um is recorded below when it has run.
