@@ -147,5 +147,25 @@ Port skew                       passes (it failed in the clean build)
 =============================== ==========================================================================
 
 The clock slew misses sit on 13 leaf nets of the top's own tree and 2 of ``hclk``, each driven by one
-``BUFx12f`` with 13 to 26 flops (63 to 84 ps at the flops). The tree builder chose clusters of 20 within 50 um.
-A trial of the tree stage with clusters of 12 within 30 um is recorded below when it has run.
+``BUFx12f`` with 13 to 26 flops (63 to 84 ps at the flops). The tree builder chose clusters of 20 within 50 um,
+and the leaf nets run up to 45 um north to south across the spine.
+
+Three trials on copies looked for the cause. Sizing the 15 leaf drivers up on the routed database, with its
+extracted parasitics, left the misses nearly as they were, so the leaf wires and not the drivers set the slew.
+The tree stage was then run again on the placed top with two cluster settings, and read at the tree stage's own
+parasitic estimate at TT:
+
+=================================== ======================== ====================== ================
+Trial                               Clock pins over 50 ps    Own-tree ``clk`` spread Setup after tree
+=================================== ======================== ====================== ================
+As built (20 sinks, 50 um)          354 of 4,488             287 to 418 ps (131)    -51.0 ps
+Leaf drivers BUFx16f (routed, 60 ps) 280 over 60 ps           not read               not read
+Leaf drivers BUFx24 (routed, 60 ps)  273 over 60 ps           not read               not read
+Clusters of 20 within 30 um         421                      not read               -44.3 ps
+Clusters of 12 within 30 um         31                       284 to 466 ps (182)    -61.0 ps
+=================================== ======================== ====================== ================
+
+The diameter alone changed nothing useful, and smaller clusters cured the slew at the cost of 51 ps more spread
+among the top's own flops, which the flat skew limit (100 ps over every ``clk`` sink) cannot take. Neither setting
+is in the flow. The balancing step moves only the mean of the top's own tree, with delay buffers at its root, so
+smaller clusters also need their late branches brought in. That is the next attempt on this class.
