@@ -63,6 +63,10 @@ CTS_SCRIPTS = flow/backend.mk $(wildcard flow/$(1)/backend.mk) flow/scripts/pre_
 ECO_SCRIPTS := flow/eco.mk flow/scripts/eco.tcl
 ECO_jfp_tile := 1
 ECO_jfp_top := 1
+# The top's repair router cut the H-tree's centre net with no violation reported, so the top's final database is
+# checked for open nets and those are routed again. The tile's sign-off found no open after its repair.
+OPENS_SCRIPTS := flow/opens.mk flow/scripts/repair_opens.tcl
+OPENS_jfp_top := 1
 # Route scripts named after a level serve that level alone.
 ROUTE_SCRIPTS = $(filter-out $(foreach level,$(filter-out $(1),$(LEVELS)),%_$(level).tcl), \
 	$(wildcard flow/scripts/*route*.tcl flow/scripts/*fill*.tcl) $(if $(wildcard flow/scripts/global_route_$(1).tcl),flow/route.mk))
@@ -125,7 +129,15 @@ $(BUILD)/$(1)/final.done: $(BUILD)/$(1)/final.inputs
 	$(if $(ECO_$(1)),$$(call run,$(1),do-6_report,eco_report))
 	@touch $$@
 
-$(BUILD)/$(1)/gds.done: $(BUILD)/$(1)/final.done
+# A level with the open repair routes its open nets again after the final stage, and reports again if it did.
+$(BUILD)/$(1)/opens.inputs: $(BUILD)/$(1)/final.done FORCE
+	$$(call stamp,cat $(BUILD)/$(1)/final.inputs; sha256sum $(OPENS_SCRIPTS))
+
+$(BUILD)/$(1)/opens.done: $(BUILD)/$(1)/opens.inputs
+	$$(call run,$(1),-f $(CURDIR)/flow/opens.mk jfp-repair-opens,opens)
+	@touch $$@
+
+$(BUILD)/$(1)/gds.done: $(BUILD)/$(1)/$(if $(OPENS_$(1)),opens,final).done
 	$$(call run,$(1),do-gds,gds)
 	@touch $$@
 

@@ -1,0 +1,13 @@
+# Open repair of a routed level, read with the ORFS settings
+
+JFP_OPENS_ROUNDS ?= 2
+export JFP_OPENS_ROUNDS
+JFP_ECO_ROUTE_ITERATIONS ?= 20
+export JFP_ECO_ROUTE_ITERATIONS
+
+.PHONY: jfp-repair-opens
+jfp-repair-opens:
+	mkdir -p $(LOG_DIR) $(REPORTS_DIR)
+	$(OPENROAD_CMD) $(JFP_ROOT)/flow/scripts/repair_opens.tcl
+	if [ $(RESULTS_DIR)/6_1_fill.odb -nt $(RESULTS_DIR)/6_final.odb ]; then \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) do-6_report; fi

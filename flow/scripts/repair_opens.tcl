@@ -1,0 +1,71 @@
+# Open repair after the post-route repair
+
+# The repair's router can reroute a net that it was not asked to touch and leave part of it unconnected: on the top
+# it cut the H-tree's centre net from htree_east, with no violation reported. Sign-off's extraction then shows the
+# net's pins apart, so the nets whose loads the final extraction leaves unannotated lose their wires and are
+# routed again on their guides, until none is left or the rounds run out.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_1_fill.odb 6_1_fill.sdc
+set block [ord::get_db_block]
+
+# list the nets that an extraction leaves unannotated
+proc jfp_open_nets {spef} {
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
+    }
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set report [sta::redirect_string_end]
+    set nets [dict create]
+    foreach line [split $report \n] {
+        if {![regexp {^ (\S+)$} $line -> name]} continue
+        set slash [string last / $name]
+        if {$slash < 0} continue
+        set inst_name [string range $name 0 [expr {$slash - 1}]]
+        set inst [[ord::get_db_block] findInst $inst_name]
+        if {$inst eq "NULL"} { set inst [[ord::get_db_block] findInst [string map {\\ {}} $inst_name]] }
+        if {$inst eq "NULL"} { error "repair_opens: no cell for pin $name" }
+        set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+        if {$iterm eq "NULL"} { error "repair_opens: no pin $name" }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+
+        # skip nets that drive nothing
+        set loads [llength [$net getBTerms]]
+        foreach other [$net getITerms] {
+            if {[$other isInputSignal]} { incr loads }
+        }
+        if {$loads} { dict set nets [$net getName] 1 }
+    }
+    return [dict keys $nets]
+}
+
+set opens [jfp_open_nets $::env(RESULTS_DIR)/6_final.spef]
+puts "repair_opens: [llength $opens] nets with pins that the final extraction does not reach: [lrange $opens 0 9]"
+if {![llength $opens]} {
+    puts "repair_opens: nothing to route"
+    exit
+}
+
+# route the open nets again
+# The fillers stay: the nets keep their guides from the global route, and the cells do not move.
+for {set round 1} {$round <= $::env(JFP_OPENS_ROUNDS)} {incr round} {
+    foreach name $opens {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "repair_opens: net $name is not in the block" }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    detailed_route -output_drc $::env(REPORTS_DIR)/opens_route_drc.rpt -droute_end_iter $::env(JFP_ECO_ROUTE_ITERATIONS) -verbose 1
+
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/6_1_opens.spef
+    set opens [jfp_open_nets $::env(RESULTS_DIR)/6_1_opens.spef]
+    puts "repair_opens: round $round leaves [llength $opens] open nets: [lrange $opens 0 9]"
+    if {![llength $opens]} break
+}
+if {[llength $opens]} { error "repair_opens: [llength $opens] nets still open after $::env(JFP_OPENS_ROUNDS) rounds" }
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
