@@ -169,3 +169,37 @@ The diameter alone changed nothing useful, and smaller clusters cured the slew a
 among the top's own flops, which the flat skew limit (100 ps over every ``clk`` sink) cannot take. Neither setting
 is in the flow. The balancing step moves only the mean of the top's own tree, with delay buffers at its root, so
 smaller clusters also need their late branches brought in. That is the next attempt on this class.
+
+Post-route repair, and the open it left
+---------------------------------------
+
+The top's repair ran for the first time on this database, at eleven threads, with ``test_mode`` held at 0. Its
+figures, at the flow's parasitics:
+
+====================================== ===================================================================
+Step                                   Result
+====================================== ===================================================================
+Before repair                          setup -104.4 ps, hold -5.9 ps, 125 slew misses
+Slew and capacitance                   73 buffers on 118 nets, 9 cells resized
+Setup                                  437 endpoints, 82 cells resized, 3 cloned; -51.8 ps left on ``scan_en`` into the tiles (not timed by sign-off)
+Hold                                   297 endpoints, 206 hold buffers
+Routing of the 1,238 changed nets      7965 408 256 36 30 30 17 17 5 5 5 5 5 5 12 3 0 violations, about 65 minutes
+====================================== ===================================================================
+
+The router cleared the two violations left from the routing stage as well. Its last estimate, however, read setup
+-769.5 ps, and the sign-off run that followed found one open net:
+
+::
+
+    fail opens: 1 of 30928 nets open: htree_centre_net (htree_east/A on M1 at 224.731 170.874 um does not reach htree_delay_0/A)
+
+No cell on the H-tree's centre net changed, so the repair did not take its wires off. The router rerouted it
+anyway while it cleared violations nearby, and kept only the branch from the centre to ``htree_west`` and the own
+tree's delay buffer. The net's guides are the same before and after, and the router reported no violation on it.
+The east half of the die was thus unclocked, and the run's setup (-511 ps into the east drain merge) and flat
+timing (which stopped on the unannotated net) mean nothing. The run was stopped.
+
+Commit ``0777c59`` adds a stage after the top's final stage. It reads the final SPEF, takes every net with loads
+whose pins the extraction does not reach, removes its wires and routes it again on its guides, and fails if a net
+is still open after two rounds. On the repaired top it found that one net alone (the unloaded outputs of the
+macros and the tree's dummy loads are left out).

@@ -14,61 +14,51 @@ south. The routed top is in `runs/pictures/jfp_top_routed.png`.
 
 ## Status
 
-The design is **not signed off**, and release 1.0 has not been made: no `make signoff` from a clean checkout has run
-on the present design to its end.
+**`jfp_tile` is signed off** (SIGNOFF PASS, 28 checks). **`jfp_top` is not**, and release 1.0 has not been made.
 
-The table below comes from the earlier clean build (the clean clone of commit `6dc1e79`, with the sign-off runs
-and checks from `c69913c`, whose flow stages are the same by content), recorded in `runs/clean-build.rst` and
-`runs/signoff.csv`. Slack is from sign-off's own extraction: setup at SS (0.63 V, 100 C), hold at FF, with 5% OCV
-and 30 ps of setup uncertainty. Figures that touch the SRAM macros rest on their typical-only views and are
-estimates.
+The tile's figures come from its whole sign-off run on the flow of commit `2fb15ff` (the same flow content up to
+`753b3c3`, where the run was recorded), built in `make signoff` from the tile's synthesis on the RTL of commit
+`207d653` (`runs/tile-rebuild.rst`, last section). Its post-route repair keeps a setup margin of 10 ps, and
+sign-off reads setup +4.5 ps at SS and hold +6.5 ps at FF. Slack is from sign-off's own extraction, with 5% OCV and
+30 ps of setup uncertainty. Figures that touch the SRAM macros rest on their typical-only views and are estimates.
 
-Since that build the design has changed: the drains are merged per tile column, the sum banks stand at the east
-end of the spine and the H-tree routes on M6 and M7 alone (`runs/closure-trials.rst`, variant e1), the read
-arbiter's head entry is registered, `ahb_hrdata` comes from a read data register, the tile's link and `ray_in`
-inputs take 300 ps inside, the tile's admission waits for its fill to end, and the bench checks the reset rules,
-the write order and the link capacity. The latest builds, from the tile's synthesis on the flow of commit
-`4ad07d1`:
+The top was built again in the same run, from its floorplan (`runs/top-rebuild.rst`, the last three sections):
 
-- **Tile** (`runs/tile-rebuild.rst`, last section). The post-route repair now routes only the changed cells' nets
-  (1,465, clean in four iterations, about 35 minutes). The tile's whole sign-off run passes routing, LVS, DRC, hold
-  (+7.1 ps at FF), clock slew (59.8 ps at TT), static drop (0.82%), power (61.1 mW), bench (12 of 12), gatesim
-  (18 of 18), mutants, coverage and equivalence. Setup misses by 1.9 ps at SS on three `fill_data` paths, which
-  the repair met by 1.2 ps in the flow's estimate. Its figures replace the tile's rows of `runs/signoff.csv`; the
-  top's rows there are still the clean build's.
-- **Top** (`runs/top-rebuild.rst`, last section). The global route kept an overflow of 3,194, and twenty
-  detailed-routing iterations ended at 63 violations: 48 rectangle-only errors in the H-tree's wide via stacks
-  and 14 at the west-edge pins, which stood against the supply grid's first strap pair. The top's repair,
-  sign-off, flat timing and hand-off views were not run on it.
-- Commit `0665577` answers those causes (the grid's first M5 pair 2.4 um in from the west edge, the M6 pins off
-  the M6 straps, the H-tree wide on M6 and M7 only) and gives the tile's repair a setup margin (10 ps, commit `2fb15ff`). A
-  `make signoff` on it had started when these figures were written; its results are not in this README.
+- The grid and pin fixes and the narrower H-tree stacks removed every violation class of the last routing. The
+  global route keeps 2,442 overflow (3,194 before), and the detailed router ended at 2 violations.
+- The post-route repair ran for the first time. It buffered the slew misses, repaired setup and hold, and routed
+  its 1,238 nets to 0 violations, but its router also rerouted the H-tree's centre net and left `htree_east` open.
+  Sign-off's LVS found the open, and the run was stopped. A stage that routes open nets again now follows the
+  repair (commit `0777c59`); its run on this database had not ended when this was written.
+- Read by sign-off before the repair, the top had setup -104.4 ps on 179 endpoints, hold -5.9 ps on 26, 274 slew
+  misses, and clock slew 84.4 ps at TT on 292 clock pins, against 60 ps. Port skew, which failed before, passed.
+  The clock slew comes from the leaf wires of clusters of 20 flops; trials of the tree stage are in the record.
 
-In the tile's column, the rows that the sign-off tool measures come from the latest tile build's sign-off run;
-the rows of the project's own checks (utilization, hold-buffer area, SLVT share, the clock and flat figures, the
-scan flush and the four-state check) and the whole top column come from the clean build.
+The top's column of the table below is still that of the earlier clean build (commit `6dc1e79`, sign-off runs
+from `c69913c`, `runs/clean-build.rst`), apart from the layout figures and the scan flush, which come from the
+latest build. The flat figures also come from the clean build.
 
 | Target | Limit | jfp_tile | jfp_top |
 |---|---|---|---|
 | Forward / backprojection throughput | 1000 / 500 samples per 1000 cycles | 1000 / 500 | 1000 / 500 |
 | Bench runs, gatesim | all pass | 12 of 12, gatesim 18 of 18 | 15 of 15, gatesim 22 of 22 |
-| Mutants caught | 85% of 30, 70% of 20 in control | pass | pass (26 of 30, 18 of 20) |
+| Mutants caught | 85% of 30, 70% of 20 in control | pass (26 of 30, 17 of 20) | pass (26 of 30, 18 of 20) |
 | RTL coverage | 90% lines and branches | pass | pass |
-| Setup slack, routed | 0 | -1.9 ps on 3 `fill_data` paths (open) | -92.4 ps inside, -187.6 ps at `ahb_hrdata` (open) |
-| Hold slack, routed | 0 | +7.1 ps | -13.7 ps (open) |
+| Setup slack, routed | 0 | +4.5 ps | -92.4 ps inside, -187.6 ps at `ahb_hrdata` (open) |
+| Hold slack, routed | 0 | +6.5 ps | -13.7 ps (open) |
 | Slew | Liberty's 320 ps | pass | 328 pins over (open) |
 | Clock slew | 60 ps at TT | 59.8 ps | 174.8 ps on 288 pins (open) |
 | DRC / LVS / routing | clean | pass / pass / pass | 7,570 routing violations, 107 shorts (open) |
 | Static IR drop | 1.5% per level | 0.82% | 3.0% VDD, 2.8% VSS (open); own check with the tiles spread 1.53% VDD, 1.51% VSS (estimate, later layout) |
 | Power (sign-off workload) | | 61.1 mW | 304.5 mW |
-| Starting utilization | tile 54%, top 52% (spine) | 53.6% | 51.2% |
-| Hold-buffer area | under 10% of cell area | 4.24% | 3.78% |
-| SLVT share | at most 28% of cells | 19.43% | 17.93% |
+| Starting utilization | tile 54%, top 52% (spine) | 53.6% | 52.0% (latest build) |
+| Hold-buffer area | under 10% of cell area | 4.36% | 3.98% (latest build) |
+| SLVT share | at most 28% of cells | 19.90% | 15.51% (latest build) |
 | Insertion, south entry to any sink | 595 ps | 424.1 ps (flat, SS) | |
 | Skew over every `clk` sink / tap spread | 100 ps / 25 ps | 109.6 / 0.9 ps (SS), 102.0 / 1.1 ps (FF) (skew open) | |
 | Neighbor hold on the links | 0 | 168.4 ps (SS), 63.9 ps (FF) at the least | |
 | Flat setup / hold, both levels | 0 | -187.6 ps (SS) / -13.7 ps (FF) (open) | |
-| Scan chains flushed | every chain | 8 of 8 | 13 of 13 |
+| Scan chains flushed | every chain | 8 of 8 | 13 of 13 (latest build) |
 | Four-state reset check | no unknown control output | pass | pass |
 | Cells (synthesized) | 52,000 tile, 28,000 top | 42,845 (RAY_SLOTS 4) | 22,126 own cells |
 
@@ -144,18 +134,20 @@ regenerates `tests/cases/`. Runs repeat exactly at a fixed `NUM_CORES` (default 
 Every item that the sign-off tool fails stands in `signoff/pending` with its figure and cause. In short:
 
 - **Top routing.** Five floorplan and routing trials are recorded in `runs/closure-trials.rst`. The committed
-  floorplan (e1) keeps a global-route overflow of about 3,000 in the strips above and below the sum banks and in
-  their pin channel. The detailed router clears it to 63 violations in twenty iterations, whose two causes are
-  fixed in the flow but not yet routed. `routing`, `drc` and `lvs` fail at the top until a run shows them clean.
-- **Top timing.** The last sign-off run of the top is the clean build's. The post-route repair is now on at the
-  top, with `test_mode` held at 0 (its flow-only paths read -149.1 ps at global route, the paths that sign-off
-  times -54.1 ps); it has not run yet.
+  floorplan (e1) keeps a global-route overflow of 2,442 in the strips above and below the sum banks and in their
+  pin channel, and the detailed router and the repair's router clear it to 0 violations. The repair's router left
+  the H-tree's centre net open, and the stage that routes it again has not yet given a database that sign-off has
+  read. `routing`, `drc` and `lvs` stay pending at the top until a run shows them clean.
+- **Top timing.** The repair's estimate leaves only `scan_en` paths into the tiles (-51.8 ps), which sign-off holds
+  constant; sign-off has not read a repaired top without the open.
+- **Top clock slew.** 84.4 ps at TT against 60 ps on 292 clock pins, set by the leaf wires of clusters of 20.
+  Clusters of 12 cure it at the tree stage but widen the top's own tree by 51 ps, which the flat skew limit cannot
+  take (`runs/top-rebuild.rst`).
 - **Top static drop.** The sign-off analysis loads each tile at one node and reads 3.0% there, which is a limit
   of the command (a `tool:` row). The project's own check, `make ir-spread`, spreads each tile's current over its
   straps: the tiles then read 0.55%, and a spine cell of the accumulator 1.53% on VDD and 1.51% on VSS, over the
   top's share of 1.5%, at the tool's default activity (`runs/top-ir-spread.rst`, an estimate). `make signoff` runs
   it on the sign-off workload's power once the top's run has written it.
-- **Tile setup** misses by 1.9 ps on three `fill_data` paths (see Status).
 - **Early rays (review case S6).** `make early-ray` drives SE's `ray_in` from the bench. It failed on the RTL of
   commit `8ff9467` (2 wrong result beats), and passes since the tile's admission waits for the fill to end. The
   latest tile and top are built on that RTL.
