@@ -203,3 +203,15 @@ Commit ``0777c59`` adds a stage after the top's final stage. It reads the final 
 whose pins the extraction does not reach, removes its wires and routes it again on its guides, and fails if a net
 is still open after two rounds. On the repaired top it found that one net alone (the unloaded outputs of the
 macros and the tree's dummy loads are left out).
+
+The stage ran on a copy of the repaired database at eleven threads, with the committed script, and its database
+was copied back into the build before the report, GDS and sign-off steps. It took about 45 minutes:
+
+::
+
+    repair_opens: 1 nets with pins that the final extraction does not reach: htree_centre_net
+    violations by iteration: 63 11 11 2 2 0
+    repair_opens: round 1 leaves 0 open nets:
+
+Routing one wide net again through the spine raised 63 violations with its neighbours in the router's first
+pass, which took 13 minutes over the whole die.
