@@ -215,3 +215,38 @@ was copied back into the build before the report, GDS and sign-off steps. It too
 
 Routing one wide net again through the spine raised 63 violations with its neighbours in the router's first
 pass, which took 13 minutes over the whole die.
+
+Sign-off of the repaired top
+----------------------------
+
+The whole sign-off run of the top started on the database with the open routed again (``make gds-top``, then
+``signoff run`` with the own checks beside it, as ``make signoff`` runs them; the tile's run was not repeated,
+since its files had not changed). Its first results show that the repair made the top's timing worse:
+
+=============================== =========================== ===========================================
+Figure                          Before repair               After repair and open repair
+=============================== =========================== ===========================================
+Setup, SS                       -104.4 ps, 179 endpoints    -511.4 ps, 73 endpoints
+Slew over 320 ps, SS            274 pins, worst 463 ps      165 pins, worst 1,550 ps
+Capacitance                     0 pins                      1 pin (110.9 fF against 92.2 fF)
+Open nets                       0                           0
+=============================== =========================== ===========================================
+
+The worst paths run through buffers that the repair's slew pass put in (``wire11704``, ``place9142``), and the
+nets between them are far longer than their pins' distance. ``place9142`` (BUFx2) drives 85 fF over a straight
+distance of 52 um:
+
+::
+
+    1   85.0458    0.5087    0.0925    0.4159 ^ u_ahb_registers/place9142/Y (BUFx2_ASAP7_75t_L)
+    1   23.9880    0.1869    0.6823    1.0981 ^ u_ahb_registers/wire11704/Y (BUFx2_ASAP7_75t_L)
+
+The repair logged ``EST-0027 no estimated parasitics. Using wire load models`` three times: the nets that its own
+buffers create have no parasitics in the SPEF it read, so it sized those buffers for no wire at all, and the
+router then routed their nets around the spine's congestion. The repair must estimate the new nets from the
+global route (and read the router's result again before it stops) before it can serve the top. Until then the
+top's last good timing is the routed database before repair.
+
+The run also reads 7 M2 wires of the database as missing from the GDS (``lvs`` item ``gds/wires``), near the
+H-tree's buffers. These appeared with the open repair, whose router rewrote every net's wire in the database; the
+cause has not been found yet.
