@@ -62,6 +62,8 @@ Tile, 10 ps repair margin, tile  sign-off   +4.5     0        +6.5      not reco
 SIGNOFF PASS                     (SS, FF)                                                  142.6 x 121.0 um
 Top, grid and pin fixes,   top   sign-off   -104.4   -5,471   -5.9      2,442        2     296.8 x 341.4 um   top-rebuild.rst
 before repair                    (SS, FF)
+Top, repaired, open       top   sign-off   -511.4   -9,561   +3.9      2,442        0     296.8 x 341.4 um   top-rebuild.rst
+routed again                     (SS, FF)
 ========================== ===== ========== ======== ======== ========= ============ ===== ================== ===================
 
 From the routed tile on, slack and hold come from ``signoff run`` (SS for setup, FF for hold, extracted

@@ -22,14 +22,18 @@ The tile's figures come from its whole sign-off run on the flow of commit `2fb15
 sign-off reads setup +4.5 ps at SS and hold +6.5 ps at FF. Slack is from sign-off's own extraction, with 5% OCV and
 30 ps of setup uncertainty. Figures that touch the SRAM macros rest on their typical-only views and are estimates.
 
-The top was built again in the same run, from its floorplan (`runs/top-rebuild.rst`, the last three sections):
+The top was built again in the same run, from its floorplan (`runs/top-rebuild.rst`, the last five sections):
 
 - The grid and pin fixes and the narrower H-tree stacks removed every violation class of the last routing. The
   global route keeps 2,442 overflow (3,194 before), and the detailed router ended at 2 violations.
-- The post-route repair ran for the first time. It buffered the slew misses, repaired setup and hold, and routed
-  its 1,238 nets to 0 violations, but its router also rerouted the H-tree's centre net and left `htree_east` open.
-  Sign-off's LVS found the open, and the run was stopped. A stage that routes open nets again now follows the
-  repair (commit `0777c59`); its run on this database had not ended when this was written.
+- The post-route repair ran for the first time and routed its 1,238 nets to 0 violations, but its router also
+  rerouted the H-tree's centre net and left `htree_east` open. Sign-off's LVS found the open. A stage that routes
+  open nets again now follows the repair (commit `0777c59`); it routed that net again, and LVS then reads no open
+  and no short.
+- The repair made the top's timing worse: setup -511.4 ps at SS and slew up to 1.55 ns, from -104.4 ps and 463 ps
+  before it. It sized its new buffers on wire load models, because the SPEF it reads has no parasitics for their
+  nets, and the router then took those nets around the spine's congestion. After the open repair the GDS also
+  lacks 7 M2 wires of the database. Both are open (see Open items).
 - Read by sign-off before the repair, the top had setup -104.4 ps on 179 endpoints, hold -5.9 ps on 26, 274 slew
   misses, and clock slew 84.4 ps at TT on 292 clock pins, against 60 ps. Port skew, which failed before, passed.
   The clock slew comes from the leaf wires of clusters of 20 flops; trials of the tree stage are in the record.
@@ -138,8 +142,10 @@ Every item that the sign-off tool fails stands in `signoff/pending` with its fig
   pin channel, and the detailed router and the repair's router clear it to 0 violations. The repair's router left
   the H-tree's centre net open, and the stage that routes it again has not yet given a database that sign-off has
   read. `routing`, `drc` and `lvs` stay pending at the top until a run shows them clean.
-- **Top timing.** The repair's estimate leaves only `scan_en` paths into the tiles (-51.8 ps), which sign-off holds
-  constant; sign-off has not read a repaired top without the open.
+- **Top timing.** The post-route repair must estimate the nets of its own buffers from the incremental global
+  route and read the router's result again before it stops; until then it makes the top worse (setup -511.4 ps
+  against -104.4 ps before it, `runs/top-rebuild.rst`). The GDS of the open repair's database lacks 7 M2 wires,
+  whose cause has not been found.
 - **Top clock slew.** 84.4 ps at TT against 60 ps on 292 clock pins, set by the leaf wires of clusters of 20.
   Clusters of 12 cure it at the tree stage but widen the top's own tree by 51 ps, which the flat skew limit cannot
   take (`runs/top-rebuild.rst`).
