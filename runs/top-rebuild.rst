@@ -248,5 +248,17 @@ global route (and read the router's result again before it stops) before it can 
 top's last good timing is the routed database before repair.
 
 The run also reads 7 M2 wires of the database as missing from the GDS (``lvs`` item ``gds/wires``), near the
-H-tree's buffers. These appeared with the open repair, whose router rewrote every net's wire in the database; the
-cause has not been found yet.
+H-tree's buffers. These appeared with the open repair, whose router rewrote every net's wire in the database. The
+DEF written from that database differs in form from the one before it, though its nets and routed nets are the
+same in number:
+
+=================================================== ============== ==============
+DEF of the final database                           Before         After
+=================================================== ============== ==============
+Lines in the NETS section                           766,454        166,043
+Patches (RECT) in the NETS section                  50,572         0
+Via stacks written at one point (``VIA23 VIA12``)   0              20,549
+=================================================== ============== ==============
+
+The GDS is streamed from that DEF, so the likely cause is a construct of the new form that the stream step does
+not draw. It has not been confirmed.
