@@ -256,7 +256,7 @@ same in number:
 DEF of the final database                           Before         After
 =================================================== ============== ==============
 Lines in the NETS section                           766,454        166,043
-Patches (RECT) in the NETS section                  50,572         0
+Patches (RECT) in the NETS section                  49,839         0
 Via stacks written at one point (``VIA23 VIA12``)   0              20,549
 =================================================== ============== ==============
 
