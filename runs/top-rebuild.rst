@@ -262,3 +262,40 @@ Via stacks written at one point (``VIA23 VIA12``)   0              20,549
 
 The GDS is streamed from that DEF, so the likely cause is a construct of the new form that the stream step does
 not draw. It has not been confirmed.
+
+The rest of the run, on the same database:
+
+=============================== ==========================================================================
+Check                           Result
+=============================== ==========================================================================
+Routing                         21,064 rule violations: minimum area on M2 to M4 (17,161), corner spacing on M2 to M7 (3,893), 10 others
+LVS                             opens and shorts pass; 7 wires missing from the GDS
+Clock slew, TT                  84.3 ps on 290 of 4,476 clock pins (the routing stage's leaf wires)
+Static drop                     3.0% VDD, 2.8% VSS at the tiles' single nodes (the ``tool:`` row)
+Bench, gatesim, coverage        16 of 16, 24 of 24, pass
+Power, macros, SDC, crossings   pass
+=============================== ==========================================================================
+
+Minimum area and corner spacing were clean before the open repair, and the database's DEF lost its 49,839 patches
+in the same step, so the open repair's router dropped the patches of every net it rewrote. The stage must route
+the open nets the way the post-route repair does (its incremental global route, with the other nets' wires kept
+as they are), and it must be run again before the top's routing can be judged.
+
+The flat timing across both levels ran on this database too (``make flat-timing``, both netlists, each tile's
+SPEF). Its clock figures pass, and skew now meets its limit:
+
+=============================================== ================ ================ =========
+Figure                                          SS               FF               Limit
+=============================================== ================ ================ =========
+Setup, all paths                                -511.3 ps        -135.7 ps        0
+Hold, all paths                                 +37.7 ps         -0.8 ps          0
+Insertion, south entry to any sink              412.6 ps         not judged       595 ps
+Skew over 31,803 ``clk`` sinks                  82.7 ps          69.0 ps          100 ps
+Tap spread at the four tiles                    12.9 ps          11.7 ps          25 ps
+Neighbor hold on the links, least               161.0 ps         57.6 ps          0
+Macro clock lead, top / tile                    8.6 / -13.5 ps   13.9 / -10.3 ps  30 ps
+=============================================== ================ ================ =========
+
+Five of the 54 figures fail: setup at SS in both modes and at FF in func mode (the repair's wire-load sizing), and
+hold at FF in both modes by 0.8 ps on ``u_tile_nw/.../drain_data[35]`` into the west drain merge. In the clean
+build, skew read 109.6 ps at SS and 102.0 ps at FF.
