@@ -29,7 +29,8 @@ The top was built again in the same run, from its floorplan (`runs/top-rebuild.r
 - The post-route repair ran for the first time and routed its 1,238 nets to 0 violations, but its router also
   rerouted the H-tree's centre net and left `htree_east` open. Sign-off's LVS found the open. A stage that routes
   open nets again now follows the repair (commit `0777c59`); it routed that net again, and LVS then reads no open
-  and no short.
+  and no short. Its plain detailed route, however, rewrote every net and dropped the router's patches, and the
+  routing check then read 21,064 rule violations (minimum area and corner spacing).
 - The repair made the top's timing worse: setup -511.4 ps at SS and slew up to 1.55 ns, from -104.4 ps and 463 ps
   before it. It sized its new buffers on wire load models, because the SPEF it reads has no parasitics for their
   nets, and the router then took those nets around the spine's congestion. After the open repair the GDS also
@@ -37,6 +38,10 @@ The top was built again in the same run, from its floorplan (`runs/top-rebuild.r
 - Read by sign-off before the repair, the top had setup -104.4 ps on 179 endpoints, hold -5.9 ps on 26, 274 slew
   misses, and clock slew 84.4 ps at TT on 292 clock pins, against 60 ps. Port skew, which failed before, passed.
   The clock slew comes from the leaf wires of clusters of 20 flops; trials of the tree stage are in the record.
+
+- The flat timing across both levels on that database passes every clock figure: insertion 412.6 ps, skew
+  82.7 ps at SS and 69.0 ps at FF over 31,803 `clk` sinks (109.6 and 102.0 ps in the clean build), tap spread
+  12.9 ps, neighbor hold 57.6 ps at the least. Setup (the repair's sizing) and hold at FF (-0.8 ps) fail.
 
 The top's column of the table below is still that of the earlier clean build (commit `6dc1e79`, sign-off runs
 from `c69913c`, `runs/clean-build.rst`), apart from the layout figures and the scan flush, which come from the
