@@ -45,7 +45,7 @@ The top was built again in the same run, from its floorplan (`runs/top-rebuild.r
 
 The top's column of the table below is still that of the earlier clean build (commit `6dc1e79`, sign-off runs
 from `c69913c`, `runs/clean-build.rst`), apart from the layout figures and the scan flush, which come from the
-latest build. The flat figures also come from the clean build.
+latest build. The flat figures come from the latest build.
 
 | Target | Limit | jfp_tile | jfp_top |
 |---|---|---|---|
@@ -63,10 +63,10 @@ latest build. The flat figures also come from the clean build.
 | Starting utilization | tile 54%, top 52% (spine) | 53.6% | 52.0% (latest build) |
 | Hold-buffer area | under 10% of cell area | 4.36% | 3.98% (latest build) |
 | SLVT share | at most 28% of cells | 19.90% | 15.51% (latest build) |
-| Insertion, south entry to any sink | 595 ps | 424.1 ps (flat, SS) | |
-| Skew over every `clk` sink / tap spread | 100 ps / 25 ps | 109.6 / 0.9 ps (SS), 102.0 / 1.1 ps (FF) (skew open) | |
-| Neighbor hold on the links | 0 | 168.4 ps (SS), 63.9 ps (FF) at the least | |
-| Flat setup / hold, both levels | 0 | -187.6 ps (SS) / -13.7 ps (FF) (open) | |
+| Insertion, south entry to any sink | 595 ps | 412.6 ps (flat, SS, latest build) | |
+| Skew over every `clk` sink / tap spread | 100 ps / 25 ps | 82.7 / 12.9 ps (SS), 69.0 / 11.7 ps (FF) (latest build) | |
+| Neighbor hold on the links | 0 | 161.0 ps (SS), 57.6 ps (FF) at the least (latest build) | |
+| Flat setup / hold, both levels | 0 | -511.3 ps (SS) / -0.8 ps (FF) (latest build, open) | |
 | Scan chains flushed | every chain | 8 of 8 | 13 of 13 (latest build) |
 | Four-state reset check | no unknown control output | pass | pass |
 | Cells (synthesized) | 52,000 tile, 28,000 top | 42,845 (RAY_SLOTS 4) | 22,126 own cells |
