@@ -4,6 +4,8 @@ JFP_OPENS_ROUNDS ?= 2
 export JFP_OPENS_ROUNDS
 JFP_ECO_ROUTE_ITERATIONS ?= 20
 export JFP_ECO_ROUTE_ITERATIONS
+JFP_ECO_GRT_ARGS ?=
+export JFP_ECO_GRT_ARGS
 
 .PHONY: jfp-repair-opens
 jfp-repair-opens:

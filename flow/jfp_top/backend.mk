@@ -26,6 +26,9 @@ export ADDITIONAL_GDS = $(WORK_HOME)/results/asap7/jfp_tile/base/6_final.gds
 # post-route repair
 # The top keeps its global-route overflow in the repair's incremental route, and stops rather than route every net
 # again. test_mode is held at 0 there, since sign-off times no path that switches it.
+# The repair reads its parasitics from the global route: the final SPEF has none for the nets of the buffers it adds,
+# and on the top those buffers came out sized for no wire.
 export JFP_ECO_GRT_ARGS = -allow_congestion
 export JFP_ECO_FULL_REROUTE = 0
 export JFP_ECO_CASE = test_mode 0
+export JFP_ECO_PARASITICS = global_route

@@ -168,6 +168,14 @@ remove_fillers
 source $::env(FASTROUTE_TCL)
 if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} { source $::env(PRE_GLOBAL_ROUTE_TCL) }
 global_route -start_incremental
+
+# estimate every net from the global route where asked
+# The top's repair adds buffers whose nets have no parasitics in the SPEF, and sized them for no wire. From the
+# global route, the resizer estimates each new net as the global router routes it.
+if {$::env(JFP_ECO_PARASITICS) eq "global_route"} {
+    estimate_parasitics -global_routing
+    jfp_eco_report "on the global route's parasitics"
+}
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin $::env(JFP_ECO_SLEW_MARGIN) -cap_margin $::env(JFP_ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(JFP_ECO_SETUP_MARGIN) -repair_tns 100

@@ -5,7 +5,7 @@
 # net's pins apart, so the nets whose loads the final extraction leaves unannotated lose their wires and are
 # routed again on their guides, until none is left or the rounds run out.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_1_fill.odb 6_1_fill.sdc
+load_design 6_final.odb 6_final.sdc
 set block [ord::get_db_block]
 
 # list the nets that an extraction leaves unannotated
@@ -48,14 +48,21 @@ if {![llength $opens]} {
 }
 
 # route the open nets again
-# The fillers stay: the nets keep their guides from the global route, and the cells do not move.
+# The nets are routed the way the post-route repair routes its own, inside an incremental global route with the
+# fillers out. A plain detailed route on the loaded database rewrote every net and dropped all the router's patches
+# (17,161 minimum-area errors at sign-off).
+remove_fillers
+source $::env(FASTROUTE_TCL)
+if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} { source $::env(PRE_GLOBAL_ROUTE_TCL) }
 for {set round 1} {$round <= $::env(JFP_OPENS_ROUNDS)} {incr round} {
+    global_route -start_incremental
     foreach name $opens {
         set net [$block findNet $name]
         if {$net eq "NULL"} { error "repair_opens: net $name is not in the block" }
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
+    global_route -end_incremental {*}$::env(JFP_ECO_GRT_ARGS)
     detailed_route -output_drc $::env(REPORTS_DIR)/opens_route_drc.rpt -droute_end_iter $::env(JFP_ECO_ROUTE_ITERATIONS) -verbose 1
 
     define_process_corner -ext_model_index 0 X
@@ -66,6 +73,8 @@ for {set round 1} {$round <= $::env(JFP_OPENS_ROUNDS)} {incr round} {
     if {![llength $opens]} break
 }
 if {[llength $opens]} { error "repair_opens: [llength $opens] nets still open after $::env(JFP_OPENS_ROUNDS) rounds" }
+filler_placement $::env(FILL_CELLS)
+global_connect
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
