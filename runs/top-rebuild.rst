@@ -299,3 +299,19 @@ Macro clock lead, top / tile                    8.6 / -13.5 ps   13.9 / -10.3 ps
 Five of the 54 figures fail: setup at SS in both modes and at FF in func mode (the repair's wire-load sizing), and
 hold at FF in both modes by 0.8 ps on ``u_tile_nw/.../drain_data[35]`` into the west drain merge. In the clean
 build, skew read 109.6 ps at SS and 102.0 ps at FF.
+
+Next attempts, started on copies
+--------------------------------
+
+Commit ``81837ea`` answers both causes. Each was started on a copy of this build and had not ended when this
+record was written:
+
+- The repair, reading its parasitics from the global route (``JFP_ECO_PARASITICS = global_route``), ran on the
+  routed top before repair at eight threads. It logged no ``EST-0027``. At the global route's estimate it read
+  setup -92.8 ps before repair; it buffered 66 nets for slew (83 buffers), repaired 545 setup endpoints down to
+  the ``scan_en`` paths into the tiles (-60.3 ps, not timed by sign-off), and put in 184 hold buffers. Its router
+  went from 9,177 to 1,055 violations in two iterations, then stopped on a pin without access point
+  (``u_drain_merge_west/merged_data[187]/SI``), and its first access round was still routing.
+- The open repair, loading the final database and routing the open net inside an incremental global route with
+  the fillers out, ran on the repaired top at six threads. It again found ``htree_centre_net`` alone, and its
+  router was still in its first pass.
