@@ -315,3 +315,22 @@ record was written:
 - The open repair, loading the final database and routing the open net inside an incremental global route with
   the fillers out, ran on the repaired top at six threads. It again found ``htree_centre_net`` alone, and its
   router was still in its first pass.
+
+The run's verdict, once the deck had run (on 39 of the die's 195 windows):
+
+::
+
+    SIGNOFF OPEN jfp_top (not signed off): 22 passed; open: routing, ir, drc, lvs, slack, clocks, electrical
+
+Every failure stands under a pending row, and ``levels`` passes now that the tile is signed off. Power on the
+sign-off workload is 303.6 mW. The deck's markers follow the lost patches (V1 enclosure by M2 18,528, corner
+spacing on M2 and M3 2,018, V1 corner spacing 5), except one cause of their own:
+
+::
+
+    fail rule/M6.W.3: 6 of 'M6 vertical width may not be an even integer multiple of its minimum width'
+    fail rule/M7.W.3: 4 of 'M7 horizontal width may not be an even integer multiple of its minimum width'
+
+These lie on the H-tree (at 71.3 um and 180.9 um, beside ``htree_west`` and on the east trunk), whose rule doubles
+the width on M6 and M7, and a wire of exactly twice the minimum width breaks the deck there. The H-tree's rule
+needs an odd multiple (three times the minimum) on M6 and M7; that change is not in the flow yet.
