@@ -142,10 +142,12 @@ $own_net rename clk_own
 foreach iterm $own_sinks { $iterm connect $own_net }
 puts "htree: [llength $own_sinks] own sinks on clk_own"
 
-# double the trunk's spacing, and its width on M6 and M7
+# double the trunk's spacing, and triple its width on M6 and M7
 # Wide wires in the via stacks from the buffers up to M6 broke the rectangle-only rule at every join (48 of the 63
-# violations that the detailed router left), so the lower layers keep the default width.
-create_ndr -name jfp_htree -spacing *2 -width {M6 *2 M7 *2}
+# violations that the detailed router left), so the lower layers keep the default width. The deck forbids an even
+# multiple of the minimum width on M6 and M7 (M6.W.3, M7.W.3, 10 markers on the doubled trunk), so the trunk takes
+# three times the minimum there.
+create_ndr -name jfp_htree -spacing *2 -width {M6 *3 M7 *3}
 foreach net [list $entry_net $repeater_net $centre_net $west_net $east_net] {
     assign_ndr -ndr jfp_htree -net [$net getName]
 }
