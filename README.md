@@ -151,6 +151,9 @@ Every item that the sign-off tool fails stands in `signoff/pending` with its fig
   route and read the router's result again before it stops; until then it makes the top worse (setup -511.4 ps
   against -104.4 ps before it, `runs/top-rebuild.rst`). The GDS of the open repair's database lacks 7 M2 wires,
   whose cause has not been found.
+- **Top DRC.** Apart from the lost patches, the deck marks the H-tree's doubled width on M6 and M7 (M6.W.3 and
+  M7.W.3, 10 markers: an even multiple of the minimum width). The trunk now takes three times the minimum (commit
+  `2405e2a`), which has not been built yet.
 - **Top clock slew.** 84.4 ps at TT against 60 ps on 292 clock pins, set by the leaf wires of clusters of 20.
   Clusters of 12 cure it at the tree stage but widen the top's own tree by 51 ps, which the flat skew limit cannot
   take (`runs/top-rebuild.rst`).
