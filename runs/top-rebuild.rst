@@ -334,3 +334,18 @@ spacing on M2 and M3 2,018, V1 corner spacing 5), except one cause of their own:
 These lie on the H-tree (at 71.3 um and 180.9 um, beside ``htree_west`` and on the east trunk), whose rule doubles
 the width on M6 and M7, and a wire of exactly twice the minimum width breaks the deck there. The H-tree's rule
 needs an odd multiple (three times the minimum) on M6 and M7; that change is not in the flow yet.
+
+After the run, ``make ir-spread`` read the top's static drop with each tile's current spread over its straps, at
+the sign-off workload's power (303.6 mW: tiles 244.4 mW, macros 48.0 mW, cells 11.2 mW). It is an estimate, since
+the macros' power rests on their typical views:
+
+::
+
+    VDD     1.521     10.65  FAIL   at clkbuf_4_3__f_clk_own (88.236, 167.67)
+    VSS     1.570     10.99  FAIL   at u_ahb_registers/place7241 (88.128, 167.4)
+    worst tile stand-in: 0.549% (VDD), 0.546% (VSS)
+
+Both rails miss the top's 1.5% share by less than 0.1 point, in the spine west of its centre. ``make port-report``
+stopped on its own input check: the tile's ``ray_in`` inputs now carry two minimum budgets (60 ps on
+``ray_in_data`` alone, since the port budgets were revised), so the group must be split before the report can be
+written. The hand-off views were not built in this session.
