@@ -58,8 +58,8 @@ latest build. The flat figures come from the latest build.
 | Slew | Liberty's 320 ps | pass | 328 pins over (open) |
 | Clock slew | 60 ps at TT | 59.8 ps | 174.8 ps on 288 pins (open) |
 | DRC / LVS / routing | clean | pass / pass / pass | 7,570 routing violations, 107 shorts (open) |
-| Static IR drop | 1.5% per level | 0.82% | 3.0% VDD, 2.8% VSS (open); own check with the tiles spread 1.53% VDD, 1.51% VSS (estimate, later layout) |
-| Power (sign-off workload) | | 61.1 mW | 304.5 mW |
+| Static IR drop | 1.5% per level | 0.82% | 3.0% VDD, 2.8% VSS (open); own check with the tiles spread 1.52% VDD, 1.57% VSS at the workload's power (estimate, latest build) |
+| Power (sign-off workload) | | 61.1 mW | 303.6 mW (latest build) |
 | Starting utilization | tile 54%, top 52% (spine) | 53.6% | 52.0% (latest build) |
 | Hold-buffer area | under 10% of cell area | 4.36% | 3.98% (latest build) |
 | SLVT share | at most 28% of cells | 19.90% | 15.51% (latest build) |
@@ -159,9 +159,14 @@ Every item that the sign-off tool fails stands in `signoff/pending` with its fig
   take (`runs/top-rebuild.rst`).
 - **Top static drop.** The sign-off analysis loads each tile at one node and reads 3.0% there, which is a limit
   of the command (a `tool:` row). The project's own check, `make ir-spread`, spreads each tile's current over its
-  straps: the tiles then read 0.55%, and a spine cell of the accumulator 1.53% on VDD and 1.51% on VSS, over the
-  top's share of 1.5%, at the tool's default activity (`runs/top-ir-spread.rst`, an estimate). `make signoff` runs
-  it on the sign-off workload's power once the top's run has written it.
+  straps. At the sign-off workload's power on the latest build, the tiles read 0.55%, and the spine west of its
+  centre 1.52% on VDD and 1.57% on VSS, over the top's share of 1.5% (`runs/top-rebuild.rst`, an estimate).
+- **Port report.** `make port-report` stops on its own input check, since the tile's `ray_in` inputs now carry two
+  minimum budgets (60 ps on `ray_in_data` alone). The group must be split in the flat run's port table.
+- **Build folder.** A later `make` step of this build reran the tile's final stage after the repair scripts
+  changed, and overwrote the signed-off tile's database (its GDS and views were kept). The scripts take the same
+  path for the tile as before, so the stage rebuilds the same database at eleven threads; that rebuild had not
+  ended when this was written.
 - **Early rays (review case S6).** `make early-ray` drives SE's `ray_in` from the bench. It failed on the RTL of
   commit `8ff9467` (2 wrong result beats), and passes since the tile's admission waits for the fill to end. The
   latest tile and top are built on that RTL.
