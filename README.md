@@ -10,7 +10,7 @@ block, with 40 SRAM macros in all. The target is ASAP7 at 1.0667 GHz.
 ![Routed tile](runs/pictures/jfp_tile_routed.png)
 
 The routed tile: eight banks along the outer (north) edge in facing pairs, the spine edge with its pins at the
-south. The routed top is in `runs/pictures/jfp_top_routed.png`.
+south. The routed top of the latest build (after its open repair) is in `runs/pictures/jfp_top_routed.png`.
 
 ## Status
 
@@ -165,8 +165,8 @@ Every item that the sign-off tool fails stands in `signoff/pending` with its fig
   minimum budgets (60 ps on `ray_in_data` alone). The group must be split in the flat run's port table.
 - **Build folder.** A later `make` step of this build reran the tile's final stage after the repair scripts
   changed, and overwrote the signed-off tile's database (its GDS and views were kept). The scripts take the same
-  path for the tile as before, so the stage rebuilds the same database at eleven threads; that rebuild had not
-  ended when this was written.
+  path for the tile as before, so the stage is expected to rebuild the same database at eleven threads; that
+  rebuild had not ended when this was written, and its sameness has not been checked.
 - **Early rays (review case S6).** `make early-ray` drives SE's `ray_in` from the bench. It failed on the RTL of
   commit `8ff9467` (2 wrong result beats), and passes since the tile's admission waits for the fill to end. The
   latest tile and top are built on that RTL.
