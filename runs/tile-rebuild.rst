@@ -139,3 +139,14 @@ The flow's last estimate read hold at -1.1 ps, and sign-off's extraction at FF r
 figure stands 2.2 ps below the flow's last estimate (+6.7 ps). The clock slew passes by 0.2 ps on a bank's address
 register, so any later change to the tile's clock tree needs this figure read again. Both runs read the same
 database and wrote the same figures to the tile's rows of ``runs/signoff.csv``.
+
+The signed-off run read these files (SHA-256), against which a rebuild of the tile can be checked:
+
+::
+
+    1_2_yosys.v   d08a735724acf5c9ebb25e98313f3aee855bdc783c4d63f6a830947d187a26e4
+    6_final.odb   5e2cdfceaa2fc9634da0197d3700d875440de113095278b28317d7dd3b4cd933
+    6_final.gds   eb988b6661fefc793d69a9361b8c830c803bd961a33a3583eb18a6c0395eee75
+
+A later ``make`` step of the same build reran the tile's final stage after the repair scripts changed, so the
+database above is no longer in the build folder. The GDS and the views were kept.
