@@ -147,10 +147,10 @@ Every item that the sign-off tool fails stands in `signoff/pending` with its fig
   pin channel, and the detailed router and the repair's router clear it to 0 violations. The repair's router left
   the H-tree's centre net open, and the stage that routes it again has not yet given a database that sign-off has
   read. `routing`, `drc` and `lvs` stay pending at the top until a run shows them clean.
-- **Top timing.** The post-route repair must estimate the nets of its own buffers from the incremental global
-  route and read the router's result again before it stops; until then it makes the top worse (setup -511.4 ps
-  against -104.4 ps before it, `runs/top-rebuild.rst`). The GDS of the open repair's database lacks 7 M2 wires,
-  whose cause has not been found.
+- **Top timing.** The post-route repair sized its own buffers on wire load models and made the top worse (setup
+  -511.4 ps against -104.4 ps before it, `runs/top-rebuild.rst`). Commit `81837ea` makes the top's repair estimate
+  every net from the global route, and the open repair route inside an incremental global route. Neither has run
+  to its end yet. The GDS of the open repair's database lacks 7 M2 wires of the database.
 - **Top DRC.** Apart from the lost patches, the deck marks the H-tree's doubled width on M6 and M7 (M6.W.3 and
   M7.W.3, 10 markers: an even multiple of the minimum width). The trunk now takes three times the minimum (commit
   `2405e2a`), which has not been built yet.
