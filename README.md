@@ -50,8 +50,8 @@ latest build. The flat figures come from the latest build.
 | Target | Limit | jfp_tile | jfp_top |
 |---|---|---|---|
 | Forward / backprojection throughput | 1000 / 500 samples per 1000 cycles | 1000 / 500 | 1000 / 500 |
-| Bench runs, gatesim | all pass | 12 of 12, gatesim 18 of 18 | 15 of 15, gatesim 22 of 22 |
-| Mutants caught | 85% of 30, 70% of 20 in control | pass (26 of 30, 17 of 20) | pass (26 of 30, 18 of 20) |
+| Bench runs, gatesim | all pass | 12 of 12, gatesim 18 of 18 | 16 of 16, gatesim 24 of 24 (latest build) |
+| Mutants caught | 85% of 30, 70% of 20 in control | pass (26 of 30, 17 of 20) | pass (28 of 30, 19 of 20, latest build) |
 | RTL coverage | 90% lines and branches | pass | pass |
 | Setup slack, routed | 0 | +4.5 ps | -92.4 ps inside, -187.6 ps at `ahb_hrdata` (open) |
 | Hold slack, routed | 0 | +6.5 ps | -13.7 ps (open) |
@@ -145,8 +145,9 @@ Every item that the sign-off tool fails stands in `signoff/pending` with its fig
 - **Top routing.** Five floorplan and routing trials are recorded in `runs/closure-trials.rst`. The committed
   floorplan (e1) keeps a global-route overflow of 2,442 in the strips above and below the sum banks and in their
   pin channel, and the detailed router and the repair's router clear it to 0 violations. The repair's router left
-  the H-tree's centre net open, and the stage that routes it again has not yet given a database that sign-off has
-  read. `routing`, `drc` and `lvs` stay pending at the top until a run shows them clean.
+  the H-tree's centre net open. The stage that routed it again rewrote every net and dropped the router's patches,
+  and sign-off then read 21,064 rule violations. `routing`, `drc` and `lvs` stay pending at the top until a run
+  shows them clean.
 - **Top timing.** The post-route repair sized its own buffers on wire load models and made the top worse (setup
   -511.4 ps against -104.4 ps before it, `runs/top-rebuild.rst`). Commit `81837ea` makes the top's repair estimate
   every net from the global route, and the open repair route inside an incremental global route. Neither has run
@@ -170,8 +171,8 @@ Every item that the sign-off tool fails stands in `signoff/pending` with its fig
 - **Early rays (review case S6).** `make early-ray` drives SE's `ray_in` from the bench. It failed on the RTL of
   commit `8ff9467` (2 wrong result beats), and passes since the tile's admission waits for the fill to end. The
   latest tile and top are built on that RTL.
-- **`make signoff`** ends in failure while these stand. The flat timing's judge failed 7 of 54 figures in the clean
-  build (flat setup and hold, skew), all from the top's misses.
+- **`make signoff`** ends in failure while these stand. The flat timing's judge fails 5 of 54 figures on the
+  latest build (setup in three sessions, hold at FF by 0.8 ps in two), all from the top's misses.
 - The top's mutants catch 28 of 30 and the control set 19 of 20. Mutant 12 (the first stage of the core reset's
   synchronizer into `hclk` stuck at 1) is now caught by a SNAPSHOT whose address phase is sampled in the last `hclk`
   cycle of `rst_n`. The three survivors change nothing at the ports. Mutant 9 (`stage_slot[4]` inverted in NE's
