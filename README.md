@@ -43,33 +43,33 @@ The top was built again in the same run, from its floorplan (`runs/top-rebuild.r
   82.7 ps at SS and 69.0 ps at FF over 31,803 `clk` sinks (109.6 and 102.0 ps in the clean build), tap spread
   12.9 ps, neighbor hold 57.6 ps at the least. Setup (the repair's sizing) and hold at FF (-0.8 ps) fail.
 
-The top's column of the table below is still that of the earlier clean build (commit `6dc1e79`, sign-off runs
-from `c69913c`, `runs/clean-build.rst`), apart from the layout figures and the scan flush, which come from the
-latest build. The flat figures come from the latest build.
+The top's column of the table below comes from the latest build's whole sign-off run after the open repair and
+from the own checks on the same database. The
+earlier clean build (commit `6dc1e79`) is recorded in `runs/clean-build.rst`.
 
 | Target | Limit | jfp_tile | jfp_top |
 |---|---|---|---|
 | Forward / backprojection throughput | 1000 / 500 samples per 1000 cycles | 1000 / 500 | 1000 / 500 |
-| Bench runs, gatesim | all pass | 12 of 12, gatesim 18 of 18 | 16 of 16, gatesim 24 of 24 (latest build) |
-| Mutants caught | 85% of 30, 70% of 20 in control | pass (26 of 30, 17 of 20) | pass (28 of 30, 19 of 20, latest build) |
+| Bench runs, gatesim | all pass | 12 of 12, gatesim 18 of 18 | 16 of 16, gatesim 24 of 24 |
+| Mutants caught | 85% of 30, 70% of 20 in control | pass (26 of 30, 17 of 20) | pass (28 of 30, 19 of 20) |
 | RTL coverage | 90% lines and branches | pass | pass |
-| Setup slack, routed | 0 | +4.5 ps | -92.4 ps inside, -187.6 ps at `ahb_hrdata` (open) |
-| Hold slack, routed | 0 | +6.5 ps | -13.7 ps (open) |
-| Slew | Liberty's 320 ps | pass | 328 pins over (open) |
-| Clock slew | 60 ps at TT | 59.8 ps | 174.8 ps on 288 pins (open) |
-| DRC / LVS / routing | clean | pass / pass / pass | 7,570 routing violations, 107 shorts (open) |
-| Static IR drop | 1.5% per level | 0.82% | 3.0% VDD, 2.8% VSS (open); own check with the tiles spread 1.52% VDD, 1.57% VSS at the workload's power (estimate, latest build) |
-| Power (sign-off workload) | | 61.1 mW | 303.6 mW (latest build) |
-| Starting utilization | tile 54%, top 52% (spine) | 53.6% | 52.0% (latest build) |
-| Hold-buffer area | under 10% of cell area | 4.36% | 3.98% (latest build) |
-| SLVT share | at most 28% of cells | 19.90% | 15.51% (latest build) |
-| Insertion, south entry to any sink | 595 ps | 412.6 ps (flat, SS, latest build) | |
-| Skew over every `clk` sink / tap spread | 100 ps / 25 ps | 82.7 / 12.9 ps (SS), 69.0 / 11.7 ps (FF) (latest build) | |
-| Neighbor hold on the links | 0 | 161.0 ps (SS), 57.6 ps (FF) at the least (latest build) | |
-| Flat setup / hold, both levels | 0 | -511.3 ps (SS) / -0.8 ps (FF) (latest build, open) | |
-| Scan chains flushed | every chain | 8 of 8 | 13 of 13 (latest build) |
+| Setup slack, routed | 0 | +4.5 ps | -511.4 ps (open) |
+| Hold slack, routed | 0 | +6.5 ps | +3.9 ps |
+| Slew | Liberty's 320 ps | pass | 165 pins over, up to 1.55 ns (open) |
+| Clock slew | 60 ps at TT | 59.8 ps | 84.3 ps on 290 pins (open) |
+| DRC / LVS / routing | clean | pass / pass / pass | 21,064 rule violations, no open or short, 7 wires missing from the GDS (open) |
+| Static IR drop | 1.5% per level | 0.82% | 3.0% VDD, 2.8% VSS (open); own check with the tiles spread 1.52% VDD, 1.57% VSS at the workload's power (estimate) |
+| Power (sign-off workload) | | 61.1 mW | 303.6 mW |
+| Starting utilization | tile 54%, top 52% (spine) | 53.6% | 52.0% |
+| Hold-buffer area | under 10% of cell area | 4.36% | 3.98% |
+| SLVT share | at most 28% of cells | 19.90% | 15.51% |
+| Insertion, south entry to any sink | 595 ps | 412.6 ps (flat, SS) | |
+| Skew over every `clk` sink / tap spread | 100 ps / 25 ps | 82.7 / 12.9 ps (SS), 69.0 / 11.7 ps (FF) | |
+| Neighbor hold on the links | 0 | 161.0 ps (SS), 57.6 ps (FF) at the least | |
+| Flat setup / hold, both levels | 0 | -511.3 ps (SS) / -0.8 ps (FF) (open) | |
+| Scan chains flushed | every chain | 8 of 8 | 13 of 13 |
 | Four-state reset check | no unknown control output | pass | pass |
-| Cells (synthesized) | 52,000 tile, 28,000 top | 42,845 (RAY_SLOTS 4) | 22,126 own cells |
+| Cells (synthesized) | 52,000 tile, 28,000 top | 42,845 (RAY_SLOTS 4) | 22,507 own cells |
 
 ## RTL freeze
 
