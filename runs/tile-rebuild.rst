@@ -150,3 +150,7 @@ The signed-off run read these files (SHA-256), against which a rebuild of the ti
 
 A later ``make`` step of the same build reran the tile's final stage after the repair scripts changed, so the
 database above is no longer in the build folder. The GDS and the views were kept.
+Its rebuild at eleven threads, with the same path through the scripts, put in the same 191 delay cells and freed
+the same 1,847 nets, but its router read 1,538 violations in the first pass, against 1,350 in the signed-off run,
+so the rebuilt database differs and needs a sign-off run of its own. The rebuild had not ended when this was
+written.

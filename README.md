@@ -165,9 +165,10 @@ Every item that the sign-off tool fails stands in `signoff/pending` with its fig
 - **Port report.** `make port-report` stops on its own input check, since the tile's `ray_in` inputs now carry two
   minimum budgets (60 ps on `ray_in_data` alone). The group must be split in the flat run's port table.
 - **Build folder.** A later `make` step of this build reran the tile's final stage after the repair scripts
-  changed, and overwrote the signed-off tile's database (its GDS and views were kept). The scripts take the same
-  path for the tile as before, so the stage is expected to rebuild the same database at eleven threads; that
-  rebuild had not ended when this was written, and its sameness has not been checked.
+  changed, and overwrote the signed-off tile's database (its GDS and views were kept). The tile's path through the scripts
+  is unchanged, but the rebuild at eleven threads did not repeat the run: its repair put in the same 191 delay
+  cells and freed the same 1,847 nets, and its router then read 1,538 violations in the first pass, against
+  1,350. The rebuilt tile needs its own sign-off run, and its files the checksums in `runs/tile-rebuild.rst`.
 - **Early rays (review case S6).** `make early-ray` drives SE's `ray_in` from the bench. It failed on the RTL of
   commit `8ff9467` (2 wrong result beats), and passes since the tile's admission waits for the fill to end. The
   latest tile and top are built on that RTL.
