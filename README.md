@@ -136,9 +136,8 @@ are these:
 
 Other targets: `make place-tile`, `make place-top` and the later stages (`cts-`, `route-`, `gds-`),
 `make layout-picture-tile`, `make bench-slots SLOTS=10`, `make model-test`. `python3 model/make_cases.py`
-regenerates `tests/cases/`. Set `NUM_CORES` to a fixed value (default 4; the latest builds used 11). The stages before routing repeat at a
-fixed count, but the tile's post-route repair gave a different routing on a rebuild at the same count (see Open
-items).
+regenerates `tests/cases/`. Set `NUM_CORES` to a fixed value (default 4; the latest builds used 11). The tile's post-route repair gave a
+different routing on a rebuild at the same count (see Open items).
 
 ## Open items
 
