@@ -10,6 +10,10 @@ export JFP_MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL
 export CTS_ARGS = -sink_clustering_enable -buf_list BUFx12f_ASAP7_75t_SL -clk_nets {clk_own hclk}
 export JFP_CLOCK_BALANCE_TCL = $(JFP_SCRIPTS)/balance_jfp_top.tcl
 export JFP_TILE_LATENCY_FILE = $(WORK_HOME)/jfp_tile/abstract/jfp_tile_latency.txt
+# A leaf whose pin box's half perimeter (um) times its flop count reaches this figure gets a second buffer. On the
+# routed top each of the 19 leaves that read over 55 ps of clock slew at TT (limit 60) had a figure of 944 or more,
+# and the leaves from 850 up read 42 to 52 ps.
+export JFP_LEAF_SPLIT_LIMIT = 850
 
 # routing
 # The spine's global route does not reach zero overflow along the tiles' pin edges, so it ends after ten rounds of

@@ -39,6 +39,82 @@ foreach entry $::jfp_macro_clock_pins {
     [$buffer findITerm Y] connect $net
     puts "balance: $inst_name/$pin_name on its own buffer from [$feed_net getName]"
 }
+
+# split the long leaves
+# The tree builder sizes its clusters on M5's resistance, and the router takes the leaves on M2 and M3, around the
+# spine's congestion. On the routed top, the leaves over 55 ps of slew at TT (limit 60 ps) were those whose spread
+# (half perimeter of their pins' box, um) times their flop count was largest. A leaf whose figure reaches
+# JFP_LEAF_SPLIT_LIMIT gets a second buffer of the same kind from the same feed, and each buffer drives the half of
+# the flops on its side of the median along the box's longer side, from their centre. The tree builder's dummy
+# loads (clkload*) stay on the first half.
+proc jfp_leaf_figure {iterms} {
+    set xs {}; set ys {}
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] - x y
+        lappend xs $x; lappend ys $y
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set spread_x [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}]
+    set spread_y [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    list $spread_x $spread_y
+}
+proc jfp_centre {iterms} {
+    set sx 0.0; set sy 0.0
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] - x y
+        set sx [expr {$sx + $x}]; set sy [expr {$sy + $y}]
+    }
+    list [expr {round($sx / [llength $iterms])}] [expr {round($sy / [llength $iterms])}]
+}
+set split_count 0
+foreach leaf_net [$block getNets] {
+    if {[$leaf_net getSigType] ne "CLOCK" || ![string match clknet_leaf_* [$leaf_net getName]]} continue
+    set leaf_buffer ""
+    set flops {}
+    set dummies {}
+    set others 0
+    foreach iterm [$leaf_net getITerms] {
+        if {[$iterm isOutputSignal]} { set leaf_buffer [$iterm getInst]; continue }
+        set master [[$iterm getInst] getMaster]
+        if {[$master isSequential] && ![$master isBlock]} {
+            lappend flops $iterm
+        } elseif {[string match clkload* [[$iterm getInst] getName]]} {
+            lappend dummies $iterm
+        } else {
+            incr others
+        }
+    }
+    if {$leaf_buffer eq "" || $others || [llength $flops] < 4} continue
+    lassign [jfp_leaf_figure [concat $flops $dummies [$leaf_buffer findITerm Y]]] spread_x spread_y
+    set figure [expr {($spread_x + $spread_y) * [llength $flops]}]
+    if {$figure < $::env(JFP_LEAF_SPLIT_LIMIT)} continue
+    set axis [expr {$spread_x >= $spread_y ? 1 : 2}]
+    set keyed {}
+    foreach iterm $flops { lappend keyed [list [lindex [$iterm getAvgXY] $axis] $iterm] }
+    set sorted [lmap pair [lsort -integer -index 0 $keyed] { lindex $pair 1 }]
+    set half [expr {[llength $sorted] / 2}]
+    set first [lrange $sorted 0 [expr {$half - 1}]]
+    set second [lrange $sorted $half end]
+    set feed_net [[$leaf_buffer findITerm A] getNet]
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] [$leaf_buffer getName]_split]
+    set net [odb::dbNet_create $block [$leaf_net getName]_split]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed_net
+    [$buffer findITerm Y] connect $net
+    foreach iterm $second {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    lassign [jfp_centre $first] x y
+    $leaf_buffer setLocation $x $y
+    lassign [jfp_centre $second] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr split_count
+    puts [format "balance: %s split, %d flops over %.1f x %.1f um (figure %.0f)" [$leaf_net getName] \
+        [llength $flops] $spread_x $spread_y $figure]
+}
+puts "balance: $split_count leaves split"
 estimate_parasitics -placement
 
 proc jfp_mean_arrival {pins} {
