@@ -154,3 +154,22 @@ Its rebuild at eleven threads, with the same path through the scripts, put in th
 the same 1,847 nets, but its router read 1,538 violations in the first pass, against 1,350 in the signed-off run,
 so the rebuilt database differs and needs a sign-off run of its own. The rebuild had not ended when this was
 written.
+
+Signed-off database restored
+----------------------------
+
+That rebuild was stopped at the end of the session, and a later make step had copied the unrepaired routed
+database over the repair's output, so the build folder held no repaired tile. The abstract step had kept a copy of
+the signed-off database (``6_final_view.odb``, checksum ``5e2cdfce...``) with its SPEF. That copy went back in as
+the repair's output, and the report stage (``do-6_report``, eight threads) wrote ``6_final.odb`` from it again:
+
+::
+
+    6_final.odb   5e2cdfceaa2fc9634da0197d3700d875440de113095278b28317d7dd3b4cd933   (the signed-off checksum)
+    6_final.spef  equal to the signed-off extraction apart from its *DATE line
+
+The repair's commands on the tile are the same as in the signed-off run, since commit ``81837ea`` only adds a
+branch that the top alone takes, so the final stage's stamp was written by hand. The GDS stage and the views then
+ran again. The new GDS differs from the signed-off one only in the dates of its library and structure records
+(6,570,236 records each, compared record by record), and the signed-off file was put back, so the build holds
+``eb988b66...`` again. The five view files came out byte for byte equal to those that the top was built with.
