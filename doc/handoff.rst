@@ -50,13 +50,13 @@ corner's cell views, ``6_final.odb`` and sign-off's extraction, sets ``::clock_t
 port, pin and value, starts with ``set_units -time ps -capacitance fF``, and needs no project or sign-off Tcl.
 
 The register is found at each corner alone, as sign-off finds it, so the two files of one mode differ only in the
-reference pin. The pins of the run below are the ones that sign-off's own sessions chose.
+reference pin. The pins of the runs below are the ones that sign-off's own sessions chose.
 
 ========= ===== ======= =========================================================================
 Level     Clock Corner  Reference pin (both modes)
 ========= ===== ======= =========================================================================
-jfp_tile  clk   slow    ``u_row_tx/out_data[133]$_DFF_P_/CLK``
-jfp_tile  clk   fast    ``u_ray_rx/entry[513]$_DFFE_PP_/CLK``
+jfp_tile  clk   slow    ``u_sample_datapath/u_interpolator/partial_low[122]$_DFF_P_/CLK``
+jfp_tile  clk   fast    ``u_ray_context/g_slot[3].position[5]$_DFF_P_/CLK``
 jfp_top   clk   slow    ``u_job_control/det_base[17]$_DFFE_PP_/CLK``
 jfp_top   clk   fast    ``u_job_control/desc_base[18]$_DFFE_PP_/CLK``
 jfp_top   hclk  slow    ``u_ahb_registers/counters[1][48]$_SDFFCE_PN0P_/CLK``
@@ -102,14 +102,15 @@ at most 0.001 ps, since both figures are given to 1 fs and the constraint values
 in the analysis can be small: the clock-gate case above moved the slack by 0.46 ps, which a tolerance of 1 ps would
 have passed.
 
-The figures below come from ``make handoff`` on the clean build's final databases and sign-off runs, both of which
-end in FAIL. Every slack is in ns.
+The tile's figures below come from ``make handoff-tile`` on the signed-off tile, whose sign-off run ends in PASS.
+The top's come from ``make handoff`` on the clean build's final database and sign-off run, which ends in FAIL. Every
+slack is in ns.
 
 ======== ===== ============ ============ ============ ============ =====
 Level    Mode  Setup, slow  Sign-off     Hold, fast   Sign-off     Apart
 ======== ===== ============ ============ ============ ============ =====
-jfp_tile func  -0.011594    -0.011594    0.003968     0.003968     0 ps
-jfp_tile shift -0.011594    -0.011594    0.003968     0.003968     0 ps
+jfp_tile func  0.004507     0.004507     0.006478     0.006478     0 ps
+jfp_tile shift 0.004507     0.004507     0.006478     0.006478     0 ps
 jfp_top  func  -0.187597    -0.187597    -0.013706    -0.013706    0 ps
 jfp_top  shift 0.105885     0.105885     -0.013706    -0.013706    0 ps
 ======== ===== ============ ============ ============ ============ =====
@@ -137,6 +138,9 @@ To hand off another tree's build, point the inputs at it. The folders are those 
 
     make handoff HANDOFF_RESULTS=<tree>/build/flow/results/asap7 \
         HANDOFF_TILE_VIEWS=<tree>/build/flow/jfp_tile/abstract HANDOFF_SIGNOFF=<tree>/build/signoff
+
+Another tree's layouts are taken as they stand and only read, and this tree's own flow is not run for them. The
+views and logs are still written to ``HANDOFF_DIR`` (``build/handoff`` by default).
 
 Each view can also be rebuilt by hand from a level's ``6_final`` files and its sign-off folder.
 

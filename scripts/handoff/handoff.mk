@@ -180,10 +180,13 @@ endef
 .PHONY: handoff handoff-tile handoff-top handoff-selftest
 handoff: handoff-tile handoff-top
 
-handoff-tile: $(BUILD)/jfp_tile/gds.done | $(HANDOFF_GATE_COPIES)
+# The flow is run only for this tree's own layouts, since another tree's are read as they stand.
+handoff_built = $(if $(filter $(abspath $(BUILD)/results/asap7),$(abspath $(HANDOFF_RESULTS))),$(BUILD)/$(1)/gds.done)
+
+handoff-tile: $(call handoff_built,jfp_tile) | $(HANDOFF_GATE_COPIES)
 	$(call handoff_level,jfp_tile)
 
-handoff-top: $(BUILD)/jfp_top/gds.done | $(HANDOFF_GATE_COPIES)
+handoff-top: $(call handoff_built,jfp_top) | $(HANDOFF_GATE_COPIES)
 	$(call handoff_level,jfp_top)
 
 # self-test
