@@ -390,8 +390,9 @@ Scan, maximum               625 ps       4,250 ps   the top's 40% of the period 
 Scan, minimum               0            0          no credit for the outside path
 =========================== ============ ========== ======================================================
 
-The far end of each group's path, which takes the outside time, is given below. ``scan_en`` and ``test_mode`` have
-no budget, since sign-off holds them at the mode's value.
+The far end of each group's path, which takes the outside time, is given below. Every port of a group must carry
+the same budgets, so ``ray_in_data`` with its 60 ps minimum is a group of its own. ``scan_en`` and ``test_mode``
+have no budget, since sign-off holds them at the mode's value.
 
 ================= ======================================== ==========================================================
 Group             Ports                                    Far end
@@ -400,9 +401,9 @@ Spine link        ``spine_in_*``, ``spine_out_*``          The link registers of
 Row link          ``row_in_*``, ``row_out_*``              The link registers of the tile in the same row. SW and SE
                                                            have no row neighbor, and the top ties their row inputs
                                                            to 0.
-``ray_in``        ``ray_in_valid``, ``ray_in_data``,       The tile's descriptor queue, whose read port drives
-                  ``ray_in_ready``                         ``ray_in_data``, and the dispatcher's valid and ready
-                                                           registers
+``ray_in``        ``ray_in_valid``, ``ray_in_ready``       The dispatcher's valid and ready registers
+``ray_in_data``   ``ray_in_data``                          The tile's descriptor queue, whose read port drives
+                                                           the bus
 Fill              ``fill_*``                               The brick loader's fill registers at the west end of the
                                                            spine, across the spine for the east tiles
 Drain             ``drain_valid``, ``drain_addr``,         The result writer's drain request registers at the west

@@ -172,9 +172,10 @@ port_reject = $(call selftest_reject,port-report-selftest,$(PORT_SELFTEST),$(1),
 
 port_spoil_end = sed -i '/^\[end\]$$/d' fast/shift/ports.txt
 port_spoil_pin = sed -i '0,/^tile fill in u_tile_se /{/^tile fill in u_tile_se /d}' slow/func/ports.txt
-port_spoil_budget = sed -i 's/^tile scan in delay 707.5 /tile scan in delay mixed /' slow/shift/tile_ports.txt
+port_spoil_budget = sed -i 's/^tile ray_in in delay 707.5 0.0$$/tile ray_in in delay 707.5 mixed/' slow/shift/tile_ports.txt
 port_spoil_file = rm fast/func/tile_ports.txt
 port_spoil_group = sed -i '/^top ahb out 2 /d' slow/func/ports.txt
+port_spoil_split = sed -i '/^tile ray_in_data in /d' fast/shift/tile_ports.txt
 port_spoil_number = sed -i 's/^tile drain out 2 12.50 /tile drain out 2 12,50 /' fast/func/tile_ports.txt
 
 port-report-selftest:
@@ -184,5 +185,6 @@ port-report-selftest:
 	$(call port_reject,mixed_budget,$(port_spoil_budget),have different budgets)
 	$(call port_reject,missing_file,$(port_spoil_file),tile_ports.txt is missing)
 	$(call port_reject,missing_group,$(port_spoil_group),has no top ahb out)
+	$(call port_reject,unsplit_ray_in,$(port_spoil_split),has no tile ray_in_data in)
 	$(call port_reject,unparsed_number,$(port_spoil_number),is not a number)
 	@echo "port-report-selftest: every spoiled set was refused"

@@ -9,17 +9,17 @@ from clock_report import shown, table, wrap
 
 SECTIONS = ("run", "budgets", "slack", "paths", "pins")
 TILE_GROUPS = (("spine_link", "in"), ("spine_link", "out"), ("row_link", "in"), ("row_link", "out"),
-               ("ray_in", "in"), ("ray_in", "out"), ("fill", "in"), ("drain", "in"), ("drain", "out"),
-               ("result", "in"), ("result", "out"), ("cfg", "in"), ("status", "out"), ("tile_index", "in"),
-               ("reset", "in"), ("scan", "in"), ("scan", "out"))
+               ("ray_in", "in"), ("ray_in_data", "in"), ("ray_in", "out"), ("fill", "in"), ("drain", "in"),
+               ("drain", "out"), ("result", "in"), ("result", "out"), ("cfg", "in"), ("status", "out"),
+               ("tile_index", "in"), ("reset", "in"), ("scan", "in"), ("scan", "out"))
 TOP_GROUPS = (("memory_read", "in"), ("memory_read", "out"), ("memory_write", "in"), ("memory_write", "out"),
               ("ahb", "in"), ("ahb", "out"), ("core_reset", "in"), ("bus_reset", "in"), ("core_scan", "in"),
               ("core_scan", "out"), ("bus_scan", "in"), ("bus_scan", "out"))
 NAMES = {
-    "spine_link": "Spine link", "row_link": "Row link", "ray_in": "``ray_in``", "fill": "Fill", "drain": "Drain",
-    "result": "Result", "cfg": "``cfg_*``", "status": "``status_*``", "tile_index": "``tile_index``",
-    "reset": "``rst_n``", "scan": "Scan", "memory_read": "``mrd_*``", "memory_write": "``mwr_*``",
-    "ahb": "``ahb_*``", "core_reset": "``rst_n``", "bus_reset": "``hresetn``",
+    "spine_link": "Spine link", "row_link": "Row link", "ray_in": "``ray_in``", "ray_in_data": "``ray_in_data``",
+    "fill": "Fill", "drain": "Drain", "result": "Result", "cfg": "``cfg_*``", "status": "``status_*``",
+    "tile_index": "``tile_index``", "reset": "``rst_n``", "scan": "Scan", "memory_read": "``mrd_*``",
+    "memory_write": "``mwr_*``", "ahb": "``ahb_*``", "core_reset": "``rst_n``", "bus_reset": "``hresetn``",
     "core_scan": "Scan, chains 0 to 11", "bus_scan": "Scan, chain 12",
 }
 FILES = {"flat": "ports.txt", "tile": "tile_ports.txt"}
@@ -201,7 +201,8 @@ def write_sample(folder):
                          f"mode {mode}", "top_netlist build/top.v", "tile_netlist build/tile.v", "[budgets]"]
                 groups = [("tile", *group) for group in TILE_GROUPS]
                 if level == "tile":
-                    lines += [f"{' '.join(key)} delay 707.5 0.0" for key in groups]
+                    lines += [f"{' '.join(key)} delay 707.5 {60.0 if key[1] == 'ray_in_data' else 0.0}"
+                              for key in groups]
                 else:
                     groups += [("top", *group) for group in TOP_GROUPS]
                     lines += [f"top {group} {direction} delay 420.0 0.0" for group, direction in TOP_GROUPS]

@@ -178,7 +178,8 @@ set tile_port_groups {
     spine_link   out {spine_in_ready spine_out_valid spine_out_data*}
     row_link     in  {row_in_valid row_in_data* row_out_ready}
     row_link     out {row_in_ready row_out_valid row_out_data*}
-    ray_in       in  {ray_in_valid ray_in_data*}
+    ray_in       in  {ray_in_valid}
+    ray_in_data  in  {ray_in_data*}
     ray_in       out {ray_in_ready}
     fill         in  {fill_*}
     drain        in  {drain_valid drain_addr*}
