@@ -36,3 +36,5 @@ export JFP_ECO_GRT_ARGS = -allow_congestion
 export JFP_ECO_FULL_REROUTE = 0
 export JFP_ECO_CASE = test_mode 0
 export JFP_ECO_PARASITICS = global_route
+# The router lost a scan flop's SI access beside the repair's cells (DRT-1231), which cost a second full route.
+export JFP_ECO_PADDING = 1

@@ -215,6 +215,23 @@ for {set round 1} {$round <= $::env(JFP_ECO_HOLD_ROUNDS)} {incr round} {
 }
 puts "eco: $inserted delay cells inserted for hold"
 set_dont_use $::env(JFP_HOLD_CELLS)
+
+# keep the new and resized cells off their neighbours where asked
+# On the top, the router lost the access point of a scan flop's SI pin beside the repair's cells in its second
+# iteration (DRT-1231), and the access round that followed routed every changed net again from the start. A gap of
+# JFP_ECO_PADDING sites at each side of those cells leaves the neighbours' pins their access.
+if {$::env(JFP_ECO_PADDING) > 0} {
+    set padded {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} continue
+        lappend padded $name
+    }
+    if {[llength $padded]} {
+        set_placement_padding -instances $padded -left $::env(JFP_ECO_PADDING) -right $::env(JFP_ECO_PADDING)
+    }
+    puts "eco: [llength $padded] new or resized cells keep $::env(JFP_ECO_PADDING) sites free at each side"
+}
 detailed_placement
 check_placement -verbose
 
