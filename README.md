@@ -163,13 +163,14 @@ Every item that the sign-off tool fails stands in `signoff/pending` with its fig
   of the command (a `tool:` row). The project's own check, `make ir-spread`, spreads each tile's current over its
   straps. At the sign-off workload's power on the latest build, the tiles read 0.55%, and the spine west of its
   centre 1.52% on VDD and 1.57% on VSS, over the top's share of 1.5% (`runs/top-rebuild.rst`, an estimate).
-- **Port report.** `make port-report` stops on its own input check, since the tile's `ray_in` inputs now carry two
-  minimum budgets (60 ps on `ray_in_data` alone). The group must be split in the flat run's port table.
-- **Build folder.** A later `make` step of this build reran the tile's final stage after the repair scripts
-  changed, and overwrote the signed-off tile's database (its GDS and views were kept). The tile's path through the scripts
-  is unchanged, but the rebuild at eleven threads did not repeat the run: its repair put in the same 191 delay
-  cells and freed the same 1,847 nets, and its router then read 1,538 violations in the first pass, against
-  1,350. The rebuilt tile needs its own sign-off run, and its files the checksums in `runs/tile-rebuild.rst`.
+- **Port report.** `ray_in_data`, which alone carries the 60 ps minimum, is now a port group of its own, and
+  `make port-report` writes its table again (commit `c368146`). Its figures still come from the open-repair
+  database of the latest build, so `doc/port_slack.rst` is not regenerated until the top has a repaired build.
+- **Build folder.** A later `make` step of the last build reran the tile's final stage and overwrote the signed-off
+  tile's database. The signed-off database was put back from the copy that the view step keeps, and the report
+  stage wrote it again with the signed-off checksum (`runs/tile-rebuild.rst`, last section). Its hand-off views
+  (`make handoff-tile`) read back to 0 ps of sign-off's setup and hold (`doc/handoff.rst`). A rebuild of the tile
+  at eleven threads did not repeat the router's run, so a clean rebuild of the tile needs its own sign-off run.
 - **Early rays (review case S6).** `make early-ray` drives SE's `ray_in` from the bench. It failed on the RTL of
   commit `8ff9467` (2 wrong result beats), and passes since the tile's admission waits for the fill to end. The
   latest tile and top are built on that RTL.
