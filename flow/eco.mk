@@ -32,6 +32,9 @@ export JFP_ECO_ACCESS_X JFP_ECO_ACCESS_Y JFP_ECO_ACCESS_ROUNDS JFP_ECO_FULL_RERO
 # which the repair's router would otherwise work on for 64 iterations.
 JFP_ECO_ROUTE_ITERATIONS ?= 20
 export JFP_ECO_ROUTE_ITERATIONS
+# further options of the setup repair
+JFP_ECO_SETUP_ARGS ?=
+export JFP_ECO_SETUP_ARGS
 # free sites at each side of the repair's new and resized cells
 JFP_ECO_PADDING ?= 0
 export JFP_ECO_PADDING

@@ -38,3 +38,6 @@ export JFP_ECO_CASE = test_mode 0
 export JFP_ECO_PARASITICS = global_route
 # The router lost a scan flop's SI access beside the repair's cells (DRT-1231), which cost a second full route.
 export JFP_ECO_PADDING = 1
+# The setup repair's first buffer removal stopped the top's repair (GRT-0013: the removed buffer's net was not in
+# the incremental global route), so the top's setup repair keeps every buffer.
+export JFP_ECO_SETUP_ARGS = -skip_buffer_removal

@@ -178,7 +178,7 @@ if {$::env(JFP_ECO_PARASITICS) eq "global_route"} {
 }
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin $::env(JFP_ECO_SLEW_MARGIN) -cap_margin $::env(JFP_ECO_SLEW_MARGIN)
-repair_timing -setup -setup_margin $::env(JFP_ECO_SETUP_MARGIN) -repair_tns 100
+repair_timing -setup -setup_margin $::env(JFP_ECO_SETUP_MARGIN) -repair_tns 100 {*}$::env(JFP_ECO_SETUP_ARGS)
 unset_dont_use $::env(JFP_HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(JFP_ECO_SETUP_MARGIN)
 
