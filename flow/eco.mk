@@ -38,7 +38,8 @@ export JFP_ECO_SETUP_ARGS
 # free sites at each side of the repair's new and resized cells
 JFP_ECO_PADDING ?= 0
 export JFP_ECO_PADDING
-# parasitics of the repair: spef (the final extraction) or global_route (estimates from the global route)
+# parasitics of the repair: spef (the final extraction), global_route (estimates from the global route), or
+# extracted_and_global_route (the extraction, and the global route's estimates for the nets that the repair changes)
 JFP_ECO_PARASITICS ?= spef
 export JFP_ECO_PARASITICS
 # the incremental global route's options (the top keeps its overflow)

@@ -349,3 +349,48 @@ Both rails miss the top's 1.5% share by less than 0.1 point, in the spine west o
 stopped on its own input check: the tile's ``ray_in`` inputs now carry two minimum budgets (60 ps on
 ``ray_in_data`` alone, since the port budgets were revised), so the group must be split before the report can be
 written. The hand-off views were not built in this session.
+
+Repair on the global route's parasitics
+---------------------------------------
+
+The repair of commit ``81837ea`` ran to its end on a copy of the routed top of this build (before any repair), at
+seven threads. It read its parasitics from the global route (``JFP_ECO_PARASITICS = global_route``) and logged no
+``EST-0027``:
+
+=========================================== ===============================
+Step                                        Figure
+=========================================== ===============================
+Before repair, on the extraction            setup -104.40 ps, hold -5.93 ps
+On the global route's estimate              setup -92.77 ps, hold -5.77 ps
+Slew repair                                 83 buffers on 66 nets
+Setup repair                                down to the ``scan_en`` paths
+Hold repair                                 184 buffers
+Changed cells, nets routed                  618 cells, 1,246 nets
+=========================================== ===============================
+
+Its router went from 9,177 to 1,055 violations in two iterations and then stopped at the start of the third on
+``u_drain_merge_west/merged_data[187]/SI`` (DRT-1231). The access round freed 49 nets beside that flop and routed
+every changed net again from the start: 10,444, 2,108, 1,795 and down to 1,059 after its twenty iterations, three
+hours in all. The open repair after it found no open net. Sign-off's checks on that database (``--only slack,
+electrical,clocks,routing``) read:
+
+=============================== ====================== ======================
+Figure                          Before (spef repair)   Global-route repair
+=============================== ====================== ======================
+Setup, SS                       -511.4 ps (73)         -38.2 ps (53 endpoints)
+Hold, FF                        +3.9 ps                +2.4 ps
+Slew pins over, SS              165 (worst 1.55 ns)    59 (worst 0.568 ns)
+Routing rule violations         21,064                 2
+Clock slew, TT                  84.3 ps (290 pins)     83.2 ps (289 pins)
+=============================== ====================== ======================
+
+Sign-off's routing check finds only the two spacing errors that the route stage left (``east_drain_data[99]``
+beside queue 2 on M2, ``htree_centre_net`` on M6), so most of the router's 1,059 were not rule violations of the
+layout. The worst setup path runs from ``u_brick_loader/fill_data[98]`` to ``u_tile_se``'s fill pin through a
+hold buffer (HB4, 133 ps) and three placement buffers, and arrives with 469 ps of slew on the last wire. The slew
+misses are on such long spine nets, whose routed wires are longer than the global route's estimate.
+
+Both causes of the routing time have a change in the flow: the repair's new and resized cells keep a free site at
+each side (commit ``b60a675``), so that a neighbour keeps its pin access, and a second round can read the
+extraction for every untouched net with the global route's estimate for the nets it changes
+(``JFP_ECO_PARASITICS = extracted_and_global_route``).

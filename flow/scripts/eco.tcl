@@ -172,9 +172,18 @@ global_route -start_incremental
 # estimate every net from the global route where asked
 # The top's repair adds buffers whose nets have no parasitics in the SPEF, and sized them for no wire. From the
 # global route, the resizer estimates each new net as the global router routes it.
-if {$::env(JFP_ECO_PARASITICS) eq "global_route"} {
+if {$::env(JFP_ECO_PARASITICS) in {global_route extracted_and_global_route}} {
     estimate_parasitics -global_routing
     jfp_eco_report "on the global route's parasitics"
+}
+
+# take the extraction again for every net that it covers
+# The resizer then estimates from the global route only the nets that it builds or changes.
+if {$::env(JFP_ECO_PARASITICS) eq "extracted_and_global_route"} {
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+    }
+    jfp_eco_report "on the extraction, with the global route's estimates for new nets"
 }
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin $::env(JFP_ECO_SLEW_MARGIN) -cap_margin $::env(JFP_ECO_SLEW_MARGIN)
