@@ -230,16 +230,15 @@ set_dont_use $::env(JFP_HOLD_CELLS)
 # iteration (DRT-1231), and the access round that followed routed every changed net again from the start. A gap of
 # JFP_ECO_PADDING sites at each side of those cells leaves the neighbours' pins their access.
 if {$::env(JFP_ECO_PADDING) > 0} {
-    set padded {}
+    # The padding goes on the database's cells, since STA's name lookup fails on escaped hierarchical names.
+    set padded 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} continue
-        lappend padded $name
+        dpl::set_padding_inst $inst $::env(JFP_ECO_PADDING) $::env(JFP_ECO_PADDING)
+        incr padded
     }
-    if {[llength $padded]} {
-        set_placement_padding -instances $padded -left $::env(JFP_ECO_PADDING) -right $::env(JFP_ECO_PADDING)
-    }
-    puts "eco: [llength $padded] new or resized cells keep $::env(JFP_ECO_PADDING) sites free at each side"
+    puts "eco: $padded new or resized cells keep $::env(JFP_ECO_PADDING) sites free at each side"
 }
 detailed_placement
 check_placement -verbose
