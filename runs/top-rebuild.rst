@@ -394,3 +394,37 @@ Both causes of the routing time have a change in the flow: the repair's new and 
 each side (commit ``b60a675``), so that a neighbour keeps its pin access, and a second round can read the
 extraction for every untouched net with the global route's estimate for the nets it changes
 (``JFP_ECO_PARASITICS = extracted_and_global_route``).
+
+Rebuild with split leaves and the wider H-tree
+----------------------------------------------
+
+The top was built again from its floorplan on the restored tile's views (byte for byte those of the earlier
+build), with the H-tree's trunk at three times the minimum width on M6 and M7 (commit ``2405e2a``) and the long
+leaves split (commit ``54873c8``), at eight threads beside the copy's repair. The balance step split 28 of the 218
+leaves and then put in five delay buffers, as before (own flops 388.7 ps against a target of 383.4 ps). The tree
+stage's estimate was setup -55.3 ps and hold +15.0 ps after 1,318 hold buffers.
+
+The global route kept more overflow than the earlier build (2,939 against 2,442):
+
+======== ====== ====== ====== ====== ====== ====== ======
+Build    M2     M3     M4     M5     M6     M7     Total
+======== ====== ====== ====== ====== ====== ====== ======
+Earlier  0      0      878    717    569    277    2,442
+This     1      0      1,028  908    547    455    2,939
+======== ====== ====== ====== ====== ====== ====== ======
+
+M7 carries the wider trunk, and M4 and M5 rose by 150 and 191, which the 28 new leaf nets alone do not explain;
+the cause was not looked into. The global route's estimate was setup -93.6 ps. The detailed router went from
+14,369 violations to 2 in twelve of its twenty iterations (2,733, 2,629, 485, 302, 209, 125, 122, 87, 46, 37, 37,
+2), about two hours, and ended at one M2 and one M6 spacing error, as the earlier build did.
+
+The repair then stopped twice before it routed anything. Its setup repair's first buffer removal failed inside the
+incremental global route (GRT-0013, the removed buffer's net was not in the router's structures), so the top's
+setup repair now keeps every buffer (commit ``9f2efac``). The padding of its cells then failed on an escaped
+hierarchical name (STA-0127), and goes through the placer's own call on the database's cells.
+
+A second repair round on the copy's repaired database, with the extraction for untouched nets and the global
+route's estimates for changed ones, read the extraction's figures again after the estimate (setup -55.23 ps, hold
++2.40 ps, as before it), so the extraction does replace the estimate. Its slew repair then stopped on
+``u_read_arbiter/net7216`` (RSZ-0074: the global route reached 21 of the net's 22 pins). That round is not in the
+flow.
