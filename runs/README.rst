@@ -62,14 +62,20 @@ Tile, 10 ps repair margin, tile  sign-off   +4.5     0        +6.5      not reco
 SIGNOFF PASS                     (SS, FF)                                                  142.6 x 121.0 um
 Top, grid and pin fixes,   top   sign-off   -104.4   -5,471   -5.9      2,442        2     296.8 x 341.4 um   top-rebuild.rst
 before repair                    (SS, FF)
-Top, repaired, open       top   sign-off   -511.4   -9,561   +3.9      2,442        0     296.8 x 341.4 um   top-rebuild.rst
+Top, repaired, open        top   sign-off   -511.4   -9,561   +3.9      2,442        0     296.8 x 341.4 um   top-rebuild.rst
 routed again                     (SS, FF)
+Top, repair on the global  top   sign-off   -38.2    -604     +2.4      2,442        n/a   296.8 x 341.4 um   top-rebuild.rst
+route's parasitics (copy)        (SS, FF;
+                                 4 checks)
+Top, split leaves, H-tree  top   detailed   -93.6    n/a      -1.9      2,939        2     296.8 x 341.4 um   top-rebuild.rst
+at three widths                  route      (global)          (global)
 ========================== ===== ========== ======== ======== ========= ============ ===== ================== ===================
 
 From the routed tile on, slack and hold come from ``signoff run`` (SS for setup, FF for hold, extracted
 parasitics), and DRC is the kit's deck on the GDS. The top's global-route rows give the tree stage's slack, except
 the two trials that were not kept and variant e1, which give the global route's own estimate. The repair trial
-gives the flow's estimate before extraction. The flat timing row gives the worst flat slack through a port group of
+gives the flow's estimate before extraction. The copy's row gives sign-off's slack, electrical, clocks and
+routing checks alone; its deck was not run, and its routing check read 2 violations. The flat timing row gives the worst flat slack through a port group of
 either level (setup at SS, hold at FF). The three rows on placed-tile views give no timing, because those views
 put nanoseconds of false slack on the tiles' scan ports, and their overflow compares only among themselves.
 

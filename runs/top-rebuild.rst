@@ -155,15 +155,15 @@ extracted parasitics, left the misses nearly as they were, so the leaf wires and
 The tree stage was then run again on the placed top with two cluster settings, and read at the tree stage's own
 parasitic estimate at TT:
 
-=================================== ======================== ====================== ================
-Trial                               Clock pins over 50 ps    Own-tree ``clk`` spread Setup after tree
-=================================== ======================== ====================== ================
-As built (20 sinks, 50 um)          354 of 4,488             287 to 418 ps (131)    -51.0 ps
-Leaf drivers BUFx16f (routed, 60 ps) 280 over 60 ps           not read               not read
-Leaf drivers BUFx24 (routed, 60 ps)  273 over 60 ps           not read               not read
-Clusters of 20 within 30 um         421                      not read               -44.3 ps
-Clusters of 12 within 30 um         31                       284 to 466 ps (182)    -61.0 ps
-=================================== ======================== ====================== ================
+===================================== ======================== ======================= ================
+Trial                                 Clock pins over 50 ps    Own-tree ``clk`` spread Setup after tree
+===================================== ======================== ======================= ================
+As built (20 sinks, 50 um)            354 of 4,488             287 to 418 ps (131)     -51.0 ps
+Leaf drivers BUFx16f (routed, 60 ps)  280 over 60 ps           not read                not read
+Leaf drivers BUFx24 (routed, 60 ps)   273 over 60 ps           not read                not read
+Clusters of 20 within 30 um           421                      not read                -44.3 ps
+Clusters of 12 within 30 um           31                       284 to 466 ps (182)     -61.0 ps
+===================================== ======================== ======================= ================
 
 The diameter alone changed nothing useful, and smaller clusters cured the slew at the cost of 51 ps more spread
 among the top's own flops, which the flat skew limit (100 ps over every ``clk`` sink) cannot take. Neither setting
@@ -428,3 +428,25 @@ route's estimates for changed ones, read the extraction's figures again after th
 +2.40 ps, as before it), so the extraction does replace the estimate. Its slew repair then stopped on
 ``u_read_arbiter/net7216`` (RSZ-0074: the global route reached 21 of the net's 22 pins). That round is not in the
 flow.
+
+The rebuilt top's repair, third start
+-------------------------------------
+
+With both fixes, the repair ran on the rebuilt top at eight threads:
+
+=========================================== ===============================
+Step                                        Figure
+=========================================== ===============================
+Before repair, on the extraction            setup -109.93 ps, hold -6.32 ps
+On the global route's estimate              setup -68.99 ps, hold -1.85 ps
+Slew repair                                 89 buffers on 76 nets, 5 resized
+Setup repair (buffers kept)                 -25.1 ps on 3 endpoints (``scan_en`` into the tiles)
+Hold repair                                 40 buffers, +15.1 ps
+Padded cells, changed cells, nets routed    362, 621, 1,275
+=========================================== ===============================
+
+Its router went from 9,965 to 950 violations in two iterations, and then stopped at the start of the third on
+``u_detector_accumulator/add_stage_base[36]/SE`` (DRT-1231), again an untouched scan flop's pin, though the new
+cells now stand a site apart. All three repairs of the top on the global route's estimate lost a pin's access
+at the start of the third iteration, so the padding did not remove the cause. The access round freed 36 nets
+beside that flop and was routing every changed net again when this record was written.
