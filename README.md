@@ -22,30 +22,26 @@ The tile's figures come from its whole sign-off run on the flow of commit `2fb15
 sign-off reads setup +4.5 ps at SS and hold +6.5 ps at FF. Slack is from sign-off's own extraction, with 5% OCV and
 30 ps of setup uncertainty. Figures that touch the SRAM macros rest on their typical-only views and are estimates.
 
-The top was built again in the same run, from its floorplan (`runs/top-rebuild.rst`, the last five sections):
+The top is not closed. Its best figures come from the post-route repair on the global route's parasitics, run on a
+copy of the last build's routed top (commit `81837ea`, `runs/top-rebuild.rst`, section "Repair on the global
+route's parasitics"), and read by sign-off's slack, electrical, clocks and routing checks alone:
 
-- The grid and pin fixes and the narrower H-tree stacks removed every violation class of the last routing. The
-  global route keeps 2,442 overflow (3,194 before), and the detailed router ended at 2 violations.
-- The post-route repair ran for the first time and routed its 1,238 nets to 0 violations, but its router also
-  rerouted the H-tree's centre net and left `htree_east` open. Sign-off's LVS found the open. A stage that routes
-  open nets again now follows the repair (commit `0777c59`); it routed that net again, and LVS then reads no open
-  and no short. Its plain detailed route, however, rewrote every net and dropped the router's patches, and the
-  routing check then read 21,064 rule violations (minimum area and corner spacing).
-- The repair made the top's timing worse: setup -511.4 ps at SS and slew up to 1.55 ns, from -104.4 ps and 463 ps
-  before it. It sized its new buffers on wire load models, because the SPEF it reads has no parasitics for their
-  nets, and the router then took those nets around the spine's congestion. After the open repair the GDS also
-  lacks 7 M2 wires of the database. Both are open (see Open items).
-- Read by sign-off before the repair, the top had setup -104.4 ps on 179 endpoints, hold -5.9 ps on 26, 274 slew
-  misses, and clock slew 84.4 ps at TT on 292 clock pins, against 60 ps. Port skew, which failed before, passed.
-  The clock slew comes from the leaf wires of clusters of 20 flops; trials of the tree stage are in the record.
+- Setup -38.2 ps at SS on 53 endpoints (from -104.4 ps before the repair, and -511.4 ps after the earlier repair
+  on wire load models), on the fill bus from the brick loader into `u_tile_se`. Hold +2.4 ps at FF.
+- 59 pins over the slew limit at SS (worst 568 ps), on long spine nets that the router made longer than the
+  global route's estimate.
+- 2 routing errors, both left by the route stage, and no open net, so the open repair had nothing to route.
+- Clock slew 83.2 ps at TT on 289 pins, since that copy's tree has no split leaves.
 
-- The flat timing across both levels on that database passes every clock figure: insertion 412.6 ps, skew
-  82.7 ps at SS and 69.0 ps at FF over 31,803 `clk` sinks (109.6 and 102.0 ps in the clean build), tap spread
-  12.9 ps, neighbor hold 57.6 ps at the least. Setup (the repair's sizing) and hold at FF (-0.8 ps) fail.
+The top was then built again from its floorplan with the long clock leaves split (28 of 218) and the H-tree's
+trunk at three times the minimum width, and routed to 2 violations (global-route overflow 2,939). Its repair
+reached -25.1 ps at the global route's estimate, only on `scan_en` paths that sign-off does not time, and its
+router was still working when these figures were written. No sign-off check has read that database yet.
 
-The top's column of the table below comes from the latest build's whole sign-off run after the open repair and
-from the own checks on the same database. The
-earlier clean build (commit `6dc1e79`) is recorded in `runs/clean-build.rst`.
+The table's top column comes from the last whole sign-off run (after the earlier repair and open repair) where
+the copy was not read, and from the copy's four checks where it was. The flat timing, skew and neighbor hold rows
+are from the earlier database, and the earlier clean build (commit `6dc1e79`) is recorded in
+`runs/clean-build.rst`.
 
 | Target | Limit | jfp_tile | jfp_top |
 |---|---|---|---|
@@ -53,11 +49,11 @@ earlier clean build (commit `6dc1e79`) is recorded in `runs/clean-build.rst`.
 | Bench runs, gatesim | all pass | 12 of 12, gatesim 18 of 18 | 16 of 16, gatesim 24 of 24 |
 | Mutants caught | 85% of 30, 70% of 20 in control | pass (26 of 30, 17 of 20) | pass (28 of 30, 19 of 20) |
 | RTL coverage | 90% lines and branches | pass | pass |
-| Setup slack, routed | 0 | +4.5 ps | -511.4 ps (open) |
-| Hold slack, routed | 0 | +6.5 ps | +3.9 ps |
-| Slew | Liberty's 320 ps | pass | 165 pins over, up to 1.55 ns (open) |
-| Clock slew | 60 ps at TT | 59.8 ps | 84.3 ps on 290 pins (open) |
-| DRC / LVS / routing | clean | pass / pass / pass | 21,064 rule violations, no open or short, 7 wires missing from the GDS (open) |
+| Setup slack, routed | 0 | +4.5 ps | -38.2 ps on 53 endpoints (copy, open) |
+| Hold slack, routed | 0 | +6.5 ps | +2.4 ps (copy) |
+| Slew | Liberty's 320 ps | pass | 59 pins over, up to 568 ps (copy, open) |
+| Clock slew | 60 ps at TT | 59.8 ps | 83.2 ps on 289 pins (copy, open) |
+| DRC / LVS / routing | clean | pass / pass / pass | routing 2 errors (copy); deck and LVS not run on the copy (open) |
 | Static IR drop | 1.5% per level | 0.82% | 3.0% VDD, 2.8% VSS (open); own check with the tiles spread 1.52% VDD, 1.57% VSS at the workload's power (estimate) |
 | Power (sign-off workload) | | 61.1 mW | 303.6 mW |
 | Starting utilization | tile 54%, top 52% (spine) | 53.6% | 52.0% |
@@ -144,21 +140,22 @@ different routing on a rebuild at the same count (see Open items).
 Every item that the sign-off tool fails stands in `signoff/pending` with its figure and cause. In short:
 
 - **Top routing.** Five floorplan and routing trials are recorded in `runs/closure-trials.rst`. The committed
-  floorplan (e1) keeps a global-route overflow of 2,442 in the strips above and below the sum banks and in their
-  pin channel, and the detailed router and the repair's router clear it to 0 violations. The repair's router left
-  the H-tree's centre net open. The stage that routed it again rewrote every net and dropped the router's patches,
-  and sign-off then read 21,064 rule violations. `routing`, `drc` and `lvs` stay pending at the top until a run
-  shows them clean.
-- **Top timing.** The post-route repair sized its own buffers on wire load models and made the top worse (setup
-  -511.4 ps against -104.4 ps before it, `runs/top-rebuild.rst`). Commit `81837ea` makes the top's repair estimate
-  every net from the global route, and the open repair route inside an incremental global route. Neither has run
-  to its end yet. The GDS of the open repair's database lacks 7 M2 wires of the database.
-- **Top DRC.** Apart from the lost patches, the deck marks the H-tree's doubled width on M6 and M7 (M6.W.3 and
-  M7.W.3, 10 markers: an even multiple of the minimum width). The trunk now takes three times the minimum (commit
-  `2405e2a`), which has not been built yet.
-- **Top clock slew.** 84.4 ps at TT against 60 ps on 292 clock pins, set by the leaf wires of clusters of 20.
-  Clusters of 12 cure it at the tree stage but widen the top's own tree by 51 ps, which the flat skew limit cannot
-  take (`runs/top-rebuild.rst`).
+  floorplan (e1) keeps a global-route overflow of 2,442 to 2,939 in the strips above and below the sum banks and in
+  their pin channel, and the detailed router clears it to 2 spacing errors, which sign-off's routing check still
+  reads after the repair. `routing`, `drc` and `lvs` stay pending at the top until a run shows them clean.
+- **Top repair time.** Each of the three repairs on the global route's estimate lost an untouched scan flop's pin
+  access at the start of its router's third iteration (DRT-1231). The access round that follows routes every
+  changed net again, and took three hours on the copy, which ended at 1,059 router violations (sign-off's routing
+  check read only the 2 above). A site of padding at each side of the repair's cells did not prevent it.
+- **Top timing.** Setup -38.2 ps and 59 slew misses after the repair (on the copy). The misses lie on long spine
+  nets whose routed length the global route underestimates. A second repair round that reads the extraction for
+  the untouched nets stopped on a global-route tree that missed one pin of a changed net (RSZ-0074), and is not
+  in the flow.
+- **Top DRC.** The deck has not run on a repaired database. The last deck run marked the H-tree's doubled width
+  on M6 and M7 (M6.W.3 and M7.W.3, 10 markers); the rebuild takes three times the minimum there.
+- **Top clock slew.** 83.2 ps at TT against 60 ps on 289 clock pins (copy), set by the leaf wires of the leaves
+  with the largest spread times flop count. The rebuild splits the 28 such leaves at the tree stage; sign-off
+  has not read it yet.
 - **Top static drop.** The sign-off analysis loads each tile at one node and reads 3.0% there, which is a limit
   of the command (a `tool:` row). The project's own check, `make ir-spread`, spreads each tile's current over its
   straps. At the sign-off workload's power on the latest build, the tiles read 0.55%, and the spine west of its
@@ -175,7 +172,8 @@ Every item that the sign-off tool fails stands in `signoff/pending` with its fig
   commit `8ff9467` (2 wrong result beats), and passes since the tile's admission waits for the fill to end. The
   latest tile and top are built on that RTL.
 - **`make signoff`** ends in failure while these stand. The flat timing's judge fails 5 of 54 figures on the
-  latest build (setup in three sessions, hold at FF by 0.8 ps in two), all from the top's misses.
+  last whole build (setup in three sessions, hold at FF by 0.8 ps in two), all from the top's misses. It has not
+  run on the repaired copy.
 - The top's mutants catch 28 of 30 and the control set 19 of 20. Mutant 12 (the first stage of the core reset's
   synchronizer into `hclk` stuck at 1) is now caught by a SNAPSHOT whose address phase is sampled in the last `hclk`
   cycle of `rst_n`. The three survivors change nothing at the ports. Mutant 9 (`stage_slot[4]` inverted in NE's
