@@ -445,8 +445,9 @@ Hold repair                                 40 buffers, +15.1 ps
 Padded cells, changed cells, nets routed    362, 621, 1,275
 =========================================== ===============================
 
-Its router went from 9,965 to 950 violations in two iterations, and then stopped at the start of the third on
+Its router went from 9,965 to 950 violations in two iterations, and then stopped at 90% of the third on
 ``u_detector_accumulator/add_stage_base[36]/SE`` (DRT-1231), again an untouched scan flop's pin, though the new
-cells now stand a site apart. All three repairs of the top on the global route's estimate lost a pin's access
-at the start of the third iteration, so the padding did not remove the cause. The access round freed 36 nets
+cells now stand a site apart. All three repairs of the top on the global route's estimate lost a pin's access in
+the third iteration (the copy's two at its start), so the padding did not remove the cause. The router loses the
+pin while it rips up and reroutes, and the router's results of the first two iterations are lost with it. The access round freed 36 nets
 beside that flop and was routing every changed net again when this record was written.

@@ -144,7 +144,7 @@ Every item that the sign-off tool fails stands in `signoff/pending` with its fig
   their pin channel, and the detailed router clears it to 2 spacing errors, which sign-off's routing check still
   reads after the repair. `routing`, `drc` and `lvs` stay pending at the top until a run shows them clean.
 - **Top repair time.** Each of the three repairs on the global route's estimate lost an untouched scan flop's pin
-  access at the start of its router's third iteration (DRT-1231). The access round that follows routes every
+  access in its router's third iteration (DRT-1231). The access round that follows routes every
   changed net again, and took three hours on the copy, which ended at 1,059 router violations (sign-off's routing
   check read only the 2 above). A site of padding at each side of the repair's cells did not prevent it.
 - **Top timing.** Setup -38.2 ps and 59 slew misses after the repair (on the copy). The misses lie on long spine
