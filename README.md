@@ -10,7 +10,8 @@ block, with 40 SRAM macros in all. The target is ASAP7 at 1.0667 GHz.
 ![Routed tile](runs/pictures/jfp_tile_routed.png)
 
 The routed tile: eight banks along the outer (north) edge in facing pairs, the spine edge with its pins at the
-south. The routed top of the latest build (after its open repair) is in `runs/pictures/jfp_top_routed.png`.
+south. The routed top after the repair on the global route's parasitics (the copy of `runs/top-rebuild.rst`) is in
+`runs/pictures/jfp_top_routed.png`.
 
 ## Status
 
