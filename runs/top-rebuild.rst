@@ -451,3 +451,26 @@ cells now stand a site apart. All three repairs of the top on the global route's
 the third iteration (the copy's two at its start), so the padding did not remove the cause. The router loses the
 pin while it rips up and reroutes, and the router's results of the first two iterations are lost with it. The access round freed 36 nets
 beside that flop and was routing every changed net again when this record was written.
+
+Flat timing of the repaired copy
+--------------------------------
+
+``make flat-timing`` read the copy's repaired top with the signed-off tile (flow extractions of both, four
+threads, 22 minutes). 53 of its 54 figures pass:
+
+=============================================== ================ ================ =========
+Figure                                          SS               FF               Limit
+=============================================== ================ ================ =========
+Insertion, south entry to any sink              403.4 ps         not judged       595 ps
+Skew over 31,803 ``clk`` sinks                  83.5 ps          67.7 ps          100 ps
+Tap spread at the four tiles                    11.1 ps          10.3 ps          25 ps
+Neighbor hold on the links, least               162.7 ps         59.0 ps          0
+Macro clock lead, top / tile                    8.5 / -13.5 ps   13.6 / -10.3 ps  30 ps
+Hold, all paths                                 +37.8 ps         +1.4 ps          0
+Setup, all paths (func)                         -125.1 ps        +219.1 ps        0
+=============================================== ================ ================ =========
+
+The one failure is flat setup in func mode at SS, from ``u_brick_loader/fill_data[19]`` to
+``u_tile_se/u_control/bank_fill_data[19]``: the fill bus that misses at the top alone by 38.2 ps misses by
+125.1 ps through the tile, whose first cells receive the pin's slow edge (469 ps of slew on the worst such net).
+Hold at FF, which missed by 0.8 ps before, now passes.

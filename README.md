@@ -40,8 +40,8 @@ reached -25.1 ps at the global route's estimate, only on `scan_en` paths that si
 router was still working when these figures were written. No sign-off check has read that database yet.
 
 The table's top column comes from the last whole sign-off run (after the earlier repair and open repair) where
-the copy was not read, and from the copy's four checks where it was. The flat timing, skew and neighbor hold rows
-are from the earlier database, and the earlier clean build (commit `6dc1e79`) is recorded in
+the copy was not read, and from the copy's four checks and its flat timing (53 of 54 figures pass, setup at SS
+fails on the fill bus into `u_tile_se`) where it was. The earlier clean build (commit `6dc1e79`) is recorded in
 `runs/clean-build.rst`.
 
 | Target | Limit | jfp_tile | jfp_top |
@@ -60,10 +60,10 @@ are from the earlier database, and the earlier clean build (commit `6dc1e79`) is
 | Starting utilization | tile 54%, top 52% (spine) | 53.6% | 52.0% |
 | Hold-buffer area | under 10% of cell area | 4.36% | 3.98% |
 | SLVT share | at most 28% of cells | 19.90% | 15.51% |
-| Insertion, south entry to any sink | 595 ps | 412.6 ps (flat, SS) | |
-| Skew over every `clk` sink / tap spread | 100 ps / 25 ps | 82.7 / 12.9 ps (SS), 69.0 / 11.7 ps (FF) | |
-| Neighbor hold on the links | 0 | 161.0 ps (SS), 57.6 ps (FF) at the least | |
-| Flat setup / hold, both levels | 0 | -511.3 ps (SS) / -0.8 ps (FF) (open) | |
+| Insertion, south entry to any sink | 595 ps | 403.4 ps (flat, SS, copy) | |
+| Skew over every `clk` sink / tap spread | 100 ps / 25 ps | 83.5 / 11.1 ps (SS), 67.7 / 10.3 ps (FF) (copy) | |
+| Neighbor hold on the links | 0 | 162.7 ps (SS), 59.0 ps (FF) at the least (copy) | |
+| Flat setup / hold, both levels | 0 | -125.1 ps (SS) / +1.4 ps (FF) (copy, open) | |
 | Scan chains flushed | every chain | 8 of 8 | 13 of 13 |
 | Four-state reset check | no unknown control output | pass | pass |
 | Cells (synthesized) | 52,000 tile, 28,000 top | 42,845 (RAY_SLOTS 4) | 22,507 own cells |
@@ -172,9 +172,9 @@ Every item that the sign-off tool fails stands in `signoff/pending` with its fig
 - **Early rays (review case S6).** `make early-ray` drives SE's `ray_in` from the bench. It failed on the RTL of
   commit `8ff9467` (2 wrong result beats), and passes since the tile's admission waits for the fill to end. The
   latest tile and top are built on that RTL.
-- **`make signoff`** ends in failure while these stand. The flat timing's judge fails 5 of 54 figures on the
-  last whole build (setup in three sessions, hold at FF by 0.8 ps in two), all from the top's misses. It has not
-  run on the repaired copy.
+- **`make signoff`** ends in failure while these stand. The flat timing's judge fails 1 of 54 figures on the
+  repaired copy (setup at SS in func mode, -125.1 ps on the fill bus into `u_tile_se`), and failed 5 on the last
+  whole build.
 - The top's mutants catch 28 of 30 and the control set 19 of 20. Mutant 12 (the first stage of the core reset's
   synchronizer into `hclk` stuck at 1) is now caught by a SNAPSHOT whose address phase is sampled in the last `hclk`
   cycle of `rst_n`. The three survivors change nothing at the ports. Mutant 9 (`stage_slot[4]` inverted in NE's
