@@ -474,3 +474,7 @@ The one failure is flat setup in func mode at SS, from ``u_brick_loader/fill_dat
 ``u_tile_se/u_control/bank_fill_data[19]``: the fill bus that misses at the top alone by 38.2 ps misses by
 125.1 ps through the tile, whose first cells receive the pin's slow edge (469 ps of slew on the worst such net).
 Hold at FF, which missed by 0.8 ps before, now passes.
+
+Sign-off's LVS check then read the copy's GDS (``--only drc,lvs``, 12 minutes for LVS): every item passes, with
+no open, no short and no wire of the database missing from the GDS, and its only failure is the pending row that
+had nothing left to list, which is removed.

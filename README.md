@@ -54,7 +54,7 @@ fails on the fill bus into `u_tile_se`) where it was. The earlier clean build (c
 | Hold slack, routed | 0 | +6.5 ps | +2.4 ps (copy) |
 | Slew | Liberty's 320 ps | pass | 59 pins over, up to 568 ps (copy, open) |
 | Clock slew | 60 ps at TT | 59.8 ps | 83.2 ps on 289 pins (copy, open) |
-| DRC / LVS / routing | clean | pass / pass / pass | routing 2 errors (copy); deck and LVS not run on the copy (open) |
+| DRC / LVS / routing | clean | pass / pass / pass | LVS pass, routing 2 errors (copy); deck not run on the copy (open) |
 | Static IR drop | 1.5% per level | 0.82% | 3.0% VDD, 2.8% VSS (open); own check with the tiles spread 1.52% VDD, 1.57% VSS at the workload's power (estimate) |
 | Power (sign-off workload) | | 61.1 mW | 303.6 mW |
 | Starting utilization | tile 54%, top 52% (spine) | 53.6% | 52.0% |
@@ -143,7 +143,8 @@ Every item that the sign-off tool fails stands in `signoff/pending` with its fig
 - **Top routing.** Five floorplan and routing trials are recorded in `runs/closure-trials.rst`. The committed
   floorplan (e1) keeps a global-route overflow of 2,442 to 2,939 in the strips above and below the sum banks and in
   their pin channel, and the detailed router clears it to 2 spacing errors, which sign-off's routing check still
-  reads after the repair. `routing`, `drc` and `lvs` stay pending at the top until a run shows them clean.
+  reads after the repair. LVS passes on the repaired copy (opens, shorts and the GDS's wires), so its pending row is
+  gone. `routing` and `drc` stay pending at the top until a run shows them clean.
 - **Top repair time.** Each of the three repairs on the global route's estimate lost an untouched scan flop's pin
   access in its router's third iteration (DRT-1231). The access round that follows routes every
   changed net again, and took three hours on the copy, which ended at 1,059 router violations (sign-off's routing
