@@ -478,3 +478,13 @@ Hold at FF, which missed by 0.8 ps before, now passes.
 Sign-off's LVS check then read the copy's GDS (``--only drc,lvs``, 12 minutes for LVS): every item passes, with
 no open, no short and no wire of the database missing from the GDS, and its only failure is the pending row that
 had nothing left to list, which is removed.
+
+The deck ran on 210 of the die's 1,050 windows in 47 minutes. It marks only the H-tree's doubled width:
+
+::
+
+    fail rule/M6.W.3: 6 of 'M6 vertical width may not be an even integer multiple of its minimum width'
+    fail rule/M7.W.3: 6 of 'M7 horizontal width may not be an even integer multiple of its minimum width'
+
+at (148.0, 171.1), (71.1, 170.4), (187.5, 170.7) and (180.2, 183.9) among others, on the copy's H-tree at twice
+the minimum width. The dropped patches of the earlier open repair are gone, and no other rule is judged failing.

@@ -54,7 +54,7 @@ fails on the fill bus into `u_tile_se`) where it was. The earlier clean build (c
 | Hold slack, routed | 0 | +6.5 ps | +2.4 ps (copy) |
 | Slew | Liberty's 320 ps | pass | 59 pins over, up to 568 ps (copy, open) |
 | Clock slew | 60 ps at TT | 59.8 ps | 83.2 ps on 289 pins (copy, open) |
-| DRC / LVS / routing | clean | pass / pass / pass | LVS pass, routing 2 errors (copy); deck not run on the copy (open) |
+| DRC / LVS / routing | clean | pass / pass / pass | 12 markers of the H-tree's doubled width, LVS pass, routing 2 errors (copy, open) |
 | Static IR drop | 1.5% per level | 0.82% | 3.0% VDD, 2.8% VSS (open); own check with the tiles spread 1.52% VDD, 1.57% VSS at the workload's power (estimate) |
 | Power (sign-off workload) | | 61.1 mW | 303.6 mW |
 | Starting utilization | tile 54%, top 52% (spine) | 53.6% | 52.0% |
@@ -153,8 +153,9 @@ Every item that the sign-off tool fails stands in `signoff/pending` with its fig
   nets whose routed length the global route underestimates. A second repair round that reads the extraction for
   the untouched nets stopped on a global-route tree that missed one pin of a changed net (RSZ-0074), and is not
   in the flow.
-- **Top DRC.** The deck has not run on a repaired database. The last deck run marked the H-tree's doubled width
-  on M6 and M7 (M6.W.3 and M7.W.3, 10 markers); the rebuild takes three times the minimum there.
+- **Top DRC.** On the repaired copy the deck (210 of 1,050 windows) marks only the H-tree's doubled width on M6
+  and M7 (M6.W.3 and M7.W.3, 12 markers: an even multiple of the minimum width). The rebuild takes three times the
+  minimum there; the deck has not read it yet.
 - **Top clock slew.** 83.2 ps at TT against 60 ps on 289 clock pins (copy), set by the leaf wires of the leaves
   with the largest spread times flop count. The rebuild splits the 28 such leaves at the tree stage; sign-off
   has not read it yet.
