@@ -169,7 +169,7 @@ signoff-$(2): $(BUILD)/$(1)/gds.done
 endef
 
 $(eval $(call level_rules,jfp_tile,tile,$(TILE_FILE_LIST),))
-$(eval $(call level_rules,jfp_top,top,$(TOP_FILE_LIST),$(BUILD)/jfp_tile/abstract.inputs))
+$(eval $(call level_rules,jfp_top,top,$(TOP_FILE_LIST),$(BUILD)/jfp_tile/views.sum))
 
 # tile abstract
 # The top reads the tile as a macro. Each corner's view is written in a session of its own, so that the fast view
@@ -218,7 +218,13 @@ $(BUILD)/jfp_tile/abstract/jfp_tile_slow.lib: | $(BUILD)/jfp_tile/place.done
 	cp $(TILE_RESULTS)/jfp_tile.lef $(foreach corner,slow fast typical,$(TILE_RESULTS)/jfp_tile_$(corner).lib) $(@D)/
 
 $(BUILD)/jfp_top/synth.done: | $(BUILD)/jfp_tile/abstract/jfp_tile_slow.lib
-$(BUILD)/jfp_top/floorplan.inputs: $(BUILD)/jfp_tile/abstract.done
+# The top rests on the views' content, not on the tile's inputs: a change to a script that leaves the tile's views as
+# they were (an option that the tile does not use, say) reruns the tile's stages but not the top's.
+$(BUILD)/jfp_tile/views.sum: $(BUILD)/jfp_tile/abstract.done FORCE
+	$(call stamp,cd $(BUILD)/jfp_tile/abstract && sha256sum jfp_tile.lef $(foreach corner,slow fast typical,jfp_tile_$(corner).lib) \
+		jfp_tile_latency.txt)
+
+$(BUILD)/jfp_top/floorplan.inputs: $(BUILD)/jfp_tile/views.sum
 
 # sign-off
 # The tile's run goes on while the top is built, and the top's run beside the project's own checks, since none of
