@@ -60,7 +60,7 @@ PLACE_SCRIPTS := flow/scripts/post_global_place.tcl flow/scripts/post_detail_pla
 	scripts/flow/check_floorplan.tcl
 CTS_SCRIPTS = flow/backend.mk $(wildcard flow/$(1)/backend.mk) flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl \
 	flow/scripts/hang_macro_clocks.tcl $(wildcard flow/scripts/*_cts_$(1).tcl flow/scripts/htree_$(1).tcl flow/scripts/balance_$(1).tcl)
-ECO_SCRIPTS := flow/eco.mk flow/scripts/eco.tcl
+ECO_SCRIPTS := flow/eco.mk flow/scripts/eco.tcl flow/scripts/repair_steps.tcl
 ECO_jfp_tile := 1
 ECO_jfp_top := 1
 # The top's repair router cut the H-tree's centre net with no violation reported, so the top's final database is
@@ -69,7 +69,8 @@ OPENS_SCRIPTS := flow/opens.mk flow/scripts/repair_opens.tcl
 OPENS_jfp_top := 1
 # Route scripts named after a level serve that level alone.
 ROUTE_SCRIPTS = $(filter-out $(foreach level,$(filter-out $(1),$(LEVELS)),%_$(level).tcl), \
-	$(wildcard flow/scripts/*route*.tcl flow/scripts/*fill*.tcl) $(if $(wildcard flow/scripts/global_route_$(1).tcl),flow/route.mk))
+	$(wildcard flow/scripts/*route*.tcl flow/scripts/*fill*.tcl) \
+	$(if $(wildcard flow/scripts/global_route_$(1).tcl),flow/route.mk flow/eco.mk flow/scripts/repair_steps.tcl))
 rtl_files = $(shell tclsh scripts/flow/read_filelist.tcl files $(1) || echo MISSING_FILE_LIST)
 
 # level rules

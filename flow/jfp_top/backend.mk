@@ -22,6 +22,10 @@ export JFP_LEAF_SPLIT_LIMIT = 850
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 export DETAILED_ROUTE_END_ITERATION = 20
 export PRE_GLOBAL_ROUTE_TCL = $(JFP_SCRIPTS)/pre_global_route_jfp_top.tcl
+# Timing is repaired on the global route's parasitics ahead of the detailed router (global_route_jfp_top.tcl): every
+# repair after detailed routing lost a pin's access point in the router's third iteration and then took up to three
+# hours to route its changed nets again.
+export JFP_GRT_REPAIR = 1
 
 # GDS
 # The tiles' layout is merged from their own run.

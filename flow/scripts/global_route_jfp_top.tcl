@@ -1,9 +1,10 @@
 # Top global routing
 
 # The stock stage ends in incremental routes that stop at any overflow, which the spine keeps after its rounds of
-# rerouting. This stage routes once with the overflow allowed and writes the guides for the detailed router. The
-# top's timing is repaired after the tree, so nothing is repaired here.
+# rerouting. This stage routes once with the overflow allowed, repairs timing on the global route's parasitics where
+# JFP_GRT_REPAIR is set, and writes the guides for the detailed router.
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(JFP_ROOT)/flow/scripts/repair_steps.tcl
 load_design 4_cts.odb 4_cts.sdc
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 pin_access
@@ -24,13 +25,43 @@ foreach net [[ord::get_db_block] getNets] {
 puts "top routing: [llength $lent_type] clock nets route on the signal layers while the H-tree takes\
     $::env(JFP_HTREE_MIN_LAYER) to $::env(MAX_ROUTING_LAYER)"
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
-foreach net $lent_type { $net setSigType CLOCK }
 
 # report the routed estimate
+proc jfp_grt_report {stage} {
+    puts "global route: $stage"
+    report_worst_slack -max
+    report_worst_slack -min
+    report_check_types -max_slew -max_capacitance -violators
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
+jfp_grt_report "routed estimate"
+
+# repair on the global route's parasitics
+# Each repair after detailed routing lost an untouched scan flop's pin access in the router's third iteration
+# (DRT-1231), and its rerouting of every changed net took up to three hours. The same repair on the same parasitics
+# (JFP_ECO_PARASITICS = global_route) read setup -38.2 ps at sign-off, against -104.4 ps before it, so it runs here,
+# ahead of the detailed router, which then routes the repaired nets with all others. The lent clock nets stay on the
+# signal layers until the incremental route has routed the nets that the placer moved. The ports that JFP_ECO_CASE
+# names are held only while the repair runs.
+if {$::env(JFP_GRT_REPAIR)} {
+    set case_ports {}
+    foreach {port value} $::env(JFP_ECO_CASE) {
+        set_case_analysis $value [get_ports $port]
+        lappend case_ports $port
+    }
+    jfp_grt_report "before repair"
+    global_route -start_incremental
+    jfp_repair_timing grt_hold
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt \
+        {*}$::env(JFP_ECO_GRT_ARGS)
+    foreach port $case_ports { unset_case_analysis [get_ports $port] }
+    estimate_parasitics -global_routing
+    jfp_grt_report "after repair"
+}
+foreach net $lent_type { $net setSigType CLOCK }
 write_guides $::env(RESULTS_DIR)/route.guide
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
