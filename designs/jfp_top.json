@@ -24,6 +24,7 @@
     "rtl/top/jfp_brick_loader.sv",
     "rtl/top/jfp_dispatcher.sv",
     "rtl/top/jfp_detector_accumulator.sv",
+    "rtl/top/jfp_fill_stage.sv",
     "rtl/top/jfp_drain_merge.sv",
     "rtl/top/jfp_result_writer.sv",
     "rtl/top/jfp_ahb_registers.sv",

@@ -6,7 +6,8 @@ finding below names a concrete failing case, the fix that went into the plan, an
 of ``jfp_top_tb``) or flow run that covers it. Findings R1 to R11 come from the first review and S1 to S6 from the
 second. T1 to T3 come from the review of the changed top after the first routed runs: the drains merged per tile
 column, the sums carried on the east column's bus, the sum banks moved to the east end of the spine, and the
-minimum input delay at ``ray_in``.
+minimum input delay at ``ray_in``. T4 comes from the review of the fill stage that the east tiles take their fill
+bus from.
 
 === ======== ================================================ ================================================ ===================================
 #   Severity Failing case                                     Fix                                              Covered by
@@ -74,9 +75,22 @@ T2  low      The ``ray_in`` minimum of 90 ps charged no OCV,  60 ps on ``ray_in_
                                                               keeps 0.
 T3  low      The H-tree's east node (x = 225.5 um) fell       Same placement as T1: the node stands in the     H-tree placement report of the
              inside the first bank, where no buffer fits.     west pair's pin channel.                         clock-tree stage
+T4  high     The fill path from the brick loader's registers  A register stage along the spine for the east   Flat timing of the next routed
+             at the west end into SE's fill pins was 125.1    tiles' fill bus (``jfp_fill_stage``). The east   build (``flat-timing``);
+             ps short at SS in flat timing, and 153.3 ps in   tiles fill one cycle after the west tiles,       ``backprojection``, ``forward``
+             the first flat run. No division of the period    within the result writer's four quiet cycles,    and ``reset_core`` for the
+             closes it.                                       and refuse rays until their own word 255.        extra cycle
 === ======== ================================================ ================================================ ===================================
 
 The review of the changed top also worked through a backprojection drain that passes from one tile of a column to
 the other in adjacent beats, a rewind in the middle of a drain, a forward sum read at beat boundaries and a core
 reset in mid-drain, and found the merge stage and the new latencies (six cycles from a drain request, three from a
 sum read) sound. The bench and the mutant check pass on the changed RTL.
+
+The review of the fill stage worked through a forward job whose last SE beat lands one cycle after the loader's
+``loaded``, the backprojection zero fill and the drain after it, a START in the cycle after a job ends, and a core
+reset in mid-fill, and found the extra cycle hidden from every port. It also noted that the dispatcher's path from
+the loader's fill register to the east queues has no stage, and that the stage's placement next to the east fill
+pins is left to the placer. Both are checked in the next routed build's timing. The bench (16 of 16 runs),
+coverage and the mutant check (the same three survivors as before) pass on the changed RTL, and so do the
+four-state reset check and ``make early-ray``.

@@ -32,7 +32,8 @@ job in four overlapping steps.
 
 #. The brick loader fills every tile. Forward, it reads tile t's brick as one burst of 256 beats from
    ``BRICK_BASE[t]`` and streams the beats into that tile's fill port, tile 0 first. Backprojection, it writes
-   zeros into all four tiles at once for 256 cycles. A tile refuses rays until its own fill has written word 255.
+   zeros into all four tiles for 256 cycles, the east tiles one cycle behind the west tiles. A tile refuses rays
+   until its own fill has written word 255.
 #. The segment dispatcher fetches each tile's descriptors into that tile's 64-entry queue, in the gaps between brick
    requests on the read port, and only into queue space that it has reserved. It converts each descriptor into a
    ray state and offers it on the tile's ``ray_in`` port.
@@ -226,6 +227,7 @@ Brick loader         ``jfp_brick_loader``         Brick requests, zero fill, fil
 Read-port arbiter    ``jfp_read_arbiter``         Brick requests first, descriptor fetches in the gaps
 Detector accumulator ``jfp_detector_accumulator`` Four 256x128 sum banks, arbitration, read-modify-write
 Result writer        ``jfp_result_writer``        Sums or drained bricks to the write port, clearing, acks
+Fill stage           ``jfp_fill_stage``           One register stage on the fill bus for the east tiles
 Drain merge          ``jfp_drain_merge``          One register stage per tile column merging drains and sums
 Register block       ``jfp_ahb_registers``        AHB-Lite registers in ``hclk``, crossings to ``clk``
 Job control          ``jfp_job_control``          Settings copy, job sequence, snapshot, busy and done
@@ -247,6 +249,12 @@ the sum banks' read data, gated by the forward mode, and the accumulator chooses
 0 and 1 for even beats, 2 and 3 for odd beats) before it. The result writer thus receives two 256-bit buses instead
 of four drain buses and a 512-bit sum bus, one cycle later than without the stage (six cycles from a drain request,
 three from a sum read).
+
+The brick loader's fill registers stand at the west end of the spine, and the whole path from them into SE's fill
+pins was 125.1 ps short at SS in flat timing. The east tiles therefore take the fill bus from a register stage along
+the spine, one cycle after the west tiles. Each tile refuses rays until its own fill has written word 255, and the
+result writer starts only after four quiet cycles that follow the loader's last beat, so the extra cycle shows at no
+port of the cluster.
 
 Clocks, resets and modes
 ------------------------
@@ -405,14 +413,15 @@ Row link          ``row_in_*``, ``row_out_*``              The link registers of
 ``ray_in_data``   ``ray_in_data``                          The tile's descriptor queue, whose read port drives
                                                            the bus
 Fill              ``fill_*``                               The brick loader's fill registers at the west end of the
-                                                           spine, across the spine for the east tiles
+                                                           spine for the west tiles, and the fill stage along the
+                                                           spine for the east tiles
 Drain             ``drain_valid``, ``drain_addr``,         The result writer's drain request registers at the west
                   ``drain_data_valid``, ``drain_data``     end, and the drain merge register of the tile's column
 Result            ``result_*``                             The detector accumulator's queue and ready registers
                                                            beside the sum banks at the east end
 Configuration     ``cfg_*``                                Job control's settings and start registers
-Status            ``status_*``                             Job control and the result writer in ``clk`` for
-                                                           ``status_busy`` and ``status_loaded``. The counters
+Status            ``status_*``                             The result writer in ``clk`` for ``status_busy``.
+                                                           ``status_loaded`` is not read in the top. The counters
                                                            cross into ``hclk``, a path bounded to 937.5 ps.
 ``tile_index``    ``tile_index``                           None. The top ties it, so no path is timed in the
                                                            cluster.
@@ -490,5 +499,6 @@ mode                1,000 ps)        800 ps)          mode, so they take the 40%
 =================== ================ ================ ==============================================================
 
 The other budgets stay. The same runs found the fill path into SE 153.3 ps short at SS, which no division of the
-period closes, and output hold margins down to -28.8 ps at FF behind two top registers clocked late. Both are left
-to the top's own repair, and the run record gives the analysis.
+period closes, and output hold margins down to -28.8 ps at FF behind two top registers clocked late. The east tiles
+now take the fill bus from a stage along the spine, and the hold margins are left to the top's own repair. The run
+record gives the analysis.

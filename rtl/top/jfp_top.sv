@@ -102,6 +102,9 @@ module jfp_top (
   logic [3:0]   fill_valid;
   logic [7:0]   fill_addr;
   logic [255:0] fill_data;
+  logic [1:0]   east_fill_valid;
+  logic [7:0]   east_fill_addr;
+  logic [255:0] east_fill_data;
   logic         loaded;
   logic         zero_fill;
   logic [3:0]   ray_in_valid;
@@ -358,6 +361,22 @@ module jfp_top (
     .job_done        (job_done)
   );
 
+  // The east tiles take the fill bus from a stage along the spine, since
+  // the whole path from the brick loader's registers at the west end into
+  // SE missed by 125.1 ps at SS in flat timing.
+  jfp_fill_stage #(
+    .TILES(2)
+  ) u_fill_stage_east (
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .fill_valid  (fill_valid[3:2]),
+    .fill_addr   (fill_addr),
+    .fill_data   (fill_data),
+    .staged_valid(east_fill_valid),
+    .staged_addr (east_fill_addr),
+    .staged_data (east_fill_data)
+  );
+
   // Drains merge per tile column next to the tiles, so one bus of each
   // column crosses the spine. The sums join the east column's bus.
   jfp_drain_merge #(
@@ -494,9 +513,9 @@ module jfp_top (
     .cfg_axis        (axis),
     .cfg_dir         (direction),
     .cfg_snapshot    (cfg_snapshot),
-    .fill_valid      (fill_valid[2]),
-    .fill_addr       (fill_addr),
-    .fill_data       (fill_data),
+    .fill_valid      (east_fill_valid[0]),
+    .fill_addr       (east_fill_addr),
+    .fill_data       (east_fill_data),
     .drain_valid     (drain_valid[2]),
     .drain_addr      (drain_addr),
     .drain_data_valid(drain_data_valid[2]),
@@ -541,9 +560,9 @@ module jfp_top (
     .cfg_axis        (axis),
     .cfg_dir         (direction),
     .cfg_snapshot    (cfg_snapshot),
-    .fill_valid      (fill_valid[3]),
-    .fill_addr       (fill_addr),
-    .fill_data       (fill_data),
+    .fill_valid      (east_fill_valid[1]),
+    .fill_addr       (east_fill_addr),
+    .fill_data       (east_fill_data),
     .drain_valid     (drain_valid[3]),
     .drain_addr      (drain_addr),
     .drain_data_valid(drain_data_valid[3]),
