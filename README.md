@@ -71,7 +71,9 @@ fails on the fill bus into `u_tile_se`) where it was. The earlier clean build (c
 ## RTL freeze
 
 The RTL is frozen from commit `d567154` on. Any later change needs a reason from a report, a review finding or a
-failing test, named in its commit. The outlines that the starting utilizations fix are:
+failing test, named in its commit. The latest such change (commit `5e70085`) gives the east tiles their fill bus from a
+register stage along the spine, because flat timing found the whole path from the brick loader 125.1 ps short at
+SS (review finding T4). The outlines that the starting utilizations fix are:
 
 | Level | Die (um) | Core (um) | Starting utilization |
 |---|---|---|---|
