@@ -62,7 +62,9 @@ CTS_SCRIPTS = flow/backend.mk $(wildcard flow/$(1)/backend.mk) flow/scripts/pre_
 	flow/scripts/hang_macro_clocks.tcl $(wildcard flow/scripts/*_cts_$(1).tcl flow/scripts/htree_$(1).tcl flow/scripts/balance_$(1).tcl)
 ECO_SCRIPTS := flow/eco.mk flow/scripts/eco.tcl flow/scripts/repair_steps.tcl
 ECO_jfp_tile := 1
-ECO_jfp_top := 1
+# The top's repair runs at global route (JFP_GRT_REPAIR), on the same estimate that its post-route repair read, and
+# every post-route repair of the top lost a pin's access point in its router, so the top has none after routing.
+ECO_jfp_top :=
 # The top's repair router cut the H-tree's centre net with no violation reported, so the top's final database is
 # checked for open nets and those are routed again. The tile's sign-off found no open after its repair.
 OPENS_SCRIPTS := flow/opens.mk flow/scripts/repair_opens.tcl
