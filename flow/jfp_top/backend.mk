@@ -31,17 +31,18 @@ export JFP_GRT_REPAIR = 1
 # The tiles' layout is merged from their own run.
 export ADDITIONAL_GDS = $(WORK_HOME)/results/asap7/jfp_tile/base/6_final.gds
 
-# post-route repair
-# The top keeps its global-route overflow in the repair's incremental route, and stops rather than route every net
-# again. test_mode is held at 0 there, since sign-off times no path that switches it.
-# The repair reads its parasitics from the global route: the final SPEF has none for the nets of the buffers it adds,
-# and on the top those buffers came out sized for no wire.
+# repair
+# The repair runs at global route (JFP_GRT_REPAIR above). The top keeps its global-route overflow in the repair's
+# incremental route, and test_mode is held at 0 there, since sign-off times no path that switches it.
 export JFP_ECO_GRT_ARGS = -allow_congestion
-export JFP_ECO_FULL_REROUTE = 0
 export JFP_ECO_CASE = test_mode 0
-export JFP_ECO_PARASITICS = global_route
-# The router lost a scan flop's SI access beside the repair's cells (DRT-1231), which cost a second full route.
-export JFP_ECO_PADDING = 1
 # The setup repair's first buffer removal stopped the top's repair (GRT-0013: the removed buffer's net was not in
 # the incremental global route), so the top's setup repair keeps every buffer.
 export JFP_ECO_SETUP_ARGS = -skip_buffer_removal
+# A post-route repair, where one is run by hand (the flow has none for the top), reads its parasitics from the
+# global route, since the final SPEF has none for the nets of the buffers it adds and those came out sized for no
+# wire. It stops rather than route every net again, and keeps a free site beside its cells, since the router lost a
+# scan flop's SI access beside them (DRT-1231).
+export JFP_ECO_FULL_REROUTE = 0
+export JFP_ECO_PARASITICS = global_route
+export JFP_ECO_PADDING = 1
