@@ -173,3 +173,20 @@ branch that the top alone takes, so the final stage's stamp was written by hand.
 ran again. The new GDS differs from the signed-off one only in the dates of its library and structure records
 (6,570,236 records each, compared record by record), and the signed-off file was put back, so the build holds
 ``eb988b66...`` again. The five view files came out byte for byte equal to those that the top was built with.
+
+Clean build on a new machine
+----------------------------
+
+The build folder started empty on a new machine, and ``make gds-tile abstract-tile NUM_CORES=8`` built the tile from
+its synthesis on commit ``1d5c9e9``, whose repair steps moved into ``repair_steps.tcl`` without a change to what
+they do on the tile. It took about 100 minutes. The repair changed 1,032 cells and routed the same 1,847 nets again
+as the signed-off run, and the outputs match the signed-off files:
+
+::
+
+    1_2_yosys.v   d08a735724acf5c9ebb25e98313f3aee855bdc783c4d63f6a830947d187a26e4   (equal)
+    6_final.odb   5e2cdfceaa2fc9634da0197d3700d875440de113095278b28317d7dd3b4cd933   (equal)
+    6_final.gds   86d41eb1...   (new record dates)
+
+The LEF and the slow, fast and typical Liberty views are byte for byte those of ``runs/handoff``. A build at eight
+threads therefore repeats the signed-off tile exactly, where the earlier rebuild at eleven threads did not.
