@@ -186,7 +186,7 @@ as the signed-off run, and the outputs match the signed-off files:
 
     1_2_yosys.v   d08a735724acf5c9ebb25e98313f3aee855bdc783c4d63f6a830947d187a26e4   (equal)
     6_final.odb   5e2cdfceaa2fc9634da0197d3700d875440de113095278b28317d7dd3b4cd933   (equal)
-    6_final.gds   86d41eb1...   (new record dates)
+    6_final.gds   86d41eb1...   (a new merge, not compared record by record)
 
 The LEF and the slow, fast and typical Liberty views are byte for byte those of ``runs/handoff``. A build at eight
 threads therefore repeats the signed-off tile exactly, where the earlier rebuild at eleven threads did not.
