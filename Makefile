@@ -56,7 +56,7 @@ SYNTH_FLOW := flow/common.mk flow/sources.mk
 FLOORPLAN_FLOW = flow/layout.mk flow/$(1)/layout.mk flow/orfs.mk flow/scripts/post_floorplan.tcl flow/scripts/scan_swap.tcl \
 	flow/scripts/outline_$(1).tcl flow/scripts/pins_$(1).tcl flow/scripts/macros_$(1).tcl flow/scripts/pdn_$(1).tcl \
 	$(wildcard flow/scripts/rows_$(1).tcl)
-PLACE_SCRIPTS := flow/scripts/post_global_place.tcl flow/scripts/post_detail_place.tcl flow/scripts/scan_stitch.tcl \
+PLACE_SCRIPTS = $(wildcard flow/scripts/place_$(1).tcl) flow/scripts/post_global_place.tcl flow/scripts/post_detail_place.tcl flow/scripts/scan_stitch.tcl \
 	scripts/flow/check_floorplan.tcl
 CTS_SCRIPTS = flow/backend.mk $(wildcard flow/$(1)/backend.mk) flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl \
 	flow/scripts/hang_macro_clocks.tcl $(wildcard flow/scripts/*_cts_$(1).tcl flow/scripts/htree_$(1).tcl flow/scripts/balance_$(1).tcl)
@@ -100,7 +100,7 @@ $(BUILD)/$(1)/floorplan.done: $(BUILD)/$(1)/floorplan.inputs
 	@touch $$@
 
 $(BUILD)/$(1)/place.inputs: $(BUILD)/$(1)/floorplan.done FORCE
-	$$(call stamp,cat $(BUILD)/$(1)/floorplan.inputs; sha256sum $(PLACE_SCRIPTS))
+	$$(call stamp,cat $(BUILD)/$(1)/floorplan.inputs; sha256sum $(call PLACE_SCRIPTS,$(1)))
 
 $(BUILD)/$(1)/place.done: $(BUILD)/$(1)/place.inputs
 	$$(call run,$(1),do-place,place)

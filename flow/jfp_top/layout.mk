@@ -13,6 +13,11 @@ export JFP_CLOCK_ROUTE_WIDTH = 5.0
 export JFP_QUEUES_STACKED = 0
 export POST_TAPCELL_TCL = $(JFP_SCRIPTS)/rows_jfp_top.tcl
 
+# placement
+# The east fill stage's registers are moved halfway along their path after global placement (place_jfp_top.tcl),
+# which then runs the checks that follow global placement at every level.
+export POST_GLOBAL_PLACE_TCL = $(JFP_SCRIPTS)/place_jfp_top.tcl
+
 # power grid
 # spine M5 straps' offset, and the M6 straps' offset, width, spacing and pitch (um), which the west pins keep clear of
 export JFP_PDN_M5_OFFSET = 2.460
