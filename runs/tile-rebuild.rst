@@ -190,3 +190,9 @@ as the signed-off run, and the outputs match the signed-off files:
 
 The LEF and the slow, fast and typical Liberty views are byte for byte those of ``runs/handoff``. A build at eight
 threads therefore repeats the signed-off tile exactly, where the earlier rebuild at eleven threads did not.
+
+The whole sign-off run (``signoff run signoff/jfp_tile.toml``, without ``--record``) then read this build::
+
+    SIGNOFF PASS jfp_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with the signed-off figures: setup +4.507 ps, hold +6.478 ps, 61.099 mW, 30,438 timed endpoints.
