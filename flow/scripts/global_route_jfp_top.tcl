@@ -51,7 +51,9 @@ if {$::env(JFP_GRT_REPAIR)} {
         lappend case_ports $port
     }
     jfp_grt_report "before repair"
-    global_route -start_incremental
+    # The congestion setting is taken again at every call, and the repair's own reroutes of the nets it changes
+    # stopped with GRT-0232 when the incremental route started without it.
+    global_route -start_incremental {*}$::env(JFP_ECO_GRT_ARGS)
     jfp_repair_timing grt_hold
     detailed_placement
     check_placement -verbose
