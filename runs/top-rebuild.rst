@@ -488,3 +488,41 @@ The deck ran on 210 of the die's 1,050 windows in 47 minutes. It marks only the 
 
 at (148.0, 171.1), (71.1, 170.4), (187.5, 170.7) and (180.2, 183.9) among others, on the copy's H-tree at twice
 the minimum width. The dropped patches of the earlier open repair are gone, and no other rule is judged failing.
+
+Clean build with the fill stage and the repair at global route
+--------------------------------------------------------------
+
+The build folder started empty on a new machine. The tile was built again and came out equal to the signed-off
+one (``runs/tile-rebuild.rst``), and the top was built from its synthesis at eight threads with three changes:
+
+- the east tiles take the fill bus from a register stage (commit ``5e70085``, review finding T4), and its 266
+  registers are moved halfway between their input's driver and the east fill pins after global placement (commit
+  ``35e4076``), since the placer had left 80 of them beside the brick loader;
+- the repair runs inside the global-route stage, on the global route's parasitics, ahead of the detailed router
+  (commits ``1d5c9e9`` and ``20fb6d0``), and the top has no post-route repair any more (commit ``53b8834``);
+- the top's floorplan stamp reads the tile views' checksums (commit ``52062b2``).
+
+The tree stage split 34 leaves and added four delay buffers (own flops 379.7 ps against a target of 383.4 ps). It
+read setup -36.1 ps and hold +5.1 ps with 178 hold buffers, against -55.3 ps and 1,318 hold buffers in the last
+rebuild: the fill bus no longer shares one net between the west tiles' hold and the east tiles' setup.
+
+The first start of the global-route repair stopped in its first reroute of a changed net (GRT-0232), since every
+``global_route`` call sets the congestion option again and the incremental start had none. With the option given
+there too, the stage ran as follows:
+
+=========================================== ===============================
+Step                                        Figure
+=========================================== ===============================
+Global route                                overflow 2,321 (M4 725, M5 748, M6 517, M7 321)
+Routed estimate                             setup -359.9 ps, hold -46.0 ps
+Slew repair                                 338 nets over, 681 buffers on 335 nets
+Setup repair (``test_mode`` held at 0)      +6.9 ps, 20 buffers, 76 resized
+Hold repair                                 198 endpoints, none left below the margin
+After the repair's incremental route        hold +8.9 ps, 24 slew pins up to 466 ps
+=========================================== ===============================
+
+The worst routed-estimate path ran from ``u_job_control/backprojection`` through the placement buffers of its
+fanout to ``u_drain_merge_east``'s select gating, where one ``BUFx3`` took 353 ps on a 21 fF net that the global
+route had detoured. Setup after the repair reads -230.7 ps only with ``test_mode`` free again, on the path from
+the ``test_mode`` port to the register block's read data, which sign-off times with ``test_mode`` held.
+The overflow is lower than in both earlier builds (2,442 and 2,939).
