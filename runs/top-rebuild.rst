@@ -510,16 +510,16 @@ The first start of the global-route repair stopped in its first reroute of a cha
 ``global_route`` call sets the congestion option again and the incremental start had none. With the option given
 there too, the stage ran as follows:
 
-=========================================== ===============================
+=========================================== ===============================================
 Step                                        Figure
-=========================================== ===============================
+=========================================== ===============================================
 Global route                                overflow 2,321 (M4 725, M5 748, M6 517, M7 321)
 Routed estimate                             setup -359.9 ps, hold -46.0 ps
 Slew repair                                 338 nets over, 681 buffers on 335 nets
 Setup repair (``test_mode`` held at 0)      +6.9 ps, 20 buffers, 76 resized
 Hold repair                                 198 endpoints, none left below the margin
 After the repair's incremental route        hold +8.9 ps, 24 slew pins up to 466 ps
-=========================================== ===============================
+=========================================== ===============================================
 
 The worst routed-estimate path ran from ``u_job_control/backprojection`` through the placement buffers of its
 fanout to ``u_drain_merge_east``'s select gating, where one ``BUFx3`` took 353 ps on a 21 fF net that the global
