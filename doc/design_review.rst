@@ -75,7 +75,7 @@ T2  low      The ``ray_in`` minimum of 90 ps charged no OCV,  60 ps on ``ray_in_
                                                               keeps 0.
 T3  low      The H-tree's east node (x = 225.5 um) fell       Same placement as T1: the node stands in the     H-tree placement report of the
              inside the first bank, where no buffer fits.     west pair's pin channel.                         clock-tree stage
-T4  high     The fill path from the brick loader's registers  A register stage along the spine for the east   Flat timing of the next routed
+T4  high     The fill path from the brick loader's registers  A register stage along the spine for the east    Flat timing of the next routed
              at the west end into SE's fill pins was 125.1    tiles' fill bus (``jfp_fill_stage``). The east   build (``flat-timing``);
              ps short at SS in flat timing, and 153.3 ps in   tiles fill one cycle after the west tiles,       ``backprojection``, ``forward``
              the first flat run. No division of the period    within the result writer's four quiet cycles,    and ``reset_core`` for the
