@@ -15,34 +15,40 @@ south. The routed top after the repair on the global route's parasitics (the cop
 
 ## Status
 
-**`jfp_tile` is signed off** (SIGNOFF PASS, 28 checks). **`jfp_top` is not**, and release 1.0 has not been made.
+**`jfp_tile` is signed off** (SIGNOFF PASS, 29 checks). **`jfp_top` is not**, and release 1.0 has not been made.
 
 The tile's figures come from its whole sign-off run on the flow of commit `2fb15ff` (the same flow content up to
 `753b3c3`, where the run was recorded), built in `make signoff` from the tile's synthesis on the RTL of commit
-`207d653` (`runs/tile-rebuild.rst`, last section). Its post-route repair keeps a setup margin of 10 ps, and
-sign-off reads setup +4.5 ps at SS and hold +6.5 ps at FF. Slack is from sign-off's own extraction, with 5% OCV and
-30 ps of setup uncertainty. Figures that touch the SRAM macros rest on their typical-only views and are estimates.
+`207d653` (`runs/tile-rebuild.rst`). A clean build at eight threads on a new machine (commit `1d5c9e9`) wrote the
+same database byte for byte, and its whole sign-off run passes again with the same figures. Its post-route repair
+keeps a setup margin of 10 ps, and sign-off reads setup +4.5 ps at SS and hold +6.5 ps at FF. Slack is from
+sign-off's own extraction, with 5% OCV and 30 ps of setup uncertainty. Figures that touch the SRAM macros rest on
+their typical-only views and are estimates.
 
-The top is not closed. Its best figures come from the post-route repair on the global route's parasitics, run on a
-copy of the last build's routed top (commit `81837ea`, `runs/top-rebuild.rst`, section "Repair on the global
-route's parasitics"), and read by sign-off's slack, electrical, clocks and routing checks alone:
+The top is not closed. Its latest build (commit `20fb6d0`, `runs/top-rebuild.rst`, last section) has two design
+changes that no sign-off check has read yet:
 
-- Setup -38.2 ps at SS on 53 endpoints (from -104.4 ps before the repair, and -511.4 ps after the earlier repair
-  on wire load models), on the fill bus from the brick loader into `u_tile_se`. Hold +2.4 ps at FF.
+- The east tiles take the fill bus from a register stage along the spine (RTL change after freeze, review finding
+  T4), because flat timing found the whole path from the brick loader into `u_tile_se` 125.1 ps short at SS. The
+  bench, coverage and mutant checks pass on the changed RTL.
+- The top's repair runs at global route, ahead of the detailed router, on the same parasitics that the best
+  post-route repair read, so that no repair route loses a pin's access point any more. The top has no post-route
+  repair. At the global route's estimate the repair reached setup +6.9 ps and hold +8.9 ps, with 24 slew pins left.
+
+That build's detailed router was still running when these figures were written (1,379 violations after its sixth
+iteration), so its sign-off figures are open. The top's column of the table still comes from the earlier build's
+repaired copy (commit `81837ea`), read by sign-off's slack, electrical, clocks and routing checks alone, and from
+the last whole sign-off run where the copy was not read:
+
+- Setup -38.2 ps at SS on 53 endpoints, on the fill bus from the brick loader into `u_tile_se`, which the fill
+  stage now splits. Hold +2.4 ps at FF.
 - 59 pins over the slew limit at SS (worst 568 ps), on long spine nets that the router made longer than the
   global route's estimate.
-- 2 routing errors, both left by the route stage, and no open net, so the open repair had nothing to route.
+- 2 routing errors, both left by the route stage, and no open net.
 - Clock slew 83.2 ps at TT on 289 pins, since that copy's tree has no split leaves.
+- Flat timing: 53 of 54 figures pass; setup at SS fails on the fill bus into `u_tile_se`.
 
-The top was then built again from its floorplan with the long clock leaves split (28 of 218) and the H-tree's
-trunk at three times the minimum width, and routed to 2 violations (global-route overflow 2,939). Its repair
-reached -25.1 ps at the global route's estimate, only on `scan_en` paths that sign-off does not time, and its
-router was still working when these figures were written. No sign-off check has read that database yet.
-
-The table's top column comes from the last whole sign-off run (after the earlier repair and open repair) where
-the copy was not read, and from the copy's four checks and its flat timing (53 of 54 figures pass, setup at SS
-fails on the fill bus into `u_tile_se`) where it was. The earlier clean build (commit `6dc1e79`) is recorded in
-`runs/clean-build.rst`.
+The earlier clean build (commit `6dc1e79`) is recorded in `runs/clean-build.rst`.
 
 | Target | Limit | jfp_tile | jfp_top |
 |---|---|---|---|
@@ -143,18 +149,19 @@ different routing on a rebuild at the same count (see Open items).
 Every item that the sign-off tool fails stands in `signoff/pending` with its figure and cause. In short:
 
 - **Top routing.** Five floorplan and routing trials are recorded in `runs/closure-trials.rst`. The committed
-  floorplan (e1) keeps a global-route overflow of 2,442 to 2,939 in the strips above and below the sum banks and in
+  floorplan (e1) keeps a global-route overflow of 2,321 to 2,939 in the strips above and below the sum banks and in
   their pin channel, and the detailed router clears it to 2 spacing errors, which sign-off's routing check still
   reads after the repair. LVS passes on the repaired copy (opens, shorts and the GDS's wires), so its pending row is
   gone. `routing` and `drc` stay pending at the top until a run shows them clean.
-- **Top repair time.** Each of the three repairs on the global route's estimate lost an untouched scan flop's pin
-  access in its router's third iteration (DRT-1231). The access round that follows routes every
-  changed net again, and took three hours on the copy, which ended at 1,059 router violations (sign-off's routing
-  check read only the 2 above). A site of padding at each side of the repair's cells did not prevent it.
-- **Top timing.** Setup -38.2 ps and 59 slew misses after the repair (on the copy). The misses lie on long spine
-  nets whose routed length the global route underestimates. A second repair round that reads the extraction for
-  the untouched nets stopped on a global-route tree that missed one pin of a changed net (RSZ-0074), and is not
-  in the flow.
+- **Top repair.** Each of the three post-route repairs on the global route's estimate lost an untouched scan
+  flop's pin access in its router's third iteration (DRT-1231), and the access round that follows routed every
+  changed net again for up to three hours. The repair now runs at global route instead, so the detailed router
+  routes the repaired nets with all others; the new build's sign-off figures are not read yet.
+- **Top timing.** Setup -38.2 ps and 59 slew misses after the post-route repair (on the copy), the setup misses on
+  the fill bus that the fill stage now splits, the slew misses on long spine nets whose routed length the global
+  route underestimates. The new build reached +6.9 ps at its own estimate with 24 slew pins left, and its
+  detailed route's own figures are open. A second repair round that reads the extraction for the untouched nets
+  stopped on a global-route tree that missed one pin of a changed net (RSZ-0074), and is not in the flow.
 - **Top DRC.** On the repaired copy the deck (210 of 1,050 windows) marks only the H-tree's doubled width on M6
   and M7 (M6.W.3 and M7.W.3, 12 markers: an even multiple of the minimum width). The rebuild takes three times the
   minimum there; the deck has not read it yet.
@@ -168,14 +175,14 @@ Every item that the sign-off tool fails stands in `signoff/pending` with its fig
 - **Port report.** `ray_in_data`, which alone carries the 60 ps minimum, is now a port group of its own, and
   `make port-report` writes its table again (commit `c368146`). Its figures still come from the open-repair
   database of the latest build, so `doc/port_slack.rst` is not regenerated until the top has a repaired build.
-- **Build folder.** A later `make` step of the last build reran the tile's final stage and overwrote the signed-off
-  tile's database. The signed-off database was put back from the copy that the view step keeps, and the report
-  stage wrote it again with the signed-off checksum (`runs/tile-rebuild.rst`, last section). Its hand-off views
-  (`make handoff-tile`) read back to 0 ps of sign-off's setup and hold (`doc/handoff.rst`). A rebuild of the tile
-  at eleven threads did not repeat the router's run, so a clean rebuild of the tile needs its own sign-off run.
+- **Tile rebuilds.** A clean build of the tile at eight threads repeats the signed-off database byte for byte and
+  signs off again (`runs/tile-rebuild.rst`, last section); a rebuild at eleven threads did not repeat the router's
+  run. The top's floorplan now rests on the tile views' checksums, so a script change that leaves the views as they
+  were no longer rebuilds the top. The tile's hand-off views (`make handoff-tile`) read back to 0 ps of sign-off's
+  setup and hold (`doc/handoff.rst`).
 - **Early rays (review case S6).** `make early-ray` drives SE's `ray_in` from the bench. It failed on the RTL of
-  commit `8ff9467` (2 wrong result beats), and passes since the tile's admission waits for the fill to end. The
-  latest tile and top are built on that RTL.
+  commit `8ff9467` (2 wrong result beats), and passes since the tile's admission waits for the fill to end. It
+  passes on the RTL with the fill stage too.
 - **`make signoff`** ends in failure while these stand. The flat timing's judge fails 1 of 54 figures on the
   repaired copy (setup at SS in func mode, -125.1 ps on the fill bus into `u_tile_se`), and failed 5 on the last
   whole build.
