@@ -526,3 +526,25 @@ fanout to ``u_drain_merge_east``'s select gating, where one ``BUFx3`` took 353 p
 route had detoured. Setup after the repair reads -230.7 ps only with ``test_mode`` free again, on the path from
 the ``test_mode`` port to the register block's read data, which sign-off times with ``test_mode`` held.
 The overflow is lower than in both earlier builds (2,442 and 2,939).
+
+The detailed router then converged far more slowly than in the last build:
+
+========= ====== ===== ===== ===== ===== ===== ===== =====
+Iteration 0      1     2     3     4     5     6     7
+========= ====== ===== ===== ===== ===== ===== ===== =====
+This      18,377 5,827 5,063 1,793 1,564 1,379 1,242 1,208
+Last      14,369 2,733 2,629 485   302   209   125   122
+========= ====== ===== ===== ===== ===== ===== ===== =====
+
+The router's report after iteration 5 (``5_route_drc.rpt-5.rpt``) places 1,126 of its 1,379 violations in one
+spot of 6 x 10 um, x 84.9 to 90.6 um and y 166.4 to 176.1 um, mostly shorts and end-of-line keep-outs on M2 to
+M5 between nets of the register block, the fill stage, the result writer and the tile counters. That spot is the
+only straight east-west passage of the spine's lower layers past the two west queues. Queue 1 (north) stands at
+x 54.4 to 87.7 um and y 173.6 to 220.4 um, and queue 0 (south) at x 89.9 to 123.1 um and y 121.0 to 167.8 um, so
+the M2 and M4 tracks from the west end cross in a band 5.8 um tall, and jogs have a column 2.2 um wide. The own
+check's static-drop hot spot of the earlier build (88.2, 167.7) lies in the same place. Every bus from the
+west-end units to the rest of the spine crosses there, and this build adds the fill stage's 256 inputs and the
+repair's buffers beside it.
+
+A trial in a separate tree moves queue 0 to 20 um east of queue 1 instead of 2 um (``JFP_QUEUE_GAP``), which
+opens a diagonal channel of that width, and routes it globally for a first comparison.
