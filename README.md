@@ -152,7 +152,10 @@ Every item that the sign-off tool fails stands in `signoff/pending` with its fig
   floorplan (e1) keeps a global-route overflow of 2,321 to 2,939 in the strips above and below the sum banks and in
   their pin channel, and the detailed router clears it to 2 spacing errors, which sign-off's routing check still
   reads after the repair. LVS passes on the repaired copy (opens, shorts and the GDS's wires), so its pending row is
-  gone. `routing` and `drc` stay pending at the top until a run shows them clean.
+  gone. `routing` and `drc` stay pending at the top until a run shows them clean. In the rebuilt top, 1,126 of the
+  router's 1,379 violations after its fifth iteration lie in one spot (x 85 to 91 um, y 166 to 176 um), the
+  5.8 um passage that the two west queues leave for the spine's lower layers; a floorplan with a wider gap between
+  those queues is the next trial (`runs/top-rebuild.rst`, last section).
 - **Top repair.** Each of the three post-route repairs on the global route's estimate lost an untouched scan
   flop's pin access in its router's third iteration (DRT-1231), and the access round that follows routed every
   changed net again for up to three hours. The repair now runs at global route instead, so the detailed router
