@@ -11,6 +11,10 @@ export JFP_CLOCK_ROUTE_WIDTH = 5.0
 # Two queues stacked at one column leave the spine's lower layers a gap of a few microns to route across, so the
 # south tiles' queues stand outward of the north tiles' ones.
 export JFP_QUEUES_STACKED = 0
+# gap between the west queues (um)
+# The two west queues leave the spine's lower layers one straight east-west passage, 5.8 um tall where they overlap
+# in height, and a column of this width to jog in. The rebuilt top's router jammed there.
+export JFP_QUEUE_GAP = 2.0
 export POST_TAPCELL_TCL = $(JFP_SCRIPTS)/rows_jfp_top.tcl
 
 # placement

@@ -100,7 +100,7 @@ set stacked [expr {$::env(JFP_QUEUES_STACKED) && 2 * $queue_height + 2.0 <= $spi
 foreach {column north south} {west 1 0 east 2 3} {
     if {$column eq "west"} {
         set x [expr {$ray_centre - $queue_width / 2}]
-        set inward [expr {$queue_width + 2.0}]
+        set inward [expr {$queue_width + $::env(JFP_QUEUE_GAP)}]
     } else {
         set x [expr {min($die_width - $ray_centre - $queue_width / 2, $banks_left - 1.0 - $queue_width)}]
         set inward [expr {-$queue_width - 2.0}]
@@ -108,6 +108,9 @@ foreach {column north south} {west 1 0 east 2 3} {
     set north_x $x
     set south_x [expr {$stacked ? $x : $x + $inward}]
     if {$column eq "east"} { set south_x [expr {max($south_x, $die_width - $tile_width + 0.432)}] }
+    if {$column eq "west" && $south_x + $queue_width > $tile_width} {
+        utl::error FLW 967 "top macros: queue $south overruns its tile's span at a gap of $::env(JFP_QUEUE_GAP) um"
+    }
     set north_y [down [expr {$spine_top - $queue_height}] 0.048]
     place_macro -macro_name [[dict get $queues $north] getName] -location [list [down $north_x 0.432] $north_y] -orientation R0
     place_macro -macro_name [[dict get $queues $south] getName] -location [list [down $south_x 0.432] $spine_bottom] -orientation R0
