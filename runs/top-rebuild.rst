@@ -546,5 +546,22 @@ check's static-drop hot spot of the earlier build (88.2, 167.7) lies in the same
 west-end units to the rest of the spine crosses there, and this build adds the fill stage's 256 inputs and the
 repair's buffers beside it.
 
-A trial in a separate tree moves queue 0 to 20 um east of queue 1 instead of 2 um (``JFP_QUEUE_GAP``), which
-opens a diagonal channel of that width, and routes it globally for a first comparison.
+A trial in a separate tree moved queue 0 to 20 um east of queue 1 instead of 2 um (``JFP_QUEUE_GAP = 20``,
+commit ``6cd92f4``), which opens a diagonal channel of that width, and routed it globally from the same netlist and
+tile views at six threads:
+
+=============================== ================================= =================================
+Figure                          Gap 2 um (as built)               Gap 20 um (trial)
+=============================== ================================= =================================
+Tree stage, setup / hold        -36.1 / +5.1 ps                   -31.8 / +15.0 ps
+Overflow, total                 2,321                             3,125
+Overflow, M4 / M5 / M6 / M7     725 / 748 / 517 / 321             1,108 / 1,237 / 387 / 386
+Wire length                     804,190 um                        784,287 um
+Routed estimate, setup / hold   -359.9 / -46.0 ps                 -251.8 / -12.4 ps
+=============================== ================================= =================================
+
+The router's congestion report lists overflow gcells near the west passage (x 80 to 120 um, y 160 to 180 um) in
+the build and none there in the trial, but the total overflow rose by a third, mostly on M4 and M5, and the
+report's listed gcells gather at the east queue pair (x 160 to 200 um, y 160 to 180 um), whose passage has the same
+shape. The trial is not adopted, since its overflow did not fall, and neither its repair nor its detailed route
+was run. The east pair's passage needs the same look before the next floorplan.
