@@ -154,8 +154,9 @@ Every item that the sign-off tool fails stands in `signoff/pending` with its fig
   reads after the repair. LVS passes on the repaired copy (opens, shorts and the GDS's wires), so its pending row is
   gone. `routing` and `drc` stay pending at the top until a run shows them clean. In the rebuilt top, 1,126 of the
   router's 1,379 violations after its fifth iteration lie in one spot (x 85 to 91 um, y 166 to 176 um), the
-  5.8 um passage that the two west queues leave for the spine's lower layers; a floorplan with a wider gap between
-  those queues is the next trial (`runs/top-rebuild.rst`, last section).
+  5.8 um passage that the two west queues leave for the spine's lower layers. A trial with a 20 um gap between
+  those queues cleared that spot's overflow but raised the total from 2,321 to 3,125, gathering at the east queue
+  pair's passage of the same shape, so it was not adopted (`runs/top-rebuild.rst`, last section).
 - **Top repair.** Each of the three post-route repairs on the global route's estimate lost an untouched scan
   flop's pin access in its router's third iteration (DRT-1231), and the access round that follows routed every
   changed net again for up to three hours. The repair now runs at global route instead, so the detailed router
