@@ -565,3 +565,55 @@ the build and none there in the trial, but the total overflow rose by a third, m
 report's listed gcells gather at the east queue pair (x 160 to 200 um, y 160 to 180 um), whose passage has the same
 shape. The trial is not adopted, since its overflow did not fall, and neither its repair nor its detailed route
 was run. The east pair's passage needs the same look before the next floorplan.
+
+Passages kept for wires
+-----------------------
+
+The detailed route above was lost with the session at iteration 12 (779 violations). Run again from the same
+global route, it repeated the same counts through iteration 9 (14,494, 5,639, 4,933, 1,784, 1,556, 1,379, 1,242,
+1,208, 1,164, 1,117) and was stopped there for the trials below. Its report after iteration 10 put 1,004 of
+1,037 violations within x 80 to 100 um and y 160 to 180 um, the corner where queue 1's south-east corner
+(87.7, 173.6) and queue 0's north-west corner (89.9, 167.8) leave the band 5.8 um tall and the column 2.2 um wide.
+The nets there were the register block's, the fill stage's and the top's own clock leaf. A count of the placed
+database found 90 cells inside x 85.7 to 91.9 um and y 165.8 to 175.6 um, 68 of them the register block's, and 218
+inside the east pair's band (x 166.9 to 189.9 um, same heights), 156 of them the accumulator's: the placer had
+filled both passages with cells whose pins take the tracks that the through wires need.
+
+A per-layer map of the global route's guides (the demand of each 5.7 um bin against its tracks at the 10%
+adjustment; read from ``route.guide``, macros' M2 to M4 left out) showed the same corner over its tracks on M2, M3
+and M4 (and M5 beside it), while the spine's M5 and M7 stayed mostly under 60% and M6 reached 90 to 100% only
+around x 160 to 185 um at the height of the passages.
+
+The next floorplan changes two settings of ``macros_jfp_top.tcl``:
+
+* ``JFP_QUEUE_GAP`` = 10 um (was 2): queue 0 stands 10 um east of queue 1, which opens a column of that width for
+  jogs at the west corner, still inside the south-west tile's span.
+* ``JFP_PASSAGE_MARGIN`` = 2 um (new): a soft placement blockage covers each column's passage (the band between
+  the two queues where they overlap across, or the corner column where they do not), 2 um beyond it on every side.
+  Soft, so that the rows across it stay whole and the rules that keep the clock route free pass it by. The
+  global placer then leaves 21 cells in the west passage (was 90) and 20 in the east one (was 218).
+
+Two trials in a separate tree, both from the same netlist and tile views, were routed side by side with the
+build's route stopped: T1 with both settings at four threads from the floorplan, and T2 with the earlier gap of
+20 um and no blockage at three threads from the earlier trial's tree stage.
+
+=============================== ================= ================= =================
+Figure                          As built (2, -)   T1 (10, 2 um)     T2 (20, -)
+=============================== ================= ================= =================
+Tree stage, setup / hold        -36.1 / +5.1 ps   -52.7 / +7.5 ps   -31.8 / +15.0 ps
+Global-route overflow           2,321             3,800             3,125
+Wire length                     804,190 um        781,836 um        784,287 um
+Setup before the repair [#]_    -359.9 ps         -189.3 ps         -181.8 ps
+Router violations, iteration 1  5,639             3,977             4,328
+iteration 3                     1,784             576               816
+iteration 5                     1,379             197               393
+iteration 9                     1,117             47                stopped
+=============================== ================= ================= =================
+
+.. [#] With ``test_mode`` held at 0, on the global route's parasitics.
+
+The overflow count of the global route was again no guide to the detailed router: T1 has the highest and routes
+best. T1's report after iteration 5 has 161 of its 197 violations in the sum banks' west pin channel (x 220 to
+230 um, y 170 to 190 um), where both banks' pins, the H-tree's east column buffer and the east drain merge meet,
+and 36 at the west mouth of the east passage; T2's has 330 of 400 in the same channel and 69 at the same mouth.
+The two settings of T1 are adopted, and the build's route runs again with them at eight threads.

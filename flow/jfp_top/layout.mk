@@ -13,8 +13,11 @@ export JFP_CLOCK_ROUTE_WIDTH = 5.0
 export JFP_QUEUES_STACKED = 0
 # gap between the west queues (um)
 # The two west queues leave the spine's lower layers one straight east-west passage, 5.8 um tall where they overlap
-# in height, and a column of this width to jog in. The rebuilt top's router jammed there.
-export JFP_QUEUE_GAP = 2.0
+# in height, and a column of this width to jog in. At 2 um the rebuilt top's router jammed there, with 90 cells of
+# the register block and the dispatcher placed in the corner.
+export JFP_QUEUE_GAP = 10.0
+# margin round the cell-free passage between each column's queues (um, 0 for none)
+export JFP_PASSAGE_MARGIN = 2.0
 export POST_TAPCELL_TCL = $(JFP_SCRIPTS)/rows_jfp_top.tcl
 
 # placement

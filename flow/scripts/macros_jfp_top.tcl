@@ -116,6 +116,30 @@ foreach {column north south} {west 1 0 east 2 3} {
     place_macro -macro_name [[dict get $queues $south] getName] -location [list [down $south_x 0.432] $spine_bottom] -orientation R0
 }
 
+# keep the passages between each column's queues for wires
+# Where a column's north and south queues overlap across, the band between them is the spine's only straight
+# passage on M2 and M4 there; where they do not, the passage turns round their near corners. Cells placed in it
+# take its tracks for their own pins, so a soft placement blockage keeps the band, or the corner, for wires alone
+# (soft, so that the rows across it stay whole and the clock route's rules pass it by).
+set margin $::env(JFP_PASSAGE_MARGIN)
+if {$margin > 0} {
+    foreach {column north south} {west 1 0 east 2 3} {
+        set n [[dict get $queues $north] getBBox]
+        set s [[dict get $queues $south] getBBox]
+        set a [expr {max([$n xMin], [$s xMin])}]
+        set b [expr {min([$n xMax], [$s xMax])}]
+        set left [expr {[micron [expr {min($a, $b)}]] - $margin}]
+        set right [expr {[micron [expr {max($a, $b)}]] + $margin}]
+        set bottom [expr {[micron [$s yMax]] - $margin}]
+        set top [expr {[micron [$n yMin]] + $margin}]
+        set passage [odb::dbBlockage_create $block [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
+            [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]]
+        $passage setSoft
+        puts [format "top macros: %s queues' passage kept free of cells from %.3f %.3f to %.3f %.3f" $column $left $bottom \
+            $right $top]
+    }
+}
+
 # fix every macro
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
