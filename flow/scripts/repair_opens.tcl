@@ -1,4 +1,4 @@
-# Open and violation repair after the route
+# Open repair after the post-route repair
 
 # The repair's router can reroute a net that it was not asked to touch and leave part of it unconnected: on the top
 # it cut the H-tree's centre net from htree_east, with no violation reported. Sign-off's extraction then shows the
@@ -40,35 +40,9 @@ proc jfp_open_nets {spef} {
     return [dict keys $nets]
 }
 
-# list the signal nets that a detailed router's report names
-# The detailed router can stop with a few violations left on signal nets (one M3 spacing to VSS in the sum banks'
-# pin channel, on the first route of the top's floorplan with cell-free passages). Those nets lose their wires and
-# are routed again with the open ones. Supply nets are the router's fixed shapes and are not rerouted.
-proc jfp_violating_nets {report} {
-    if {![file readable $report]} { error "repair_opens: no router report $report" }
-    set block [ord::get_db_block]
-    set nets [dict create]
-    set stream [open $report]
-    set text [read $stream]
-    close $stream
-    foreach line [split $text \n] {
-        if {![regexp {^\s*srcs:} $line]} continue
-        foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
-            set net [$block findNet $name]
-            if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
-            if {$net eq "NULL"} { error "repair_opens: the router's report names net $name, which is not in the block" }
-            if {[$net getSigType] in {POWER GROUND}} continue
-            dict set nets [$net getName] 1
-        }
-    }
-    return [dict keys $nets]
-}
-
 set opens [jfp_open_nets $::env(RESULTS_DIR)/6_final.spef]
 puts "repair_opens: [llength $opens] nets with pins that the final extraction does not reach: [lrange $opens 0 9]"
-set violating [jfp_violating_nets $::env(REPORTS_DIR)/5_route_drc.rpt]
-puts "repair_opens: [llength $violating] signal nets that the route's last report names: [lrange $violating 0 9]"
-if {![llength $opens] && ![llength $violating]} {
+if {![llength $opens]} {
     puts "repair_opens: nothing to route"
     exit
 }
@@ -82,27 +56,23 @@ source $::env(FASTROUTE_TCL)
 if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} { source $::env(PRE_GLOBAL_ROUTE_TCL) }
 for {set round 1} {$round <= $::env(JFP_OPENS_ROUNDS)} {incr round} {
     global_route -start_incremental
-    foreach name [lsort -unique [concat $opens $violating]] {
+    foreach name $opens {
         set net [$block findNet $name]
         if {$net eq "NULL"} { error "repair_opens: net $name is not in the block" }
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
     global_route -end_incremental {*}$::env(JFP_ECO_GRT_ARGS)
-    file delete $::env(REPORTS_DIR)/opens_route_drc.rpt
     detailed_route -output_drc $::env(REPORTS_DIR)/opens_route_drc.rpt -droute_end_iter $::env(JFP_ECO_ROUTE_ITERATIONS) -verbose 1
 
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $::env(RESULTS_DIR)/6_1_opens.spef
     set opens [jfp_open_nets $::env(RESULTS_DIR)/6_1_opens.spef]
-    set violating [jfp_violating_nets $::env(REPORTS_DIR)/opens_route_drc.rpt]
     puts "repair_opens: round $round leaves [llength $opens] open nets: [lrange $opens 0 9]"
-    puts "repair_opens: round $round leaves [llength $violating] signal nets with violations: [lrange $violating 0 9]"
-    if {![llength $opens] && ![llength $violating]} break
+    if {![llength $opens]} break
 }
 if {[llength $opens]} { error "repair_opens: [llength $opens] nets still open after $::env(JFP_OPENS_ROUNDS) rounds" }
-# Violations that the rounds leave stay for sign-off's routing check to count.
 filler_placement $::env(FILL_CELLS)
 global_connect
 
