@@ -69,13 +69,24 @@ route's parasitics (copy)        (SS, FF;
                                  4 checks)
 Top, split leaves, H-tree  top   detailed   -93.6    n/a      -1.9      2,939        2     296.8 x 341.4 um   top-rebuild.rst
 at three widths                  route      (global)          (global)
+Top, fill stage, repair at top   detailed   -359.9   n/a      -46.0     2,321        1,117 296.8 x 341.4 um   top-rebuild.rst
+global route (stopped)           route      (before           (before
+                                 (it. 9)    repair)           repair)
+Top, west gap 20 um, no    top   detailed   -181.8   n/a      -12.4     3,125        305   not kept           top-rebuild.rst
+blockage (T2, stopped)           route      (before           (before
+                                 (it. 6)    repair)           repair)
+Top, passages kept free    top   sign-off   -142.7   -790     +0.4      3,800        n/a   296.8 x 341.4 um   top-rebuild.rst
+of cells (T1 and build)          (SS, FF;
+                                 4 checks)
 ========================== ===== ========== ======== ======== ========= ============ ===== ================== ===================
 
 From the routed tile on, slack and hold come from ``signoff run`` (SS for setup, FF for hold, extracted
 parasitics), and DRC is the kit's deck on the GDS. The top's global-route rows give the tree stage's slack, except
 the two trials that were not kept and variant e1, which give the global route's own estimate. The repair trial
-gives the flow's estimate before extraction. The copy's row gives sign-off's slack, electrical, clocks and
-routing checks alone; its deck was not run, and its routing check read 2 violations. The flat timing row gives the worst flat slack through a port group of
+gives the flow's estimate before extraction. The copy's row and the passage row give sign-off's slack,
+electrical, clocks and routing checks alone; their deck was not run, and their routing checks read 2 and 1
+violations. The two stopped rows give the global route's estimate before the repair, and in the DRC column the
+detailed router's count at the iteration where the run was stopped. The flat timing row gives the worst flat slack through a port group of
 either level (setup at SS, hold at FF). The three rows on placed-tile views give no timing, because those views
 put nanoseconds of false slack on the tiles' scan ports, and their overflow compares only among themselves.
 

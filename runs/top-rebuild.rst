@@ -617,3 +617,60 @@ best. T1's report after iteration 5 has 161 of its 197 violations in the sum ban
 230 um, y 170 to 190 um), where both banks' pins, the H-tree's east column buffer and the east drain merge meet,
 and 36 at the west mouth of the east passage; T2's has 330 of 400 in the same channel and 69 at the same mouth.
 The two settings of T1 are adopted, and the build's route runs again with them at eight threads.
+
+Route of the passage floorplan (commit ``382a18a``)
+----------------------------------------------------
+
+The build ran from the floorplan at eight threads with the two settings. Its tree stage, global route and
+repair gave the same figures as trial T1, and its detailed route the same violation counts at every iteration,
+ending at the 20th with one:
+
+========= ====== ===== ===== === === === === === === == == == == == == == == == == == ==
+Iteration 0      1     2     3   4   5   6   7   8   9  10 11 12 13 14 15 16 17 18 19 20
+========= ====== ===== ===== === === === === === === == == == == == == == == == == == ==
+Count     12,799 3,977 3,512 576 332 197 176 161 145 47 7  7  3  3  3  3  3  5  1  1  1
+========= ====== ===== ===== === === === === === === == == == == == == == == == == == ==
+
+The route took 107 minutes at eight threads (157 at four in T1). Its ``5_2_route.odb`` and ``6_final.odb`` are
+byte for byte those of T1 (checksums ``cd017ae4`` and ``77c777ab``), so the detailed router gives the same result
+at four and eight threads here. The final extraction leaves no net open.
+
+The one violation left is an M3 spacing between ``u_detector_accumulator/_05553_`` and VSS at (223.91, 182.52)
+in the sum banks' west pin channel. Routing that net again inside an incremental global route, in the open-repair
+stage, was tried on T1's database (commit ``21b37fc``): its detailed route read 32, 25 and 25 violations in its
+first three iterations, ten minutes each, and was stopped; the change is reverted (``8b4e1ef``).
+
+Sign-off's slack, electrical, clocks and routing checks on that database (``signoff run --only
+slack,electrical,clocks,routing``, run once on T1's copy and once on the build, with the same figures; the other
+checks were not run):
+
+======================== ================================================================================
+Check                    Result
+======================== ================================================================================
+Setup, func, SS          -142.7 ps, 25 of 13,810 endpoints, -0.790 ns in all (estimate: SRAM paths)
+Hold, FF                 +0.4 ps
+Slew                     151 pins over at SS (worst 450 ps), 42 at FF, 21 at TT
+Clock slew, TT           118.6 ps on 4 of 4,742 clock pins (``u_ahb_registers`` counters), 60 ps limit
+Routing                  1 error (the M3 spacing above)
+Wire length              720,340 um
+======================== ================================================================================
+
+The failing setup paths at SS:
+
+* ``u_detector_accumulator/data_stage_bank[0]`` to ``add_stage_operand[9]`` and ``[8]`` (-142.7, -92.2 ps): the
+  bank select fans out through three placement buffers to 76 loads, and the last gate (``AO21x1``) drives 22 fF
+  of wire to the register with 351 ps of slew.
+* ``u_detector_accumulator/read_half_stage[1]`` to ``u_drain_merge_east/merged_data[103]`` (-70.9 ps).
+* ``u_fill_stage_east/staged_data[90]`` and ``[94]`` into ``u_tile_ne`` (-62.0, -46.0 ps).
+* ``ahb_haddr[11]`` to ``u_ahb_registers/read_data[0]`` and ``[3]`` (-55.0, -42.8 ps).
+
+Against the repaired copy of the earlier build (setup -38.2 ps on 53 endpoints, 59 slew pins, clock slew 83.2 ps
+on 289 pins, 2 routing errors), this build finishes its detailed route with one routing error, and its clock slew
+misses on 4 pins instead of 289 (the split leaves), but setup and slew are worse. Why has not been traced yet.
+One candidate is the accumulator's placement: 156 of its cells stood in the east passage before the blockage,
+and the repair at global route left 15 slew pins, most of them the accumulator's. The top still has no post-route
+repair, which is where these would be met.
+
+The accumulator's 7,229 cells stand mostly west of its banks (x at the 10th, 50th and 90th percentile 143.4,
+159.5 and 227.9 um, against banks at 203.5 to 290.3 um), in this build and in T2 alike; the worst path's last
+gate, ``_10940_``, stands at (227.3, 174.2) in the banks' west pin channel.

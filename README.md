@@ -10,8 +10,8 @@ block, with 40 SRAM macros in all. The target is ASAP7 at 1.0667 GHz.
 ![Routed tile](runs/pictures/jfp_tile_routed.png)
 
 The routed tile: eight banks along the outer (north) edge in facing pairs, the spine edge with its pins at the
-south. The routed top after the repair on the global route's parasitics (the copy of `runs/top-rebuild.rst`) is in
-`runs/pictures/jfp_top_routed.png`.
+south. The routed top of the floorplan with cell-free queue passages (flow of commit `382a18a`, one routing error left)
+is in `runs/pictures/jfp_top_routed.png`.
 
 ## Status
 
@@ -25,28 +25,34 @@ keeps a setup margin of 10 ps, and sign-off reads setup +4.5 ps at SS and hold +
 sign-off's own extraction, with 5% OCV and 30 ps of setup uncertainty. Figures that touch the SRAM macros rest on
 their typical-only views and are estimates.
 
-The top is not closed. Its latest build (commit `20fb6d0`, `runs/top-rebuild.rst`, last section) has two design
-changes that no sign-off check has read yet:
+The top is not closed. Its latest build (flow of commit `382a18a`, `runs/top-rebuild.rst`, last two sections)
+carries three changes since the last top that sign-off read:
 
 - The east tiles take the fill bus from a register stage along the spine (RTL change after freeze, review finding
   T4), because flat timing found the whole path from the brick loader into `u_tile_se` 125.1 ps short at SS. The
   bench, coverage and mutant checks pass on the changed RTL.
 - The top's repair runs at global route, ahead of the detailed router, on the same parasitics that the best
   post-route repair read, so that no repair route loses a pin's access point any more. The top has no post-route
-  repair. At the global route's estimate the repair reached setup +6.9 ps and hold +8.9 ps, with 24 slew pins left.
+  repair.
+- Queue 0 stands 10 um east of queue 1, and a soft placement blockage keeps each column's passage between its two
+  queues free of cells. With the fill stage and the repair alone, the detailed router jammed in the west corner
+  between the queues (1,117 violations after nine iterations, 1,004 of them in that corner). With the passages
+  kept, it ends at its 20th iteration with one.
 
-That build's detailed router was still running when these figures were written (1,379 violations after its sixth
-iteration), so its sign-off figures are open. The top's column of the table still comes from the earlier build's
-repaired copy (commit `81837ea`), read by sign-off's slack, electrical, clocks and routing checks alone, and from
-the last whole sign-off run where the copy was not read:
+Sign-off's slack, electrical, clocks and routing checks have read that build (the other checks were not run on
+it, the deck among them):
 
-- Setup -38.2 ps at SS on 53 endpoints, on the fill bus from the brick loader into `u_tile_se`, which the fill
-  stage now splits. Hold +2.4 ps at FF.
-- 59 pins over the slew limit at SS (worst 568 ps), on long spine nets that the router made longer than the
-  global route's estimate.
-- 2 routing errors, both left by the route stage, and no open net.
-- Clock slew 83.2 ps at TT on 289 pins, since that copy's tree has no split leaves.
-- Flat timing: 53 of 54 figures pass; setup at SS fails on the fill bus into `u_tile_se`.
+- Setup -142.7 ps at SS on 25 endpoints: the accumulator's bank select (an `AO21x1` driving 22 fF of wire),
+  its read stage into the east drain merge, the fill stage into `u_tile_ne` (-62.0 ps) and `ahb_haddr` to the
+  register block's read data (-55.0 ps). Hold +0.4 ps at FF.
+- 151 pins over the slew limit at SS (worst 450 ps).
+- Clock slew 118.6 ps at TT on 4 of 4,742 clock pins (289 pins on the earlier copy, before the split leaves).
+- 1 routing error, an M3 spacing beside VSS in the sum banks' pin channel, and no open net.
+
+These are worse in setup and slew than the earlier build's repaired copy (setup -38.2 ps, 59 slew pins), and the
+cause has not been traced yet; they are the figures in the top's column below. Flat timing, the deck, LVS and the
+static drop have not been run on the new build, and their entries still come from the earlier build's copy or
+from the last whole sign-off run where the copy was not read, marked so.
 
 The earlier clean build (commit `6dc1e79`) is recorded in `runs/clean-build.rst`.
 
@@ -56,11 +62,11 @@ The earlier clean build (commit `6dc1e79`) is recorded in `runs/clean-build.rst`
 | Bench runs, gatesim | all pass | 12 of 12, gatesim 18 of 18 | 16 of 16, gatesim 24 of 24 |
 | Mutants caught | 85% of 30, 70% of 20 in control | pass (26 of 30, 17 of 20) | pass (28 of 30, 19 of 20) |
 | RTL coverage | 90% lines and branches | pass | pass |
-| Setup slack, routed | 0 | +4.5 ps | -38.2 ps on 53 endpoints (copy, open) |
-| Hold slack, routed | 0 | +6.5 ps | +2.4 ps (copy) |
-| Slew | Liberty's 320 ps | pass | 59 pins over, up to 568 ps (copy, open) |
-| Clock slew | 60 ps at TT | 59.8 ps | 83.2 ps on 289 pins (copy, open) |
-| DRC / LVS / routing | clean | pass / pass / pass | 12 markers of the H-tree's doubled width, LVS pass, routing 2 errors (copy, open) |
+| Setup slack, routed | 0 | +4.5 ps | -142.7 ps on 25 endpoints (open) |
+| Hold slack, routed | 0 | +6.5 ps | +0.4 ps |
+| Slew | Liberty's 320 ps | pass | 151 pins over at SS, up to 450 ps (open) |
+| Clock slew | 60 ps at TT | 59.8 ps | 118.6 ps on 4 pins (open) |
+| DRC / LVS / routing | clean | pass / pass / pass | 12 markers of the H-tree's doubled width, LVS pass (copy, not run on the new build); routing 1 error (open) |
 | Static IR drop | 1.5% per level | 0.82% | 3.0% VDD, 2.8% VSS (open); own check with the tiles spread 1.52% VDD, 1.57% VSS at the workload's power (estimate) |
 | Power (sign-off workload) | | 61.1 mW | 303.6 mW |
 | Starting utilization | tile 54%, top 52% (spine) | 53.6% | 52.0% |
@@ -148,30 +154,29 @@ different routing on a rebuild at the same count (see Open items).
 
 Every item that the sign-off tool fails stands in `signoff/pending` with its figure and cause. In short:
 
-- **Top routing.** Five floorplan and routing trials are recorded in `runs/closure-trials.rst`. The committed
-  floorplan (e1) keeps a global-route overflow of 2,321 to 2,939 in the strips above and below the sum banks and in
-  their pin channel, and the detailed router clears it to 2 spacing errors, which sign-off's routing check still
-  reads after the repair. LVS passes on the repaired copy (opens, shorts and the GDS's wires), so its pending row is
-  gone. `routing` and `drc` stay pending at the top until a run shows them clean. In the rebuilt top, 1,126 of the
-  router's 1,379 violations after its fifth iteration lie in one spot (x 85 to 91 um, y 166 to 176 um), the
-  5.8 um passage that the two west queues leave for the spine's lower layers. A trial with a 20 um gap between
-  those queues cleared that spot's overflow but raised the total from 2,321 to 3,125, gathering at the east queue
-  pair's passage of the same shape, so it was not adopted (`runs/top-rebuild.rst`, last section).
+- **Top routing.** Five floorplan and routing trials are recorded in `runs/closure-trials.rst`, and two more in
+  `runs/top-rebuild.rst`. In the build with the fill stage and the repair at global route, the detailed router
+  jammed in the corner between the two west queues (1,004 of 1,117 violations after nine iterations), where the
+  placer had put 90 cells. The committed floorplan moves queue 0 10 um farther east and keeps each column's
+  passage free of cells by a soft blockage, and its detailed route ends with one M3 spacing error (at 197
+  violations after iteration 5, against 1,379). Routing that net again in the open-repair stage made 25 errors
+  after three iterations, so it was reverted. LVS passes on the earlier repaired copy; `routing` and `drc` stay
+  pending at the top until a run shows them clean.
 - **Top repair.** Each of the three post-route repairs on the global route's estimate lost an untouched scan
   flop's pin access in its router's third iteration (DRT-1231), and the access round that follows routed every
-  changed net again for up to three hours. The repair now runs at global route instead, so the detailed router
-  routes the repaired nets with all others; the new build's sign-off figures are not read yet.
-- **Top timing.** Setup -38.2 ps and 59 slew misses after the post-route repair (on the copy), the setup misses on
-  the fill bus that the fill stage now splits, the slew misses on long spine nets whose routed length the global
-  route underestimates. The new build reached +6.9 ps at its own estimate with 24 slew pins left, and its
-  detailed route's own figures are open. A second repair round that reads the extraction for the untouched nets
-  stopped on a global-route tree that missed one pin of a changed net (RSZ-0074), and is not in the flow.
+  changed net again for up to three hours. The repair runs at global route instead, so the detailed router routes
+  the repaired nets with all others.
+- **Top timing.** On the new build, setup -142.7 ps at SS on 25 endpoints and 151 slew pins at SS, with no
+  post-route repair: the accumulator's bank select, its read stage into the east drain merge, the fill stage into
+  `u_tile_ne` and `ahb_haddr` to the register block's read data. Why these are worse than on the earlier copy
+  (-38.2 ps, 59 slew pins) has not been traced. A second repair round that reads the extraction for the untouched
+  nets stopped on a global-route tree that missed one pin of a changed net (RSZ-0074), and is not in the flow.
 - **Top DRC.** On the repaired copy the deck (210 of 1,050 windows) marks only the H-tree's doubled width on M6
   and M7 (M6.W.3 and M7.W.3, 12 markers: an even multiple of the minimum width). The rebuild takes three times the
   minimum there; the deck has not read it yet.
-- **Top clock slew.** 83.2 ps at TT against 60 ps on 289 clock pins (copy), set by the leaf wires of the leaves
-  with the largest spread times flop count. The rebuild splits the 28 such leaves at the tree stage; sign-off
-  has not read it yet.
+- **Top clock slew.** 118.6 ps at TT against 60 ps on 4 clock pins of the register block's counters, on the new
+  build, whose tree splits the 28 leaves with the largest spread times flop count (289 pins up to 83.2 ps on the
+  earlier copy).
 - **Top static drop.** The sign-off analysis loads each tile at one node and reads 3.0% there, which is a limit
   of the command (a `tool:` row). The project's own check, `make ir-spread`, spreads each tile's current over its
   straps. At the sign-off workload's power on the latest build, the tiles read 0.55%, and the spine west of its
