@@ -674,3 +674,27 @@ repair, which is where these would be met.
 The accumulator's 7,229 cells stand mostly west of its banks (x at the 10th, 50th and 90th percentile 143.4,
 159.5 and 227.9 um, against banks at 203.5 to 290.3 um), in this build and in T2 alike; the worst path's last
 gate, ``_10940_``, stands at (227.3, 174.2) in the banks' west pin channel.
+
+Flat timing of this build (``make flat-timing``, both levels' final netlists with their extracted parasitics,
+four threads) passes 51 of its 54 figures:
+
+=================================== ===================== =====================
+Figure                              SS                    FF
+=================================== ===================== =====================
+Setup, all paths                    -142.7 ps (fails)     +228.2 ps
+Hold, all paths                     +25.4 ps              -9.6 ps func, -8.6 ps
+                                                          shift (fail)
+Insertion, ``clk`` port to any sink 411.6 ps              not judged
+Skew over 32,069 sinks              99.2 ps               90.5 ps
+Tap spread at the four tile pins    0.5 ps                0.6 ps
+Neighbor hold, least of six links   171.9 ps              67.2 ps
+=================================== ===================== =====================
+
+The setup miss is the accumulator path above. The hold misses are the ``mrd_rsp_data[164]`` input into
+``u_read_arbiter/response_data[164]``; the top's own sign-off, which times the ports against their budgets,
+reads hold +0.4 ps at worst.
+
+The static-drop check, run again on this build (``signoff run --only ir``), reads 3.0087% on VDD at
+``u_tile_ne`` (227.7, 280.8) and 2.818% on VSS at ``u_tile_se`` (227.9, 60.5): the single nodes at which the
+command loads each tile, as in the earlier builds, so its pending row stays a ``tool:`` row.
+

@@ -50,9 +50,13 @@ it, the deck among them):
 - 1 routing error, an M3 spacing beside VSS in the sum banks' pin channel, and no open net.
 
 These are worse in setup and slew than the earlier build's repaired copy (setup -38.2 ps, 59 slew pins), and the
-cause has not been traced yet; they are the figures in the top's column below. Flat timing, the deck, LVS and the
-static drop have not been run on the new build, and their entries still come from the earlier build's copy or
-from the last whole sign-off run where the copy was not read, marked so.
+cause has not been traced yet; they are the figures in the top's column below. Flat timing of the new build
+(`make flat-timing`) passes 51 of 54 figures: setup at SS fails on the same accumulator path (-142.7 ps), and hold
+at FF on the `mrd_rsp_data[164]` input into the read arbiter (-9.6 ps func, -8.6 ps shift), where the top's own
+sign-off, timing the ports against their budgets, reads +0.4 ps at worst. Insertion is 411.6 ps, skew 99.2 ps at SS and 90.5 ps at FF, and the tap spread
+0.5 ps. The static-drop check, run again on the new build, reads 3.0% VDD and 2.8% VSS at the tiles' single
+load nodes as before (a `tool:` row). The deck and LVS have not been run on the new build, and their entries
+still come from the earlier build's copy, marked so.
 
 The earlier clean build (commit `6dc1e79`) is recorded in `runs/clean-build.rst`.
 
@@ -72,10 +76,10 @@ The earlier clean build (commit `6dc1e79`) is recorded in `runs/clean-build.rst`
 | Starting utilization | tile 54%, top 52% (spine) | 53.6% | 52.0% |
 | Hold-buffer area | under 10% of cell area | 4.36% | 3.98% |
 | SLVT share | at most 28% of cells | 19.90% | 15.51% |
-| Insertion, south entry to any sink | 595 ps | 403.4 ps (flat, SS, copy) | |
-| Skew over every `clk` sink / tap spread | 100 ps / 25 ps | 83.5 / 11.1 ps (SS), 67.7 / 10.3 ps (FF) (copy) | |
-| Neighbor hold on the links | 0 | 162.7 ps (SS), 59.0 ps (FF) at the least (copy) | |
-| Flat setup / hold, both levels | 0 | -125.1 ps (SS) / +1.4 ps (FF) (copy, open) | |
+| Insertion, south entry to any sink | 595 ps | 411.6 ps (flat, SS) | |
+| Skew over every `clk` sink / tap spread | 100 ps / 25 ps | 99.2 / 0.5 ps (SS), 90.5 / 0.6 ps (FF) | |
+| Neighbor hold on the links | 0 | 171.9 ps (SS), 67.2 ps (FF) at the least | |
+| Flat setup / hold, both levels | 0 | -142.7 ps (SS) / -9.6 ps (FF) (open) | |
 | Scan chains flushed | every chain | 8 of 8 | 13 of 13 |
 | Four-state reset check | no unknown control output | pass | pass |
 | Cells (synthesized) | 52,000 tile, 28,000 top | 42,845 (RAY_SLOTS 4) | 22,507 own cells |
@@ -192,9 +196,9 @@ Every item that the sign-off tool fails stands in `signoff/pending` with its fig
 - **Early rays (review case S6).** `make early-ray` drives SE's `ray_in` from the bench. It failed on the RTL of
   commit `8ff9467` (2 wrong result beats), and passes since the tile's admission waits for the fill to end. It
   passes on the RTL with the fill stage too.
-- **`make signoff`** ends in failure while these stand. The flat timing's judge fails 1 of 54 figures on the
-  repaired copy (setup at SS in func mode, -125.1 ps on the fill bus into `u_tile_se`), and failed 5 on the last
-  whole build.
+- **`make signoff`** ends in failure while these stand. The flat timing's judge fails 3 of 54 figures on the new
+  build (setup at SS in func mode, -142.7 ps on the accumulator's bank select; hold at FF in both modes, -9.6 ps
+  on the `mrd_rsp_data[164]` input), 1 on the earlier repaired copy and 5 on the last whole build.
 - The top's mutants catch 28 of 30 and the control set 19 of 20. Mutant 12 (the first stage of the core reset's
   synchronizer into `hclk` stuck at 1) is now caught by a SNAPSHOT whose address phase is sampled in the last `hclk`
   cycle of `rst_n`. The three survivors change nothing at the ports. Mutant 9 (`stage_slot[4]` inverted in NE's
