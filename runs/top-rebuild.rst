@@ -698,3 +698,11 @@ The static-drop check, run again on this build (``signoff run --only ir``), read
 ``u_tile_ne`` (227.7, 280.8) and 2.818% on VSS at ``u_tile_se`` (227.9, 60.5): the single nodes at which the
 command loads each tile, as in the earlier builds, so its pending row stays a ``tool:`` row.
 
+
+A repair after routing that changes no wire would swap threshold voltages only (the same footprint), and the
+SLVT share (15.5% on the last whole run) leaves room under its 28% ceiling. A first look loaded this build's
+``6_final.odb`` with its extracted parasitics at four threads, read setup -142.69 ps and a total of -775.1 ps
+(sign-off's figures) and hold +0.42 ps, and ran ``repair_timing -setup -sequence vt_swap -match_cell_footprint``.
+It stopped at its first swap with a segmentation fault in ``grt::GlobalRouter::addDirtyNet``, called from
+``dbInst::swapMaster``, since no global route was loaded in that session. Nothing was written; the look is not in
+the flow.
