@@ -704,5 +704,9 @@ SLVT share (15.5% on the last whole run) leaves room under its 28% ceiling. A fi
 ``6_final.odb`` with its extracted parasitics at four threads, read setup -142.69 ps and a total of -775.1 ps
 (sign-off's figures) and hold +0.42 ps, and ran ``repair_timing -setup -sequence vt_swap -match_cell_footprint``.
 It stopped at its first swap with a segmentation fault in ``grt::GlobalRouter::addDirtyNet``, called from
-``dbInst::swapMaster``, since no global route was loaded in that session. Nothing was written; the look is not in
-the flow.
+``dbInst::swapMaster``, since no global route was loaded in that session. Run again after the flow's global-route
+settings and ``global_route -start_incremental`` (as the open repair does), at six threads with ``test_mode`` and
+``scan_en`` held at 0 as in sign-off's functional mode, it swapped 62 cells on 60 instances (no buffer, no area,
+no wire changed) and read setup +0.12 ps with no endpoint missing, hold still +0.42 ps, on the extracted
+parasitics. The look wrote nothing and is not in the flow yet; a scripted stage after the open repair, with the
+shift mode's paths and the slew pins in its scope, is the next step.
