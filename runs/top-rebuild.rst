@@ -708,5 +708,11 @@ It stopped at its first swap with a segmentation fault in ``grt::GlobalRouter::a
 settings and ``global_route -start_incremental`` (as the open repair does), at six threads with ``test_mode`` and
 ``scan_en`` held at 0 as in sign-off's functional mode, it swapped 62 cells on 60 instances (no buffer, no area,
 no wire changed) and read setup +0.12 ps with no endpoint missing, hold still +0.42 ps, on the extracted
-parasitics. The look wrote nothing and is not in the flow yet; a scripted stage after the open repair, with the
-shift mode's paths and the slew pins in its scope, is the next step.
+parasitics. That look wrote nothing. A second run at eight threads (62 swaps again, +0.117 ps) wrote its
+database to a scratch folder, and sign-off's slack, electrical, clocks and routing checks read that copy: setup
++4.5 ps and hold +0.46 ps, 110 slew pins at SS (151 before), clock slew unchanged, but 140 signal nets open (hold
+buffers near the west ports on M1 no longer reaching their ports) and the wire length down from 720,340 to
+712,380 um. The session's incremental global route, which only served to let the swaps run, had taken wires off
+those nets, so the copy's figures do not stand for a layout. A scripted stage needs to swap the masters without
+touching any wire (and check that the wire length and the open count are unchanged), with the shift mode's paths
+and the slew pins in its scope; it is the next step and is not in the flow.

@@ -174,8 +174,9 @@ Every item that the sign-off tool fails stands in `signoff/pending` with its fig
   post-route repair: the accumulator's bank select, its read stage into the east drain merge, the fill stage into
   `u_tile_ne` and `ahb_haddr` to the register block's read data. Why these are worse than on the earlier copy
   (-38.2 ps, 59 slew pins) has not been traced. A repair that swaps threshold voltages alone, and so changes no
-  wire, read setup +0.12 ps on this build's extraction (62 swaps, hold unchanged at +0.42 ps); it is a look, not
-  yet a flow stage (`runs/top-rebuild.rst`). A second repair round that reads the extraction for the untouched
+  wire, read setup +0.12 ps on this build's extraction (62 swaps, hold unchanged at +0.42 ps); but the session's
+  incremental global route, which the swaps needed in order to run, took the wires off 140 nets in the copy that it
+  wrote, so it is a look, not yet a flow stage (`runs/top-rebuild.rst`). A second repair round that reads the extraction for the untouched
   nets stopped on a global-route tree that missed one pin of a changed net (RSZ-0074), and is not in the flow.
 - **Top DRC.** On the repaired copy the deck (210 of 1,050 windows) marks only the H-tree's doubled width on M6
   and M7 (M6.W.3 and M7.W.3, 12 markers: an even multiple of the minimum width). The rebuild takes three times the
