@@ -69,6 +69,12 @@ ECO_jfp_top :=
 # checked for open nets and those are routed again. The tile's sign-off found no open after its repair.
 OPENS_SCRIPTS := flow/opens.mk flow/scripts/repair_opens.tcl
 OPENS_jfp_top := 1
+# The top has no post-route repair that changes a wire, so after the open repair its cells are swapped for their
+# threshold-voltage twins alone (same footprint and pins, no wire changed) for setup, slew and hold, and its GDS comes
+# from the swapped database. The stage reads the open repair's database under a name of its own, so that it reads
+# the same input when it runs again.
+VT_SCRIPTS := flow/vt.mk flow/scripts/vt_find.tcl flow/scripts/vt_apply.tcl
+VT_jfp_top := 1
 # Route scripts named after a level serve that level alone.
 ROUTE_SCRIPTS = $(filter-out $(foreach level,$(filter-out $(1),$(LEVELS)),%_$(level).tcl), \
 	$(wildcard flow/scripts/*route*.tcl flow/scripts/*fill*.tcl) \
@@ -138,9 +144,18 @@ $(BUILD)/$(1)/opens.inputs: $(BUILD)/$(1)/final.done FORCE
 
 $(BUILD)/$(1)/opens.done: $(BUILD)/$(1)/opens.inputs
 	$$(call run,$(1),-f $(CURDIR)/flow/opens.mk jfp-repair-opens,opens)
+	$(if $(VT_$(1)),for ext in odb sdc spef; do cp $(BUILD)/results/asap7/$(1)/base/6_final.$$$$ext \
+		$(BUILD)/results/asap7/$(1)/base/6_opens.$$$$ext || exit 1; done)
 	@touch $$@
 
-$(BUILD)/$(1)/gds.done: $(BUILD)/$(1)/$(if $(OPENS_$(1)),opens,final).done
+$(BUILD)/$(1)/vt.inputs: $(BUILD)/$(1)/opens.done FORCE
+	$$(call stamp,cat $(BUILD)/$(1)/opens.inputs; sha256sum $(VT_SCRIPTS) constraints/$(1).sdc constraints/$(1).func.sdc)
+
+$(BUILD)/$(1)/vt.done: $(BUILD)/$(1)/vt.inputs
+	$$(call run,$(1),-f $(CURDIR)/flow/vt.mk jfp-vt-swap,vt)
+	@touch $$@
+
+$(BUILD)/$(1)/gds.done: $(BUILD)/$(1)/$(if $(VT_$(1)),vt,$(if $(OPENS_$(1)),opens,final)).done
 	$$(call run,$(1),do-gds,gds)
 	@touch $$@
 

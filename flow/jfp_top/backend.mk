@@ -18,9 +18,11 @@ export JFP_LEAF_SPLIT_LIMIT = 850
 # routing
 # The spine's global route does not reach zero overflow along the tiles' pin edges, so it ends after ten rounds of
 # rerouting with the overflow allowed (global_route_jfp_top.tcl). The detailed router cleared most of that overflow
-# in its first three iterations (627 violations left), and gets twenty.
+# in its first three iterations (627 violations left), and gets thirty: on the floorplan with cell-free passages it
+# reached one violation at its 18th iteration and kept it through the 20th, and the iterations over so few
+# violations rework only the gcells around them.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
-export DETAILED_ROUTE_END_ITERATION = 20
+export DETAILED_ROUTE_END_ITERATION = 30
 export PRE_GLOBAL_ROUTE_TCL = $(JFP_SCRIPTS)/pre_global_route_jfp_top.tcl
 # Timing is repaired on the global route's parasitics ahead of the detailed router (global_route_jfp_top.tcl): every
 # repair after detailed routing lost a pin's access point in the router's third iteration and then took up to three
