@@ -17,9 +17,10 @@ export JFP_VT_SETUP_MARGIN JFP_VT_PER_PATH JFP_VT_SETUP_ROUNDS JFP_VT_HOLD_GUARD
 JFP_VT_HOLD_TARGET ?= 12
 # setup slack that a cell keeps after it goes to a slower twin (ps)
 JFP_VT_SETUP_GUARD ?= 40
-# rounds of slew and of hold swaps
+# rounds of slew swaps, and of hold swaps (a slower twin adds a few ps at FF, and the input above is 12 ps short)
 JFP_VT_ROUNDS ?= 3
-export JFP_VT_HOLD_TARGET JFP_VT_SETUP_GUARD JFP_VT_ROUNDS
+JFP_VT_HOLD_ROUNDS ?= 6
+export JFP_VT_HOLD_TARGET JFP_VT_SETUP_GUARD JFP_VT_ROUNDS JFP_VT_HOLD_ROUNDS
 JFP_VT_LIST ?= $(RESULTS_DIR)/vt_swaps.txt
 export JFP_VT_LIST
 JFP_ECO_GRT_ARGS ?=

@@ -201,7 +201,7 @@ proc jfp_vt_hold_round {} {
 set slowed [dict create]
 foreach value {0 1} mode {func shift} {
     jfp_vt_mode $value
-    for {set round 1} {$round <= $::env(JFP_VT_ROUNDS)} {incr round} {
+    for {set round 1} {$round <= $::env(JFP_VT_HOLD_ROUNDS)} {incr round} {
         set swapped [jfp_vt_hold_round]
         puts "vt: $mode hold round $round: $swapped cells to a slower twin"
         if {!$swapped} break
