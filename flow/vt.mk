@@ -4,9 +4,11 @@
 # as 6_1_fill.odb, from which the final report writes 6_final again.
 JFP_VT_SOURCE ?= 6_opens
 export JFP_VT_SOURCE
-# setup margin of the swaps (ps), as the post-route repair's, the cells a short path gives in each round, the
-# rounds, and the hold slack that a cell's output keeps when it goes to a faster twin (ps)
-JFP_VT_SETUP_MARGIN ?= 10
+# setup margin of the swaps (ps), the cells a short path gives in each round, the rounds, and the hold slack that
+# a cell's output keeps when it goes to a faster twin (ps)
+# With 10 ps, the stage's own last estimate on the top was +10.5 ps and sign-off read -5.8 ps (ahb_haddr[10] into
+# the register block's read data, 16.3 ps worse on sign-off's extraction); with 25 ps, sign-off read +25.2 ps.
+JFP_VT_SETUP_MARGIN ?= 25
 JFP_VT_PER_PATH ?= 2
 JFP_VT_SETUP_ROUNDS ?= 10
 JFP_VT_HOLD_GUARD ?= 15
