@@ -37,6 +37,11 @@ export ADDITIONAL_GDS = $(WORK_HOME)/results/asap7/jfp_tile/base/6_final.gds
 # The repair runs at global route (JFP_GRT_REPAIR above). The top keeps its global-route overflow in the repair's
 # incremental route, and test_mode is held at 0 there, since sign-off times no path that switches it.
 export JFP_ECO_GRT_ARGS = -allow_congestion
+# The repair's slew and capacitance margin (%). With the stock 10 the routed top had 163 slew reports before its
+# threshold-voltage stage and 64 pins over at sign-off after it: the detailed router makes wires longer than the
+# global route's estimate. With 25, from the same tree stage, the repair buffered 451 nets instead of 270, the
+# estimate kept no slew pin, the detailed router ended clean at its 19th iteration, and sign-off read 4 pins.
+export JFP_ECO_SLEW_MARGIN = 25
 export JFP_ECO_CASE = test_mode 0
 # The setup repair's first buffer removal stopped the top's repair (GRT-0013: the removed buffer's net was not in
 # the incremental global route), so the top's setup repair keeps every buffer.
