@@ -78,6 +78,15 @@ blockage (T2, stopped)           route      (before           (before
 Top, passages kept free    top   sign-off   -142.7   -790     +0.4      3,800        n/a   296.8 x 341.4 um   top-rebuild.rst
 of cells (T1 and build)          (SS, FF;
                                  4 checks)
+Top, new machine, 30       top   sign-off   -5.8     -6       +5.5      3,800        0     296.8 x 341.4 um   top-rebuild.rst
+routing iterations, Vt           (SS, FF)
+stage at 10 ps
+Top, Vt stage at 25 ps     top   sign-off   +25.2    0        +5.5      3,800        n/a   296.8 x 341.4 um   top-rebuild.rst
+(copy)                           (SS, FF;
+                                 3 checks)
+Top, repair slew margin    top   sign-off   +11.1    0        +5.9      3,800        n/a   296.8 x 341.4 um   top-rebuild.rst
+25% (trial B)                    (SS, FF;
+                                 4 checks)
 ========================== ===== ========== ======== ======== ========= ============ ===== ================== ===================
 
 From the routed tile on, slack and hold come from ``signoff run`` (SS for setup, FF for hold, extracted
@@ -85,7 +94,9 @@ parasitics), and DRC is the kit's deck on the GDS. The top's global-route rows g
 the two trials that were not kept and variant e1, which give the global route's own estimate. The repair trial
 gives the flow's estimate before extraction. The copy's row and the passage row give sign-off's slack,
 electrical, clocks and routing checks alone; their deck was not run, and their routing checks read 2 and 1
-violations. The two stopped rows give the global route's estimate before the repair, and in the DRC column the
+violations. The new machine's row is a whole sign-off run (its deck read 210 of 1,050 windows); the Vt-stage copy
+and trial B rows give sign-off's slack, electrical and clocks checks, with routing for trial B, and their DRC
+column reads n/a since the deck did not read them (their detailed routers ended with no violation). The two stopped rows give the global route's estimate before the repair, and in the DRC column the
 detailed router's count at the iteration where the run was stopped. The flat timing row gives the worst flat slack through a port group of
 either level (setup at SS, hold at FF). The three rows on placed-tile views give no timing, because those views
 put nanoseconds of false slack on the tiles' scan ports, and their overflow compares only among themselves.

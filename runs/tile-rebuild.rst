@@ -196,3 +196,7 @@ The whole sign-off run (``signoff run signoff/jfp_tile.toml``, without ``--recor
     SIGNOFF PASS jfp_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 with the signed-off figures: setup +4.507 ps, hold +6.478 ps, 61.099 mW, 30,438 timed endpoints.
+
+A clean build at eight threads on another new machine (``make signoff`` of commit ``ceb6d02``, whose tile flow is
+unchanged) again wrote ``6_final.odb`` byte for byte (checksum ``5e2cdfce``), and the tile's whole sign-off run
+passed (SIGNOFF PASS, 29 checks).

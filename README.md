@@ -10,8 +10,7 @@ block, with 40 SRAM macros in all. The target is ASAP7 at 1.0667 GHz.
 ![Routed tile](runs/pictures/jfp_tile_routed.png)
 
 The routed tile: eight banks along the outer (north) edge in facing pairs, the spine edge with its pins at the
-south. The routed top of the floorplan with cell-free queue passages (flow of commit `382a18a`, one routing error left)
-is in `runs/pictures/jfp_top_routed.png`.
+south. The routed top (build of commit `ceb6d02`, no routing violation) is in `runs/pictures/jfp_top_routed.png`.
 
 ## Status
 
@@ -19,44 +18,38 @@ is in `runs/pictures/jfp_top_routed.png`.
 
 The tile's figures come from its whole sign-off run on the flow of commit `2fb15ff` (the same flow content up to
 `753b3c3`, where the run was recorded), built in `make signoff` from the tile's synthesis on the RTL of commit
-`207d653` (`runs/tile-rebuild.rst`). A clean build at eight threads on a new machine (commit `1d5c9e9`) wrote the
-same database byte for byte, and its whole sign-off run passes again with the same figures. Its post-route repair
-keeps a setup margin of 10 ps, and sign-off reads setup +4.5 ps at SS and hold +6.5 ps at FF. Slack is from
-sign-off's own extraction, with 5% OCV and 30 ps of setup uncertainty. Figures that touch the SRAM macros rest on
-their typical-only views and are estimates.
+`207d653` (`runs/tile-rebuild.rst`). Clean builds at eight threads on two new machines (commits `1d5c9e9` and
+`ceb6d02`) wrote the same database byte for byte, and their whole sign-off runs pass again with the same figures.
+Its post-route repair keeps a setup margin of 10 ps, and sign-off reads setup +4.5 ps at SS and hold +6.5 ps at FF.
+Slack is from sign-off's own extraction, with 5% OCV and 30 ps of setup uncertainty. Figures that touch the SRAM
+macros rest on their typical-only views and are estimates.
 
-The top is not closed. Its latest build (flow of commit `382a18a`, `runs/top-rebuild.rst`, last two sections)
-carries three changes since the last top that sign-off read:
+The top's column comes from one whole `make signoff` at eight threads from an empty build folder on the flow of
+commit `ceb6d02` (`runs/top-rebuild.rst`, last section). Against the build before it, its detailed router gets 30
+iterations (it ended clean at the 21st), and a new stage after the open repair swaps cells for their
+threshold-voltage twins alone, which keep outline and pins, so no wire changes: setup went from -142.7 ps on 25
+endpoints to -5.8 ps on one, and slew from 151 pins to 64. Its sign-off run reads SIGNOFF FAIL with 23 checks
+passed: routing and the deck now pass (their pending rows had to be removed, which is what failed), as do LVS,
+gatesim, mutants, levels and goals; open are slack (-5.8 ps on `ahb_haddr[10]` into the register block's read
+data), electrical (64 slew pins at SS), clocks (118.6 ps on 4 clock pins) and the static drop (a `tool:` row), and
+`record` failed until `runs/signoff.csv` was renewed from this build.
 
-- The east tiles take the fill bus from a register stage along the spine (RTL change after freeze, review finding
-  T4), because flat timing found the whole path from the brick loader into `u_tile_se` 125.1 ps short at SS. The
-  bench, coverage and mutant checks pass on the changed RTL.
-- The top's repair runs at global route, ahead of the detailed router, on the same parasitics that the best
-  post-route repair read, so that no repair route loses a pin's access point any more. The top has no post-route
-  repair.
-- Queue 0 stands 10 um east of queue 1, and a soft placement blockage keeps each column's passage between its two
-  queues free of cells. With the fill stage and the repair alone, the detailed router jammed in the west corner
-  between the queues (1,117 violations after nine iterations, 1,004 of them in that corner). With the passages
-  kept, it ends at its 20th iteration with one.
+Two flow changes came after that run, each tried on a copy of the same build's databases, and were not yet in a
+whole run:
 
-Sign-off's slack, electrical, clocks and routing checks have read that build (the other checks were not run on
-it, the deck among them):
+- The threshold-voltage stage takes a setup margin of 25 ps (commit `6aa2255`). On the same input, sign-off's
+  slack check reads setup +25.2 ps at SS and hold +5.5 ps at FF, every item passing.
+- The repair at global route takes a slew margin of 25% (commit `0ed5a2b`). Routed from the same tree stage (trial
+  B, six threads), its detailed route ended clean at the 19th iteration, and sign-off's slack, electrical, clocks
+  and routing checks read setup +11.1 ps, hold +5.9 ps, 4 slew pins at SS and none at FF or TT, no routing
+  violation, and clock slew 113.3 ps on 10 pins.
 
-- Setup -142.7 ps at SS on 25 endpoints: the accumulator's bank select (an `AO21x1` driving 22 fF of wire),
-  its read stage into the east drain merge, the fill stage into `u_tile_ne` (-62.0 ps) and `ahb_haddr` to the
-  register block's read data (-55.0 ps). Hold +0.4 ps at FF.
-- 151 pins over the slew limit at SS (worst 450 ps).
-- Clock slew 118.6 ps at TT on 4 of 4,742 clock pins (289 pins on the earlier copy, before the split leaves).
-- 1 routing error, an M3 spacing beside VSS in the sum banks' pin channel, and no open net.
-
-These are worse in setup and slew than the earlier build's repaired copy (setup -38.2 ps, 59 slew pins), and the
-cause has not been traced yet; they are the figures in the top's column below. Flat timing of the new build
-(`make flat-timing`) passes 51 of 54 figures: setup at SS fails on the same accumulator path (-142.7 ps), and hold
-at FF on the `mrd_rsp_data[164]` input into the read arbiter (-9.6 ps func, -8.6 ps shift), where the top's own
-sign-off, timing the ports against their budgets, reads +0.4 ps at worst. Insertion is 411.6 ps, skew 99.2 ps at SS and 90.5 ps at FF, and the tap spread
-0.5 ps. The static-drop check, run again on the new build, reads 3.0% VDD and 2.8% VSS at the tiles' single
-load nodes as before (a `tool:` row). The deck and LVS have not been run on the new build, and their entries
-still come from the earlier build's copy, marked so.
+Flat timing of the whole run (`make flat-timing`) passes 51 of 54 figures. Setup at SS fails by 101.5 ps on the
+east fill stage's register into `u_tile_ne`'s `bank_fill_data[123]`, which the top's own sign-off, timing the tile
+by its Liberty view, passes; why the view and the flat path differ by about 100 ps has not been traced. Hold at FF
+fails on the `mrd_rsp_data[164]` input into the read arbiter (-6.2 ps func, -5.3 ps shift, -9.6 ps before the
+stage), where the top's own sign-off reads +5.5 ps at worst. Insertion is 411.6 ps, skew 99.2 ps at SS and 90.5 ps
+at FF, the tap spread 0.5 ps and the least neighbor hold 67.2 ps at FF.
 
 The earlier clean build (commit `6dc1e79`) is recorded in `runs/clean-build.rst`.
 
@@ -66,23 +59,23 @@ The earlier clean build (commit `6dc1e79`) is recorded in `runs/clean-build.rst`
 | Bench runs, gatesim | all pass | 12 of 12, gatesim 18 of 18 | 16 of 16, gatesim 24 of 24 |
 | Mutants caught | 85% of 30, 70% of 20 in control | pass (26 of 30, 17 of 20) | pass (28 of 30, 19 of 20) |
 | RTL coverage | 90% lines and branches | pass | pass |
-| Setup slack, routed | 0 | +4.5 ps | -142.7 ps on 25 endpoints (open) |
-| Hold slack, routed | 0 | +6.5 ps | +0.4 ps |
-| Slew | Liberty's 320 ps | pass | 151 pins over at SS, up to 450 ps (open) |
-| Clock slew | 60 ps at TT | 59.8 ps | 118.6 ps on 4 pins (open) |
-| DRC / LVS / routing | clean | pass / pass / pass | 12 markers of the H-tree's doubled width, LVS pass (copy, not run on the new build); routing 1 error (open) |
-| Static IR drop | 1.5% per level | 0.82% | 3.0% VDD, 2.8% VSS (open); own check with the tiles spread 1.52% VDD, 1.57% VSS at the workload's power (estimate) |
-| Power (sign-off workload) | | 61.1 mW | 303.6 mW |
-| Starting utilization | tile 54%, top 52% (spine) | 53.6% | 52.0% |
-| Hold-buffer area | under 10% of cell area | 4.36% | 3.98% |
-| SLVT share | at most 28% of cells | 19.90% | 15.51% |
+| Setup slack, routed | 0 | +4.5 ps | -5.8 ps on 1 endpoint (open; +25.2 ps on the copy with the stage at 25 ps) |
+| Hold slack, routed | 0 | +6.5 ps | +5.5 ps |
+| Slew | Liberty's 320 ps | pass | 64 pins over at SS, up to 438 ps (open; 4 pins in trial B) |
+| Clock slew | 60 ps at TT | 59.8 ps | 118.6 ps on 4 pins of one hclk leaf (open) |
+| DRC / LVS / routing | clean | pass / pass / pass | pass (210 of 1,050 windows) / pass / pass |
+| Static IR drop | 1.5% per level | 0.82% | 3.0% VDD, 2.8% VSS at the tiles' single load nodes (open, `tool:`); own check with the tiles spread: see `make ir-spread` (estimate) |
+| Power (sign-off workload) | | 61.1 mW | 305.7 mW |
+| Starting utilization | tile 54%, top 52% (spine) | 53.6% | 52.3% |
+| Hold-buffer area | under 10% of cell area | 4.36% | 5.42% |
+| SLVT share | at most 28% of cells | 19.90% | 15.27% |
 | Insertion, south entry to any sink | 595 ps | 411.6 ps (flat, SS) | |
 | Skew over every `clk` sink / tap spread | 100 ps / 25 ps | 99.2 / 0.5 ps (SS), 90.5 / 0.6 ps (FF) | |
 | Neighbor hold on the links | 0 | 171.9 ps (SS), 67.2 ps (FF) at the least | |
-| Flat setup / hold, both levels | 0 | -142.7 ps (SS) / -9.6 ps (FF) (open) | |
+| Flat setup / hold, both levels | 0 | -101.5 ps (SS, fill into `u_tile_ne`) / -6.2 ps (FF, `mrd_rsp_data[164]`) (open) | |
 | Scan chains flushed | every chain | 8 of 8 | 13 of 13 |
 | Four-state reset check | no unknown control output | pass | pass |
-| Cells (synthesized) | 52,000 tile, 28,000 top | 42,845 (RAY_SLOTS 4) | 22,507 own cells |
+| Cells (synthesized) | 52,000 tile, 28,000 top | 42,845 (RAY_SLOTS 4) | 23,032 own cells |
 
 ## RTL freeze
 
@@ -133,7 +126,8 @@ tile and on the top's netlist.
 
     make signoff
 
-builds both levels to GDS (the tile first, then its views, then the top), runs `signoff run` on the tile while
+builds both levels to GDS (the tile first, then its views, then the top, whose routed database goes through an
+open repair and a stage that swaps cells for their threshold-voltage twins alone, `flow/vt.mk`), runs `signoff run` on the tile while
 the top is built and on the top beside the project's own checks: flat timing with the clock figures
 (`flat-timing`), the layout figures (`layout-figures`), the scan flush (`scan-flush`) and the four-state check
 (`xcheck`). After the top's run it analyses the top's static drop with the tiles' current spread (`ir-spread`),
@@ -158,39 +152,27 @@ different routing on a rebuild at the same count (see Open items).
 
 Every item that the sign-off tool fails stands in `signoff/pending` with its figure and cause. In short:
 
-- **Top routing.** Five floorplan and routing trials are recorded in `runs/closure-trials.rst`, and two more in
-  `runs/top-rebuild.rst`. In the build with the fill stage and the repair at global route, the detailed router
-  jammed in the corner between the two west queues (1,004 of 1,117 violations after nine iterations), where the
-  placer had put 90 cells. The committed floorplan moves queue 0 10 um farther east and keeps each column's
-  passage free of cells by a soft blockage, and its detailed route ends with one M3 spacing error (at 197
-  violations after iteration 5, against 1,379). Routing that net again in the open-repair stage made 25 errors
-  after three iterations, so it was reverted. LVS passes on the earlier repaired copy; `routing` and `drc` stay
-  pending at the top until a run shows them clean.
-- **Top repair.** Each of the three post-route repairs on the global route's estimate lost an untouched scan
-  flop's pin access in its router's third iteration (DRT-1231), and the access round that follows routed every
-  changed net again for up to three hours. The repair runs at global route instead, so the detailed router routes
-  the repaired nets with all others.
-- **Top timing.** On the new build, setup -142.7 ps at SS on 25 endpoints and 151 slew pins at SS, with no
-  post-route repair: the accumulator's bank select, its read stage into the east drain merge, the fill stage into
-  `u_tile_ne` and `ahb_haddr` to the register block's read data. Why these are worse than on the earlier copy
-  (-38.2 ps, 59 slew pins) has not been traced. A repair that swaps threshold voltages alone, and so changes no
-  wire, read setup +0.12 ps on this build's extraction (62 swaps, hold unchanged at +0.42 ps); but the session's
-  incremental global route, which the swaps needed in order to run, took the wires off 140 nets in the copy that it
-  wrote, so it is a look, not yet a flow stage (`runs/top-rebuild.rst`). A second repair round that reads the extraction for the untouched
-  nets stopped on a global-route tree that missed one pin of a changed net (RSZ-0074), and is not in the flow.
-- **Top DRC.** On the repaired copy the deck (210 of 1,050 windows) marks only the H-tree's doubled width on M6
-  and M7 (M6.W.3 and M7.W.3, 12 markers: an even multiple of the minimum width). The rebuild takes three times the
-  minimum there; the deck has not read it yet.
-- **Top clock slew.** 118.6 ps at TT against 60 ps on 4 clock pins of the register block's counters, on the new
-  build, whose tree splits the 28 leaves with the largest spread times flop count (289 pins up to 83.2 ps on the
-  earlier copy).
-- **Top static drop.** The sign-off analysis loads each tile at one node and reads 3.0% there, which is a limit
-  of the command (a `tool:` row). The project's own check, `make ir-spread`, spreads each tile's current over its
-  straps. At the sign-off workload's power on the latest build, the tiles read 0.55%, and the spine west of its
-  centre 1.52% on VDD and 1.57% on VSS, over the top's share of 1.5% (`runs/top-rebuild.rst`, an estimate).
-- **Port report.** `ray_in_data`, which alone carries the 60 ps minimum, is now a port group of its own, and
-  `make port-report` writes its table again (commit `c368146`). Its figures still come from the open-repair
-  database of the latest build, so `doc/port_slack.rst` is not regenerated until the top has a repaired build.
+- **Top routing and deck.** With 30 detailed-routing iterations the build of commit `ceb6d02` ended clean at the
+  21st, and sign-off's routing check, the deck (210 of 1,050 windows) and LVS pass on it; trial B also routed
+  clean. The floorplan trials are in `runs/closure-trials.rst` and `runs/top-rebuild.rst`.
+- **Top repair.** The top still has no post-route repair that changes a wire (each one lost a pin's access point in
+  its router). Its repair runs at global route, now with a 25% slew margin (commit `0ed5a2b`), and after the open
+  repair a stage swaps cells for their threshold-voltage twins alone (setup margin 25 ps, commit `6aa2255`),
+  checked line for line against the DEF. Neither setting has been through a whole build yet.
+- **Top setup and slew.** The whole run read setup -5.8 ps on one endpoint and 64 slew pins at SS; the copy with
+  the stage at 25 ps read setup +25.2 ps, and trial B (both changes) setup +11.1 ps and 4 slew pins at SS, on the
+  accumulator's bank-select fanout, whose drivers have no faster twin left.
+- **Top clock slew.** 118.6 ps at TT against 60 ps on 4 clock pins (10 in trial B), all on the hclk leaf
+  `clknet_leaf_31_hclk`, which has two register-block counters 36 um west of its buffer. The tree stage's leaf
+  split, which weighs the box's half perimeter times the flop count, leaves it whole.
+- **Top static drop.** The sign-off analysis loads each tile at one node and reads 3.0% there, which is a limit of
+  the command (a `tool:` row, retried on this build with the same result). The project's own check, `make
+  ir-spread`, spreads each tile's current over its straps and reads 1.623% VDD and 1.664% VSS beside the sum banks'
+  west pin channel at the sign-off workload's power, over the top's share of 1.5% (an estimate).
+- **Flat timing.** Setup at SS fails by 101.5 ps (75.2 ps on the copy) on the east fill stage into `u_tile_ne`'s
+  bank-fill registers, which the top's sign-off passes through the tile's Liberty view; hold at FF fails by 6.2 ps on
+  the `mrd_rsp_data[164]` input. `doc/port_slack.rst` and `doc/clock_handoff.rst` are generated from the whole run
+  of commit `ceb6d02`, not from a release run.
 - **Tile rebuilds.** A clean build of the tile at eight threads repeats the signed-off database byte for byte and
   signs off again (`runs/tile-rebuild.rst`, last section); a rebuild at eleven threads did not repeat the router's
   run. The top's floorplan now rests on the tile views' checksums, so a script change that leaves the views as they
@@ -199,9 +181,9 @@ Every item that the sign-off tool fails stands in `signoff/pending` with its fig
 - **Early rays (review case S6).** `make early-ray` drives SE's `ray_in` from the bench. It failed on the RTL of
   commit `8ff9467` (2 wrong result beats), and passes since the tile's admission waits for the fill to end. It
   passes on the RTL with the fill stage too.
-- **`make signoff`** ends in failure while these stand. The flat timing's judge fails 3 of 54 figures on the new
-  build (setup at SS in func mode, -142.7 ps on the accumulator's bank select; hold at FF in both modes, -9.6 ps
-  on the `mrd_rsp_data[164]` input), 1 on the earlier repaired copy and 5 on the last whole build.
+- **`make signoff`** ends in failure while these stand: the whole run of commit `ceb6d02` fails the top's sign-off
+  (23 checks passed), 3 of the flat timing's 54 figures and the own static-drop check. The hand-off views were not
+  written from that run, since its last step found the top's inputs changed by commit `0ed5a2b`.
 - The top's mutants catch 28 of 30 and the control set 19 of 20. Mutant 12 (the first stage of the core reset's
   synchronizer into `hclk` stuck at 1) is now caught by a SNAPSHOT whose address phase is sampled in the last `hclk`
   cycle of `rst_n`. The three survivors change nothing at the ports. Mutant 9 (`stage_slot[4]` inverted in NE's
