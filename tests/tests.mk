@@ -6,7 +6,7 @@ VERILATOR ?= verilator
 TOP_FILES = $(shell cat rtl/files_top.f)
 BENCH_FILES = tb/models/*.v tb/jfp_mem_model.sv tb/jfp_top_tb.sv
 
-.PHONY: model-test xcheck xcheck-selftest bench-slots early-ray early-ray-selftest bench-selftest
+.PHONY: model-test xcheck xcheck-selftest bench-slots early-ray early-ray-selftest bench-selftest vt-check-selftest
 
 # model tests and case files
 model-test:
@@ -113,7 +113,8 @@ CI_FUNCTION ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-flow ci-early
 
-ci: model-test xcheck xcheck-selftest early-ray early-ray-selftest bench-selftest flat-timing-selftest port-report-selftest ci-function ci-flow ci-early
+ci: model-test xcheck xcheck-selftest early-ray early-ray-selftest bench-selftest flat-timing-selftest port-report-selftest \
+	vt-check-selftest ci-function ci-flow ci-early
 	@echo "ci: every step passed"
 
 ci-function:
@@ -144,3 +145,22 @@ bench-slots:
 		grep FIGURE $(SLOTS_DIR)/$$run.log || true; \
 		grep -qx 'BENCH PASS' $(SLOTS_DIR)/$$run.log || { echo "bench-slots: $$run failed"; tail -3 $(SLOTS_DIR)/$$run.log; exit 1; }; \
 	done
+
+# The threshold-voltage stage's DEF comparison passes a listed swap and fails on a moved wire, a moved cell and an
+# unlisted swap.
+VT_CHECK_DIR := build/vt_check
+vt-check-selftest:
+	@mkdir -p $(VT_CHECK_DIR)
+	@printf '%s\n' 'VERSION 5.8 ;' 'COMPONENTS 2 ;' '- a INVx1_ASAP7_75t_R + PLACED ( 0 0 ) N ;' \
+		'- b BUFx2_ASAP7_75t_R + PLACED ( 10 0 ) N ;' 'END COMPONENTS' 'NETS 1 ;' \
+		'- n1 ( a Y ) ( b A ) + ROUTED M2 ( 0 0 ) ( 10 0 ) ;' 'END NETS' > $(VT_CHECK_DIR)/before.def
+	@sed 's/- a INVx1_ASAP7_75t_R/- a INVx1_ASAP7_75t_SL/' $(VT_CHECK_DIR)/before.def > $(VT_CHECK_DIR)/swapped.def
+	@sed 's/( 10 0 ) ;/( 12 0 ) ;/' $(VT_CHECK_DIR)/swapped.def > $(VT_CHECK_DIR)/wire.def
+	@sed 's/( 10 0 ) N/( 11 0 ) N/' $(VT_CHECK_DIR)/swapped.def > $(VT_CHECK_DIR)/cell.def
+	@echo 'a INVx1_ASAP7_75t_R INVx1_ASAP7_75t_SL' > $(VT_CHECK_DIR)/list.txt
+	@: > $(VT_CHECK_DIR)/empty.txt
+	@python3 flow/scripts/vt_check.py $(VT_CHECK_DIR)/before.def $(VT_CHECK_DIR)/swapped.def $(VT_CHECK_DIR)/list.txt
+	@for bad in 'wire.def list.txt' 'cell.def list.txt' 'swapped.def empty.txt'; do set -- $$bad; \
+		if python3 flow/scripts/vt_check.py $(VT_CHECK_DIR)/before.def $(VT_CHECK_DIR)/$$1 $(VT_CHECK_DIR)/$$2 \
+			2> $(VT_CHECK_DIR)/selftest.log; then echo "vt-check-selftest: $$bad passed"; exit 1; fi; done
+	@echo "vt-check-selftest: the DEF comparison fails on a moved wire, a moved cell and an unlisted swap, as it must"

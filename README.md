@@ -119,8 +119,8 @@ The test command, which CI runs, is
     make ci
 
 It runs the model tests, the four-state reset check (and sees it fail with the resets left released), the
-directed early-ray run and the self-tests of the bench's rule checks, the clock-figure judge and the port report,
-the sign-off tool's `lock`, `design`, `bench`, `coverage` and `mutants` checks on both levels, the tile flow
+directed early-ray run and the self-tests of the bench's rule checks, the clock-figure judge, the port report and
+the threshold-voltage stage's DEF comparison, the sign-off tool's `lock`, `design`, `bench`, `coverage` and `mutants` checks on both levels, the tile flow
 through global and detailed placement with the floorplan and scan check, and `signoff run --early` on the placed
 tile and on the top's netlist.
 
