@@ -46,7 +46,8 @@ whole run:
 
 Flat timing of the whole run (`make flat-timing`) passes 51 of 54 figures. Setup at SS fails by 101.5 ps on the
 east fill stage's register into `u_tile_ne`'s `bank_fill_data[123]`, which the top's own sign-off, timing the tile
-by its Liberty view, passes; why the view and the flat path differ by about 100 ps has not been traced. Hold at FF
+by its Liberty view, passes: the top drives those tile pins with edges of up to 669 ps, which the view's scalar
+setup arcs and unlimited input pins do not see. Hold at FF
 fails on the `mrd_rsp_data[164]` input into the read arbiter (-6.2 ps func, -5.3 ps shift, -9.6 ps before the
 stage), where the top's own sign-off reads +5.5 ps at worst. Insertion is 411.6 ps, skew 99.2 ps at SS and 90.5 ps
 at FF, the tap spread 0.5 ps and the least neighbor hold 67.2 ps at FF.
@@ -170,8 +171,10 @@ Every item that the sign-off tool fails stands in `signoff/pending` with its fig
   ir-spread`, spreads each tile's current over its straps and reads 1.623% VDD and 1.664% VSS beside the sum banks'
   west pin channel at the sign-off workload's power, over the top's share of 1.5% (an estimate).
 - **Flat timing.** Setup at SS fails by 101.5 ps (75.2 ps on the copy) on the east fill stage into `u_tile_ne`'s
-  bank-fill registers, which the top's sign-off passes through the tile's Liberty view; hold at FF fails by 6.2 ps on
-  the `mrd_rsp_data[164]` input. `doc/port_slack.rst` and `doc/clock_handoff.rst` are generated from the whole run
+  bank-fill registers, which the top's sign-off passes through the tile's Liberty view: the top drives the tile's
+  `fill_data[255]` pin with a 669 ps edge (a `BUFx2` on 67 fF), the tile's first cell then takes 329 ps, and the
+  view's input pins carry neither a slew limit nor a slew-dependent setup arc. Hold at FF fails by 6.2 ps on the
+  `mrd_rsp_data[164]` input. `doc/port_slack.rst` and `doc/clock_handoff.rst` are generated from the whole run
   of commit `ceb6d02`, not from a release run.
 - **Tile rebuilds.** A clean build of the tile at eight threads repeats the signed-off database byte for byte and
   signs off again (`runs/tile-rebuild.rst`, last section); a rebuild at eleven threads did not repeat the router's
