@@ -42,7 +42,8 @@ whole run:
 - The repair at global route takes a slew margin of 25% (commit `0ed5a2b`). Routed from the same tree stage (trial
   B, six threads), its detailed route ended clean at the 19th iteration, and sign-off's slack, electrical, clocks
   and routing checks read setup +11.1 ps, hold +5.9 ps, 4 slew pins at SS and none at FF or TT, no routing
-  violation, and clock slew 113.3 ps on 10 pins.
+  violation, and clock slew 113.3 ps on 10 pins. Its flat timing still misses setup by 64.1 ps on the fill path
+  below and hold by 7.2 ps on `mrd_rsp_data[164]`.
 
 Flat timing of the whole run (`make flat-timing`) passes 51 of 54 figures. Setup at SS fails by 101.5 ps on the
 east fill stage's register into `u_tile_ne`'s `bank_fill_data[123]`, which the top's own sign-off, timing the tile
