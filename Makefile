@@ -196,9 +196,17 @@ $(eval $(call level_rules,jfp_top,top,$(TOP_FILE_LIST),$(BUILD)/jfp_tile/views.s
 TILE_ABSTRACT_SOURCE ?= 6_final
 TILE_RESULTS = $(BUILD)/results/asap7/jfp_tile/base
 
+# The views' setup and hold arcs are tables over the input's edge, from views written at ideal input edges of
+# TILE_VIEW_SLEWS (ps), and each data input is limited to the largest of them. Reason: flat timing across both
+# levels missed by 101.5 ps at SS where the top drove u_tile_ne's fill_data[255] with a 669 ps edge, while the top's
+# own sign-off, reading one setup value taken at the tile's own driving cell, passed the path (runs/top-rebuild.rst).
+# The largest edge is the cells' own limit at every corner.
+TILE_VIEW_SLEWS ?= 10 40 80 160 320
+
 $(BUILD)/jfp_tile/abstract.inputs: $(BUILD)/jfp_tile/final.done FORCE
-	$(call stamp,cat $(BUILD)/jfp_tile/final.inputs; sha256sum flow/scripts/sink_latency.tcl; \
-		echo $(TILE_ABSTRACT_SOURCE) slow fast typical, extracted parasitics)
+	$(call stamp,cat $(BUILD)/jfp_tile/final.inputs; sha256sum flow/scripts/sink_latency.tcl flow/view.mk \
+		flow/scripts/view_slew.tcl flow/scripts/view_tables.py; \
+		echo $(TILE_ABSTRACT_SOURCE) slow fast typical, extracted parasitics, input edges $(TILE_VIEW_SLEWS))
 
 # The views are written from a copy of the database whose constraints leave out the clock port's driving cell, with
 # the extracted parasitics beside it, which the abstract step reads only under the copy's name.
@@ -215,9 +223,19 @@ $(BUILD)/jfp_tile/abstract.done: $(BUILD)/jfp_tile/abstract.inputs
 	$(call run,jfp_tile,do-generate_abstract ABSTRACT_SOURCE=$(TILE_VIEW_SOURCE) CORNERS=typical \
 		TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)',abstract_typical)
 	$(call run,jfp_tile,-f $(CURDIR)/flow/latency.mk jfp-sink-latency CORNERS=slow,sink_latency)
+	grep -v '^set_driving_cell' $(TILE_RESULTS)/$(TILE_VIEW_SOURCE).sdc > $(TILE_RESULTS)/$(TILE_VIEW_SOURCE)_slew.sdc
+	@if cmp -s $(TILE_RESULTS)/$(TILE_VIEW_SOURCE).sdc $(TILE_RESULTS)/$(TILE_VIEW_SOURCE)_slew.sdc; then \
+		echo "jfp_tile: $(TILE_VIEW_SOURCE).sdc sets no driving cell on the data inputs to leave out" >&2; exit 1; fi
+	$(call run,jfp_tile,-f $(CURDIR)/flow/view.mk jfp-view-slew JFP_VIEW_SOURCE=$(TILE_VIEW_SOURCE) \
+		JFP_VIEW_SLEWS='$(TILE_VIEW_SLEWS)' CORNERS=slow,view_slew_slow)
+	$(call run,jfp_tile,-f $(CURDIR)/flow/view.mk jfp-view-slew JFP_VIEW_SOURCE=$(TILE_VIEW_SOURCE) \
+		JFP_VIEW_SLEWS='$(TILE_VIEW_SLEWS)' CORNERS=fast,view_slew_fast)
+	$(call run,jfp_tile,-f $(CURDIR)/flow/view.mk jfp-view-slew JFP_VIEW_SOURCE=$(TILE_VIEW_SOURCE) \
+		JFP_VIEW_SLEWS='$(TILE_VIEW_SLEWS)' CORNERS=typical TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)',view_slew_typical)
 	@mkdir -p $(BUILD)/jfp_tile/abstract
-	cp $(TILE_RESULTS)/jfp_tile.lef $(foreach corner,slow fast typical,$(TILE_RESULTS)/jfp_tile_$(corner).lib) \
-		$(TILE_RESULTS)/jfp_tile_latency.txt $(BUILD)/jfp_tile/abstract/
+	$(foreach corner,slow fast typical,python3 flow/scripts/view_tables.py $(BUILD)/jfp_tile/abstract/jfp_tile_$(corner).lib \
+		clk,VDD,VSS $(foreach slew,$(TILE_VIEW_SLEWS),$(slew)=$(TILE_RESULTS)/jfp_tile_$(corner)_slew$(slew).lib) &&) true
+	cp $(TILE_RESULTS)/jfp_tile.lef $(TILE_RESULTS)/jfp_tile_latency.txt $(BUILD)/jfp_tile/abstract/
 	@touch $@
 
 .PHONY: abstract-tile

@@ -6,7 +6,7 @@ VERILATOR ?= verilator
 TOP_FILES = $(shell cat rtl/files_top.f)
 BENCH_FILES = tb/models/*.v tb/jfp_mem_model.sv tb/jfp_top_tb.sv
 
-.PHONY: model-test xcheck xcheck-selftest bench-slots early-ray early-ray-selftest bench-selftest vt-check-selftest
+.PHONY: model-test xcheck xcheck-selftest bench-slots early-ray early-ray-selftest bench-selftest vt-check-selftest view-tables-selftest
 
 # model tests and case files
 model-test:
@@ -114,7 +114,7 @@ CI_FUNCTION ?= lock,design,bench,coverage,mutants
 .PHONY: ci ci-function ci-flow ci-early
 
 ci: model-test xcheck xcheck-selftest early-ray early-ray-selftest bench-selftest flat-timing-selftest port-report-selftest \
-	vt-check-selftest ci-function ci-flow ci-early
+	vt-check-selftest view-tables-selftest ci-function ci-flow ci-early
 	@echo "ci: every step passed"
 
 ci-function:
@@ -164,3 +164,26 @@ vt-check-selftest:
 		if python3 flow/scripts/vt_check.py $(VT_CHECK_DIR)/before.def $(VT_CHECK_DIR)/$$1 $(VT_CHECK_DIR)/$$2 \
 			2> $(VT_CHECK_DIR)/selftest.log; then echo "vt-check-selftest: $$bad passed"; exit 1; fi; done
 	@echo "vt-check-selftest: the DEF comparison fails on a moved wire, a moved cell and an unlisted swap, as it must"
+
+# the tile views' tables over the input's edge: a good pair of views merges, views that differ outside their
+# constraint values or hold no single value in a constraint stop the merge
+VIEW_TABLES_DIR = build/view_tables
+view-tables-selftest:
+	@mkdir -p $(VIEW_TABLES_DIR)
+	@printf '%s\n' 'library (t) {' '  lu_table_template(template_1) {' '    variable_1 : total_output_net_capacitance;' \
+		'    index_1("1.0, 2.0");' '  }' '  cell (t) {' '    pin("clk") {' '      direction : input;' '      clock : true;' \
+		'    }' '    pin("d") {' '      direction : input;' '      timing() {' '        related_pin : "clk";' \
+		'        timing_type : setup_rising;' '        rise_constraint(scalar) {' '          values("5.0");' '        }' \
+		'      }' '    }' '  }' '}' > $(VIEW_TABLES_DIR)/edge10.lib
+	@sed 's/values("5.0")/values("60.0")/' $(VIEW_TABLES_DIR)/edge10.lib > $(VIEW_TABLES_DIR)/edge320.lib
+	@sed 's/pin("d")/pin("e")/' $(VIEW_TABLES_DIR)/edge320.lib > $(VIEW_TABLES_DIR)/renamed.lib
+	@sed 's/values("60.0")/values("60.0", "61.0")/' $(VIEW_TABLES_DIR)/edge320.lib > $(VIEW_TABLES_DIR)/table.lib
+	@python3 flow/scripts/view_tables.py $(VIEW_TABLES_DIR)/merged.lib clk \
+		10=$(VIEW_TABLES_DIR)/edge10.lib 320=$(VIEW_TABLES_DIR)/edge320.lib
+	@grep -q 'values("5.00000, 60.00000")' $(VIEW_TABLES_DIR)/merged.lib && \
+		test "$$(grep -c 'max_transition : 320' $(VIEW_TABLES_DIR)/merged.lib)" = 1 || \
+		{ echo "view-tables-selftest: the merged view lacks its table or its one limit"; exit 1; }
+	@for bad in renamed.lib table.lib; do \
+		if python3 flow/scripts/view_tables.py $(VIEW_TABLES_DIR)/bad.lib clk 10=$(VIEW_TABLES_DIR)/edge10.lib \
+			320=$(VIEW_TABLES_DIR)/$$bad 2> $(VIEW_TABLES_DIR)/selftest.log; then echo "view-tables-selftest: $$bad passed"; exit 1; fi; done
+	@echo "view-tables-selftest: the merge fails on a renamed pin and on a constraint that is no scalar, as it must"
