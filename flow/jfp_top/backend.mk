@@ -14,6 +14,10 @@ export JFP_TILE_LATENCY_FILE = $(WORK_HOME)/jfp_tile/abstract/jfp_tile_latency.t
 # routed top each of the 19 leaves that read over 55 ps of clock slew at TT (limit 60) had a figure of 944 or more,
 # and the leaves from 850 up read 42 to 52 ps.
 export JFP_LEAF_SPLIT_LIMIT = 850
+# A leaf whose farthest flop stands this far (um, Manhattan) from its buffer is split too. On the routed top of the
+# stage-at-10-ps build the one leaf over the limit at TT, clknet_leaf_31_hclk (118.6 ps on 4 pins), had a figure
+# of 556, eight flops within 11 um of its buffer and two more 51.4 um away; three leaves reached 45 um.
+export JFP_LEAF_REACH_LIMIT = 45
 
 # routing
 # The spine's global route does not reach zero overflow along the tiles' pin edges, so it ends after ten rounds of

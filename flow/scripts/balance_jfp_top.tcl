@@ -45,8 +45,10 @@ foreach entry $::jfp_macro_clock_pins {
 # spine's congestion. On the routed top, the leaves over 55 ps of slew at TT (limit 60 ps) were those whose spread
 # (half perimeter of their pins' box, um) times their flop count was largest. A leaf whose figure reaches
 # JFP_LEAF_SPLIT_LIMIT gets a second buffer of the same kind from the same feed, and each buffer drives the half of
-# the flops on its side of the median along the box's longer side, from their centre. The tree builder's dummy
-# loads (clkload*) stay on the first half.
+# the flops on its side of the median along the box's longer side, from their centre. A leaf with a lower figure
+# whose farthest flop stands JFP_LEAF_REACH_LIMIT um or more from its buffer (Manhattan) is split too: the flops
+# farther than half that distance from the buffer go to the second buffer. The tree builder's dummy loads
+# (clkload*) stay on the first half.
 proc jfp_leaf_figure {iterms} {
     set xs {}; set ys {}
     foreach iterm $iterms {
@@ -65,6 +67,15 @@ proc jfp_centre {iterms} {
         set sx [expr {$sx + $x}]; set sy [expr {$sy + $y}]
     }
     list [expr {round($sx / [llength $iterms])}] [expr {round($sy / [llength $iterms])}]
+}
+# the flops on each side of the median along the box's longer side
+proc jfp_halves {flops spread_x spread_y} {
+    set axis [expr {$spread_x >= $spread_y ? 1 : 2}]
+    set keyed {}
+    foreach iterm $flops { lappend keyed [list [lindex [$iterm getAvgXY] $axis] $iterm] }
+    set sorted [lmap pair [lsort -integer -index 0 $keyed] { lindex $pair 1 }]
+    set half [expr {[llength $sorted] / 2}]
+    list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
 }
 set split_count 0
 foreach leaf_net [$block getNets] {
@@ -87,17 +98,33 @@ foreach leaf_net [$block getNets] {
     if {$leaf_buffer eq "" || $others || [llength $flops] < 4} continue
     lassign [jfp_leaf_figure [concat $flops $dummies [$leaf_buffer findITerm Y]]] spread_x spread_y
     set figure [expr {($spread_x + $spread_y) * [llength $flops]}]
-    if {$figure < $::env(JFP_LEAF_SPLIT_LIMIT)} continue
-    set axis [expr {$spread_x >= $spread_y ? 1 : 2}]
-    set keyed {}
-    foreach iterm $flops { lappend keyed [list [lindex [$iterm getAvgXY] $axis] $iterm] }
-    set sorted [lmap pair [lsort -integer -index 0 $keyed] { lindex $pair 1 }]
-    set half [expr {[llength $sorted] / 2}]
-    set first [lrange $sorted 0 [expr {$half - 1}]]
-    set second [lrange $sorted $half end]
+    lassign [[$leaf_buffer findITerm Y] getAvgXY] - buffer_x buffer_y
+    set dbu [$block getDbUnitsPerMicron]
+    set distances {}
+    foreach iterm $flops {
+        lassign [$iterm getAvgXY] - x y
+        lappend distances [list [expr {(abs($x - $buffer_x) + abs($y - $buffer_y)) / double($dbu)}] $iterm]
+    }
+    set reach [lindex [lsort -real -index 0 $distances] end 0]
+    if {$figure >= $::env(JFP_LEAF_SPLIT_LIMIT)} {
+        lassign [jfp_halves $flops $spread_x $spread_y] first second
+        set reason [format "figure %.0f" $figure]
+    } elseif {$reach >= $::env(JFP_LEAF_REACH_LIMIT)} {
+        set first {}
+        set second {}
+        foreach pair $distances {
+            if {[lindex $pair 0] > $reach / 2} { lappend second [lindex $pair 1] } else { lappend first [lindex $pair 1] }
+        }
+        # a buffer that stands apart from all its flops gets the median split
+        if {![llength $first]} { lassign [jfp_halves $flops $spread_x $spread_y] first second }
+        set reason [format "farthest flop %.1f um from its buffer" $reach]
+    } else {
+        continue
+    }
     set feed_net [[$leaf_buffer findITerm A] getNet]
     set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] [$leaf_buffer getName]_split]
     set net [odb::dbNet_create $block [$leaf_net getName]_split]
+    if {$buffer eq "NULL" || $net eq "NULL"} { utl::error FLW 957 "balance: [$leaf_net getName]'s split buffer or net exists" }
     $net setSigType CLOCK
     [$buffer findITerm A] connect $feed_net
     [$buffer findITerm Y] connect $net
@@ -111,8 +138,8 @@ foreach leaf_net [$block getNets] {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     incr split_count
-    puts [format "balance: %s split, %d flops over %.1f x %.1f um (figure %.0f)" [$leaf_net getName] \
-        [llength $flops] $spread_x $spread_y $figure]
+    puts [format "balance: %s split, %d flops over %.1f x %.1f um (%s), %d to the second buffer" [$leaf_net getName] \
+        [llength $flops] $spread_x $spread_y $reason [llength $second]]
 }
 puts "balance: $split_count leaves split"
 estimate_parasitics -placement
