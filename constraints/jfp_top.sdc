@@ -85,6 +85,15 @@ set_input_delay {*}$bus_outside -min 0 [get_ports {scan_in[12]}]
 set_output_delay {*}$bus_outside -max [expr {$scan_fraction * $bus_period}] [get_ports {scan_out[12]}]
 set_output_delay {*}$bus_outside -min 0 [get_ports {scan_out[12]}]
 
+# hold margin of the core clock's input ports in the implementation flow
+# The flow repairs hold at these ports against a minimum 15 ps below sign-off's. Reason: flat timing across both
+# levels read them 10 to 12 ps worse at FF than the top's own sign-off did (mrd_rsp_data[164] -6.2 ps against
+# +5.5 ps, scan_in[9] -3.5 ps; runs/top-rebuild.rst), since their reference, the mean arrival of clk at the
+# registers, counts the tiles' flops in flat timing and only the top's own registers at the top.
+if {[info exists ::jfp_test_free]} {
+    set_input_delay {*}$core_outside -min -15 [concat $memory_inputs $core_scan_in]
+}
+
 # test controls in the implementation flow
 if {![info exists test_value]} {
     # Outside sign-off's modes scan_en and test_mode switch between shift and capture, and take the whole period.
