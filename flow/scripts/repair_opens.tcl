@@ -1,12 +1,9 @@
-# Open and violation repair after the post-route repair
+# Open repair after the post-route repair
 
 # The repair's router can reroute a net that it was not asked to touch and leave part of it unconnected: on the top
 # it cut the H-tree's centre net from htree_east, with no violation reported. Sign-off's extraction then shows the
 # net's pins apart, so the nets whose loads the final extraction leaves unannotated lose their wires and are
-# routed again on their guides, until none is left or the rounds run out. The signal nets that the detailed
-# router's last report names in a violation are routed again with them: on the top of commit ba66d33 its thirty
-# iterations ended on three spacing violations, two of them between a signal wire and a supply via stack in the
-# sum banks' pin channel.
+# routed again on their guides, until none is left or the rounds run out.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set block [ord::get_db_block]
@@ -43,35 +40,9 @@ proc jfp_open_nets {spef} {
     return [dict keys $nets]
 }
 
-# list the signal nets that a detailed router's report names in a violation; supply nets and cells stay as they are
-proc jfp_violating_nets {report} {
-    if {![file readable $report]} { error "repair_opens: $report is missing" }
-    set stream [open $report]
-    set lines [split [read $stream] \n]
-    close $stream
-    set nets [dict create]
-    set violations 0
-    foreach line $lines {
-        if {[regexp {^violation type:} $line]} { incr violations; continue }
-        if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
-        foreach source [split [string trim $sources] " "] {
-            if {![regexp {^net:(.+)$} $source -> name]} continue
-            set net [[ord::get_db_block] findNet $name]
-            if {$net eq "NULL"} { set net [[ord::get_db_block] findNet [string map {\\ {}} $name]] }
-            if {$net eq "NULL"} { error "repair_opens: $report names net $name, which is not in the block" }
-            if {[$net getSigType] in {POWER GROUND}} continue
-            dict set nets [$net getName] 1
-        }
-    }
-    puts "repair_opens: $report lists $violations violations on [dict size $nets] signal nets"
-    return [dict keys $nets]
-}
-
 set opens [jfp_open_nets $::env(RESULTS_DIR)/6_final.spef]
 puts "repair_opens: [llength $opens] nets with pins that the final extraction does not reach: [lrange $opens 0 9]"
-set violating [jfp_violating_nets $::env(REPORTS_DIR)/5_route_drc.rpt]
-puts "repair_opens: [llength $violating] signal nets in the detailed router's violations: [lrange $violating 0 9]"
-if {![llength $opens] && ![llength $violating]} {
+if {![llength $opens]} {
     puts "repair_opens: nothing to route"
     exit
 }
@@ -85,7 +56,7 @@ source $::env(FASTROUTE_TCL)
 if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} { source $::env(PRE_GLOBAL_ROUTE_TCL) }
 for {set round 1} {$round <= $::env(JFP_OPENS_ROUNDS)} {incr round} {
     global_route -start_incremental
-    foreach name [lsort -unique [concat $opens $violating]] {
+    foreach name $opens {
         set net [$block findNet $name]
         if {$net eq "NULL"} { error "repair_opens: net $name is not in the block" }
         set wire [$net getWire]
@@ -98,14 +69,10 @@ for {set round 1} {$round <= $::env(JFP_OPENS_ROUNDS)} {incr round} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $::env(RESULTS_DIR)/6_1_opens.spef
     set opens [jfp_open_nets $::env(RESULTS_DIR)/6_1_opens.spef]
-    set violating [jfp_violating_nets $::env(REPORTS_DIR)/opens_route_drc.rpt]
-    puts "repair_opens: round $round leaves [llength $opens] open nets ([lrange $opens 0 9]) and\
-        [llength $violating] signal nets in violations ([lrange $violating 0 9])"
-    if {![llength $opens] && ![llength $violating]} break
+    puts "repair_opens: round $round leaves [llength $opens] open nets: [lrange $opens 0 9]"
+    if {![llength $opens]} break
 }
 if {[llength $opens]} { error "repair_opens: [llength $opens] nets still open after $::env(JFP_OPENS_ROUNDS) rounds" }
-# Violations left stay for sign-off's routing check to judge.
-if {[llength $violating]} { puts "repair_opens: [llength $violating] signal nets still in violations after $::env(JFP_OPENS_ROUNDS) rounds" }
 filler_placement $::env(FILL_CELLS)
 global_connect
 
