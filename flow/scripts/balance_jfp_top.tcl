@@ -78,68 +78,80 @@ proc jfp_halves {flops spread_x spread_y} {
     list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
 }
 set split_count 0
-foreach leaf_net [$block getNets] {
-    if {[$leaf_net getSigType] ne "CLOCK" || ![string match clknet_leaf_* [$leaf_net getName]]} continue
-    set leaf_buffer ""
-    set flops {}
-    set dummies {}
-    set others 0
-    foreach iterm [$leaf_net getITerms] {
-        if {[$iterm isOutputSignal]} { set leaf_buffer [$iterm getInst]; continue }
-        set master [[$iterm getInst] getMaster]
-        if {[$master isSequential] && ![$master isBlock]} {
-            lappend flops $iterm
-        } elseif {[string match clkload* [[$iterm getInst] getName]]} {
-            lappend dummies $iterm
+# The halves are judged again in the next pass, up to three passes: on the build of commit ba66d33 one half that
+# the median split left spread (six flops, 47.3 um from its buffer) read 161.0 ps of clock slew at TT.
+for {set pass 1} {$pass <= 3} {incr pass} {
+    set split_in_pass 0
+    set suffix [expr {$pass == 1 ? "_split" : "_split$pass"}]
+    set leaves {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "CLOCK" && [string match clknet_leaf_* [$net getName]]} { lappend leaves $net }
+    }
+    foreach leaf_net $leaves {
+        set leaf_buffer ""
+        set flops {}
+        set dummies {}
+        set others 0
+        foreach iterm [$leaf_net getITerms] {
+            if {[$iterm isOutputSignal]} { set leaf_buffer [$iterm getInst]; continue }
+            set master [[$iterm getInst] getMaster]
+            if {[$master isSequential] && ![$master isBlock]} {
+                lappend flops $iterm
+            } elseif {[string match clkload* [[$iterm getInst] getName]]} {
+                lappend dummies $iterm
+            } else {
+                incr others
+            }
+        }
+        if {$leaf_buffer eq "" || $others || [llength $flops] < 4} continue
+        lassign [jfp_leaf_figure [concat $flops $dummies [$leaf_buffer findITerm Y]]] spread_x spread_y
+        set figure [expr {($spread_x + $spread_y) * [llength $flops]}]
+        lassign [[$leaf_buffer findITerm Y] getAvgXY] - buffer_x buffer_y
+        set dbu [$block getDbUnitsPerMicron]
+        set distances {}
+        foreach iterm $flops {
+            lassign [$iterm getAvgXY] - x y
+            lappend distances [list [expr {(abs($x - $buffer_x) + abs($y - $buffer_y)) / double($dbu)}] $iterm]
+        }
+        set reach [lindex [lsort -real -index 0 $distances] end 0]
+        if {$figure >= $::env(JFP_LEAF_SPLIT_LIMIT)} {
+            lassign [jfp_halves $flops $spread_x $spread_y] first second
+            set reason [format "figure %.0f" $figure]
+        } elseif {$reach >= $::env(JFP_LEAF_REACH_LIMIT)} {
+            set first {}
+            set second {}
+            foreach pair $distances {
+                if {[lindex $pair 0] > $reach / 2} { lappend second [lindex $pair 1] } else { lappend first [lindex $pair 1] }
+            }
+            # a buffer that stands apart from all its flops gets the median split
+            if {![llength $first]} { lassign [jfp_halves $flops $spread_x $spread_y] first second }
+            set reason [format "farthest flop %.1f um from its buffer" $reach]
         } else {
-            incr others
+            continue
         }
-    }
-    if {$leaf_buffer eq "" || $others || [llength $flops] < 4} continue
-    lassign [jfp_leaf_figure [concat $flops $dummies [$leaf_buffer findITerm Y]]] spread_x spread_y
-    set figure [expr {($spread_x + $spread_y) * [llength $flops]}]
-    lassign [[$leaf_buffer findITerm Y] getAvgXY] - buffer_x buffer_y
-    set dbu [$block getDbUnitsPerMicron]
-    set distances {}
-    foreach iterm $flops {
-        lassign [$iterm getAvgXY] - x y
-        lappend distances [list [expr {(abs($x - $buffer_x) + abs($y - $buffer_y)) / double($dbu)}] $iterm]
-    }
-    set reach [lindex [lsort -real -index 0 $distances] end 0]
-    if {$figure >= $::env(JFP_LEAF_SPLIT_LIMIT)} {
-        lassign [jfp_halves $flops $spread_x $spread_y] first second
-        set reason [format "figure %.0f" $figure]
-    } elseif {$reach >= $::env(JFP_LEAF_REACH_LIMIT)} {
-        set first {}
-        set second {}
-        foreach pair $distances {
-            if {[lindex $pair 0] > $reach / 2} { lappend second [lindex $pair 1] } else { lappend first [lindex $pair 1] }
+        set feed_net [[$leaf_buffer findITerm A] getNet]
+        set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] [$leaf_buffer getName]$suffix]
+        set net [odb::dbNet_create $block [$leaf_net getName]$suffix]
+        if {$buffer eq "NULL" || $net eq "NULL"} { utl::error FLW 957 "balance: [$leaf_net getName]'s split buffer or net exists" }
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $feed_net
+        [$buffer findITerm Y] connect $net
+        foreach iterm $second {
+            $iterm disconnect
+            $iterm connect $net
         }
-        # a buffer that stands apart from all its flops gets the median split
-        if {![llength $first]} { lassign [jfp_halves $flops $spread_x $spread_y] first second }
-        set reason [format "farthest flop %.1f um from its buffer" $reach]
-    } else {
-        continue
+        lassign [jfp_centre $first] x y
+        $leaf_buffer setLocation $x $y
+        lassign [jfp_centre $second] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr split_count
+        incr split_in_pass
+        puts [format "balance: %s split, %d flops over %.1f x %.1f um (%s), %d to the second buffer" [$leaf_net getName] \
+            [llength $flops] $spread_x $spread_y $reason [llength $second]]
     }
-    set feed_net [[$leaf_buffer findITerm A] getNet]
-    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] [$leaf_buffer getName]_split]
-    set net [odb::dbNet_create $block [$leaf_net getName]_split]
-    if {$buffer eq "NULL" || $net eq "NULL"} { utl::error FLW 957 "balance: [$leaf_net getName]'s split buffer or net exists" }
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $feed_net
-    [$buffer findITerm Y] connect $net
-    foreach iterm $second {
-        $iterm disconnect
-        $iterm connect $net
-    }
-    lassign [jfp_centre $first] x y
-    $leaf_buffer setLocation $x $y
-    lassign [jfp_centre $second] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    incr split_count
-    puts [format "balance: %s split, %d flops over %.1f x %.1f um (%s), %d to the second buffer" [$leaf_net getName] \
-        [llength $flops] $spread_x $spread_y $reason [llength $second]]
+    puts "balance: pass $pass split $split_in_pass leaves"
+    if {!$split_in_pass} break
 }
 puts "balance: $split_count leaves split"
 estimate_parasitics -placement
