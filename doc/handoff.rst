@@ -147,7 +147,10 @@ Each view can also be rebuilt by hand from a level's ``6_final`` files and its s
 * GDS and netlist: copy ``6_final.gds`` and ``6_final.v``.
 * SPEF: copy ``build/signoff/<level>/parasitics/SS.spef`` (slow) and ``FF.spef`` (fast).
 * Tile LEF and Liberty: ``make abstract-tile``, then copy ``jfp_tile.lef``, ``jfp_tile_slow.lib`` and
-  ``jfp_tile_fast.lib`` from ``build/flow/jfp_tile/abstract/``.
+  ``jfp_tile_fast.lib`` from ``build/flow/jfp_tile/abstract/``. The tile's setup and hold arcs there are tables
+  over the input pin's edge, merged from views written one corner a session with ideal input edges of 10, 40, 80,
+  160 and 320 ps (``flow/scripts/view_slew.tcl``, ``flow/scripts/view_tables.py``), and each data input carries a
+  ``max_transition`` of 320 ps, so that a reader stays within the tables.
 * Top LEF: in OpenROAD, ``read_db 6_final.odb`` and ``write_abstract_lef -bloat_occupied_layers jfp_top.lef``.
 * Top Liberty, one OpenROAD session for each corner: drop the ``set_driving_cell`` lines of ``clk`` and ``hclk`` from
   ``6_final.sdc``, then ``read_liberty`` for the corner's views, ``read_db 6_final.odb``, ``read_sdc`` the result,

@@ -87,6 +87,11 @@ Top, Vt stage at 25 ps     top   sign-off   +25.2    0        +5.5      3,800   
 Top, repair slew margin    top   sign-off   +11.1    0        +5.9      3,800        n/a   296.8 x 341.4 um   top-rebuild.rst
 25% (trial B)                    (SS, FF;
                                  4 checks)
+Top, views over the input  top   sign-off   +0.9     0        -7.7      3,205        3     296.8 x 341.4 um   top-rebuild.rst
+edge, leaf reach split           (SS, FF)
+(build of ba66d33)
+Top, banks 0.864 um east   top   detailed   -242.3   n/a      -27.8     3,678        9     not kept           top-rebuild.rst
+(trial I, not kept)              route      (global)          (global)
 ========================== ===== ========== ======== ======== ========= ============ ===== ================== ===================
 
 From the routed tile on, slack and hold come from ``signoff run`` (SS for setup, FF for hold, extracted
@@ -96,7 +101,9 @@ gives the flow's estimate before extraction. The copy's row and the passage row 
 electrical, clocks and routing checks alone; their deck was not run, and their routing checks read 2 and 1
 violations. The new machine's row is a whole sign-off run (its deck read 210 of 1,050 windows); the Vt-stage copy
 and trial B rows give sign-off's slack, electrical and clocks checks, with routing for trial B, and their DRC
-column reads n/a since the deck did not read them (their detailed routers ended with no violation). The two stopped rows give the global route's estimate before the repair, and in the DRC column the
+column reads n/a since the deck did not read them (their detailed routers ended with no violation). The build of ``ba66d33`` is a whole sign-off run (its deck read 210 of 1,050 windows and passed; its DRC column
+gives the detailed router's 3 violations, which sign-off's routing check reads too), and trial I gives the global
+route's estimate after the repair and the router's count after thirty iterations. The two stopped rows give the global route's estimate before the repair, and in the DRC column the
 detailed router's count at the iteration where the run was stopped. The flat timing row gives the worst flat slack through a port group of
 either level (setup at SS, hold at FF). The three rows on placed-tile views give no timing, because those views
 put nanoseconds of false slack on the tiles' scan ports, and their overflow compares only among themselves.

@@ -10,7 +10,7 @@ block, with 40 SRAM macros in all. The target is ASAP7 at 1.0667 GHz.
 ![Routed tile](runs/pictures/jfp_tile_routed.png)
 
 The routed tile: eight banks along the outer (north) edge in facing pairs, the spine edge with its pins at the
-south. The routed top (build of commit `ceb6d02`, no routing violation) is in `runs/pictures/jfp_top_routed.png`.
+south. The routed top (build of commit `ba66d33`, 3 routing violations left) is in `runs/pictures/jfp_top_routed.png`.
 
 ## Status
 
@@ -24,34 +24,28 @@ Its post-route repair keeps a setup margin of 10 ps, and sign-off reads setup +4
 Slack is from sign-off's own extraction, with 5% OCV and 30 ps of setup uncertainty. Figures that touch the SRAM
 macros rest on their typical-only views and are estimates.
 
-The top's column comes from one whole `make signoff` at eight threads from an empty build folder on the flow of
-commit `ceb6d02` (`runs/top-rebuild.rst`, last section). Against the build before it, its detailed router gets 30
-iterations (it ended clean at the 21st), and a new stage after the open repair swaps cells for their
-threshold-voltage twins alone, which keep outline and pins, so no wire changes: setup went from -142.7 ps on 25
-endpoints to -5.8 ps on one, and slew from 151 pins to 64. Its sign-off run reads SIGNOFF FAIL with 23 checks
-passed: routing and the deck now pass (their pending rows had to be removed, which is what failed), as do LVS,
-gatesim, mutants, levels and goals; open are slack (-5.8 ps on `ahb_haddr[10]` into the register block's read
-data), electrical (64 slew pins at SS), clocks (118.6 ps on 4 clock pins) and the static drop (a `tool:` row), and
-`record` failed until `runs/signoff.csv` was renewed from this build.
+The top's column comes from one whole `make signoff` at eight threads on the flow of commit `ba66d33`
+(`runs/top-rebuild.rst`, section "Views over the input's edge, the leaf reach split and the input hold margin"). The
+tile's database stayed as it was, and its views were written again: their setup and hold arcs are now tables over
+the input's edge, with each data input limited to 320 ps, since the scalar arcs had let the top's sign-off pass a
+fill path that flat timing missed by 101.5 ps. The top was built again from its floorplan. Its tree stage also
+splits a leaf whose farthest flop stands 45 um or more from its buffer, and its flow repairs hold at the core
+clock's input ports with 15 ps more than sign-off asks. Its sign-off run reads SIGNOFF FAIL with 24 checks passed:
+setup is +0.9 ps at SS, and the deck (210 of 1,050 windows), LVS, gatesim, the bench, mutants, levels and goals
+pass. Open are hold (-7.7 ps at FF on 13 endpoints of the west drain merge), routing (3 spacing violations that the
+detailed router's thirty iterations left), electrical (18 slew pins at SS), clocks (161.0 ps on 3 clock pins) and
+the static drop (a `tool:` row; the own check `make ir-spread` passes at 1.216% VDD and 1.416% VSS, an estimate).
+`record` failed on the cell area until `runs/signoff.csv` was renewed from this build.
 
-Two flow changes came after that run, each tried on a copy of the same build's databases, and were not yet in a
-whole run:
+Two flow changes came after that run, for its hold and clock-slew misses, and have not been through a build (commit
+`1c35936`): the halves of a split leaf are judged again, which on this build's tree stage splits the leaf half
+that holds the clock-slew pins, and the top's repairs keep a hold margin of 30 ps.
 
-- The threshold-voltage stage takes a setup margin of 25 ps (commit `6aa2255`). On the same input, sign-off's
-  slack check reads setup +25.2 ps at SS and hold +5.5 ps at FF, every item passing.
-- The repair at global route takes a slew margin of 25% (commit `0ed5a2b`). Routed from the same tree stage (trial
-  B, six threads), its detailed route ended clean at the 19th iteration, and sign-off's slack, electrical, clocks
-  and routing checks read setup +11.1 ps, hold +5.9 ps, 4 slew pins at SS and none at FF or TT, no routing
-  violation, and clock slew 113.3 ps on 10 pins. Its flat timing still misses setup by 64.1 ps on the fill path
-  below and hold by 7.2 ps on `mrd_rsp_data[164]`.
-
-Flat timing of the whole run (`make flat-timing`) passes 51 of 54 figures. Setup at SS fails by 101.5 ps on the
-east fill stage's register into `u_tile_ne`'s `bank_fill_data[123]`, which the top's own sign-off, timing the tile
-by its Liberty view, passes: the top drives those tile pins with edges of up to 669 ps, which the view's scalar
-setup arcs and unlimited input pins do not see. Hold at FF
-fails on the `mrd_rsp_data[164]` input into the read arbiter (-6.2 ps func, -5.3 ps shift, -9.6 ps before the
-stage), where the top's own sign-off reads +5.5 ps at worst. Insertion is 411.6 ps, skew 99.2 ps at SS and 90.5 ps
-at FF, the tap spread 0.5 ps and the least neighbor hold 67.2 ps at FF.
+Flat timing of the whole run (`make flat-timing`) passes 50 of 54 figures. The fill path into `u_tile_ne` now
+meets (+17.0 ps, from -101.5 ps), the worst flat setup is +0.7 ps at SS, and the input ports' hold misses are gone.
+Hold at FF fails by 12.5 ps on the west drain merge (the top's own hold miss above), and skew over every `clk` sink
+is 106.7 ps at SS against 100 ps (93.2 ps on early arrival; 93.0 ps at FF). Insertion is 415.4 ps, the tap spread
+3.2 ps and the least neighbor hold 66.1 ps at FF.
 
 The earlier clean build (commit `6dc1e79`) is recorded in `runs/clean-build.rst`.
 
@@ -61,20 +55,20 @@ The earlier clean build (commit `6dc1e79`) is recorded in `runs/clean-build.rst`
 | Bench runs, gatesim | all pass | 12 of 12, gatesim 18 of 18 | 16 of 16, gatesim 24 of 24 |
 | Mutants caught | 85% of 30, 70% of 20 in control | pass (26 of 30, 17 of 20) | pass (28 of 30, 19 of 20) |
 | RTL coverage | 90% lines and branches | pass | pass |
-| Setup slack, routed | 0 | +4.5 ps | -5.8 ps on 1 endpoint (open; +25.2 ps on the copy with the stage at 25 ps) |
-| Hold slack, routed | 0 | +6.5 ps | +5.5 ps |
-| Slew | Liberty's 320 ps | pass | 64 pins over at SS, up to 438 ps (open; 4 pins in trial B) |
-| Clock slew | 60 ps at TT | 59.8 ps | 118.6 ps on 4 pins of one hclk leaf (open) |
-| DRC / LVS / routing | clean | pass / pass / pass | pass (210 of 1,050 windows) / pass / pass |
-| Static IR drop | 1.5% per level | 0.82% | 3.0% VDD, 2.8% VSS at the tiles' single load nodes (open, `tool:`); own check with the tiles spread: see `make ir-spread` (estimate) |
-| Power (sign-off workload) | | 61.1 mW | 305.7 mW |
+| Setup slack, routed | 0 | +4.5 ps | +0.9 ps |
+| Hold slack, routed | 0 | +6.5 ps | -7.7 ps on 13 endpoints (open) |
+| Slew | Liberty's 320 ps | pass | 18 pins over at SS, up to 334 ps; 39 at FF, 11 at TT (open) |
+| Clock slew | 60 ps at TT | 59.8 ps | 161.0 ps on 3 pins of one hclk leaf half (open) |
+| DRC / LVS / routing | clean | pass / pass / pass | pass (210 of 1,050 windows) / pass / 3 spacing violations (open) |
+| Static IR drop | 1.5% per level | 0.82% | 3.0% VDD, 2.8% VSS at the tiles' single load nodes (open, `tool:`); own check with the tiles spread (`make ir-spread`, an estimate): 1.216% VDD, 1.416% VSS |
+| Power (sign-off workload) | | 61.1 mW | 305.6 mW |
 | Starting utilization | tile 54%, top 52% (spine) | 53.6% | 52.3% |
-| Hold-buffer area | under 10% of cell area | 4.36% | 5.42% |
-| SLVT share | at most 28% of cells | 19.90% | 15.27% |
-| Insertion, south entry to any sink | 595 ps | 411.6 ps (flat, SS) | |
-| Skew over every `clk` sink / tap spread | 100 ps / 25 ps | 99.2 / 0.5 ps (SS), 90.5 / 0.6 ps (FF) | |
-| Neighbor hold on the links | 0 | 171.9 ps (SS), 67.2 ps (FF) at the least | |
-| Flat setup / hold, both levels | 0 | -101.5 ps (SS, fill into `u_tile_ne`) / -6.2 ps (FF, `mrd_rsp_data[164]`) (open) | |
+| Hold-buffer area | under 10% of cell area | 4.36% | 4.89% |
+| SLVT share | at most 28% of cells | 19.90% | 16.22% |
+| Insertion, south entry to any sink | 595 ps | 415.4 ps (flat, SS) | |
+| Skew over every `clk` sink / tap spread | 100 ps / 25 ps | 106.7 / 3.2 ps (SS, skew open), 93.0 / 2.9 ps (FF) | |
+| Neighbor hold on the links | 0 | 170.5 ps (SS), 66.1 ps (FF) at the least | |
+| Flat setup / hold, both levels | 0 | +0.7 ps (SS) / -12.5 ps (FF, west drain merge) (hold open) | |
 | Scan chains flushed | every chain | 8 of 8 | 13 of 13 |
 | Four-state reset check | no unknown control output | pass | pass |
 | Cells (synthesized) | 52,000 tile, 28,000 top | 42,845 (RAY_SLOTS 4) | 23,032 own cells |
@@ -122,7 +116,7 @@ The test command, which CI runs, is
 
 It runs the model tests, the four-state reset check (and sees it fail with the resets left released), the
 directed early-ray run and the self-tests of the bench's rule checks, the clock-figure judge, the port report and
-the threshold-voltage stage's DEF comparison, the sign-off tool's `lock`, `design`, `bench`, `coverage` and `mutants` checks on both levels, the tile flow
+the threshold-voltage stage's DEF comparison and the tile views' merge over input edges, the sign-off tool's `lock`, `design`, `bench`, `coverage` and `mutants` checks on both levels, the tile flow
 through global and detailed placement with the floorplan and scan check, and `signoff run --early` on the placed
 tile and on the top's netlist.
 
@@ -154,29 +148,35 @@ different routing on a rebuild at the same count (see Open items).
 
 Every item that the sign-off tool fails stands in `signoff/pending` with its figure and cause. In short:
 
-- **Top routing and deck.** With 30 detailed-routing iterations the build of commit `ceb6d02` ended clean at the
-  21st, and sign-off's routing check, the deck (210 of 1,050 windows) and LVS pass on it; trial B also routed
-  clean. The floorplan trials are in `runs/closure-trials.rst` and `runs/top-rebuild.rst`.
+- **Top routing.** The build of commit `ba66d33` ended its thirty detailed-routing iterations on 3 spacing
+  violations (two beside supply via stacks in the sum banks' west pin channel, one at a descriptor queue's edge),
+  which sign-off's routing check reads; the deck (210 of 1,050 windows) and LVS pass. An incremental reroute of the
+  three nets stood at 8 violations and was stopped (commits `f10d0ec`, `e5e7581`). The build of commit `ceb6d02`
+  and trial B had routed clean. The floorplan trials are in `runs/closure-trials.rst` and `runs/top-rebuild.rst`.
 - **Top repair.** The top still has no post-route repair that changes a wire (each one lost a pin's access point in
-  its router). Its repair runs at global route, now with a 25% slew margin (commit `0ed5a2b`), and after the open
-  repair a stage swaps cells for their threshold-voltage twins alone (setup margin 25 ps, commit `6aa2255`),
-  checked line for line against the DEF. Neither setting has been through a whole build yet.
-- **Top setup and slew.** The whole run read setup -5.8 ps on one endpoint and 64 slew pins at SS; the copy with
-  the stage at 25 ps read setup +25.2 ps, and trial B (both changes) setup +11.1 ps and 4 slew pins at SS, on the
-  accumulator's bank-select fanout, whose drivers have no faster twin left.
-- **Top clock slew.** 118.6 ps at TT against 60 ps on 4 clock pins (10 in trial B), all on the hclk leaf
-  `clknet_leaf_31_hclk`, which has two register-block counters 36 um west of its buffer. The tree stage's leaf
-  split, which weighs the box's half perimeter times the flop count, leaves it whole.
+  its router). Its repair runs at global route with a 25% slew margin, and after the open repair a stage swaps
+  cells for their threshold-voltage twins alone (setup margin 25 ps), checked line for line against the DEF. On
+  the build of commit `ba66d33` the stage made 474 swaps and sign-off read setup +0.9 ps.
+- **Top hold and slew.** Hold misses by 7.7 ps at FF on 13 endpoints of the west drain merge behind
+  `u_tile_nw/drain_data`: one-cell paths at RVT, 15.7 ps worse than the repair's estimate at global route. The
+  top's hold margin is 30 ps from commit `1c35936`, not yet built. 18 slew pins at SS stand on the accumulator's
+  bank-select fanout, whose drivers have no faster twin left.
+- **Top clock slew.** 161.0 ps at TT against 60 ps on 3 clock pins, on `clknet_leaf_37_hclk_split`, the second
+  half of a median split, six flops over 65.2 um. The split by reach (commit `06e03d1`) removed the build before's
+  miss (118.6 ps on a leaf that was not split) but judged only the tree builder's leaves; from commit `1c35936`
+  the halves are judged again, not yet built.
 - **Top static drop.** The sign-off analysis loads each tile at one node and reads 3.0% there, which is a limit of
   the command (a `tool:` row, retried on this build with the same result). The project's own check, `make
-  ir-spread`, spreads each tile's current over its straps and reads 1.623% VDD and 1.664% VSS beside the sum banks'
-  west pin channel at the sign-off workload's power, over the top's share of 1.5% (an estimate).
-- **Flat timing.** Setup at SS fails by 101.5 ps (75.2 ps on the copy) on the east fill stage into `u_tile_ne`'s
-  bank-fill registers, which the top's sign-off passes through the tile's Liberty view: the top drives the tile's
-  `fill_data[255]` pin with a 669 ps edge (a `BUFx2` on 67 fF), the tile's first cell then takes 329 ps, and the
-  view's input pins carry neither a slew limit nor a slew-dependent setup arc. Hold at FF fails by 6.2 ps on the
-  `mrd_rsp_data[164]` input. `doc/port_slack.rst` and `doc/clock_handoff.rst` are generated from the whole run
-  of commit `ceb6d02`, not from a release run.
+  ir-spread`, spreads each tile's current over its straps and reads 1.216% VDD and 1.416% VSS on the build of
+  commit `ba66d33` at the sign-off workload's power, within the top's share of 1.5% (an estimate; 1.623% and
+  1.664% beside the sum banks' west pin channel on the build before). Trial I moved the banks so that the channel's
+  rows hold two strap pairs; it removed the channel's peak at the default activity but routed worse, and is not
+  kept (`runs/top-rebuild.rst`).
+- **Flat timing.** 50 of 54 figures pass on the build of commit `ba66d33`. The fill path into `u_tile_ne` meets
+  since the tile's views give setup and hold over the input's edge. Hold at FF fails by 12.5 ps on the west drain
+  merge, and skew at SS is 106.7 ps against 100 ps: the tiles' earliest registers at 308.8 ps, the sum banks and the
+  result writer at up to 415.4 ps. `doc/port_slack.rst` and `doc/clock_handoff.rst` are generated from this run,
+  not from a release run.
 - **Tile rebuilds.** A clean build of the tile at eight threads repeats the signed-off database byte for byte and
   signs off again (`runs/tile-rebuild.rst`, last section); a rebuild at eleven threads did not repeat the router's
   run. The top's floorplan now rests on the tile views' checksums, so a script change that leaves the views as they
@@ -185,9 +185,10 @@ Every item that the sign-off tool fails stands in `signoff/pending` with its fig
 - **Early rays (review case S6).** `make early-ray` drives SE's `ray_in` from the bench. It failed on the RTL of
   commit `8ff9467` (2 wrong result beats), and passes since the tile's admission waits for the fill to end. It
   passes on the RTL with the fill stage too.
-- **`make signoff`** ends in failure while these stand: the whole run of commit `ceb6d02` fails the top's sign-off
-  (23 checks passed), 3 of the flat timing's 54 figures and the own static-drop check. The hand-off views were not
-  written from that run, since its last step found the top's inputs changed by commit `0ed5a2b`.
+- **`make signoff`** ends in failure while these stand: the whole run of commit `ba66d33` fails the top's sign-off
+  (24 checks passed) and 4 of the flat timing's 54 figures; the other own checks (layout figures, scan flush,
+  four-state check, static drop) pass. It wrote the hand-off views of both levels and read them back; the top's
+  manifest carries sign-off's verdict FAIL.
 - The top's mutants catch 28 of 30 and the control set 19 of 20. Mutant 12 (the first stage of the core reset's
   synchronizer into `hclk` stuck at 1) is now caught by a SNAPSHOT whose address phase is sampled in the last `hclk`
   cycle of `rst_n`. The three survivors change nothing at the ports. Mutant 9 (`stage_slot[4]` inverted in NE's
