@@ -78,8 +78,10 @@ proc jfp_halves {flops spread_x spread_y} {
     list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
 }
 set split_count 0
-# The halves are judged again in the next pass, up to three passes: on the build of commit ba66d33 one half that
-# the median split left spread (six flops, 47.3 um from its buffer) read 161.0 ps of clock slew at TT.
+# The halves are judged again in the next pass, up to three passes, after the new buffers are legalized: on the
+# build of commit ba66d33 one half that the median split left spread (six flops over 65.2 um) read 161.0 ps of clock
+# slew at TT, and its buffer stood 47.3 um from its farthest flop once legalized, while at the centre of its flops,
+# where the split puts it, the reach rule did not take it.
 for {set pass 1} {$pass <= 3} {incr pass} {
     set split_in_pass 0
     set suffix [expr {$pass == 1 ? "_split" : "_split$pass"}]
@@ -152,6 +154,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     }
     puts "balance: pass $pass split $split_in_pass leaves"
     if {!$split_in_pass} break
+    detailed_placement
 }
 puts "balance: $split_count leaves split"
 estimate_parasitics -placement
