@@ -93,6 +93,13 @@ set_output_delay {*}$bus_outside -min 0 [get_ports {scan_out[12]}]
 if {[info exists ::jfp_test_free]} {
     set_input_delay {*}$core_outside -min -15 [concat $memory_inputs $core_scan_in]
 }
+# The flow also times the tiles' data arcs (their clock-to-output) 10% earlier than sign-off's derate. Reason: on the
+# build of commit ba66d33 the repair at global route left the west drain merge's registers behind u_tile_nw's
+# drain_data at +8.0 ps on its estimate, and sign-off read -7.72 ps at FF (13 endpoints): the arc of 156 ps at FF
+# gives 15.6 ps. A margin of 30 ps on every hold path instead asked the tree stage for 5,380 hold buffers.
+if {[info exists ::jfp_test_free]} {
+    set_timing_derate -early -data -cell_delay 0.85 [get_cells {u_tile_sw u_tile_nw u_tile_ne u_tile_se}]
+}
 
 # test controls in the implementation flow
 if {![info exists test_value]} {

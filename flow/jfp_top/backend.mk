@@ -19,13 +19,6 @@ export JFP_LEAF_SPLIT_LIMIT = 850
 # of 556, eight flops within 11 um of its buffer and two more 51.4 um away; three leaves reached 45 um.
 export JFP_LEAF_REACH_LIMIT = 45
 
-# hold margin of the top's repairs (ps)
-# On the build of commit ba66d33 the repair at global route, at the shared 15 ps, ended at +13.9 ps on its estimate
-# and +8.0 ps after its incremental route, and sign-off read -7.7 ps at FF (13 endpoints, the west drain merge's
-# registers behind u_tile_nw's drain_data): a drop of 15.7 ps from the flow's estimate. 30 ps leaves that drop and
-# the shortfall of the repair itself.
-export HOLD_SLACK_MARGIN = 30
-
 # routing
 # The spine's global route does not reach zero overflow along the tiles' pin edges, so it ends after ten rounds of
 # rerouting with the overflow allowed (global_route_jfp_top.tcl). The detailed router cleared most of that overflow
