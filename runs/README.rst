@@ -92,6 +92,9 @@ edge, leaf reach split           (SS, FF)
 (build of ba66d33)
 Top, banks 0.864 um east   top   detailed   -242.3   n/a      -27.8     3,678        9     not kept           top-rebuild.rst
 (trial I, not kept)              route      (global)          (global)
+Top, halves judged again,  top   global     -101.5   -942     n/a       3,398        n/a   296.8 x 341.4 um   top-rebuild.rst
+tiles' outputs early in          route
+the flow (f57ffe2)
 ========================== ===== ========== ======== ======== ========= ============ ===== ================== ===================
 
 From the routed tile on, slack and hold come from ``signoff run`` (SS for setup, FF for hold, extracted
@@ -103,7 +106,8 @@ violations. The new machine's row is a whole sign-off run (its deck read 210 of 
 and trial B rows give sign-off's slack, electrical and clocks checks, with routing for trial B, and their DRC
 column reads n/a since the deck did not read them (their detailed routers ended with no violation). The build of ``ba66d33`` is a whole sign-off run (its deck read 210 of 1,050 windows and passed; its DRC column
 gives the detailed router's 3 violations, which sign-off's routing check reads too), and trial I gives the global
-route's estimate after the repair and the router's count after thirty iterations. The two stopped rows give the global route's estimate before the repair, and in the DRC column the
+route's estimate after the repair and the router's count after thirty iterations. The row of ``f57ffe2`` gives
+sign-off's functional constraints on a fresh global route of the repaired database; its hold is not given. The two stopped rows give the global route's estimate before the repair, and in the DRC column the
 detailed router's count at the iteration where the run was stopped. The flat timing row gives the worst flat slack through a port group of
 either level (setup at SS, hold at FF). The three rows on placed-tile views give no timing, because those views
 put nanoseconds of false slack on the tiles' scan ports, and their overflow compares only among themselves.

@@ -37,9 +37,11 @@ detailed router's thirty iterations left), electrical (18 slew pins at SS), cloc
 the static drop (a `tool:` row; the own check `make ir-spread` passes at 1.216% VDD and 1.416% VSS, an estimate).
 `record` failed on the cell area until `runs/signoff.csv` was renewed from this build.
 
-Two flow changes came after that run, for its hold and clock-slew misses, and have not been through a build (commit
-`1c35936`): the halves of a split leaf are judged again, which on this build's tree stage splits the leaf half
-that holds the clock-slew pins, and the top's repairs keep a hold margin of 30 ps.
+Two flow changes came after that run, for its hold and clock-slew misses, and have not been through a whole build:
+the halves of a split leaf are judged again once the new buffers are legalized (commits `1c35936`, `ac0f24e`),
+which on a tree stage run again from that build's placement split the leaf half that holds the clock-slew pins; and the implementation flow
+alone times the tiles' clock-to-output arcs 10% earlier than sign-off (commit `f57ffe2`), after a hold margin of
+30 ps on every path had asked the tree stage for 5,380 hold buffers.
 
 Flat timing of the whole run (`make flat-timing`) passes 50 of 54 figures. The fill path into `u_tile_ne` now
 meets (+17.0 ps, from -101.5 ps), the worst flat setup is +0.7 ps at SS, and the input ports' hold misses are gone.
@@ -159,12 +161,13 @@ Every item that the sign-off tool fails stands in `signoff/pending` with its fig
   the build of commit `ba66d33` the stage made 474 swaps and sign-off read setup +0.9 ps.
 - **Top hold and slew.** Hold misses by 7.7 ps at FF on 13 endpoints of the west drain merge behind
   `u_tile_nw/drain_data`: one-cell paths at RVT, 15.7 ps worse than the repair's estimate at global route. The
-  top's hold margin is 30 ps from commit `1c35936`, not yet built. 18 slew pins at SS stand on the accumulator's
+  flow times the tiles' clock-to-output arcs 10% early from commit `f57ffe2`, not yet built through routing. 18
+  slew pins at SS stand on the accumulator's
   bank-select fanout, whose drivers have no faster twin left.
 - **Top clock slew.** 161.0 ps at TT against 60 ps on 3 clock pins, on `clknet_leaf_37_hclk_split`, the second
   half of a median split, six flops over 65.2 um. The split by reach (commit `06e03d1`) removed the build before's
-  miss (118.6 ps on a leaf that was not split) but judged only the tree builder's leaves; from commit `1c35936`
-  the halves are judged again, not yet built.
+  miss (118.6 ps on a leaf that was not split) but judged only the tree builder's leaves; from commit `ac0f24e`
+  the halves are judged again after legalization, not yet built through routing.
 - **Top static drop.** The sign-off analysis loads each tile at one node and reads 3.0% there, which is a limit of
   the command (a `tool:` row, retried on this build with the same result). The project's own check, `make
   ir-spread`, spreads each tile's current over its straps and reads 1.216% VDD and 1.416% VSS on the build of
