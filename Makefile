@@ -204,7 +204,7 @@ TILE_RESULTS = $(BUILD)/results/asap7/jfp_tile/base
 TILE_VIEW_SLEWS ?= 10 40 80 160 320
 
 $(BUILD)/jfp_tile/abstract.inputs: $(BUILD)/jfp_tile/final.done FORCE
-	$(call stamp,cat $(BUILD)/jfp_tile/final.inputs; sha256sum flow/scripts/sink_latency.tcl flow/view.mk \
+	$(call stamp,cat $(BUILD)/jfp_tile/final.inputs; sha256sum flow/scripts/sink_latency.tcl flow/latency.mk flow/view.mk \
 		flow/scripts/view_slew.tcl flow/scripts/view_tables.py; \
 		echo $(TILE_ABSTRACT_SOURCE) slow fast typical, extracted parasitics, input edges $(TILE_VIEW_SLEWS))
 
@@ -222,7 +222,7 @@ $(BUILD)/jfp_tile/abstract.done: $(BUILD)/jfp_tile/abstract.inputs
 	$(call run,jfp_tile,do-generate_abstract ABSTRACT_SOURCE=$(TILE_VIEW_SOURCE) CORNERS=fast,abstract_fast)
 	$(call run,jfp_tile,do-generate_abstract ABSTRACT_SOURCE=$(TILE_VIEW_SOURCE) CORNERS=typical \
 		TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)',abstract_typical)
-	$(call run,jfp_tile,-f $(CURDIR)/flow/latency.mk jfp-sink-latency CORNERS=slow,sink_latency)
+	$(call run,jfp_tile,-f $(CURDIR)/flow/latency.mk jfp-sink-latency JFP_VIEW_SOURCE=$(TILE_VIEW_SOURCE) CORNERS=slow,sink_latency)
 	grep -v '^set_driving_cell' $(TILE_RESULTS)/$(TILE_VIEW_SOURCE).sdc > $(TILE_RESULTS)/$(TILE_VIEW_SOURCE)_slew.sdc
 	@if cmp -s $(TILE_RESULTS)/$(TILE_VIEW_SOURCE).sdc $(TILE_RESULTS)/$(TILE_VIEW_SOURCE)_slew.sdc; then \
 		echo "jfp_tile: $(TILE_VIEW_SOURCE).sdc sets no driving cell on the data inputs to leave out" >&2; exit 1; fi
