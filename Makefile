@@ -75,6 +75,11 @@ OPENS_jfp_top := 1
 # the same input when it runs again.
 VT_SCRIPTS := flow/vt.mk flow/scripts/vt_find.tcl flow/scripts/vt_apply.tcl
 VT_jfp_top := 1
+# After the threshold-voltage stage, the last hold and slew misses, on cells that have no twin left, get new cells
+# alone (a delay cell, or a buffer halfway along a long wire), and only their nets are routed again. The stage reads
+# the threshold-voltage stage's database under a name of its own.
+FIX_SCRIPTS := flow/fix.mk flow/scripts/fix.tcl
+FIX_jfp_top := 1
 # Route scripts named after a level serve that level alone.
 ROUTE_SCRIPTS = $(filter-out $(foreach level,$(filter-out $(1),$(LEVELS)),%_$(level).tcl), \
 	$(wildcard flow/scripts/*route*.tcl flow/scripts/*fill*.tcl) \
@@ -153,9 +158,18 @@ $(BUILD)/$(1)/vt.inputs: $(BUILD)/$(1)/opens.done FORCE
 
 $(BUILD)/$(1)/vt.done: $(BUILD)/$(1)/vt.inputs
 	$$(call run,$(1),-f $(CURDIR)/flow/vt.mk jfp-vt-swap,vt)
+	$(if $(FIX_$(1)),for ext in odb sdc spef; do cp $(BUILD)/results/asap7/$(1)/base/6_final.$$$$ext \
+		$(BUILD)/results/asap7/$(1)/base/6_vt.$$$$ext || exit 1; done)
 	@touch $$@
 
-$(BUILD)/$(1)/gds.done: $(BUILD)/$(1)/$(if $(VT_$(1)),vt,$(if $(OPENS_$(1)),opens,final)).done
+$(BUILD)/$(1)/fix.inputs: $(BUILD)/$(1)/vt.done FORCE
+	$$(call stamp,cat $(BUILD)/$(1)/vt.inputs; sha256sum $(FIX_SCRIPTS))
+
+$(BUILD)/$(1)/fix.done: $(BUILD)/$(1)/fix.inputs
+	$$(call run,$(1),-f $(CURDIR)/flow/fix.mk jfp-fix,fix)
+	@touch $$@
+
+$(BUILD)/$(1)/gds.done: $(BUILD)/$(1)/$(if $(FIX_$(1)),fix,$(if $(VT_$(1)),vt,$(if $(OPENS_$(1)),opens,final))).done
 	$$(call run,$(1),do-gds,gds)
 	@touch $$@
 

@@ -10,10 +10,14 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(JFP_VT_SOURCE).odb $::env(JFP_VT_SOURCE).sdc
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-read_sdc $::env(JFP_ROOT)/constraints/$::env(DESIGN_NAME).func.sdc
+# The parasitics come before sign-off's constraints, as in sign-off, since the constraints take the ports' reference
+# pins from the clock's arrival when they are read. Read the other way round on the build of commit 7adb49f, the
+# AHB-Lite inputs' hold read -30.9 ps at FF against +1.7 ps in sign-off's order, and the hold rounds spent their
+# swaps on them.
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/$::env(JFP_VT_SOURCE).spef
 }
+read_sdc $::env(JFP_ROOT)/constraints/$::env(DESIGN_NAME).func.sdc
 set_propagated_clock [all_clocks]
 
 # the cells' masters before any swap
