@@ -95,6 +95,12 @@ Top, banks 0.864 um east   top   detailed   -242.3   n/a      -27.8     3,678   
 Top, halves judged again,  top   global     -101.5   -942     n/a       3,398        n/a   296.8 x 341.4 um   top-rebuild.rst
 tiles' outputs early in          route
 the flow (f57ffe2)
+Top, tiles' latency from   top   sign-off   +5.5     0        -1.6      4,185        0     296.8 x 341.4 um   top-rebuild.rst
+the views' copy (build of        (SS, FF)
+7adb49f)
+Release candidate, clean   both  detailed   n/a      n/a      n/a       3,398        355   296.8 x 341.4 um   top-rebuild.rst
+clone of b945f92 (stopped)       route
+                                 (it. 10)
 ========================== ===== ========== ======== ======== ========= ============ ===== ================== ===================
 
 From the routed tile on, slack and hold come from ``signoff run`` (SS for setup, FF for hold, extracted
@@ -107,7 +113,11 @@ and trial B rows give sign-off's slack, electrical and clocks checks, with routi
 column reads n/a since the deck did not read them (their detailed routers ended with no violation). The build of ``ba66d33`` is a whole sign-off run (its deck read 210 of 1,050 windows and passed; its DRC column
 gives the detailed router's 3 violations, which sign-off's routing check reads too), and trial I gives the global
 route's estimate after the repair and the router's count after thirty iterations. The row of ``f57ffe2`` gives
-sign-off's functional constraints on a fresh global route of the repaired database; its hold is not given. The two stopped rows give the global route's estimate before the repair, and in the DRC column the
+sign-off's functional constraints on a fresh global route of the repaired database; its hold is not given. The build of
+``7adb49f`` is a sign-off run of the top alone with flat timing and the other own checks; its detailed router
+ended with no violation and sign-off's routing check found none. The release candidate's tile signed off (27
+checks, byte for byte the signed-off database); its top row gives the global route's overflow and the detailed
+router's count where it was stopped. The two stopped rows give the global route's estimate before the repair, and in the DRC column the
 detailed router's count at the iteration where the run was stopped. The flat timing row gives the worst flat slack through a port group of
 either level (setup at SS, hold at FF). The three rows on placed-tile views give no timing, because those views
 put nanoseconds of false slack on the tiles' scan ports, and their overflow compares only among themselves.
