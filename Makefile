@@ -2,6 +2,11 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
+# The flow's thread count is pinned per level, since the detailed router's result depends on it: the signed-off tile
+# was built at eight threads (three clean builds repeated it byte for byte), and the top that routed clean (build of
+# commit 7adb49f) at six. NUM_CORES serves the other tools.
+FLOW_CORES_jfp_tile ?= 8
+FLOW_CORES_jfp_top ?= 6
 # Python with the klayout module, for the layout pictures
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 export FLOW_HOME
@@ -20,7 +25,7 @@ jfp_tile_LIST = $(TILE_FILE_LIST)
 jfp_top_LIST = $(TOP_FILE_LIST)
 
 ORFS = $(MAKE) --no-print-directory -f $(CURDIR)/flow/orfs.mk \
-	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) JFP_FILE_LIST=$(abspath $($(1)_LIST)) \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(WORK) NUM_CORES=$(FLOW_CORES_$(1)) JFP_FILE_LIST=$(abspath $($(1)_LIST)) \
 	DONT_USE_CELLS='$(DONT_USE)' OPENROAD_EXE=$(shell command -v openroad) YOSYS_EXE=$(shell command -v yosys)
 
 # Write a stamp's content and touch it only when the content changed, so that stages rerun on content, not dates.
@@ -46,7 +51,7 @@ help:
 	@echo "         synth-top place-top cts-top route-top gds-top signoff-top"
 	@echo "         check-floorplan-tile check-floorplan-top picture-tile picture-top clean-flow"
 	@echo "         handoff handoff-tile handoff-top handoff-selftest ir-spread ir-spread-power ir-spread-selftest"
-	@echo "settings: NUM_CORES=$(NUM_CORES), FLOW_HOME=$(FLOW_HOME)"
+	@echo "settings: NUM_CORES=$(NUM_CORES), FLOW_CORES_jfp_tile=$(FLOW_CORES_jfp_tile), FLOW_CORES_jfp_top=$(FLOW_CORES_jfp_top), FLOW_HOME=$(FLOW_HOME)"
 
 FORCE:
 

@@ -6,8 +6,8 @@
 # cell in front of each register or macro input short of hold, and a buffer halfway along each single-load net whose
 # load is over the slew limit. It times the level as sign-off does (the extracted parasitics first, then sign-off's
 # functional constraints, so that the ports' reference pins are taken on the routed clock), keeps every other cell
-# where it stands, and routes again only the nets that the new cells touch. Where nothing is short it writes
-# nothing.
+# where it stands, and routes again only the nets that the new cells touch. Where nothing is short, or the router
+# does not end clean, it writes nothing.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -140,7 +140,8 @@ if {![llength $new_cells]} {
 }
 
 # place the new cells beside the old, which stay where they stand
-# Every other cell is locked while the detailed placer runs and gets its own status back after it.
+# Every other cell is locked while the detailed placer runs and gets its own status back after it. Each new cell
+# keeps JFP_FIX_PADDING free sites at each side, so that its neighbours' pins keep their access points.
 set statuses [dict create]
 set new_names [lmap inst $new_cells { $inst getName }]
 foreach inst [$block getInsts] {
@@ -148,7 +149,10 @@ foreach inst [$block getInsts] {
     dict set statuses [$inst getName] [$inst getPlacementStatus]
     if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
 }
-foreach inst $new_cells { $inst setPlacementStatus PLACED }
+foreach inst $new_cells {
+    $inst setPlacementStatus PLACED
+    dpl::set_padding_inst $inst $::env(JFP_FIX_PADDING) $::env(JFP_FIX_PADDING)
+}
 detailed_placement
 dict for {name status} $statuses { [$block findInst $name] setPlacementStatus $status }
 check_placement -verbose
@@ -189,6 +193,18 @@ for {set round 0} {1} {incr round} {
     puts "fix: access round [expr {$round + 1}]: [jfp_fix_unroute $cells] nets of [llength $cells] cells lose their wires"
 }
 
+# keep the repair only where the router ended clean
+# The router reroutes nets that it was not asked to touch: the first run on the top left 6 violations after twenty
+# iterations, four of them on the H-tree's centre net, whose wide M7 wire it had routed again. A database with
+# violations is worse than the misses it mends, so then nothing is written and the threshold-voltage stage's
+# database stands.
+set report $::env(REPORTS_DIR)/fix_route_drc.rpt
+if {![file readable $report]} { error "fix: the router wrote no report $report" }
+set violations [regexp -all -line {^violation type:} [read [open $report]]]
+if {$violations} {
+    puts "fix: the router left $violations violations, so the [llength $new_cells] new cells are not kept"
+    exit
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
