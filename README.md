@@ -10,44 +10,42 @@ block, with 40 SRAM macros in all. The target is ASAP7 at 1.0667 GHz.
 ![Routed tile](runs/pictures/jfp_tile_routed.png)
 
 The routed tile: eight banks along the outer (north) edge in facing pairs, the spine edge with its pins at the
-south. The routed top (build of commit `ba66d33`, 3 routing violations left) is in `runs/pictures/jfp_top_routed.png`.
+south. The routed top (build of commit `7adb49f`, routed clean) is in `runs/pictures/jfp_top_routed.png`.
 
 ## Status
 
-**`jfp_tile` is signed off** (SIGNOFF PASS, 29 checks). **`jfp_top` is not**, and release 1.0 has not been made.
+**`jfp_tile` is signed off** (SIGNOFF PASS, 29 checks). **`jfp_top` is not**, and **release 1.0 has not been
+made**: a clean-clone candidate on commit `b945f92` was stopped in its detailed route once a build beside it
+proved better (`runs/top-rebuild.rst`, section "A release candidate and why it was stopped").
 
 The tile's figures come from its whole sign-off run on the flow of commit `2fb15ff` (the same flow content up to
 `753b3c3`, where the run was recorded), built in `make signoff` from the tile's synthesis on the RTL of commit
-`207d653` (`runs/tile-rebuild.rst`). Clean builds at eight threads on two new machines (commits `1d5c9e9` and
-`ceb6d02`) wrote the same database byte for byte, and their whole sign-off runs pass again with the same figures.
-Its post-route repair keeps a setup margin of 10 ps, and sign-off reads setup +4.5 ps at SS and hold +6.5 ps at FF.
-Slack is from sign-off's own extraction, with 5% OCV and 30 ps of setup uncertainty. Figures that touch the SRAM
-macros rest on their typical-only views and are estimates.
+`207d653` (`runs/tile-rebuild.rst`). Clean builds at eight threads on three machines (commits `1d5c9e9`,
+`ceb6d02` and the release candidate on `b945f92`) wrote the same database byte for byte, and their sign-off runs
+pass again with the same figures. Its post-route repair keeps a setup margin of 10 ps, and sign-off reads setup
++4.5 ps at SS and hold +6.5 ps at FF. Slack is from sign-off's own extraction, with 5% OCV and 30 ps of setup
+uncertainty. Figures that touch the SRAM macros rest on their typical-only views and are estimates.
 
-The top's column comes from one whole `make signoff` at eight threads on the flow of commit `ba66d33`
-(`runs/top-rebuild.rst`, section "Views over the input's edge, the leaf reach split and the input hold margin"). The
-tile's database stayed as it was, and its views were written again: their setup and hold arcs are now tables over
-the input's edge, with each data input limited to 320 ps, since the scalar arcs had let the top's sign-off pass a
-fill path that flat timing missed by 101.5 ps. The top was built again from its floorplan. Its tree stage also
-splits a leaf whose farthest flop stands 45 um or more from its buffer, and its flow repairs hold at the core
-clock's input ports with 15 ps more than sign-off asks. Its sign-off run reads SIGNOFF FAIL with 24 checks passed:
-setup is +0.9 ps at SS, and the deck (210 of 1,050 windows), LVS, gatesim, the bench, mutants, levels and goals
-pass. Open are hold (-7.7 ps at FF on 13 endpoints of the west drain merge), routing (3 spacing violations that the
-detailed router's thirty iterations left), electrical (18 slew pins at SS), clocks (161.0 ps on 3 clock pins) and
-the static drop (a `tool:` row; the own check `make ir-spread` passes at 1.216% VDD and 1.416% VSS, an estimate).
-`record` failed on the cell area until `runs/signoff.csv` was renewed from this build.
+The top's column comes from the build of commit `7adb49f` at six threads (`runs/top-rebuild.rst`, section "The
+tiles' latency from the views' copy"): the top's sign-off run, flat timing and the other own checks on it. The
+tree stage balances the top's own flops to the tiles' mean sink latency, which the tile's views now carry as read
+from the views' own copy (160.8 ps; it had been read with the clock port's driving cell, 188.5 ps, which put the
+top's flops 50 ps after the tiles'). The top routes clean (the detailed router ended with no violation at its 13th
+iteration), and its sign-off run reads SIGNOFF FAIL with 25 checks passed: setup +5.5 ps at SS, the deck (210 of
+1,050 windows), LVS, routing, gatesim, the bench, mutants, levels and goals pass. Open are hold (-1.6 ps at FF on 2
+sum-bank inputs), electrical (3 slew pins at SS at the ends of three 113 um wires), clocks (81.6 ps on 21 clock
+pins of one leaf) and the static drop (a `tool:` row). `routing` reads FAIL only because its pending row had
+nothing left to cover; the row is removed.
 
-Two flow changes came after that run, for its hold and clock-slew misses, and have not been through a whole build:
-the halves of a split leaf are judged again once the new buffers are legalized (commits `1c35936`, `ac0f24e`),
-which on a tree stage run again from that build's placement split the leaf half that holds the clock-slew pins; and the implementation flow
-alone times the tiles' clock-to-output arcs 10% earlier than sign-off (commit `f57ffe2`), after a hold margin of
-30 ps on every path had asked the tree stage for 5,380 hold buffers.
+Flat timing of that build (`make flat-timing`) passes 52 of 54 figures: the skew over every `clk` sink is 73.9 ps
+at SS (106.7 ps on the build before) and 70.2 ps at FF, the insertion 384.1 ps, the tap spread 1.7 ps, the least
+neighbor hold 66.5 ps at FF, and setup +5.5 ps at SS. Hold at FF fails by 1.6 ps on the same sum-bank path.
 
-Flat timing of the whole run (`make flat-timing`) passes 50 of 54 figures. The fill path into `u_tile_ne` now
-meets (+17.0 ps, from -101.5 ps), the worst flat setup is +0.7 ps at SS, and the input ports' hold misses are gone.
-Hold at FF fails by 12.5 ps on the west drain merge (the top's own hold miss above), and skew over every `clk` sink
-is 106.7 ps at SS against 100 ps (93.2 ps on early arrival; 93.0 ps at FF). Insertion is 415.4 ps, the tap spread
-3.2 ps and the least neighbor hold 66.1 ps at FF.
+After that build, commit `feb5b58` added a last-violation stage after the threshold-voltage stage (a delay cell in
+front of each input short of hold, a buffer halfway along each long single-load wire over the slew limit, only
+their nets routed again). Its first run, with 69 new cells, left 6 routing violations after twenty router
+iterations, and it has no sign-off; the stage's settings were then narrowed to the misses and their neighbours
+(see Open items).
 
 The earlier clean build (commit `6dc1e79`) is recorded in `runs/clean-build.rst`.
 
@@ -57,20 +55,20 @@ The earlier clean build (commit `6dc1e79`) is recorded in `runs/clean-build.rst`
 | Bench runs, gatesim | all pass | 12 of 12, gatesim 18 of 18 | 16 of 16, gatesim 24 of 24 |
 | Mutants caught | 85% of 30, 70% of 20 in control | pass (26 of 30, 17 of 20) | pass (28 of 30, 19 of 20) |
 | RTL coverage | 90% lines and branches | pass | pass |
-| Setup slack, routed | 0 | +4.5 ps | +0.9 ps |
-| Hold slack, routed | 0 | +6.5 ps | -7.7 ps on 13 endpoints (open) |
-| Slew | Liberty's 320 ps | pass | 18 pins over at SS, up to 334 ps; 39 at FF, 11 at TT (open) |
-| Clock slew | 60 ps at TT | 59.8 ps | 161.0 ps on 3 pins of one hclk leaf half (open) |
-| DRC / LVS / routing | clean | pass / pass / pass | pass (210 of 1,050 windows) / pass / 3 spacing violations (open) |
-| Static IR drop | 1.5% per level | 0.82% | 3.0% VDD, 2.8% VSS at the tiles' single load nodes (open, `tool:`); own check with the tiles spread (`make ir-spread`, an estimate): 1.216% VDD, 1.416% VSS |
+| Setup slack, routed | 0 | +4.5 ps | +5.5 ps |
+| Hold slack, routed | 0 | +6.5 ps | -1.6 ps on 2 endpoints (open) |
+| Slew | Liberty's 320 ps | pass | 3 pins over at SS, up to 367 ps; 1 at TT (open) |
+| Clock slew | 60 ps at TT | 59.8 ps | 81.6 ps on 21 pins of one leaf (open) |
+| DRC / LVS / routing | clean | pass / pass / pass | pass (210 of 1,050 windows) / pass / clean |
+| Static IR drop | 1.5% per level | 0.82% | 3.0% VDD, 2.8% VSS at the tiles' single load nodes (open, `tool:`); own check with the tiles spread (`make ir-spread`, an estimate, build of `ba66d33`; not run on `7adb49f`): 1.216% VDD, 1.416% VSS |
 | Power (sign-off workload) | | 61.1 mW | 305.6 mW |
 | Starting utilization | tile 54%, top 52% (spine) | 53.6% | 52.3% |
-| Hold-buffer area | under 10% of cell area | 4.36% | 4.89% |
-| SLVT share | at most 28% of cells | 19.90% | 16.22% |
-| Insertion, south entry to any sink | 595 ps | 415.4 ps (flat, SS) | |
-| Skew over every `clk` sink / tap spread | 100 ps / 25 ps | 106.7 / 3.2 ps (SS, skew open), 93.0 / 2.9 ps (FF) | |
-| Neighbor hold on the links | 0 | 170.5 ps (SS), 66.1 ps (FF) at the least | |
-| Flat setup / hold, both levels | 0 | +0.7 ps (SS) / -12.5 ps (FF, west drain merge) (hold open) | |
+| Hold-buffer area | under 10% of cell area | 4.36% | 4.73% |
+| SLVT share | at most 28% of cells | 19.90% | 14.48% |
+| Insertion, south entry to any sink | 595 ps | 384.1 ps (flat, SS) | |
+| Skew over every `clk` sink / tap spread | 100 ps / 25 ps | 73.9 / 1.7 ps (SS), 70.2 / 1.7 ps (FF) | |
+| Neighbor hold on the links | 0 | 171.3 ps (SS), 66.5 ps (FF) at the least | |
+| Flat setup / hold, both levels | 0 | +5.5 ps (SS) / -1.6 ps (FF, sum bank 0's input) (hold open) | |
 | Scan chains flushed | every chain | 8 of 8 | 13 of 13 |
 | Four-state reset check | no unknown control output | pass | pass |
 | Cells (synthesized) | 52,000 tile, 28,000 top | 42,845 (RAY_SLOTS 4) | 23,032 own cells |
@@ -125,7 +123,7 @@ tile and on the top's netlist.
     make signoff
 
 builds both levels to GDS (the tile first, then its views, then the top, whose routed database goes through an
-open repair and a stage that swaps cells for their threshold-voltage twins alone, `flow/vt.mk`), runs `signoff run` on the tile while
+open repair, a stage that swaps cells for their threshold-voltage twins alone (`flow/vt.mk`) and the last-violation stage (`flow/fix.mk`)), runs `signoff run` on the tile while
 the top is built and on the top beside the project's own checks: flat timing with the clock figures
 (`flat-timing`), the layout figures (`layout-figures`), the scan flush (`scan-flush`) and the four-state check
 (`xcheck`). After the top's run it analyses the top's static drop with the tiles' current spread (`ir-spread`),
@@ -143,43 +141,48 @@ are these:
 
 Other targets: `make place-tile`, `make place-top` and the later stages (`cts-`, `route-`, `gds-`),
 `make layout-picture-tile`, `make bench-slots SLOTS=10`, `make model-test`. `python3 model/make_cases.py`
-regenerates `tests/cases/`. Set `NUM_CORES` to a fixed value (default 4; the latest builds used 11). The tile's post-route repair gave a
-different routing on a rebuild at the same count (see Open items).
+regenerates `tests/cases/`. The flow's thread count is pinned per level (`FLOW_CORES_jfp_tile = 8`, `FLOW_CORES_jfp_top = 6` in the
+`Makefile`), since the detailed router's result depends on it: the signed-off tile repeats byte for byte at eight,
+and the top that routed clean was built at six. `NUM_CORES` (default 4) serves the other tools.
 
 ## Open items
 
 Every item that the sign-off tool fails stands in `signoff/pending` with its figure and cause. In short:
 
-- **Top routing.** The build of commit `ba66d33` ended its thirty detailed-routing iterations on 3 spacing
-  violations (two beside supply via stacks in the sum banks' west pin channel, one at a descriptor queue's edge),
-  which sign-off's routing check reads; the deck (210 of 1,050 windows) and LVS pass. An incremental reroute of the
-  three nets stood at 8 violations and was stopped (commits `f10d0ec`, `e5e7581`). The build of commit `ceb6d02`
-  and trial B had routed clean. The floorplan trials are in `runs/closure-trials.rst` and `runs/top-rebuild.rst`.
-- **Top repair.** The top still has no post-route repair that changes a wire (each one lost a pin's access point in
-  its router). Its repair runs at global route with a 25% slew margin, and after the open repair a stage swaps
-  cells for their threshold-voltage twins alone (setup margin 25 ps), checked line for line against the DEF. On
-  the build of commit `ba66d33` the stage made 474 swaps and sign-off read setup +0.9 ps.
-- **Top hold and slew.** Hold misses by 7.7 ps at FF on 13 endpoints of the west drain merge behind
-  `u_tile_nw/drain_data`: one-cell paths at RVT, 15.7 ps worse than the repair's estimate at global route. The
-  flow times the tiles' clock-to-output arcs 10% early from commit `f57ffe2`, not yet built through routing. 18
-  slew pins at SS stand on the accumulator's
-  bank-select fanout, whose drivers have no faster twin left.
-- **Top clock slew.** 161.0 ps at TT against 60 ps on 3 clock pins, on `clknet_leaf_37_hclk_split`, the second
-  half of a median split, six flops over 65.2 um. The split by reach (commit `06e03d1`) removed the build before's
-  miss (118.6 ps on a leaf that was not split) but judged only the tree builder's leaves; from commit `ac0f24e`
-  the halves are judged again after legalization, not yet built through routing.
+- **Top routing.** The build of commit `7adb49f` routes clean: its detailed router ended with no violation at its
+  13th iteration, and sign-off's routing check, the deck (210 of 1,050 windows) and LVS pass. The build of commit
+  `ba66d33` had ended its thirty iterations on 3 spacing violations; the floorplan trials are in
+  `runs/closure-trials.rst` and `runs/top-rebuild.rst`.
+- **Top repair after routing.** The top's repair runs at global route with a 25% slew margin; after the open
+  repair a stage swaps cells for their threshold-voltage twins alone (setup margin 25 ps), checked line for line
+  against the DEF, and from commit `feb5b58` it reads the parasitics before sign-off's constraints, as sign-off
+  does. The last-violation stage of that commit adds new cells only where no twin is left. Its first run (hold
+  target 12 ps, slew margin 10%) made 59 delay cells and 10 buffers, and its router left 6 violations after twenty
+  iterations (1,450 at the first); the run failed at its end on a script edited while it ran, so nothing of it was
+  kept or signed off. Its settings now take only inputs short of 5 ps of hold and loads within 2% of the slew
+  limit, with a free site beside each new cell; on a copy of the same database that made 13 delay cells and 5
+  buffers, whose router is recorded in `runs/top-rebuild.rst`. Four of the first run's six violations lay on the
+  H-tree's centre net, which the router had routed again unasked, so the stage now keeps its cells only where its
+  router ends clean, and otherwise writes the threshold-voltage stage's database again. The stage has no sign-off
+  yet, and the guard has not yet met a run that ends unclean.
+- **Top hold and slew.** On the build of commit `7adb49f` hold misses by 1.6 ps at FF on 2 inputs of sum bank 0
+  (`wd_in[5]`, `wd_in[71]`) behind an RVT delay cell and an RVT inverter, and 3 slew pins at SS (up to 367 ps) stand
+  at the ends of three 113 um single-load wires from `AO222x2` cells at SLVT. Neither has a twin left; both are
+  the last-violation stage's targets.
+- **Top clock slew.** 81.6 ps at TT against 60 ps on 21 clock pins of `clknet_leaf_126_clk_own`, whose buffer was
+  legalized 25 um south of its 20 flops in the sum banks' west pin channel; the leaf is under both split limits
+  (figure 270, reach 30.2 um). The build of commit `ba66d33` read 161.0 ps on 3 pins of a median-split leaf half,
+  which the halves' second judging (commit `ac0f24e`) now splits.
 - **Top static drop.** The sign-off analysis loads each tile at one node and reads 3.0% there, which is a limit of
-  the command (a `tool:` row, retried on this build with the same result). The project's own check, `make
-  ir-spread`, spreads each tile's current over its straps and reads 1.216% VDD and 1.416% VSS on the build of
-  commit `ba66d33` at the sign-off workload's power, within the top's share of 1.5% (an estimate; 1.623% and
-  1.664% beside the sum banks' west pin channel on the build before). Trial I moved the banks so that the channel's
-  rows hold two strap pairs; it removed the channel's peak at the default activity but routed worse, and is not
-  kept (`runs/top-rebuild.rst`).
-- **Flat timing.** 50 of 54 figures pass on the build of commit `ba66d33`. The fill path into `u_tile_ne` meets
-  since the tile's views give setup and hold over the input's edge. Hold at FF fails by 12.5 ps on the west drain
-  merge, and skew at SS is 106.7 ps against 100 ps: the tiles' earliest registers at 308.8 ps, the sum banks and the
-  result writer at up to 415.4 ps. `doc/port_slack.rst` and `doc/clock_handoff.rst` are generated from this run,
-  not from a release run.
+  the command (a `tool:` row, retried on the builds of `ba66d33` and `7adb49f` with the same result). The project's
+  own check, `make ir-spread`, spreads each tile's current over its straps and reads 1.216% VDD and 1.416% VSS on
+  the build of commit `ba66d33` at the sign-off workload's power, within the top's share of 1.5% (an estimate; not
+  run on the build of `7adb49f`). Trial I moved the banks so that the channel's rows hold two strap pairs; it
+  removed the channel's peak at the default activity but routed worse, and is not kept (`runs/top-rebuild.rst`).
+- **Flat timing.** 52 of 54 figures pass on the build of commit `7adb49f`: the flat skew meets (73.9 ps at SS)
+  since the top's own flops are balanced to the tiles' latency as the views give it. Hold at FF fails by 1.6 ps on
+  the sum-bank path above. `doc/port_slack.rst` and `doc/clock_handoff.rst` are still generated from the whole run
+  of commit `ba66d33`, not from this build or a release run.
 - **Tile rebuilds.** A clean build of the tile at eight threads repeats the signed-off database byte for byte and
   signs off again (`runs/tile-rebuild.rst`, last section); a rebuild at eleven threads did not repeat the router's
   run. The top's floorplan now rests on the tile views' checksums, so a script change that leaves the views as they
@@ -188,10 +191,10 @@ Every item that the sign-off tool fails stands in `signoff/pending` with its fig
 - **Early rays (review case S6).** `make early-ray` drives SE's `ray_in` from the bench. It failed on the RTL of
   commit `8ff9467` (2 wrong result beats), and passes since the tile's admission waits for the fill to end. It
   passes on the RTL with the fill stage too.
-- **`make signoff`** ends in failure while these stand: the whole run of commit `ba66d33` fails the top's sign-off
-  (24 checks passed) and 4 of the flat timing's 54 figures; the other own checks (layout figures, scan flush,
-  four-state check, static drop) pass. It wrote the hand-off views of both levels and read them back; the top's
-  manifest carries sign-off's verdict FAIL.
+- **`make signoff`** ends in failure while these stand. Its last whole run (commit `ba66d33`) failed the top's
+  sign-off (24 checks passed) and 4 of the flat timing's 54 figures, and wrote and read back the hand-off views of
+  both levels (the top's manifest carries sign-off's verdict FAIL). The build of commit `7adb49f` ran the top's
+  sign-off and the own checks alone (layout figures, scan flush and four-state check pass; flat timing 52 of 54).
 - The top's mutants catch 28 of 30 and the control set 19 of 20. Mutant 12 (the first stage of the core reset's
   synchronizer into `hclk` stuck at 1) is now caught by a SNAPSHOT whose address phase is sampled in the last `hclk`
   cycle of `rst_n`. The three survivors change nothing at the ports. Mutant 9 (`stage_slot[4]` inverted in NE's
