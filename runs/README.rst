@@ -101,6 +101,9 @@ the views' copy (build of        (SS, FF)
 Release candidate, clean   both  detailed   n/a      n/a      n/a       3,398        355   296.8 x 341.4 um   top-rebuild.rst
 clone of b945f92 (stopped)       route
                                  (it. 10)
+Top, last-violation stage, top   detailed   n/a      n/a      n/a       4,185        6     296.8 x 341.4 um   top-rebuild.rst
+first run (not kept)             route
+                                 (it. 19)
 ========================== ===== ========== ======== ======== ========= ============ ===== ================== ===================
 
 From the routed tile on, slack and hold come from ``signoff run`` (SS for setup, FF for hold, extracted
@@ -117,7 +120,8 @@ sign-off's functional constraints on a fresh global route of the repaired databa
 ``7adb49f`` is a sign-off run of the top alone with flat timing and the other own checks; its detailed router
 ended with no violation and sign-off's routing check found none. The release candidate's tile signed off (27
 checks, byte for byte the signed-off database); its top row gives the global route's overflow and the detailed
-router's count where it was stopped. The two stopped rows give the global route's estimate before the repair, and in the DRC column the
+router's count where it was stopped. The last-violation stage's row gives its own router's count after twenty
+iterations, with the overflow of the build it started from. The two stopped rows give the global route's estimate before the repair, and in the DRC column the
 detailed router's count at the iteration where the run was stopped. The flat timing row gives the worst flat slack through a port group of
 either level (setup at SS, hold at FF). The three rows on placed-tile views give no timing, because those views
 put nanoseconds of false slack on the tiles' scan ports, and their overflow compares only among themselves.

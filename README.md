@@ -161,7 +161,8 @@ Every item that the sign-off tool fails stands in `signoff/pending` with its fig
   iterations (1,450 at the first); the run failed at its end on a script edited while it ran, so nothing of it was
   kept or signed off. Its settings now take only inputs short of 5 ps of hold and loads within 2% of the slew
   limit, with a free site beside each new cell; on a copy of the same database that made 13 delay cells and 5
-  buffers, whose router is recorded in `runs/top-rebuild.rst`. Four of the first run's six violations lay on the
+  buffers, and its router stood at 6 violations from its 10th iteration on and was stopped
+  (`runs/top-rebuild.rst`). Four of the first run's six violations lay on the
   H-tree's centre net, which the router had routed again unasked, so the stage now keeps its cells only where its
   router ends clean, and otherwise writes the threshold-voltage stage's database again. The stage has no sign-off
   yet, and the guard has not yet met a run that ends unclean.
