@@ -20,9 +20,8 @@ proved better (`runs/top-rebuild.rst`, section "A release candidate and why it w
 
 The tile's figures come from its whole sign-off run on the flow of commit `2fb15ff` (the same flow content up to
 `753b3c3`, where the run was recorded), built in `make signoff` from the tile's synthesis on the RTL of commit
-`207d653` (`runs/tile-rebuild.rst`). Clean builds at eight threads on three machines (commits `1d5c9e9`,
-`ceb6d02` and the release candidate on `b945f92`) wrote the same database byte for byte, and their sign-off runs
-pass again with the same figures. Its post-route repair keeps a setup margin of 10 ps, and sign-off reads setup
+`207d653` (`runs/tile-rebuild.rst`). Clean builds at eight threads (commits `1d5c9e9` and `ceb6d02` on two
+new machines, and the release candidate on `b945f92`) wrote the same database byte for byte and signed off again. Its post-route repair keeps a setup margin of 10 ps, and sign-off reads setup
 +4.5 ps at SS and hold +6.5 ps at FF. Slack is from sign-off's own extraction, with 5% OCV and 30 ps of setup
 uncertainty. Figures that touch the SRAM macros rest on their typical-only views and are estimates.
 
@@ -44,8 +43,8 @@ neighbor hold 66.5 ps at FF, and setup +5.5 ps at SS. Hold at FF fails by 1.6 ps
 After that build, commit `feb5b58` added a last-violation stage after the threshold-voltage stage (a delay cell in
 front of each input short of hold, a buffer halfway along each long single-load wire over the slew limit, only
 their nets routed again). Its first run, with 69 new cells, left 6 routing violations after twenty router
-iterations, and it has no sign-off; the stage's settings were then narrowed to the misses and their neighbours
-(see Open items).
+iterations, and it has no sign-off; a run with its settings narrowed to the misses also stood at 6, so
+the stage now keeps its cells only where its router ends clean (see Open items).
 
 The earlier clean build (commit `6dc1e79`) is recorded in `runs/clean-build.rst`.
 
