@@ -4,6 +4,7 @@ module jfp_link_rx #(
     parameter  int WIDTH = 184,
     parameter  int SIDES = 1,
     parameter  int DEPTH = 2,
+    parameter  bit PAIRED = 1'b1,
     localparam int POINTER_BITS = $clog2(DEPTH),
     localparam int COUNT_BITS = $clog2(DEPTH + 1),
     localparam int CLAIM_BITS = $clog2(DEPTH + 5)
@@ -85,9 +86,11 @@ module jfp_link_rx #(
     assign claimed = CLAIM_BITS'(count) + CLAIM_BITS'(arrival_valid) - CLAIM_BITS'(head_take)
                    + CLAIM_BITS'(permit) + CLAIM_BITS'(permit_history[0]) + CLAIM_BITS'(permit_history[1]);
 
-    // A run of ready starts only with room for two transfers, so it always lasts two cycles or
-    // more. Alternating ready cycles would starve a sender that waits for two in a row.
-    assign room = permit ? claimed < CLAIM_BITS'(DEPTH) : claimed <= CLAIM_BITS'(DEPTH - 2);
+    // With PAIRED, a run of ready starts only with room for two transfers, so it always lasts two
+    // cycles or more: the dispatcher waits for two ready cycles in a row, and alternating ones
+    // would starve it. A link transmitter sends on every single permit, so the link receiver
+    // gives ready whenever one entry is free.
+    assign room = (permit || !PAIRED) ? claimed < CLAIM_BITS'(DEPTH) : claimed <= CLAIM_BITS'(DEPTH - 2);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin

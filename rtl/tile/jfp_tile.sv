@@ -206,7 +206,8 @@ module jfp_tile #(
     // port registers, and only the upstream side is given ready.
     jfp_link_rx #(
         .SIDES (2),
-        .DEPTH (RECEIVER_DEPTH)
+        .DEPTH (RECEIVER_DEPTH),
+        .PAIRED(1'b0)
     ) u_link_rx (
         .clk         (clk),
         .rst_n       (reset_n),
@@ -223,7 +224,8 @@ module jfp_tile #(
 
     jfp_link_rx #(
         .SIDES (1),
-        .DEPTH (RECEIVER_DEPTH)
+        .DEPTH (RECEIVER_DEPTH),
+        .PAIRED(1'b1)
     ) u_ray_rx (
         .clk         (clk),
         .rst_n       (reset_n),
