@@ -47,6 +47,9 @@ module jfp_result_writer (
 
   localparam int unsigned SUM_LATENCY = 3;
   localparam int unsigned DRAIN_LATENCY = 6;
+  // Beats are read ahead into a buffer as deep as the longer read latency, so that one beat
+  // can leave in every permitted cycle whatever the pattern of permits.
+  localparam int unsigned DEPTH = DRAIN_LATENCY;
 
   state_t      state;
   logic        req_ready_q;
@@ -60,18 +63,31 @@ module jfp_result_writer (
   logic [2:0]  requests_sent;
   logic [2:0]  acks_seen;
   logic [10:0] next_beat;
+  logic [10:0] land_beat;
   logic [10:0] issue_beat;
 
   logic [DRAIN_LATENCY-1:0] flight_valid;
   logic [9:0]  flight_beat [DRAIN_LATENCY];
+  logic [2:0]  in_flight;
   logic        out_valid;
   logic [9:0]  out_beat;
   logic [1:0]  out_burst;
   logic        out_column;
+  logic [255:0] out_data;
   logic        match;
-  logic        can_send;
-  logic        send;
+  logic        land;
   logic        rewind;
+
+  logic [255:0] buffer [DEPTH];
+  logic [2:0]  head_ptr;
+  logic [2:0]  tail_ptr;
+  logic [2:0]  buffered;
+  logic        head_valid;
+  logic [255:0] head_data;
+  logic        send;
+  logic        push;
+  logic        pop;
+  logic [3:0]  settled;
   logic        issue;
   logic        request;
 
@@ -94,19 +110,53 @@ module jfp_result_writer (
   // job end: everything quiet for four cycles
   assign quiet = dispatch_done && loaded && (tile_busy == 4'd0) && accumulator_idle;
 
-  // Read one beat per cycle ahead of the port. A beat that arrives without
-  // permission to send is read again, with every later beat in flight.
+  // Read beats ahead of the port, one a cycle while the buffer and the reads in flight leave
+  // room. Each beat lands in the buffer in order; a drained beat that arrives without its valid
+  // is read again, with every later beat in flight. The buffer's head leaves in any cycle with a
+  // registered permit once its burst's request has gone.
   assign out_valid = backprojection ? flight_valid[DRAIN_LATENCY-1] : flight_valid[SUM_LATENCY-1];
   assign out_beat = backprojection ? flight_beat[DRAIN_LATENCY-1] : flight_beat[SUM_LATENCY-1];
   assign out_burst = out_beat[9:8];
   assign out_column = backprojection ? out_burst[1] : 1'b1;
-  assign match = (state == WRITE) && out_valid && (out_beat == next_beat[9:0]);
-  assign can_send = data_ready_q && (requests_sent > 3'(out_burst)) &&
-                    (!backprojection || drain_data_valid[out_burst]);
-  assign send = match && can_send;
-  assign rewind = match && !can_send;
-  assign issue = (state == WRITE) && (issue_beat != beats) && data_ready_q && !rewind;
+  assign out_data = drain_data[256 * out_column +: 256];
+  assign match = (state == WRITE) && out_valid && (out_beat == land_beat[9:0]);
+  assign land = match && (!backprojection || drain_data_valid[out_burst]);
+  assign rewind = match && !land;
+
+  assign head_valid = (buffered != 3'd0) || land;
+  assign head_data = (buffered != 3'd0) ? buffer[head_ptr] : out_data;
+  assign send = (state == WRITE) && head_valid && data_ready_q && (requests_sent > 3'(next_beat[9:8]));
+  assign pop = send && (buffered != 3'd0);
+  assign push = land && !(send && (buffered == 3'd0));
+
+  // buffer places still held after this cycle by beats in flight or waiting
+  assign settled = 4'(in_flight) - 4'(out_valid) + 4'(buffered) + 4'(push) - 4'(pop);
+  assign issue = (state == WRITE) && (issue_beat != beats) && !rewind && (settled < 4'(DEPTH));
   assign request = (state == WRITE) && req_ready_q && (requests_sent != bursts);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_ptr <= '0;
+      tail_ptr <= '0;
+      buffered <= '0;
+      in_flight <= '0;
+    end else begin
+      if (push) begin
+        tail_ptr <= tail_ptr == 3'(DEPTH - 1) ? '0 : tail_ptr + 3'd1;
+      end
+      if (pop) begin
+        head_ptr <= head_ptr == 3'(DEPTH - 1) ? '0 : head_ptr + 3'd1;
+      end
+      buffered <= buffered + 3'(push) - 3'(pop);
+      in_flight <= in_flight + 3'(issue) - 3'(out_valid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      buffer[tail_ptr] <= out_data;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -115,6 +165,7 @@ module jfp_result_writer (
       requests_sent <= '0;
       acks_seen <= '0;
       next_beat <= '0;
+      land_beat <= '0;
       issue_beat <= '0;
       flight_valid <= '0;
       mwr_req_valid <= 1'b0;
@@ -136,8 +187,11 @@ module jfp_result_writer (
       if (send) begin
         next_beat <= next_beat + 11'd1;
       end
+      if (land) begin
+        land_beat <= land_beat + 11'd1;
+      end
       if (rewind) begin
-        issue_beat <= next_beat;
+        issue_beat <= land_beat;
       end else if (issue) begin
         issue_beat <= issue_beat + 11'd1;
       end
@@ -150,6 +204,7 @@ module jfp_result_writer (
             requests_sent <= '0;
             acks_seen <= '0;
             next_beat <= '0;
+            land_beat <= '0;
             issue_beat <= '0;
           end
         end
@@ -225,7 +280,7 @@ module jfp_result_writer (
   // Drains and sums arrive merged per tile column, and the sums come on the
   // east column's bus, beside the banks. Beat k holds pixels 8k to 8k+7.
   always_ff @(posedge clk) begin
-    mwr_data <= drain_data[256 * out_column +: 256];
+    mwr_data <= head_data;
   end
 
 endmodule
