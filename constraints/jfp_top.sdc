@@ -62,15 +62,6 @@ set_input_delay {*}$bus_outside -max 1000 $bus_inputs
 set_input_delay {*}$bus_outside -min 0 $bus_inputs
 set_output_delay {*}$bus_outside -max 1000 $bus_outputs
 set_output_delay {*}$bus_outside -min 0 $bus_outputs
-# The core reset also reaches the AHB-Lite outputs, through the synchronizer that carries it into hclk. Those
-# outputs are read in hclk, so the path is bounded as an hclk output path and not by the core reset's 937.5 ps,
-# which the 1000 ps output budget would leave negative.
-set_max_delay $bus_period -ignore_clock_latency -from [get_ports rst_n] -to $bus_outputs
-if {[info exists ::jfp_test_free]} {
-    # The implementation flow also times the clear arcs of the reset synchronizers, which sign-off leaves out.
-    # Through them the clk synchronizer's last stage reaches the AHB-Lite outputs, bounded as above.
-    set_max_delay $bus_period -ignore_clock_latency -from [get_clocks clk] -to $bus_outputs
-}
 
 # scan ports
 # Chains 0 to 11 hold clk registers and chain 12 the hclk registers.

@@ -120,7 +120,8 @@ reason = "bus reset synchronizer: asynchronous assertion, release on hclk"
 [[crossing]]
 scheme = "reset"
 from = ["u_job_control.core_in_reset", "u_reset_sync.u_bus.second_stage", "u_reset_sync.u_core.second_stage"]
-reason = "each synchronized reset clears the other domain's half of every crossing through a reset synchronizer there"
+to = ["u_reset_sync.u_bus_in_core.first_stage", "u_reset_sync.u_bus_in_core.second_stage", "u_reset_sync.bus_in_core_q", "u_reset_sync.u_core_in_bus.first_stage", "u_reset_sync.u_core_in_bus.second_stage", "u_reset_sync.core_in_bus_q", "u_ahb_registers.u_core_reset_sync.first_stage", "u_ahb_registers.u_core_reset_sync.second_stage"]
+reason = "each synchronized reset enters the other domain only through a reset synchronizer there, whose assertion one more register takes at an edge of that domain, and the core's reset flag through a two-stage synchronizer into hclk"
 
 [[crossing]]
 scheme = "qualified"

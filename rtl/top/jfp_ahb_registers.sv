@@ -417,8 +417,9 @@ module jfp_ahb_registers (
   end
 
   // The busy, clearing and core reset bits join after the register. Their next state is a
-  // synchronizer's first stage, which must feed nothing but its second stage, and the core reset
-  // flag asserts at any time. Their sources already reach ahb_hreadyout through START's check.
+  // synchronizer's first stage, which must feed nothing but its second stage, or the register
+  // that takes the core reset's synchronizer at an hclk edge. Their sources already reach
+  // ahb_hreadyout through START's check.
   assign ahb_hrdata = {read_data[31:3],
                        read_data[2:0] | ({3{status_read}} & {core_reset_status, clearing_sync, busy_sync})};
 
