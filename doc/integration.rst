@@ -114,7 +114,9 @@ Resets
 
 ``rst_n`` resets the core, the four tiles and both memory ports. ``hresetn`` resets the AHB-Lite register block.
 Each is asserted asynchronously and released through a two-stage synchronizer in its own clock, and each also
-clears the other domain's half of every crossing. Both clocks must run while either reset is asserted.
+clears the other domain's half of every crossing. Both clocks must run while either reset is asserted. Outside
+reset, ``hclk`` may stop between AHB-Lite transfers. A job goes on, and an event that crosses to ``hclk`` meanwhile
+takes effect when ``hclk`` runs again.
 
 #. Assert ``rst_n`` and ``hresetn`` (low) with ``test_mode`` and ``scan_en`` at 0. Reset the channel controller on
    the far side of the memory ports with ``rst_n``, because it shares the core's clock and reset domain.
@@ -124,12 +126,12 @@ clears the other domain's half of every crossing. Both clocks must run while eit
 #. Start AHB-Lite transfers from the first ``hclk`` cycle after ``hresetn`` rises. A transfer sampled while the
    block is still in reset is held with ``ahb_hreadyout`` low and completed afterwards.
 
-=========== ============================================== ==========================================
+=========== ============================================== =================
 Reset       Minimum assertion                              Timing at the pin
-=========== ============================================== ==========================================
-``rst_n``   16 ``clk`` cycles and 4 ``hclk`` cycles        within 937.5 ps, and 2,000 ps to ``ahb_*``
+=========== ============================================== =================
+``rst_n``   16 ``clk`` cycles and 4 ``hclk`` cycles        within 937.5 ps
 ``hresetn`` 4 ``hclk`` cycles and 16 ``clk`` cycles        within 2,000 ps
-=========== ============================================== ==========================================
+=========== ============================================== =================
 
 The lengths follow from the longest path that a reset must clear (plan, section "Clocks, resets and modes"). Either
 reset may be asserted alone at any time, and its effect on a running job is given in the interface document

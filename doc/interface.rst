@@ -11,9 +11,11 @@ Conventions
 -----------
 
 Every memory port and tile port is sampled or driven by a register, with no logic between the pin and the register.
-The AHB-Lite outputs come from registers. The read data register is loaded at the end of a read's address phase
-with the value that the read names in its data phase, so reads keep no wait state. Only STATUS.busy,
-STATUS.clearing and STATUS.core_reset pass one gate after it, from their synchronizers. All ports except the AHB-Lite group and ``hresetn`` belong to ``clk``.
+The AHB-Lite outputs come from ``hclk`` registers and the bus reset, so they change only at ``hclk`` edges or when
+``hresetn`` falls. The read data register is loaded at the end of a read's address phase with the value that the
+read names in its data phase, so reads keep no wait state. Only STATUS.busy, STATUS.clearing and STATUS.core_reset
+pass one gate after it, from the ``hclk`` registers that end their synchronizers. All ports except the AHB-Lite
+group and ``hresetn`` belong to ``clk``.
 
 Valid/ready interfaces
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -114,7 +116,8 @@ Port                   Dir   Width   Description
 ``ahb_hrdata``         out   32      Read data.
 ``ahb_hreadyout``      out   1       Transfer done.
 ``ahb_hresp``          out   1       0 OKAY, 1 ERROR (two-cycle response).
-``ahb_irq``            out   1       Level interrupt: 1 while ``IRQ_STATUS.done`` and ``IRQ_ENABLE.done`` are both 1.
+``ahb_irq``            out   1       Level interrupt from a register: ``IRQ_STATUS.done`` AND
+                                     ``IRQ_ENABLE.done``, one ``hclk`` cycle later.
 ====================== ===== ======= ==========================================================================
 
 An address phase is sampled whenever ``ahb_hready`` is 1, whether or not the register block is in reset. A NONSEQ or
@@ -127,21 +130,21 @@ power-up can be held that long, and it would otherwise stall the bus through the
 
 Reads complete with no wait state. Writes complete with no wait state, except writes to ``CTRL``, which take one
 wait state. A START that is refused then ends with the two-cycle ERROR response, so ``ahb_hreadyout`` is 0 for two
-cycles. A transfer of another size than
-32 bits ends with an ERROR response and has no effect. An address that names no register reads 0 and ignores writes.
+cycles. A transfer of another size than 32 bits ends at once with the two-cycle ERROR response, at ``CTRL`` too,
+and has no effect. An address that names no register reads 0 and ignores writes.
 
 Registers
 ---------
 
 Registers are 32 bits wide at 4-byte aligned addresses. Fields not listed read 0 and ignore writes. The settings
 registers (``MODE`` to ``DET_BASE``) can be written at any time. Their values are copied into the core at START,
-and a running job uses only that copy. All registers reset with ``hresetn``.
+and a running job uses only that copy. All registers reset with ``hresetn`` to 0, except ``ID``.
 
 =========== ============== ====== ================================================================================
 Offset      Name           Access Fields
 =========== ============== ====== ================================================================================
 0x000       ``ID``         RO     0x4A465001
-0x004       ``CTRL``       WO     [0] START: 1 starts a job. [1] SNAPSHOT: 1 requests a counter snapshot.
+0x004       ``CTRL``       WO     [0] START: 1 starts a job. [1] SNAPSHOT: 1 requests a counter snapshot. Reads 0.
 0x008       ``STATUS``     RO     [0] busy: a job runs. [1] clearing: the detector sums are being cleared.
                                   [2] core_reset: the core is in reset. [3] snapshot_done: the last snapshot has
                                   completed. [4] start_pending: a START is on its way to the core.
@@ -149,37 +152,42 @@ Offset      Name           Access Fields
                                   1 y, 2 z (3 acts as z). [3] chain direction: 0 up (tile 0 to tile 3, toward
                                   increasing coordinate), 1 down.
 0x010       ``IRQ_ENABLE`` RW     [0] done.
-0x014       ``IRQ_STATUS`` RW1C   [0] done: set when a job completes. Writing 1 clears it.
+0x014       ``IRQ_STATUS`` RW1C   [0] done: set when a job completes. Writing 1 clears it. A done event in the
+                                  cycle of a W1C leaves the bit at 1.
 0x020-0x02C ``BRICK_BASE`` RW     [26:0] beat address of the brick of tile t at 0x020 + 4t. Forward, the brick is
                                   read from there. Backprojection, the result brick is written there.
 0x030-0x03C ``DESC_BASE``  RW     [26:0] beat address of tile t's descriptor list at 0x030 + 4t.
 0x040-0x04C ``DESC_COUNT`` RW     [15:0] number of descriptors in tile t's list at 0x040 + 4t.
 0x050       ``DET_BASE``   RW     [26:0] beat address of the 64x64 detector tile of 32-bit sums (forward).
-0x080-0x0BC ``COUNTERS``   RO     Snapshot of tile t: samples issued at 0x080 + 8t, core cycles at 0x084 + 8t.
+0x080-0x09C ``COUNTERS``   RO     Snapshot of tile t: samples issued at 0x080 + 8t, core cycles at 0x084 + 8t.
 =========== ============== ====== ================================================================================
 
 START
 ~~~~~
 
 A write of 1 to ``CTRL.START`` is accepted with OKAY only when no job runs, the detector sums are not being cleared,
-the core is out of reset and no START is pending. Otherwise it ends with an ERROR response and has no effect. An
-accepted START copies every settings register into the core. The job then runs from that copy, whatever is written
-to the settings registers afterwards.
+the core is out of reset and no START is pending. Otherwise it ends with an ERROR response and has no effect, and a
+SNAPSHOT in the same write is not taken either. An accepted START copies every settings register into the core. The
+job then runs from that copy, whatever is written to the settings registers afterwards.
 
-``STATUS.start_pending`` is 1 from an accepted START until the core has taken it, and ``STATUS.busy`` is 1 from
-then until the job is done. ``IRQ_STATUS.done`` is set when the core reports the end of the job. A job is done only
-when every write burst of its results has been acknowledged on ``mwr_ack``, so its results can be read by anyone
-once done is seen.
+``STATUS.start_pending`` is 1 from an accepted START until the core has taken it, and falls within 8 ``hclk``
+cycles of the START. ``STATUS.busy`` is 1 from then until the job is done. A job is done only when every write
+burst of its results has been acknowledged on ``mwr_ack``, so its results can be read by anyone once done is seen.
+``IRQ_STATUS.done`` is set within 8 ``hclk`` cycles of the job's last ``mwr_ack``, or, in a forward job, of the end
+of the sum clear if that is later.
 
 Snapshot
 ~~~~~~~~
 
 A write of 1 to ``CTRL.SNAPSHOT`` clears ``STATUS.snapshot_done`` and requests a snapshot. The core then captures
 the samples-issued and cycle counters of all four tiles in one cycle, on the first cycle of a two-cycle issue
-period, and copies them into the ``COUNTERS`` registers. ``STATUS.snapshot_done`` then rises. A snapshot can be taken
-at any time, during a job or not, and does not disturb the job. A second SNAPSHOT written before the first is done
-is merged with it. Both counters of a tile wrap at 2^32. The samples counter counts every sample issued in either
-direction, and the cycle counter counts every core cycle since the tile's reset.
+period, and copies them into the ``COUNTERS`` registers. ``STATUS.snapshot_done`` rises within 12 ``hclk`` cycles
+of the SNAPSHOT write. ``COUNTERS`` keep the previous snapshot until then, and all eight words change in the cycle
+in which ``STATUS.snapshot_done`` rises. A snapshot can be taken at any time, during a job or not, and does not
+disturb the job. A second SNAPSHOT written before the first is done is merged with it.
+
+Both counters of a tile count from the tile's reset and wrap at 2^32. A job does not clear them. The samples counter
+counts every sample issued in either direction, and the cycle counter every core cycle.
 
 Job memory layout
 -----------------
@@ -203,6 +211,7 @@ Word   Content
 3-5    Step x, y and z per sample, in the same format.
 6      [11:0] pixel (0 to 4095). [27:16] sample count (0 to 4095). Other bits ignored.
 7      [15:0] ray value for backprojection, two's complement. Ignored in a forward job.
+       Other bits ignored.
 ====== ================================================================================================
 
 The dispatcher drops a descriptor whose sample count is 0 or whose entry position lies outside [0, 15) on any axis.
@@ -341,18 +350,18 @@ before the drain read.
 Link capacity
 ~~~~~~~~~~~~~
 
-A tile whose slots are all held still takes four rays from its link, three into its receiver and one into its
-admission stage. The sending tile holds two more in its exit queue. Six rays therefore wait on a link whose
-receiving tile is full, and a seventh ray that is to be handed over waits in its slot at its last sample. Such a
-wait holds only that slot. Rays that end in the sending tile go on in its other slots, so a full link never stops
-a ray that retires.
+A tile whose slots are all held still takes rays from its link, three into its receiver, and one into its
+admission stage unless a ray from ``ray_in`` already waits there. The sending tile holds two more in its exit
+queue. Five or six rays therefore wait on a link whose receiving tile is full, and the next ray that is to be
+handed over waits in its slot at its last sample. Such a wait holds only that slot. Rays that end in the sending
+tile go on in its other slots, so a full link never stops a ray that retires.
 
 Where requests meet
 -------------------
 
-================================================ ================================================================
+================================================ ====================================================================
 Case                                             Outcome
-================================================ ================================================================
+================================================ ====================================================================
 Two tiles' partial sums for one pixel            Both are added. The order of the additions is free, and the sum
                                                  is the same modulo 2^32.
 Back-to-back updates of one bank word            The second update reads the word after the first update's write,
@@ -362,16 +371,17 @@ voxel
 Fill or clear against an update                  Cannot happen. Fill waits for an idle tile, and the sum clear
                                                  runs only while no result can arrive.
 START while a job runs or while the sums clear   ERROR response. The running job and the clear go on unchanged.
-START during a core reset                        ERROR response.
+START during a core reset                        ERROR response once STATUS.core_reset is 1. A START accepted
+                                                 after rst_n falls and before then starts no job.
 AHB access during a core reset                   Served by the register block. STATUS shows core_reset. Settings
                                                  writes are kept.
 A snapshot during a job                          Taken in one cycle for all four tiles. The job is not disturbed.
 A reset of hclk alone during a job               The job runs on to the end on its copy of the settings. Its done
                                                  event is lost if it arrives while the hclk side is in reset.
                                                  STATUS.busy shows when it ends.
-A reset of hclk alone while a START is on its    Either the job starts, or it does not start. STATUS.busy after the
-way to the core                                  reset tells which. A START already taken by the core (STATUS.busy
-                                                 was 1) is not affected.
+A reset of hclk alone while a START is on its    Either the job starts, or it does not start. STATUS.busy from the
+way to the core                                  first hclk cycle after the reset tells which. A START already
+                                                 taken by the core (STATUS.busy was 1) is not affected.
 A reset of hclk alone while a SNAPSHOT crosses   The snapshot is dropped. STATUS.snapshot_done reads 0 after the
                                                  reset until a later SNAPSHOT completes.
 A reset of clk alone while a START or SNAPSHOT   No job runs after the reset. A snapshot that had completed keeps
@@ -386,8 +396,9 @@ A reset of clk alone near the end of a job       A job cut before its last ackno
                                                  acknowledged stay in memory.
 Both resets together, in any overlap             As a reset of clk alone, and every register takes its reset value.
                                                  IRQ_STATUS.done is 0 after both resets.
-A link ray and a new ray for one free slot       The link ray takes it.
-================================================ ================================================================
+A link ray and a new ray for the admission stage The link ray takes it. A ray already in the admission stage
+                                                 takes the next free slot.
+================================================ ====================================================================
 
 Resets
 ------
@@ -399,17 +410,17 @@ core reset the detector sums are cleared, which takes 256 core cycles, and START
 crossing through the synchronized ``hclk`` reset. It does not stop a running job.
 
 Neither port accepts a transfer while the logic behind it is in reset. The memory ports hold ``mrd_req_valid``,
-``mrd_rsp_ready``, ``mwr_req_valid`` and ``mwr_data_valid`` at 0, and the AHB-Lite port holds a sampled transfer
-as described above.
+``mrd_rsp_ready``, ``mwr_req_valid`` and ``mwr_data_valid`` at 0 from the 4th ``clk`` edge after ``rst_n`` falls,
+and the AHB-Lite port holds a sampled transfer as described above.
 
-=========== =================================================== ===============================================
-Reset       Minimum assertion                                   First access after release
-=========== =================================================== ===============================================
+=========== ==================================================== ===============================================
+Reset       Minimum assertion                                    First access after release
+=========== ==================================================== ===============================================
 ``rst_n``   16 ``clk`` cycles and 4 ``hclk`` cycles, with both   The memory ports act 6 cycles after release.
-            clocks running                                      START is accepted once the sum clear has ended.
+            clocks running                                       START is accepted once the sum clear has ended.
 ``hresetn`` 4 ``hclk`` cycles and 16 ``clk`` cycles, with both   An AHB-Lite transfer in the first cycle after
-            clocks running                                      release is held and completed.
-=========== =================================================== ===============================================
+            clocks running                                       release is held and completed.
+=========== ==================================================== ===============================================
 
 Both minimum lengths also hold at power-up, whatever state the registers and memories start in.
 

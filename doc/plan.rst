@@ -146,7 +146,8 @@ ray, has not issued in the three cycles before, and, at its last sample, has its
 slots the issue logic takes the next one after the last slot issued, in round-robin order. Forward, a sample can
 issue in every cycle. Backprojection, samples issue only in the first cycle of each two-cycle issue period, which a
 phase bit marks that toggles every cycle from reset. With four or more marching slots, the tile issues one sample
-every cycle forward and one every two cycles in backprojection.
+every cycle forward and one every two cycles in backprojection. A tile takes about one new ray from ``ray_in`` every
+four cycles, so rays of k samples in the tile give about k/4 samples per cycle, up to the issue rate above.
 
 Each slot holds the rule outcome for its next sample, computed while its previous sample was in flight, so the issue
 logic knows which sample is a ray's last. Before a last sample issues, a result entry (forward) and, for a handoff,
@@ -155,8 +156,8 @@ completed in the accumulator stage and written into the reserved result entry, a
 into the reserved link entry. A departing ray therefore never waits in a slot, and no state is lost while a neighbor
 or the accumulator is not ready.
 
-A free slot is filled from the link input first and from ``ray_in`` second. A new ray's first rule outcome is
-computed in the admission stage, before the ray enters its slot.
+The admission stage loads a new ray from the link input first and from ``ray_in`` second, and the ray in it takes
+the next free slot. Its first rule outcome is computed there, before the ray enters its slot.
 
 Gather pipeline
 ~~~~~~~~~~~~~~~
@@ -212,9 +213,11 @@ The link transmitter converts the state to the neighbor's frame before its outpu
 to register with no logic at the top. Every valid/ready port uses a ready latency of two cycles (interface, section
 "Valid/ready interfaces"), so each receiver reserves room for the transfers that its ``ready`` has permitted.
 In one job a tile receives rays from one link side only, so both link inputs share one receiver of three entries
-behind their own port registers, and the other side's ``ready`` stays 0. ``ray_in`` has a receiver of its own, also
-of three entries, and a run of ``ready`` starts only with room for two transfers. The exit queue holds four result
-entries and two link entries. These depths are the smallest that keep one sample per cycle with four slots.
+behind their own port registers, and the other side's ``ready`` stays 0. The link receiver gives ``ready`` whenever
+one entry is free, because the link transmitter sends on every single permit. ``ray_in`` has a receiver of its own,
+also of three entries, whose runs of ``ready`` start only with room for two transfers, because the dispatcher needs
+two ``ready`` cycles in a row to send a ray. The exit queue holds four result entries and two link entries. These
+depths are the smallest that keep one sample per cycle with four slots.
 
 Top
 ---
@@ -451,10 +454,7 @@ Ports                   Functional   Shift        Derivation
                                                   block's input registers and its read multiplexer. The figure
                                                   stays in shift mode.
 ``rst_n``               937.5 ps     937.5 ps     Asynchronous. Its paths are bounded to one functional ``clk``
-                        (max. delay) (max. delay) period, clock latency ignored, and hold is not timed. Its path
-                                                  through the bus-side synchronizer to the AHB-Lite outputs is
-                                                  bounded to one ``hclk`` period, 2,000 ps, or 10 ns in shift
-                                                  mode.
+                        (max. delay) (max. delay) period, clock latency ignored, and hold is not timed.
 ``hresetn``             2,000 ps     2,000 ps     As ``rst_n``, bounded to one functional ``hclk`` period
                         (max. delay) (max. delay)
 ``scan_in``,            375 ps       4,000 ps     40% of the ``clk`` period outside. The scan ports carry nothing
