@@ -47,9 +47,7 @@ module jfp_result_writer (
 
   localparam int unsigned SUM_LATENCY = 3;
   localparam int unsigned DRAIN_LATENCY = 6;
-  // Beats are read ahead into a buffer as deep as the longer read latency, so that one beat
-  // can leave in every permitted cycle whatever the pattern of permits.
-  localparam int unsigned DEPTH = DRAIN_LATENCY;
+  localparam int unsigned DEPTH = 2;
 
   state_t      state;
   logic        req_ready_q;
@@ -75,13 +73,14 @@ module jfp_result_writer (
   logic        out_column;
   logic [255:0] out_data;
   logic        match;
+  logic        fresh;
   logic        land;
   logic        rewind;
 
   logic [255:0] buffer [DEPTH];
-  logic [2:0]  head_ptr;
-  logic [2:0]  tail_ptr;
-  logic [2:0]  buffered;
+  logic        head_ptr;
+  logic        tail_ptr;
+  logic [1:0]  buffered;
   logic        head_valid;
   logic [255:0] head_data;
   logic        send;
@@ -110,28 +109,30 @@ module jfp_result_writer (
   // job end: everything quiet for four cycles
   assign quiet = dispatch_done && loaded && (tile_busy == 4'd0) && accumulator_idle;
 
-  // Read beats ahead of the port, one a cycle while the buffer and the reads in flight leave
-  // room. Each beat lands in the buffer in order; a drained beat that arrives without its valid
-  // is read again, with every later beat in flight. The buffer's head leaves in any cycle with a
-  // registered permit once its burst's request has gone.
+  // Read beats ahead of the port, in every cycle with a registered permit and otherwise while
+  // the buffer and the reads in flight leave room. A beat that arrives in order lands in the
+  // buffer, or leaves at once, and waits there for a permit. One that finds the buffer full, or
+  // a drained beat without its valid, is read again with every later beat in flight.
   assign out_valid = backprojection ? flight_valid[DRAIN_LATENCY-1] : flight_valid[SUM_LATENCY-1];
   assign out_beat = backprojection ? flight_beat[DRAIN_LATENCY-1] : flight_beat[SUM_LATENCY-1];
   assign out_burst = out_beat[9:8];
   assign out_column = backprojection ? out_burst[1] : 1'b1;
   assign out_data = drain_data[256 * out_column +: 256];
   assign match = (state == WRITE) && out_valid && (out_beat == land_beat[9:0]);
-  assign land = match && (!backprojection || drain_data_valid[out_burst]);
-  assign rewind = match && !land;
+  assign fresh = match && (!backprojection || drain_data_valid[out_burst]);
 
-  assign head_valid = (buffered != 3'd0) || land;
-  assign head_data = (buffered != 3'd0) ? buffer[head_ptr] : out_data;
+  // the head leaves in any cycle with a registered permit once its burst's request has gone
+  assign head_valid = (buffered != 2'd0) || fresh;
+  assign head_data = (buffered != 2'd0) ? buffer[head_ptr] : out_data;
   assign send = (state == WRITE) && head_valid && data_ready_q && (requests_sent > 3'(next_beat[9:8]));
-  assign pop = send && (buffered != 3'd0);
-  assign push = land && !(send && (buffered == 3'd0));
+  assign pop = send && (buffered != 2'd0);
+  assign land = fresh && ((buffered != 2'(DEPTH)) || pop);
+  assign rewind = match && !land;
+  assign push = land && !(send && (buffered == 2'd0));
 
   // buffer places still held after this cycle by beats in flight or waiting
   assign settled = 4'(in_flight) - 4'(out_valid) + 4'(buffered) + 4'(push) - 4'(pop);
-  assign issue = (state == WRITE) && (issue_beat != beats) && !rewind && (settled < 4'(DEPTH));
+  assign issue = (state == WRITE) && (issue_beat != beats) && !rewind && (data_ready_q || (settled < 4'(DEPTH)));
   assign request = (state == WRITE) && req_ready_q && (requests_sent != bursts);
 
   always_ff @(posedge clk) begin
@@ -142,12 +143,12 @@ module jfp_result_writer (
       in_flight <= '0;
     end else begin
       if (push) begin
-        tail_ptr <= tail_ptr == 3'(DEPTH - 1) ? '0 : tail_ptr + 3'd1;
+        tail_ptr <= !tail_ptr;
       end
       if (pop) begin
-        head_ptr <= head_ptr == 3'(DEPTH - 1) ? '0 : head_ptr + 3'd1;
+        head_ptr <= !head_ptr;
       end
-      buffered <= buffered + 3'(push) - 3'(pop);
+      buffered <= buffered + 2'(push) - 2'(pop);
       in_flight <= in_flight + 3'(issue) - 3'(out_valid);
     end
   end
