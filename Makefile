@@ -80,11 +80,13 @@ OPENS_jfp_top := 1
 # the same input when it runs again.
 VT_SCRIPTS := flow/vt.mk flow/scripts/vt_find.tcl flow/scripts/vt_apply.tcl
 VT_jfp_top := 1
-# After the threshold-voltage stage, the last hold and slew misses, on cells that have no twin left, get new cells
-# alone (a delay cell, or a buffer halfway along a long wire), and only their nets are routed again. The stage reads
-# the threshold-voltage stage's database under a name of its own.
+# After the threshold-voltage stage, the last hold and slew misses, on cells that have no twin left, can get new
+# cells alone (a delay cell, or a buffer halfway along a long wire), with only their nets routed again. The stage
+# reads the threshold-voltage stage's database under a name of its own. It is left out of the build, because its
+# router has not yet ended clean on the top (it routes the H-tree's centre net again); FIX_jfp_top=1 on make's
+# command line runs it.
 FIX_SCRIPTS := flow/fix.mk flow/scripts/fix.tcl
-FIX_jfp_top := 1
+FIX_jfp_top :=
 # Route scripts named after a level serve that level alone.
 ROUTE_SCRIPTS = $(filter-out $(foreach level,$(filter-out $(1),$(LEVELS)),%_$(level).tcl), \
 	$(wildcard flow/scripts/*route*.tcl flow/scripts/*fill*.tcl) \
