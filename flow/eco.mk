@@ -33,7 +33,9 @@ export JFP_ECO_ACCESS_X JFP_ECO_ACCESS_Y JFP_ECO_ACCESS_ROUNDS JFP_ECO_FULL_RERO
 JFP_ECO_ROUTE_ITERATIONS ?= 20
 export JFP_ECO_ROUTE_ITERATIONS
 # further options of the setup repair
-JFP_ECO_SETUP_ARGS ?=
+# The setup repair's buffer removal crashed the tile's repair (signal 11 in Resizer::stitchTrees, from
+# UnbufferMove), so the repair keeps every buffer.
+JFP_ECO_SETUP_ARGS ?= -skip_buffer_removal
 export JFP_ECO_SETUP_ARGS
 # free sites at each side of the repair's new and resized cells
 JFP_ECO_PADDING ?= 0
