@@ -28,9 +28,9 @@ JFP_ECO_ACCESS_ROUNDS ?= 3
 JFP_ECO_FULL_REROUTE ?= 1
 export JFP_ECO_ACCESS_X JFP_ECO_ACCESS_Y JFP_ECO_ACCESS_ROUNDS JFP_ECO_FULL_REROUTE
 # detailed-routing iterations of each repair route
-# The tile's repair routes cleared in four or five. The top's routing keeps some violations from its own stage,
-# which the repair's router would otherwise work on for 64 iterations.
-JFP_ECO_ROUTE_ITERATIONS ?= 20
+# The tile's repair route on the RTL of cd4bd97 stood at 69 violations from its 18th to its 20th iteration, while
+# its first route, with the router's default of 64, ended clean.
+JFP_ECO_ROUTE_ITERATIONS ?= 64
 export JFP_ECO_ROUTE_ITERATIONS
 # further options of the setup repair
 # The setup repair's buffer removal crashed the tile's repair (signal 11 in Resizer::stitchTrees, from
