@@ -24,13 +24,14 @@ export JFP_ECO_BESIDE_X JFP_ECO_BESIDE_Y
 JFP_ECO_ACCESS_X ?= 1.0
 JFP_ECO_ACCESS_Y ?= 0.3
 JFP_ECO_ACCESS_ROUNDS ?= 3
-# The top takes hours to route again, so it stops there instead.
+# Every net is also routed again when the router leaves violations: on the RTL of cd4bd97 the tile's repair route of its touched
+# nets stood at 69 (mostly the ray context's gated clock roots against the rails) from its 18th iteration to its
+# 64th. The top takes hours to route again, so it stops there instead.
 JFP_ECO_FULL_REROUTE ?= 1
 export JFP_ECO_ACCESS_X JFP_ECO_ACCESS_Y JFP_ECO_ACCESS_ROUNDS JFP_ECO_FULL_REROUTE
 # detailed-routing iterations of each repair route
-# The tile's repair route on the RTL of cd4bd97 stood at 69 violations from its 18th to its 20th iteration, while
-# its first route, with the router's default of 64, ended clean.
-JFP_ECO_ROUTE_ITERATIONS ?= 64
+# The tile's repair routes cleared in four or five, and its first routes in four.
+JFP_ECO_ROUTE_ITERATIONS ?= 20
 export JFP_ECO_ROUTE_ITERATIONS
 # further options of the setup repair
 # The setup repair's buffer removal crashed the tile's repair (signal 11 in Resizer::stitchTrees, from

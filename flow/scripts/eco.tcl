@@ -112,6 +112,15 @@ proc jfp_detailed_route {} {
     if {![llength $cells]} { error "eco: DRT-1231 without a pin that the message names: $message" }
     return $cells
 }
+# counts the violations in the repair router's report
+proc jfp_route_violations {} {
+    set report $::env(REPORTS_DIR)/eco_route_drc.rpt
+    if {![file readable $report]} { error "eco: the router wrote no report $report" }
+    set channel [open $report]
+    set count [regexp -all -line {^violation type:} [read $channel]]
+    close $channel
+    return $count
+}
 proc jfp_reroute {before} {
     set block [ord::get_db_block]
     set ::jfp_touched [dict create]
@@ -138,9 +147,15 @@ proc jfp_reroute {before} {
 
     # route the touched nets
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(JFP_ECO_GRT_ARGS)
+    set reason "pins still lack access points after $::env(JFP_ECO_ACCESS_ROUNDS) rounds"
     for {set round 1} {$round <= $::env(JFP_ECO_ACCESS_ROUNDS)} {incr round} {
         set cells [jfp_detailed_route]
-        if {![llength $cells]} { return 0 }
+        if {![llength $cells]} {
+            set violations [jfp_route_violations]
+            if {!$violations || !$::env(JFP_ECO_FULL_REROUTE)} { return 0 }
+            set reason "the router left $violations violations"
+            break
+        }
         set ::jfp_touched [dict create]
         foreach inst [jfp_beside $cells $::env(JFP_ECO_ACCESS_X) $::env(JFP_ECO_ACCESS_Y)] {
             jfp_touch $inst
@@ -149,9 +164,9 @@ proc jfp_reroute {before} {
         jfp_destroy_touched
     }
     if {!$::env(JFP_ECO_FULL_REROUTE)} {
-        error "eco: pins still lack access points after $::env(JFP_ECO_ACCESS_ROUNDS) rounds"
+        error "eco: $reason"
     }
-    puts "eco: pins still lack access points after $::env(JFP_ECO_ACCESS_ROUNDS) rounds, so every net is routed again"
+    puts "eco: $reason, so every net is routed again"
     foreach net [$block getNets] {
         if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
         set wire [$net getWire]
