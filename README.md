@@ -14,6 +14,29 @@ south. The routed top (build of commit `7adb49f`, routed clean) is in `runs/pict
 
 ## Status
 
+**Neither level is signed off on the current RTL.** Commits `cd4bd97` to `078a8a8` and `7794326` change the RTL
+for four design faults: the link receiver now gives `ready` whenever one entry is free (the `ray_in` receiver keeps
+its runs of two), the result writer holds beats that arrive without a write permit in a two-beat buffer instead of
+reading them again (it livelocked when the permit's period did not divide its read latency), and each reset's
+assertion passes one more register of the other clock domain before it gates anything there (`hresetn` could tear
+job control's START, and `rst_n` changed the AHB-Lite outputs between `hclk` edges). The bound from `rst_n` to the
+AHB-Lite outputs is gone from the top's constraints, and the top's reset crossing entry names the synchronizer
+flops it accepts. A six-beat buffer (`cd96a2c`) was replaced after synthesis read it at 10,453 cells and 1,310 um2;
+the two-beat writer synthesizes to 4,849 cells (603 um2), and the top to 26,114 cells in all. The bench's existing
+runs pass on the new RTL (`signoff run --only design,bench`, 16 of 16, 1,000 and 500 samples per kcycle).
+
+Both levels were laid out again from these commits, and neither run has reached sign-off:
+
+- The tile routed clean, but its post-route repair, routing only its touched nets again, stood at 69 violations
+  (mostly the ray context's gated clock roots against the rails) from its 18th iteration to its 64th. The repair
+  now routes every net again in that case (commit `d213a9e`); that reroute was still running when work stopped.
+- The top (built on the views of the tile with those 69 violations, without the last-violation stage, which commit
+  `dcdf743` leaves out of the build) was routed with 1 violation left and its threshold-voltage stage read setup
+  +13.3 ps and hold -12.4 ps on the flow's estimate; its sign-off, flat timing and the own checks were not run.
+- The tests for the four faults are not yet landed, and coverage, mutants and gatesim were not run on the new RTL.
+
+The rest of this section and the table below describe the builds on the RTL before those commits.
+
 **`jfp_tile` is signed off** (SIGNOFF PASS, 29 checks). **`jfp_top` is not**, and **release 1.0 has not been
 made**: a clean-clone candidate on commit `b945f92` was stopped in its detailed route once a build beside it
 proved better (`runs/top-rebuild.rst`, section "A release candidate and why it was stopped").
