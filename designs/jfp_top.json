@@ -68,18 +68,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=forward",
+      "+test=forward,write_period",
       "+test=backprojection",
       "+test=refill",
       "+test=stalls +seed=3",
-      "+test=reset_core +seed=5",
-      "+test=reset_ahb +seed=7",
+      "+test=reset_core,reset_outputs +seed=5",
+      "+test=reset_ahb,reset_start_edge +seed=7",
       "+test=reset_cross,reset_handshake +seed=11",
       "+test=reset_points,reset_done +seed=19 +powerup=minimum +verilator+rand+reset+2 +verilator+seed+19",
       "+test=errors",
       "+test=workload",
       "+test=long_latency +seed=13",
-      "+test=fairness,link_hold +seed=17"
+      "+test=fairness,link_hold,link_full +seed=17"
     ],
     "timescale": "1ns/1ps"
   },

@@ -66,6 +66,9 @@ module jfp_mem_model (
   int          acks_sent;
   longint      first_write_cycle;
   longint      last_write_cycle;
+  longint      first_request_cycle;
+  int          unused_permits;
+  int          permits_since_beat;
   int          brick_beats [4];
   int          desc_beats [4];
   int          mismatches;
@@ -100,6 +103,7 @@ module jfp_mem_model (
 
   int          stall_left [4];
   int          gap_beat = -1;
+  int          write_period = 1;
   int          reset_edges;
   int          run_edges;
   bit          failed = 1'b0;
@@ -200,6 +204,11 @@ module jfp_mem_model (
     gap_beat = beat;
   endfunction
 
+  // Give mwr_data_ready only in every period-th cycle, without counting the others as stalls.
+  function automatic void set_write_period(input int period);
+    write_period = (period < 1) ? 1 : period;
+  endfunction
+
   function automatic void set_slow_bricks(input bit enable, input int delay);
     slow_bricks = enable;
     slow_delay = delay;
@@ -223,6 +232,9 @@ module jfp_mem_model (
     acks_sent = 0;
     first_write_cycle = -1;
     last_write_cycle = -1;
+    first_request_cycle = -1;
+    unused_permits = 0;
+    permits_since_beat = 0;
     mismatches = 0;
     duplicates = 0;
     unexpected = 0;
@@ -327,9 +339,9 @@ module jfp_mem_model (
     clear_record();
   endtask
 
-  // true when neither write channel has been set to stall
+  // true when both write readies stay 1
   function automatic bit writes_unstalled();
-    return stall_chance[WRITE_REQUEST] == 0 && stall_chance[WRITE_DATA] == 0;
+    return stall_chance[WRITE_REQUEST] == 0 && stall_chance[WRITE_DATA] == 0 && write_period == 1;
   endfunction
 
   function automatic int missing_beats();
@@ -478,6 +490,8 @@ module jfp_mem_model (
           fail("mwr_req_valid without mwr_req_ready two cycles before");
         if (write_address.size() >= QUEUE_DEPTH)
           fail("write request queue overflow");
+        if (write_requests == 0)
+          first_request_cycle = cycle;
         write_address.push_back(mwr_req_addr);
         write_length.push_back(mwr_req_len);
         burst_address.push_back(mwr_req_addr);
@@ -489,6 +503,14 @@ module jfp_mem_model (
       request_ready_now = !stalled(WRITE_REQUEST) &&
                           (write_address.size() + int'(request_ready_1) + int'(request_ready_2) < QUEUE_DEPTH);
       mwr_req_ready <= request_ready_now;
+
+      // Count the permitted cycles without a beat between the job's first and last beats.
+      if (mwr_data_valid) begin
+        unused_permits += permits_since_beat;
+        permits_since_beat = 0;
+      end else if (data_ready_2 && write_beats > 0) begin
+        permits_since_beat++;
+      end
 
       // write data
       if (mwr_data_valid) begin
@@ -513,7 +535,8 @@ module jfp_mem_model (
       end
       data_ready_2 = data_ready_1;
       data_ready_1 = data_ready_now;
-      data_ready_now = !stalled(WRITE_DATA) && !(mwr_data_valid && write_beats == gap_beat);
+      data_ready_now = !stalled(WRITE_DATA) && !(mwr_data_valid && write_beats == gap_beat) &&
+                       (cycle % longint'(write_period) == 0);
       mwr_data_ready <= data_ready_now;
 
       // one acknowledge per burst, in order

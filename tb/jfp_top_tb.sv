@@ -299,6 +299,32 @@ module jfp_top_tb;
   always @(posedge hresetn)
     fabric_release_time = $realtime;
 
+  // check that the AHB-Lite outputs change only at an hclk edge or when hresetn falls
+  // The master and every slave that takes HREADY from the fabric sample them at the hclk edge, so a change
+  // between edges can be taken differently by each. Changes at time 0 are the power-up values.
+  real         hclk_rise_time = -1.0;
+  logic [34:0] bus_outputs_last;
+
+  always @(posedge hclk)
+    hclk_rise_time = $realtime;
+
+  always @(ahb_hreadyout, ahb_hresp, ahb_hrdata, ahb_irq) begin
+    string changes;
+    changes = "";
+    if (ahb_hreadyout !== bus_outputs_last[34])
+      changes = {changes, $sformatf(", ahb_hreadyout %b to %b", bus_outputs_last[34], ahb_hreadyout)};
+    if (ahb_hresp !== bus_outputs_last[33])
+      changes = {changes, $sformatf(", ahb_hresp %b to %b", bus_outputs_last[33], ahb_hresp)};
+    if (ahb_hrdata !== bus_outputs_last[32:1])
+      changes = {changes, $sformatf(", ahb_hrdata %h to %h", bus_outputs_last[32:1], ahb_hrdata)};
+    if (ahb_irq !== bus_outputs_last[0])
+      changes = {changes, $sformatf(", ahb_irq %b to %b", bus_outputs_last[0], ahb_irq)};
+    if ($realtime > 0.0 && $realtime != hclk_rise_time && $realtime != fabric_assert_time && changes != "")
+      fail($sformatf("AHB-Lite outputs changed %0.3f ns after an hclk edge with hresetn at %b%s", $realtime - hclk_rise_time,
+                     hresetn, changes));
+    bus_outputs_last = {ahb_hreadyout, ahb_hresp, ahb_hrdata, ahb_irq};
+  end
+
   // count memory transfers in the first clk cycle after hresetn ends
   always @(posedge hresetn) begin
     @(posedge clk);
@@ -849,6 +875,72 @@ module jfp_top_tb;
     run_job("bp_saturate");
   endtask
 
+  function automatic string ordinal(input int number);
+    if (number % 10 == 1 && number != 11)
+      return $sformatf("%0dst", number);
+    if (number % 10 == 2 && number != 12)
+      return $sformatf("%0dnd", number);
+    if (number % 10 == 3 && number != 13)
+      return $sformatf("%0drd", number);
+    return $sformatf("%0dth", number);
+  endfunction
+
+  // Run a job with mwr_data_ready at 1 only in every period-th cycle. Every beat must leave in a permitted cycle,
+  // with no permit left unused between the first beat and the last.
+  task automatic run_periodic_job(input string name, input int period);
+    string  label;
+    longint start;
+    int     latency;
+    int     first_wait;
+
+    label = $sformatf("%s with mwr_data_ready in every %s cycle", name, ordinal(period));
+    load_case(name);
+    program_case();
+    memory.set_write_period(period);
+    start_job();
+
+    // wait for the first write request, then for every beat at the permitted rate
+    start = clk_edges;
+    while (memory.write_requests == 0) begin
+      @(posedge clk);
+      if (clk_edges - start > JOB_TIMEOUT)
+        fail($sformatf("%s: no write request after %0d cycles", label, JOB_TIMEOUT));
+    end
+    start = clk_edges;
+    while (memory.write_beats < memory.expected_beats) begin
+      @(posedge clk);
+      if (clk_edges - start > longint'(period * memory.expected_beats + 100))
+        fail($sformatf("%s: %0d of %0d result beats within %0d cycles of the first write request", label,
+                       memory.write_beats, memory.expected_beats, clk_edges - start));
+    end
+    finish_job(label, 1'b1);
+
+    // The first beat is read once the request has gone, three cycles for a sum and six for a drain, and leaves in
+    // the first permitted cycle after that.
+    latency = case_mode[0] ? 6 : 3;
+    first_wait = int'(memory.first_write_cycle - memory.first_request_cycle);
+    if (first_wait >= latency + period)
+      fail($sformatf("%s: the first beat came %0d cycles after the first request", label, first_wait));
+    if (memory.unused_permits != 0)
+      fail($sformatf("%s: %0d permitted cycles without a beat between the first beat and the last", label,
+                     memory.unused_permits));
+    note($sformatf("%s: every permitted cycle carried a beat, the first %0d cycles after the first request", label,
+                   first_wait));
+    memory.set_write_period(1);
+  endtask
+
+  // Periods that divide the read latency and periods that do not, with sums and with drains.
+  task automatic test_write_period();
+    int forward_periods [4] = '{2, 4, 7, 9};
+    int backprojection_periods [4] = '{4, 5, 3, 8};
+    memory.set_ack_delay(3, 12);
+    foreach (forward_periods[index])
+      run_periodic_job(index % 2 == 0 ? "fwd_up_x" : "fwd_workload", forward_periods[index]);
+    foreach (backprojection_periods[index])
+      run_periodic_job(index % 2 == 0 ? "bp_up_x" : "bp_down_z", backprojection_periods[index]);
+    memory.set_ack_delay(4, 4);
+  endtask
+
   // Run a case with every descriptor list emptied, so the results are all zero.
   task automatic run_empty_job(input string name);
     string label = {name, " without rays"};
@@ -1051,6 +1143,45 @@ module jfp_top_tb;
     run_job("bp_word_b");
   endtask
 
+  // rst_n falls between hclk edges in a data phase: the OKAY cycle of a START, or a STATUS read. The outputs hold
+  // until the next hclk edge, which the output monitor checks, and no job runs after the reset.
+  task automatic reset_in_data_phase(input bit on_read, input real lag_ns);
+    logic [31:0] data;
+    bit          error;
+    int          waits;
+    bit          aborted;
+    string       label;
+
+    label = $sformatf("rst_n %0.0f ps into %s", 1000.0 * lag_ns,
+                      on_read ? string'("a STATUS read") : string'("the OKAY cycle of a START"));
+    wait_core_ready();
+    next_hclk();
+    fork
+      ahb_transfer(!on_read, on_read ? REG_STATUS : REG_CTRL, WORD, 32'h1, data, error, waits, aborted);
+      begin
+        // A read's data phase begins at the edge that samples its address, the OKAY cycle of a START one later.
+        repeat (on_read ? 1 : 2) @(posedge hclk);
+        #(lag_ns);
+        rst_n = 1'b0;
+        hold_core_reset();
+      end
+    join
+    if (aborted || (on_read ? error || waits != 0 : waits != (error ? 2 : 1)))
+      fail($sformatf("%s: the transfer ended with error %0d after %0d wait states", label, error, waits));
+    if (on_read)
+      note($sformatf("%s: read %h", label, data));
+    else
+      note($sformatf("%s: %s", label, error ? string'("ERROR") : string'("OKAY")));
+    expect_start_refused_during_clear();
+  endtask
+
+  task automatic test_reset_outputs();
+    for (int point = 0; point < 5; point++) begin
+      reset_in_data_phase(1'b0, 0.2 + 0.35 * real'(point));
+      reset_in_data_phase(1'b1, 0.2 + 0.35 * real'(point));
+    end
+  endtask
+
   task automatic check_fabric_reset_values();
     reg_expect(REG_MODE, 32'h0);
     reg_expect(REG_IRQ_ENABLE, 32'h0);
@@ -1214,8 +1345,10 @@ module jfp_top_tb;
 
   // One reset of the given kind in one cycle of a START or SNAPSHOT transfer, then exactly one job. With
   // past_handshake the reset comes after STATUS could already show the transfer complete, so its outcome is fixed.
+  // With edge_lead, the reset instead falls edge_lead ns before the end of clk cycle offset after the hclk edge
+  // that takes the transfer, counted from 1.
   task automatic cross_point(input int kind, input bit on_snapshot, input int offset, input bit past_handshake = 1'b0,
-                             input real skew_ns = 0.0);
+                             input real skew_ns = 0.0, input real edge_lead = 0.0);
     logic [31:0] status;
     logic [31:0] unused;
     logic [31:0] samples [4];
@@ -1231,6 +1364,8 @@ module jfp_top_tb;
 
     label = $sformatf("%s in a %s", reset_name(kind), transfer_name(on_snapshot));
     point_detail = $sformatf("cycle %0d of the transfer", offset);
+    if (edge_lead > 0.0)
+      point_detail = $sformatf("%0.0f ps before the end of clk cycle %0d after the transfer", 1000.0 * edge_lead, offset);
 
     // A spoiled crossing write is of byte size, which ends with ERROR, or goes to MODE, which has no wait state.
     address = cross_write == "mode" ? REG_MODE : REG_CTRL;
@@ -1259,7 +1394,14 @@ module jfp_top_tb;
     fork
       ahb_transfer(1'b1, address, size, on_snapshot ? 32'h2 : 32'h1, unused, error, waits, aborted);
       begin
-        #(delay);
+        // the transfer is taken at its third hclk edge
+        if (edge_lead > 0.0) begin
+          repeat (3) @(posedge hclk);
+          repeat (offset) @(posedge clk);
+          #(period_ns - edge_lead);
+        end else begin
+          #(delay);
+        end
         pulse_reset(kind, skew_ns);
       end
     join
@@ -1324,6 +1466,16 @@ module jfp_top_tb;
       for (int offset = 0; offset < 20; offset++)
         cross_point(CORE, transfer == 1, offset);
     end
+  endtask
+
+  // hresetn just before a clk edge in each clk cycle of a START's way into the core. The synchronized START meets
+  // job control in cycle 2, and the job starts at the edge that ends it.
+  task automatic test_reset_start_edge();
+    real leads [2] = '{0.1, 0.5};
+    load_case("bp_word_a");
+    for (int offset = 1; offset <= 6; offset++)
+      foreach (leads[index])
+        cross_point(FABRIC, 1'b0, offset, 1'b0, 0.0, leads[index]);
   endtask
 
   // Measure how long a START or SNAPSHOT takes from its address phase until STATUS shows it complete.
@@ -2162,6 +2314,104 @@ module jfp_top_tb;
     finish_job("link hold", 1'b1);
   endtask
 
+  // A descriptor at (x, y, z) stepping step_x along x.
+  function automatic logic [255:0] ray_descriptor(input int x, input int y, input int z, input int step_x,
+                                                   input int count);
+    logic [255:0] beat = '0;
+    beat[31:0] = 32'(x);
+    beat[63:32] = 32'(y);
+    beat[95:64] = 32'(z);
+    beat[127:96] = 32'(step_x);
+    beat[223:192] = {4'd0, 12'(count), 4'd0, 12'(next_random())};
+    beat[255:224] = 32'(next_random());
+    return beat;
+  endfunction
+
+  // Give the samples that a ray entering at x takes in its tile before it crosses x = 15 or runs out.
+  function automatic int samples_to_face(input int x, input int step_x, input int count);
+    int samples = 1;
+    while (samples < count && x + samples * step_x < 15 * VOXEL)
+      samples++;
+    return samples;
+  endfunction
+
+  // In a job up x, twelve rays of NW that do not move hold all its slots, and the rest wait on ray_in, so NW's
+  // admission stage holds one of its own. SW hands eight rays over at x = 15. NW's link receiver takes three and
+  // SW's exit queue two, so three wait in SW's slots at their last sample. The job is then cut by a core reset,
+  // since NW's rays would take some 50,000 cycles.
+  task automatic link_full(input bit backprojection);
+    int          rays = 8;
+    int          held = 5;
+    int          expected = 0;
+    int          x = 14 * VOXEL;
+    int          step_x = 'h1B5;
+    int          marching;
+    string       label;
+    logic [31:0] idle_samples [4];
+    logic [31:0] idle_cycles [4];
+    logic [31:0] first_samples [4];
+    logic [31:0] first_cycles [4];
+    logic [31:0] samples [4];
+    logic [31:0] cycles [4];
+
+    label = $sformatf("full link, %s", mode_name(backprojection));
+    void'($value$plusargs("link_held=%d", held));
+    begin_zero_case(label, 27'h3800);
+    case_mode = {31'd0, backprojection};
+    for (int tile = 0; tile < 4; tile++) begin
+      case_brick[tile] = 27'(256 * tile);
+      case_desc[tile] = 27'h0400 + 27'(64 * tile);
+      case_count[tile] = '0;
+    end
+    case_count[0] = 16'(rays);
+    case_count[1] = 16'd12;
+
+    // SW: rays entering near the x = 15 face, y and z between 6 and 9
+    for (int ray = 0; ray < rays; ray++) begin
+      memory.contents[int'(case_desc[0]) + ray] = ray_descriptor(x, 6 * VOXEL + ray * 3 * VOXEL / 8,
+                                                                 35 * VOXEL / 4 - ray * 3 * VOXEL / 8, step_x, 400);
+      expected += samples_to_face(x, step_x, 400);
+    end
+
+    // NW: long rays with no step
+    for (int ray = 0; ray < 12; ray++)
+      memory.contents[int'(case_desc[1]) + ray] = ray_descriptor(15 * VOXEL / 2, 15 * VOXEL / 2, 15 * VOXEL / 2, 0,
+                                                                 4095);
+    build_case_writes();
+    program_case();
+
+    // two snapshots 2000 cycles apart, once SW has nothing left to move
+    snapshot(idle_samples, idle_cycles);
+    start_job();
+    repeat (4000) @(posedge clk);
+    snapshot(first_samples, first_cycles);
+    repeat (2000) @(posedge clk);
+    snapshot(samples, cycles);
+    marching = backprojection ? 750 : 1500;
+    if (samples[1] - first_samples[1] < 32'(marching))
+      fail($sformatf("%s: NW issued %0d samples in 2000 cycles, so its rays no longer hold its slots", label,
+                     samples[1] - first_samples[1]));
+    if (samples[0] != first_samples[0])
+      fail($sformatf("%s: SW issued %0d samples between snapshots 2000 cycles apart", label,
+                     samples[0] - first_samples[0]));
+    if (samples[0] - idle_samples[0] != 32'(expected - (rays - held)))
+      fail($sformatf("%s: SW issued %0d samples, expected %0d of its %0d with %0d rays held on the link", label,
+                     samples[0] - idle_samples[0], expected - (rays - held), expected, held));
+    note($sformatf("%s: SW issued %0d samples of its %0d, so %0d rays are held on the link", label,
+                   samples[0] - idle_samples[0], expected, held));
+
+    // cut the job
+    pulse_reset(CORE);
+    activity_allowed = 1'b0;
+    job_active = 1'b0;
+    wait_core_ready();
+  endtask
+
+  task automatic test_link_full();
+    link_full(1'b0);
+    link_full(1'b1);
+  endtask
+
   // The accumulator serves the four tiles in round-robin order, so while all of them have results waiting, each
   // one's samples advance at about the same rate.
   task automatic test_fairness();
@@ -2213,8 +2463,12 @@ module jfp_top_tb;
       "long_latency":   test_long_latency();
       "fairness":       test_fairness();
       "link_hold":      test_link_hold();
+      "link_full":      test_link_full();
+      "write_period":   test_write_period();
       "early_ray":      test_early_ray();
       "reset_core":     test_reset_core();
+      "reset_outputs":  test_reset_outputs();
+      "reset_start_edge": test_reset_start_edge();
       "reset_ahb":      test_reset_ahb();
       "reset_cross":    test_reset_cross();
       "reset_points":   test_reset_points();

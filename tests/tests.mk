@@ -6,7 +6,7 @@ VERILATOR ?= verilator
 TOP_FILES = $(shell cat rtl/files_top.f)
 BENCH_FILES = tb/models/*.v tb/jfp_mem_model.sv tb/jfp_top_tb.sv
 
-.PHONY: model-test xcheck xcheck-selftest bench-slots early-ray early-ray-selftest bench-selftest vt-check-selftest view-tables-selftest
+.PHONY: model-test xcheck xcheck-selftest bench-slots early-ray early-ray-selftest reset-gate bench-selftest vt-check-selftest view-tables-selftest
 
 # model tests and case files
 model-test:
@@ -55,6 +55,14 @@ early-ray-selftest: $(EARLY_DIR)/obj/Vtb
 		{ echo "early-ray-selftest: the check did not fail"; exit 1; }
 	@echo "early-ray-selftest: the check fails when started in the cycle after cfg_start, as it must"
 
+# hresetn just before each clk edge of a START's way into the core
+# The wrapper checks that the core's reset gate changes only at a clk edge, and that one of the resets fell in the
+# cycle in which the START reaches job control.
+reset-gate: $(EARLY_DIR)/obj/Vtb
+	@$< +test=reset_start_edge +seed=23 > $(EARLY_DIR)/reset_gate.log 2>&1; grep -v '^- ' $(EARLY_DIR)/reset_gate.log
+	@grep -qx 'BENCH PASS' $(EARLY_DIR)/reset_gate.log && ! grep -q 'BENCH FAIL' $(EARLY_DIR)/reset_gate.log || \
+		{ echo "reset-gate: failed"; exit 1; }
+
 # each bench check of a stated rule must fail on a bad input
 # The wrapped bench runs every test of the sign-off bench, so it serves here too. Each entry gives the plusargs
 # and the start of the failure that they must print. The reset outcome checks are spoiled by the bench's
@@ -65,6 +73,7 @@ early-ray-selftest: $(EARLY_DIR)/obj/Vtb
 # reset sweep prints its point after the reason, so that no entry names a cycle or case of the bench's draws.
 BENCH_SELFTESTS = \
 	'+test=link_hold +link_room=7|BENCH FAIL link hold: SW issued 667 samples while NW took no ray, expected 668' \
+	'+test=link_full +link_held=4|BENCH FAIL full link, forward: SW issued 1197 samples, expected 1196' \
 	'+test=forward +write_gap=100|BENCH FAIL fwd_up_x: 512 result beats took' \
 	'+test=backprojection +write_gap=700|BENCH FAIL bp_up_x: 1024 result beats took' \
 	'+test=reset_core +seed=5 +idle_cycles=6|BENCH FAIL memory port active in cycle 6 after rst_n rose: mrd_rsp_ready 1' \
@@ -113,7 +122,7 @@ CI_FUNCTION ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-flow ci-early
 
-ci: model-test xcheck xcheck-selftest early-ray early-ray-selftest bench-selftest flat-timing-selftest port-report-selftest \
+ci: model-test xcheck xcheck-selftest early-ray early-ray-selftest reset-gate bench-selftest flat-timing-selftest port-report-selftest \
 	vt-check-selftest view-tables-selftest ci-function ci-flow ci-early
 	@echo "ci: every step passed"
 

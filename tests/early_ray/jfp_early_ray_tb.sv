@@ -1,4 +1,4 @@
-// Early rays into the SE tile
+// Early rays into SE and the core's reset gate
 
 `timescale 1ns/1ps
 
@@ -116,8 +116,45 @@ module jfp_early_ray_tb;
     end
   end
 
-  final
-    if (start_cycle < 0 && !bench.failed)
+  // Core reset gate
+
+  // hresetn reaches the clk registers that START enables (busy, job_start and the settings copy) only through
+  // core_cross_rst_n, and hresetn resets none of them, so the gate may change only at a clk edge. A fall between
+  // edges reaches those registers through an enable tree with a different delay to each, which a zero-delay
+  // simulation cannot show. rst_n may still drop the gate at any time, because a core reset cancels the job.
+  real clk_rise_time = -1.0;
+  int  start_cycle_falls = 0;
+
+  always @(posedge bench.clk)
+    clk_rise_time = $realtime;
+
+  always @(bench.dut.u_reset_sync.core_cross_rst_n)
+    if ($realtime > 0.0 && bench.rst_n === 1'b1 && $realtime != clk_rise_time)
+      bench.fail($sformatf("reset gate: core_cross_rst_n went to %b %0.3f ns after a clk edge, with rst_n at 1",
+                           bench.dut.u_reset_sync.core_cross_rst_n, $realtime - clk_rise_time));
+
+  // report each hresetn fall in the clk cycle in which a START reaches job control
+  always @(negedge bench.hresetn)
+    if ($realtime > 0.0 && bench.dut.u_job_control.start_sync !== bench.dut.u_job_control.start_seen) begin
+      start_cycle_falls++;
+      $display("%10.1f ns  reset gate: hresetn fell %0.3f ns after the clk edge, in the cycle that takes a START",
+               $realtime, $realtime - clk_rise_time);
+    end
+
+  function automatic bit test_listed(input string name);
+    string list = {",", bench.test_name, ","};
+    string key = {",", name, ","};
+    for (int index = 0; index + key.len() <= list.len(); index++)
+      if (list.substr(index, index + key.len() - 1) == key)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  final begin
+    if (test_listed("early_ray") && start_cycle < 0 && !bench.failed)
       $display("BENCH FAIL early rays: no job with early rays ran");
+    if (test_listed("reset_start_edge") && start_cycle_falls == 0 && !bench.failed)
+      $display("BENCH FAIL reset gate: hresetn never fell in the clk cycle that takes a START");
+  end
 
 endmodule
