@@ -33,7 +33,9 @@ Both levels were laid out again from these commits, and neither run has reached 
 - The top (built on the views of the tile with those 69 violations, without the last-violation stage, which commit
   `dcdf743` leaves out of the build) was routed with 1 violation left and its threshold-voltage stage read setup
   +13.3 ps and hold -12.4 ps on the flow's estimate; its sign-off, flat timing and the own checks were not run.
-- The tests for the four faults are not yet landed, and coverage, mutants and gatesim were not run on the new RTL.
+- The tests for the four faults landed (commit after `90b6e98`) and the sign-off bench passes with them on the new
+  RTL (16 of 16 runs); that each fails on the RTL before the mends has not been seen in a run of this tree, and
+  coverage, mutants and gatesim were not run on the new RTL.
 
 The rest of this section and the table below describe the builds on the RTL before those commits.
 
