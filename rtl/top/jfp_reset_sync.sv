@@ -68,11 +68,16 @@ module jfp_reset_sync (
   assign core_rst_n = test_mode ? core_sync_rst_n : core_pipe[2];
   assign bus_rst_n = bus_sync_rst_n;
 
-  // Each synchronizer asserts at once. The other reset's assertion is taken once more at an edge
-  // of this domain before it gates anything here, so that the registers which only this domain's
-  // reset clears see it change at an edge and all at once. It still arrives no later than a
-  // toggle that the other half's reset has just cleared, which needs the two stages of a
-  // synchronizer after that half's own edge.
+  // Each synchronizer asserts at once and releases at an edge of its own clock. The other
+  // reset's assertion is taken once more at an edge of this domain before it gates anything
+  // here, so that the registers which only this domain's reset clears see it change at an edge
+  // and all at once. It still arrives no later than a toggle that the other half's reset has
+  // just cleared, which needs the two stages of a synchronizer after that half's own edge. The
+  // release needs no such register and passes at the synchronizer's own edge: the OR of the
+  // synchronizer and its register rises with the synchronizer and falls with the register.
+  logic core_in_bus_ok;
+  logic bus_in_core_ok;
+
   always_ff @(posedge clk) begin
     bus_in_core_q <= bus_in_core_rst_n;
   end
@@ -81,11 +86,14 @@ module jfp_reset_sync (
     core_in_bus_q <= core_in_bus_rst_n;
   end
 
+  assign bus_in_core_ok = bus_in_core_q | bus_in_core_rst_n;
+  assign core_in_bus_ok = core_in_bus_q | core_in_bus_rst_n;
+
   // Clear both crossing halves on either reset. The core half takes the
   // core reset before its pipeline, so it enters reset no later than the
   // bus half and never sees a toggle that the bus half has just cleared.
-  assign core_cross_rst_n = core_sync_rst_n & bus_in_core_q;
-  assign bus_cross_rst_n = bus_sync_rst_n & core_in_bus_q;
-  assign core_reset_in_bus = ~core_in_bus_q;
+  assign core_cross_rst_n = core_sync_rst_n & bus_in_core_ok;
+  assign bus_cross_rst_n = bus_sync_rst_n & core_in_bus_ok;
+  assign core_reset_in_bus = ~core_in_bus_ok;
 
 endmodule
