@@ -71,9 +71,12 @@ ECO_jfp_tile := 1
 # every post-route repair of the top lost a pin's access point in its router, so the top has none after routing.
 ECO_jfp_top :=
 # The top's repair router cut the H-tree's centre net with no violation reported, so the top's final database is
-# checked for open nets and those are routed again. The tile's sign-off found no open after its repair.
+# checked for open nets and those are routed again, with the nets that the last router's report names in a
+# violation. The tile's repair router left 69 violations on the tree's root nets, so the tile has the stage too.
 OPENS_SCRIPTS := flow/opens.mk flow/scripts/repair_opens.tcl
 OPENS_jfp_top := 1
+OPENS_jfp_tile := 1
+opens_report = $(if $(ECO_$(1)),eco_route_drc.rpt,5_route_drc.rpt)
 # The top has no post-route repair that changes a wire, so after the open repair its cells are swapped for their
 # threshold-voltage twins alone (same footprint and pins, no wire changed) for setup, slew and hold, and its GDS comes
 # from the swapped database. The stage reads the open repair's database under a name of its own, so that it reads
@@ -152,10 +155,10 @@ $(BUILD)/$(1)/final.done: $(BUILD)/$(1)/final.inputs
 
 # A level with the open repair routes its open nets again after the final stage, and reports again if it did.
 $(BUILD)/$(1)/opens.inputs: $(BUILD)/$(1)/final.done FORCE
-	$$(call stamp,cat $(BUILD)/$(1)/final.inputs; sha256sum $(OPENS_SCRIPTS))
+	$$(call stamp,cat $(BUILD)/$(1)/final.inputs; sha256sum $(OPENS_SCRIPTS); echo $(call opens_report,$(1)))
 
 $(BUILD)/$(1)/opens.done: $(BUILD)/$(1)/opens.inputs
-	$$(call run,$(1),-f $(CURDIR)/flow/opens.mk jfp-repair-opens,opens)
+	$$(call run,$(1),-f $(CURDIR)/flow/opens.mk jfp-repair-opens JFP_OPENS_DRC_REPORT=$(call opens_report,$(1)),opens)
 	$(if $(VT_$(1)),for ext in odb sdc spef; do cp $(BUILD)/results/asap7/$(1)/base/6_final.$$$$ext \
 		$(BUILD)/results/asap7/$(1)/base/6_opens.$$$$ext || exit 1; done)
 	@touch $$@
@@ -224,8 +227,8 @@ TILE_RESULTS = $(BUILD)/results/asap7/jfp_tile/base
 # The largest edge is the cells' own limit at every corner.
 TILE_VIEW_SLEWS ?= 10 40 80 160 320
 
-$(BUILD)/jfp_tile/abstract.inputs: $(BUILD)/jfp_tile/final.done FORCE
-	$(call stamp,cat $(BUILD)/jfp_tile/final.inputs; sha256sum flow/scripts/sink_latency.tcl flow/latency.mk flow/view.mk \
+$(BUILD)/jfp_tile/abstract.inputs: $(BUILD)/jfp_tile/opens.done FORCE
+	$(call stamp,cat $(BUILD)/jfp_tile/opens.inputs; sha256sum flow/scripts/sink_latency.tcl flow/latency.mk flow/view.mk \
 		flow/scripts/view_slew.tcl flow/scripts/view_tables.py; \
 		echo $(TILE_ABSTRACT_SOURCE) slow fast typical, extracted parasitics, input edges $(TILE_VIEW_SLEWS))
 

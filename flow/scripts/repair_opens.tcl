@@ -1,9 +1,10 @@
-# Open repair after the post-route repair
+# Open and violation repair after routing
 
 # The repair's router can reroute a net that it was not asked to touch and leave part of it unconnected: on the top
 # it cut the H-tree's centre net from htree_east, with no violation reported. Sign-off's extraction then shows the
 # net's pins apart, so the nets whose loads the final extraction leaves unannotated lose their wires and are
-# routed again on their guides, until none is left or the rounds run out.
+# routed again on their guides, until none is left or the rounds run out. The nets that the last router's report
+# (JFP_OPENS_DRC_REPORT) names in a violation are routed again with them.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set block [ord::get_db_block]
@@ -40,9 +41,42 @@ proc jfp_open_nets {spef} {
     return [dict keys $nets]
 }
 
+# list the signal nets that a router's report names in a violation
+# The tree's root nets carry a rule of double spacing. Where the post-route repair's cells crowd a gated clock's
+# root, the tile's router could not keep it from the rails (51 of its 69 violations lay on such nets and stood
+# through twenty iterations), so a root net in a violation is routed again under the default rule.
+proc jfp_violation_nets {report} {
+    if {![file readable $report]} { error "repair_opens: no router report $report" }
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    set count [regexp -all -line {^violation type:} $text]
+    set nets [dict create]
+    foreach {- name} [regexp -all -inline -line {net:(\S+)} $text] {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net eq "NULL"} { set net [[ord::get_db_block] findNet [string map {\\ {}} $name]] }
+        if {$net eq "NULL"} { error "repair_opens: the report names net $name, which is not in the block" }
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        dict set nets [$net getName] 1
+    }
+    foreach {- name} [regexp -all -inline -line {inst:(\S+)} $text] {
+        set inst [[ord::get_db_block] findInst $name]
+        if {$inst eq "NULL"} { set inst [[ord::get_db_block] findInst [string map {\\ {}} $name]] }
+        if {$inst eq "NULL"} { error "repair_opens: the report names cell $name, which is not in the block" }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] 1 }
+        }
+    }
+    if {$count && ![dict size $nets]} { error "repair_opens: $count violations in $report name no signal net" }
+    puts "repair_opens: $count violations in [file tail $report], on [dict size $nets] signal nets"
+    return [dict keys $nets]
+}
+
 set opens [jfp_open_nets $::env(RESULTS_DIR)/6_final.spef]
 puts "repair_opens: [llength $opens] nets with pins that the final extraction does not reach: [lrange $opens 0 9]"
-if {![llength $opens]} {
+set violating [jfp_violation_nets $::env(REPORTS_DIR)/$::env(JFP_OPENS_DRC_REPORT)]
+if {![llength $opens] && ![llength $violating]} {
     puts "repair_opens: nothing to route"
     exit
 }
@@ -56,9 +90,16 @@ source $::env(FASTROUTE_TCL)
 if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} { source $::env(PRE_GLOBAL_ROUTE_TCL) }
 for {set round 1} {$round <= $::env(JFP_OPENS_ROUNDS)} {incr round} {
     global_route -start_incremental
-    foreach name $opens {
+    foreach name [lsort -unique [concat $opens $violating]] {
         set net [$block findNet $name]
         if {$net eq "NULL"} { error "repair_opens: net $name is not in the block" }
+
+        # drop the root nets' double spacing
+        set rule [$net getNonDefaultRule]
+        if {$name in $violating && $rule ne "NULL"} {
+            puts "repair_opens: net $name loses its rule [$rule getName]"
+            $net setNonDefaultRule NULL
+        }
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
@@ -69,10 +110,12 @@ for {set round 1} {$round <= $::env(JFP_OPENS_ROUNDS)} {incr round} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $::env(RESULTS_DIR)/6_1_opens.spef
     set opens [jfp_open_nets $::env(RESULTS_DIR)/6_1_opens.spef]
-    puts "repair_opens: round $round leaves [llength $opens] open nets: [lrange $opens 0 9]"
-    if {![llength $opens]} break
+    set violating [jfp_violation_nets $::env(REPORTS_DIR)/opens_route_drc.rpt]
+    puts "repair_opens: round $round leaves [llength $opens] open nets ([lrange $opens 0 9]) and [llength $violating] nets in a violation"
+    if {![llength $opens] && ![llength $violating]} break
 }
 if {[llength $opens]} { error "repair_opens: [llength $opens] nets still open after $::env(JFP_OPENS_ROUNDS) rounds" }
+if {[llength $violating]} { puts "repair_opens: [llength $violating] nets are still in a violation after $::env(JFP_OPENS_ROUNDS) rounds" }
 filler_placement $::env(FILL_CELLS)
 global_connect
 
