@@ -1867,7 +1867,7 @@ module jfp_top_tb;
   endtask
 
   // A SNAPSHOT written while rst_n is 0 ends with OKAY and takes no snapshot, also when rst_n rises in its data
-  // phase.
+  // phase. One with its address phase in the first hclk cycle after rst_n rises is taken.
   task automatic snapshot_in_core_reset();
     logic [31:0] status;
     rst_n = 1'b0;
@@ -1904,6 +1904,74 @@ module jfp_top_tb;
     if (status[SNAPSHOT_DONE])
       fail($sformatf("a SNAPSHOT sampled in the last hclk cycle of rst_n completed, STATUS %h", status));
     note("a SNAPSHOT sampled in the last hclk cycle of rst_n took no snapshot");
+
+    for (int phase = 0; phase < 16; phase++)
+      snapshot_after_core_release((real'(phase) + 0.5) * HCLK_PERIOD / 16.0);
+    point_detail = "";
+    wait_core_ready();
+  endtask
+
+  // A SNAPSHOT with its address phase in the first hclk cycle after rst_n rises, release_ns after an hclk edge,
+  // is taken, and STATUS.snapshot_done rises by hclk cycle 13, 12 cycles after the address phase.
+  task automatic snapshot_after_core_release(input real release_ns);
+    logic [31:0] status;
+    logic [31:0] unused;
+    bit          error;
+    int          waits;
+    bit          aborted;
+    longint      clk_start;
+    longint      hclk_start;
+    longint      first_edge;
+    int          cycle;
+    int          done_cycle = 0;
+    string       label = "a SNAPSHOT in the first hclk cycle after rst_n";
+
+    point_detail = $sformatf("rst_n released %0.0f ps after an hclk edge", 1000.0 * release_ns);
+
+    // hold rst_n for 16 clk and 4 hclk cycles, up to an hclk edge
+    next_hclk();
+    rst_n = 1'b0;
+    clk_start = clk_edges;
+    hclk_start = hclk_edges;
+    do
+      @(posedge hclk);
+    while (clk_edges - clk_start < core_reset_cycles || hclk_edges - hclk_start < 4);
+
+    // release between hclk edges and write in the cycle that the next edge begins
+    // An rst_n_lag of 5 clk cycles or more holds the reset past the edge that samples the address phase, so the
+    // SNAPSHOT is sampled in reset and must not be taken.
+    fork
+      begin
+        #(release_ns + (rst_n_lag > 0 ? real'(rst_n_lag) * period_ns : 0.0));
+        rst_n = 1'b1;
+        core_release_time = $realtime;
+      end
+      begin
+        #(release_ns);
+        next_hclk();
+        first_edge = hclk_edges;
+        ahb_transfer(1'b1, REG_CTRL, WORD, 32'h2, unused, error, waits, aborted);
+      end
+    join
+    if (aborted || error || waits != 1)
+      fail($sformatf("%s: the write ended with error %0d after %0d wait states", label, error, waits));
+
+    // poll STATUS until snapshot_done shows, up to hclk cycle 30
+    // A read returns the state of its data phase, the cycle before the one in which it returns.
+    cycle = int'(hclk_edges - first_edge) + 1;
+    while (cycle < 31 && done_cycle == 0) begin
+      read_status(status);
+      cycle = int'(hclk_edges - first_edge) + 1;
+      if (status[SNAPSHOT_DONE])
+        done_cycle = cycle - 1;
+    end
+    if (done_cycle == 0)
+      fail($sformatf("%s: STATUS.snapshot_done is 0 in hclk cycle 13 and still in cycle %0d, STATUS %h", label,
+                     cycle - 1, status));
+    if (done_cycle > 13)
+      fail($sformatf("%s: STATUS.snapshot_done is 0 in hclk cycle 13 and 1 in cycle %0d", label, done_cycle));
+    note($sformatf("rst_n released %0.0f ps after an hclk edge: STATUS shows the SNAPSHOT done in hclk cycle %0d",
+                   1000.0 * release_ns, done_cycle));
   endtask
 
   task automatic test_reset_points();

@@ -63,6 +63,21 @@ reset-gate: $(EARLY_DIR)/obj/Vtb
 	@grep -qx 'BENCH PASS' $(EARLY_DIR)/reset_gate.log && ! grep -q 'BENCH FAIL' $(EARLY_DIR)/reset_gate.log || \
 		{ echo "reset-gate: failed"; exit 1; }
 
+# the wrapped bench on the RTL of an earlier commit, to see a test fail before its mend
+# For example: make bench-at REV=45bd9a1 ARGS='+test=link_full'. The RTL is taken from git into a folder of its own,
+# once for each commit, and the bench and wrapper are the working tree's.
+BENCH_AT_DIR = build/bench_at/$(REV)
+
+.PHONY: bench-at
+bench-at:
+	@test -n "$(REV)" || { echo "bench-at: give REV, the commit whose RTL the bench runs on"; exit 1; }
+	@test -d $(BENCH_AT_DIR)/src/rtl || { mkdir -p $(BENCH_AT_DIR)/src && git archive $(REV) rtl | tar -x -C $(BENCH_AT_DIR)/src; }
+	@$(MAKE) --no-print-directory $(BENCH_AT_DIR)/obj/Vtb EARLY_DIR=$(BENCH_AT_DIR) \
+		TOP_FILES="$$(sed 's|^|$(BENCH_AT_DIR)/src/|' $(BENCH_AT_DIR)/src/rtl/files_top.f | tr '\n' ' ')"
+	@echo "bench-at: $(REV) $(ARGS)"
+	@$(BENCH_AT_DIR)/obj/Vtb $(ARGS) > $(BENCH_AT_DIR)/run.log 2>&1 || true
+	@grep -m1 -E '^BENCH (FAIL|PASS)' $(BENCH_AT_DIR)/run.log || { echo "bench-at: the run gave no verdict"; tail -5 $(BENCH_AT_DIR)/run.log; exit 1; }
+
 # each bench check of a stated rule must fail on a bad input
 # The wrapped bench runs every test of the sign-off bench, so it serves here too. Each entry gives the plusargs
 # and the start of the failure that they must print. The reset outcome checks are spoiled by the bench's
@@ -103,7 +118,8 @@ BENCH_SELFTESTS = \
 	'+test=reset_points +rst_n_lag=4000|BENCH FAIL rst_n in a job: IRQ_STATUS 00000001 for a job cut by the core reset' \
 	'+test=reset_points +stray=irq_clear|BENCH FAIL rst_n in a job: IRQ_STATUS 00000000, a core reset cleared the done of a finished job' \
 	'+test=reset_points +extra_reset=hresetn|BENCH FAIL rst_n in a job: register 00000020 reads 00000000' \
-	'+test=snapshot_reset +rst_n_lag=-4|BENCH FAIL a SNAPSHOT sampled in the last hclk cycle of rst_n completed'
+	'+test=snapshot_reset +rst_n_lag=-4|BENCH FAIL a SNAPSHOT sampled in the last hclk cycle of rst_n completed' \
+	'+test=snapshot_reset +rst_n_lag=6|BENCH FAIL a SNAPSHOT in the first hclk cycle after rst_n: STATUS.snapshot_done is 0 in hclk cycle 13'
 
 bench-selftest: $(EARLY_DIR)/obj/Vtb
 	@for entry in $(BENCH_SELFTESTS); do \
