@@ -11,35 +11,6 @@ foreach line [split [string trim [read [open $latency_file]]] \n] {
 }
 if {$tile_latency eq ""} { utl::error FLW 952 "balance: no slow-corner latency in $latency_file" }
 
-# give each macro a leaf buffer of its own
-# A macro's clock pin is far heavier than a flop's, and hung on a flops' leaf it came up to 90 ps late and slowed
-# that leaf's flops. Each macro gets its own buffer beside its pin, driven from the net that feeds the leaf it hung
-# on, so that it is clocked like a leaf of its own.
-set block [ord::get_db_block]
-set macro_buffer [[ord::get_db] findMaster $::env(JFP_MACRO_CLOCK_BUFFER)]
-foreach entry $::jfp_macro_clock_pins {
-    lassign $entry inst_name pin_name
-    set iterm [[$block findInst $inst_name] findITerm $pin_name]
-    set leaf_net [$iterm getNet]
-    set leaf_buffer ""
-    foreach driver [$leaf_net getITerms] {
-        if {[$driver isOutputSignal]} { set leaf_buffer [$driver getInst] }
-    }
-    if {$leaf_buffer eq ""} { utl::error FLW 955 "balance: [$leaf_net getName] has no driver" }
-    set feed_net [[$leaf_buffer findITerm A] getNet]
-    set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_[llength [$block getInsts]]]
-    lassign [$iterm getAvgXY] - x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block [$buffer getName]_net]
-    $net setSigType CLOCK
-    $iterm disconnect
-    $iterm connect $net
-    [$buffer findITerm A] connect $feed_net
-    [$buffer findITerm Y] connect $net
-    puts "balance: $inst_name/$pin_name on its own buffer from [$feed_net getName]"
-}
-
 # split the long leaves
 # The tree builder sizes its clusters on M5's resistance, and the router takes the leaves on M2 and M3, around the
 # spine's congestion. On the routed top, the leaves over 55 ps of slew at TT (limit 60 ps) were those whose spread
@@ -82,6 +53,7 @@ set split_count 0
 # build of commit ba66d33 one half that the median split left spread (six flops over 65.2 um) read 161.0 ps of clock
 # slew at TT, and its buffer stood 47.3 um from its farthest flop once legalized, while at the centre of its flops,
 # where the split puts it, the reach rule did not take it.
+set block [ord::get_db_block]
 for {set pass 1} {$pass <= 3} {incr pass} {
     set split_in_pass 0
     set suffix [expr {$pass == 1 ? "_split" : "_split$pass"}]

@@ -39,3 +39,36 @@ proc jfp_hang_macro_clocks {} {
     if {$hung != [llength $::jfp_macro_clock_pins]} { utl::error FLW 932 "hang_macro_clocks: hung $hung pins" }
     return $hung
 }
+
+# Give each macro a leaf buffer of its own
+# A macro's clock pin is far heavier than a flop's. Hung on a flops' leaf, a top's macro came up to 90 ps late and
+# slowed that leaf's flops, and a tile leaf that took three banks, two of them 26 and 36 um away, read 111 ps of
+# clock slew at sign-off against 60. Each macro gets its own buffer beside its pin, driven from the net that feeds
+# the leaf it hung on, so that it is clocked like a leaf of its own.
+proc jfp_macro_buffers {master_name} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} { utl::error FLW 933 "hang_macro_clocks: no cell $master_name" }
+    foreach entry $::jfp_macro_clock_pins {
+        lassign $entry inst_name pin_name
+        set iterm [[$block findInst $inst_name] findITerm $pin_name]
+        set leaf_net [$iterm getNet]
+        set leaf_buffer ""
+        foreach driver [$leaf_net getITerms] {
+            if {[$driver isOutputSignal]} { set leaf_buffer [$driver getInst] }
+        }
+        if {$leaf_buffer eq ""} { utl::error FLW 955 "hang_macro_clocks: [$leaf_net getName] has no driver" }
+        set feed_net [[$leaf_buffer findITerm A] getNet]
+        set buffer [odb::dbInst_create $block $master clkbuf_macro_[llength [$block getInsts]]]
+        lassign [$iterm getAvgXY] - x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set net [odb::dbNet_create $block [$buffer getName]_net]
+        $net setSigType CLOCK
+        $iterm disconnect
+        $iterm connect $net
+        [$buffer findITerm A] connect $feed_net
+        [$buffer findITerm Y] connect $net
+        puts "hang_macro_clocks: $inst_name/$pin_name on its own buffer from [$feed_net getName]"
+    }
+}

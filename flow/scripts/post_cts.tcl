@@ -1,8 +1,9 @@
 # Timing repair after the clock tree
 
-# the macros join the register tree
+# the macros join the register tree, each on a buffer of its own where the level names one
 source [file join [file dirname [info script]] hang_macro_clocks.tcl]
 jfp_hang_macro_clocks
+if {[info exists ::env(JFP_MACRO_CLOCK_BUFFER)]} { jfp_macro_buffers $::env(JFP_MACRO_CLOCK_BUFFER) }
 
 # Port budgets follow the built tree, so the constraints are read again with the tree marked as built. JFP_SDC
 # names them because ORFS unsets SDC_FILE by this stage.
