@@ -1,9 +1,40 @@
 Layout after the four fault mends
 =================================
 
-The RTL of commits ``cd4bd97`` (link receiver), ``7794326`` (result writer) and ``078a8a8`` (reset assertion into
-the other clock domain) was laid out again at both levels, at the pinned thread counts. Neither run reached
-sign-off.
+The RTL of commits ``cd4bd97`` (link receiver), ``7794326`` (result writer), ``078a8a8`` (reset assertion into
+the other clock domain) and ``8413dcb`` (release of the other domain's reset at its synchronizer's edge) is laid
+out again at both levels, at the pinned thread counts.
+
+Tests before and after the mends
+--------------------------------
+
+Each test of a mend was run with ``make bench-at`` (the working tree's bench and wrapper at commit ``62d6b45``, on
+the RTL of the commit named) on the RTL before its mend and after it:
+
+============================================ ========= ==========================================================
+Arguments                                    RTL       First verdict line
+============================================ ========= ==========================================================
+``+test=forward,write_period``               45bd9a1   BENCH FAIL fwd_up_x with mwr_data_ready in every 2nd
+                                                       cycle: 0 of 512 result beats within 1125 cycles of the
+                                                       first write request
+``+test=link_full``                          45bd9a1   BENCH FAIL full link, forward: SW issued 1196 samples,
+                                                       expected 1197 of its 1200 with 5 rays held on the link
+``+test=reset_core,reset_outputs +seed=5``   45bd9a1   BENCH FAIL AHB-Lite outputs changed 0.200 ns after an hclk
+                                                       edge with hresetn at 1, ahb_hreadyout 1 to 0, ahb_hresp 0
+                                                       to 1
+``+test=reset_start_edge +seed=23``          45bd9a1   BENCH FAIL reset gate: core_cross_rst_n went to 0 0.838 ns
+                                                       after a clk edge, with rst_n at 1
+``+test=snapshot_reset``                     fb94932   BENCH FAIL a SNAPSHOT in the first hclk cycle after rst_n:
+                                                       STATUS.snapshot_done is 0 in hclk cycle 13 and still in
+                                                       cycle 31 (rst_n released 438 ps after an hclk edge)
+``+test=reset_core,reset_outputs +seed=5``   fb94932   BENCH PASS
+``+test=snapshot_reset``                     8413dcb   BENCH PASS
+============================================ ========= ==========================================================
+
+On the RTL of ``fb94932`` the SNAPSHOT after the release was still taken when ``rst_n`` rose 62, 188 and 312 ps
+after an ``hclk`` edge, and lost from 438 ps on. On the RTL of ``8413dcb`` with the bench of ``62d6b45``, the
+sign-off bench passes 16 of 16 runs (``signoff run --only design,bench``) and ``make bench-selftest`` sees each of
+its 33 entries fail as it must.
 
 Result writer size
 ------------------
@@ -34,10 +65,37 @@ buffer (commit ``a42531d``). The repair then routed its touched nets again, and 
     Short                0      2      3
     eolKeepOut           0      6      0
 
-51 of them name a clock net, mostly the ray context's gated clock roots against the rails. A run with 64
-iterations held the same 69 from its 18th iteration to its 64th, so the repair now routes every net again when
-its router ends with violations (commit ``d213a9e``). That reroute, continued in a second session from the
-repair's database, was running when work stopped.
+51 of them lie on the tree's root nets, which carry a rule of double spacing, mostly the ray context's gated
+clock roots against the rails. A run with 64 iterations held the same 69 from its 18th iteration to its 64th.
+
+Routing every net again (commit ``d213a9e``) did not help. In the build of commit ``f5c0aff`` the full reroute
+went from 12,644 violations to the same 69 and stood there, twice. The open repair stage, which now also reads
+the last router's report, took the rule off the 19 root nets among the 49 nets named there and routed those
+nets again in an incremental route of a new session: 248 violations at its first iteration, 0 at its fourth.
+
+That tile's sign-off (the run of ``make signoff`` on commit ``62d6b45``, stopped once 23 of its checks had ended)
+failed three checks:
+
+- ``clocks``: 111.07 ps of clock slew at TT against 60 ps on 7 of 7,062 pins, on ``clknet_leaf_81_clk_regs``,
+  which had taken the clock pins of banks 5, 6 and 7 (their nearest leaf drivers were 2.4, 25.8 and 35.9 um
+  away).
+- ``drc``: 130 ``M2.S.6``, 728 ``M3.S.6``, 10,468 ``V1.M2.EN.2`` and 4 ``V1.S.3`` markers in 39 of the 195
+  windows. The tile's DEF had no patch of the router left (0 ``RECT`` entries, against 68,894 after the first
+  route): the full reroute had dropped them.
+- ``lvs``: four M2 stubs of 3 nm with no end extension were missing from the GDS (for example
+  ``( 80940 * ) ( 80937 * 0 )`` on ``u_control/_0043_``).
+
+Setup, hold, slew, the crossings, equivalence, the bench (12 of 12) and coverage passed in that run. Commit
+``0e486cc`` mends the three causes: each bank's clock pin gets a buffer of its own beside it, fed from the net
+above its leaf, as the top's macros already had (at the slow corner on placement estimates the eight bank clock
+nets read 31.5 to 38.0 ps, against 134.9 ps on the shared leaf before); the repair no longer routes every net
+again (``JFP_ECO_FULL_REROUTE`` is 0) and leaves its violations to the open repair stage; and that stage routes
+again the nets with a stub of 5 nm or less that it finds in the database's DEF.
+
+A trial of the open repair stage on its own output (a second session on the database that it had written, to
+route the five stub nets) stopped with signal 11 in the router, after it found the pins of 6,070 nets outside
+their guides. The stage therefore runs once on the repair's database, where the guides come from the repair's
+own incremental route.
 
 Top
 ---

@@ -14,28 +14,24 @@ south. The routed top (build of commit `7adb49f`, routed clean) is in `runs/pict
 
 ## Status
 
-**Neither level is signed off on the current RTL.** Commits `cd4bd97` to `078a8a8` and `7794326` change the RTL
-for four design faults: the link receiver now gives `ready` whenever one entry is free (the `ray_in` receiver keeps
-its runs of two), the result writer holds beats that arrive without a write permit in a two-beat buffer instead of
-reading them again (it livelocked when the permit's period did not divide its read latency), and each reset's
-assertion passes one more register of the other clock domain before it gates anything there (`hresetn` could tear
-job control's START, and `rst_n` changed the AHB-Lite outputs between `hclk` edges). The bound from `rst_n` to the
-AHB-Lite outputs is gone from the top's constraints, and the top's reset crossing entry names the synchronizer
-flops it accepts. A six-beat buffer (`cd96a2c`) was replaced after synthesis read it at 10,453 cells and 1,310 um2;
-the two-beat writer synthesizes to 4,849 cells (603 um2), and the top to 26,114 cells in all. The bench's existing
-runs pass on the new RTL (`signoff run --only design,bench`, 16 of 16, 1,000 and 500 samples per kcycle).
+**Neither level is signed off on the current RTL.** Commits `cd4bd97` to `078a8a8`, `7794326` and `8413dcb`
+change the RTL for five design faults: the link receiver now gives `ready` whenever one entry is free (the `ray_in`
+receiver keeps its runs of two), the result writer holds beats that arrive without a write permit in a two-beat
+buffer instead of reading them again (it livelocked when the permit's period did not divide its read latency), each
+reset's assertion passes one more register of the other clock domain before it gates anything there (`hresetn`
+could tear job control's START, and `rst_n` changed the AHB-Lite outputs between `hclk` edges), and each reset's
+release still passes at its synchronizer's own edge (a SNAPSHOT in the first `hclk` cycle after `rst_n` rose was
+lost). The bound from `rst_n` to the AHB-Lite outputs is gone from the top's constraints, and the top's reset
+crossing entry names the synchronizer flops it accepts. The two-beat writer synthesizes to 4,849 cells (603 um2),
+and the top to 26,114 cells in all.
 
-Both levels were laid out again from these commits, and neither run has reached sign-off:
+Each fault has a test in the bench that fails on the RTL before its mend and passes after it (`make bench-at`,
+table in `runs/fault-mends.rst`), and the sign-off bench passes 16 of 16 runs on the RTL of `8413dcb`.
 
-- The tile routed clean, but its post-route repair, routing only its touched nets again, stood at 69 violations
-  (mostly the ray context's gated clock roots against the rails) from its 18th iteration to its 64th. The repair
-  now routes every net again in that case (commit `d213a9e`); that reroute was still running when work stopped.
-- The top (built on the views of the tile with those 69 violations, without the last-violation stage, which commit
-  `dcdf743` leaves out of the build) was routed with 1 violation left and its threshold-voltage stage read setup
-  +13.3 ps and hold -12.4 ps on the flow's estimate; its sign-off, flat timing and the own checks were not run.
-- The tests for the four faults landed (commit after `90b6e98`) and the sign-off bench passes with them on the new
-  RTL (16 of 16 runs); that each fails on the RTL before the mends has not been seen in a run of this tree, and
-  coverage, mutants and gatesim were not run on the new RTL.
+The tile was laid out again on that RTL (flow of commit `f5c0aff`) and its sign-off failed clock slew (111 ps at TT
+on a leaf that clocked three banks), the deck (the repair's full reroute dropped every router patch) and the GDS
+comparison (four 3 nm stubs). Commit `0e486cc` mends those causes in the flow, and the tile is being built again
+from its tree stage. The top has not been laid out on the new RTL with views of a tile that signs off.
 
 The rest of this section and the table below describe the builds on the RTL before those commits.
 
@@ -139,16 +135,20 @@ The test command, which CI runs, is
     make ci
 
 It runs the model tests, the four-state reset check (and sees it fail with the resets left released), the
-directed early-ray run and the self-tests of the bench's rule checks, the clock-figure judge, the port report and
+directed early-ray run, the reset-gate run (`hresetn` just before each `clk` edge of a START's way into the core)
+and the self-tests of the bench's rule checks, the clock-figure judge, the port report and
 the threshold-voltage stage's DEF comparison and the tile views' merge over input edges, the sign-off tool's `lock`, `design`, `bench`, `coverage` and `mutants` checks on both levels, the tile flow
 through global and detailed placement with the floorplan and scan check, and `signoff run --early` on the placed
 tile and on the top's netlist.
 
     make signoff
 
-builds both levels to GDS (the tile first, then its views, then the top, whose routed database goes through an
-open repair, a stage that swaps cells for their threshold-voltage twins alone (`flow/vt.mk`) and the last-violation stage (`flow/fix.mk`)), runs `signoff run` on the tile while
-the top is built and on the top beside the project's own checks: flat timing with the clock figures
+builds both levels to GDS (the tile first, then its views, then the top) and runs `signoff run` on the tile while
+the top is built and on the top beside the project's own checks. Each level's routed database goes through an
+open repair (`flow/opens.mk`), which routes again the nets that an extraction leaves open, the nets of the last
+router's violations and the nets with a stub of 5 nm or less. The top's then goes through a stage that swaps cells
+for their threshold-voltage twins alone (`flow/vt.mk`); the last-violation stage (`flow/fix.mk`) runs only with
+`FIX_jfp_top=1`. The own checks are flat timing with the clock figures
 (`flat-timing`), the layout figures (`layout-figures`), the scan flush (`scan-flush`) and the four-state check
 (`xcheck`). After the top's run it analyses the top's static drop with the tiles' current spread (`ir-spread`),
 and writes `doc/clock_handoff.rst`, the port report, the layout pictures and the hand-off views
@@ -164,7 +164,8 @@ are these:
 | `ir-spread` | the top's static drop per rail with each tile's current spread over its straps, at the sign-off workload's power (stands in for sign-off's `ir` at the top) | `ir-spread-selftest` |
 
 Other targets: `make place-tile`, `make place-top` and the later stages (`cts-`, `route-`, `gds-`),
-`make layout-picture-tile`, `make bench-slots SLOTS=10`, `make model-test`. `python3 model/make_cases.py`
+`make layout-picture-tile`, `make bench-slots SLOTS=10`, `make model-test`, and `make bench-at REV=45bd9a1
+ARGS='+test=link_full'`, which runs the wrapped bench on the RTL of an earlier commit. `python3 model/make_cases.py`
 regenerates `tests/cases/`. The flow's thread count is pinned per level (`FLOW_CORES_jfp_tile = 8`, `FLOW_CORES_jfp_top = 6` in the
 `Makefile`), since the detailed router's result depends on it: the signed-off tile repeats byte for byte at eight,
 and the top that routed clean was built at six. `NUM_CORES` (default 4) serves the other tools.
@@ -233,6 +234,13 @@ Every item that the sign-off tool fails stands in `signoff/pending` with its fig
   clear's length is the design's own, so two of the clear checks are spoiled through the bench's watch window
   rather than the stimulus. A reset sweep prints its cycle or case after the reason, so the expected messages
   name no draw of the bench.
+- **Weaknesses of the SNAPSHOT-after-release test.** A SNAPSHOT whose address phase is sampled in the `hclk` cycle
+  in which `rst_n` rises, after the rise, is still dropped on the current RTL (seen with `+test=snapshot_reset
+  +rst_n_lag=4`), because the bus half of the crossings leaves reset only at the synchronizer's edge. The interface
+  gives the outcome for an address phase sampled while `rst_n` is 0, and the requirements ask for an access in the
+  first cycle after the release. Neither covers this cycle, and no check does. The test reads STATUS every second cycle, so it
+  cannot tell a `snapshot_done` in cycle 12 from one in cycle 13, and by analysis it rises in cycle 11 or 12. Its
+  sixteen release phases were not checked against `clk` edges, where the two clocks' order is the simulator's.
 - The tile has more cells than planned (42,856 against about 26,000) at the smallest allowed `RAY_SLOTS`.
 - A clone built outside the project's own tree reads `lock` as N/A; `signoff run --only lock` passes at both levels
   in the project's tree.
