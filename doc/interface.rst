@@ -389,7 +389,8 @@ crosses                                          STATUS.snapshot_done at 1, and 
 A SNAPSHOT written while rst_n is 0              OKAY response. No snapshot is taken, and STATUS.snapshot_done stays
                                                  0 until a later SNAPSHOT completes. This holds for every SNAPSHOT
                                                  whose address phase is sampled while rst_n is 0, even when rst_n
-                                                 rises during its data phase.
+                                                 rises during its data phase. One sampled at the first hclk edge
+                                                 after rst_n rises may or may not be taken.
 A reset of clk alone near the end of a job       A job cut before its last acknowledge is cancelled and sets no
                                                  done. A done already set in IRQ_STATUS stays set, and one still
                                                  crossing to hclk may be lost. Beats that were written and
