@@ -221,26 +221,22 @@ Every item that the sign-off tool fails stands in `signoff/pending` with its fig
   sign-off (24 checks passed) and 4 of the flat timing's 54 figures, and wrote and read back the hand-off views of
   both levels (the top's manifest carries sign-off's verdict FAIL). The build of commit `7adb49f` ran the top's
   sign-off and the own checks alone (layout figures, scan flush and four-state check pass; flat timing 52 of 54).
-- The top's mutants catch 28 of 30 and the control set 19 of 20. Mutant 12 (the first stage of the core reset's
-  synchronizer into `hclk` stuck at 1) is now caught by a SNAPSHOT whose address phase is sampled in the last `hclk`
-  cycle of `rst_n`. The three survivors change nothing at the ports. Mutant 9 (`stage_slot[4]` inverted in NE's
-  sample datapath) swaps the running sums of two slots for every sample alike. Mutant 15 (`cfg_snapshot` at 1 while
-  job control's half of the crossings is in reset) makes the tiles capture counters that `hresetn` keeps out of
-  `COUNTERS` and the next snapshot overwrites. Control mutant 109 (NW's exit queue `busy` stuck at 0) hides a result
-  only from its sum until an idle accumulator takes it, three cycles at most, and the result writer waits for four
-  quiet cycles (the bench runs saw at most one).
+- The top's mutants catch 28 of 30 and the control set 19 of 20 on the RTL of `8413dcb` (`signoff run --only
+  design,bench,coverage,mutants`, which also passed the bench, 16 of 16, and coverage). Mutant 13 (the first stage of the
+  core reset's synchronizer into `hclk` stuck at 1) is caught by the run `reset_points,reset_done`. The three survivors change nothing at the ports. Mutant 10
+  (`stage_slot[4]` inverted in NE's sample datapath) swaps the running sums of two slots for every sample alike.
+  Mutant 15 (`cfg_snapshot` at 1 while job control's half of the crossings is in reset) makes the tiles capture
+  counters that `hresetn` keeps out of `COUNTERS` and the next snapshot overwrites. Control mutant 107 (NW's exit
+  queue `busy` stuck at 0) hides a result only from its sum until an idle accumulator takes it, three cycles at
+  most, and the result writer waits for four quiet cycles (the bench runs saw at most one).
 - Every reset outcome check of the bench, the response check of the crossing write in the reset sweeps and every
   check of a START refused during the sum clear fail on a spoiled input in `make bench-selftest` (31 entries). The
   clear's length is the design's own, so two of the clear checks are spoiled through the bench's watch window
   rather than the stimulus. A reset sweep prints its cycle or case after the reason, so the expected messages
   name no draw of the bench.
-- **Weaknesses of the SNAPSHOT-after-release test.** A SNAPSHOT whose address phase is sampled in the `hclk` cycle
-  in which `rst_n` rises, after the rise, is still dropped on the current RTL (seen with `+test=snapshot_reset
-  +rst_n_lag=4`), because the bus half of the crossings leaves reset only at the synchronizer's edge. The interface
-  gives the outcome for an address phase sampled while `rst_n` is 0, and the requirements ask for an access in the
-  first cycle after the release. Neither covers this cycle, and no check does. The test reads STATUS every second cycle, so it
-  cannot tell a `snapshot_done` in cycle 12 from one in cycle 13, and by analysis it rises in cycle 11 or 12. Its
-  sixteen release phases were not checked against `clk` edges, where the two clocks' order is the simulator's.
+- **Weaknesses of the SNAPSHOT-after-release test.** The test reads STATUS every second cycle, so it cannot tell a
+  `snapshot_done` in cycle 12 from one in cycle 13, and by analysis it rises in cycle 11 or 12. Its sixteen release
+  phases were not checked against `clk` edges, where the two clocks' order is the simulator's.
 - The tile has more cells than planned (42,856 against about 26,000) at the smallest allowed `RAY_SLOTS`.
 - A clone built outside the project's own tree reads `lock` as N/A; `signoff run --only lock` passes at both levels
   in the project's tree.
