@@ -63,9 +63,9 @@ FLOORPLAN_FLOW = flow/layout.mk flow/$(1)/layout.mk flow/orfs.mk flow/scripts/po
 	$(wildcard flow/scripts/rows_$(1).tcl)
 PLACE_SCRIPTS = $(wildcard flow/scripts/place_$(1).tcl) flow/scripts/post_global_place.tcl flow/scripts/post_detail_place.tcl flow/scripts/scan_stitch.tcl \
 	scripts/flow/check_floorplan.tcl
-CTS_SCRIPTS = flow/backend.mk $(wildcard flow/$(1)/backend.mk) flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl \
+CTS_SCRIPTS = flow/backend.mk $(wildcard flow/$(1)/backend.mk) flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/split_leaves.tcl \
 	flow/scripts/hang_macro_clocks.tcl $(wildcard flow/scripts/*_cts_$(1).tcl flow/scripts/htree_$(1).tcl flow/scripts/balance_$(1).tcl)
-ECO_SCRIPTS := flow/eco.mk flow/scripts/eco.tcl flow/scripts/repair_steps.tcl
+ECO_SCRIPTS := flow/eco.mk flow/scripts/eco.tcl flow/scripts/repair_steps.tcl flow/scripts/extract_apart.tcl
 ECO_jfp_tile := 1
 # The top's repair runs at global route (JFP_GRT_REPAIR), on the same estimate that its post-route repair read, and
 # every post-route repair of the top lost a pin's access point in its router, so the top has none after routing.
@@ -73,7 +73,7 @@ ECO_jfp_top :=
 # The top's repair router cut the H-tree's centre net with no violation reported, so the top's final database is
 # checked for open nets and those are routed again, with the nets that the last router's report names in a
 # violation. The tile's repair router left 69 violations on the tree's root nets, so the tile has the stage too.
-OPENS_SCRIPTS := flow/opens.mk flow/scripts/repair_opens.tcl
+OPENS_SCRIPTS := flow/opens.mk flow/scripts/repair_opens.tcl flow/scripts/repair_steps.tcl flow/scripts/extract_apart.tcl
 OPENS_jfp_top := 1
 OPENS_jfp_tile := 1
 opens_report = $(if $(ECO_$(1)),eco_route_drc.rpt,5_route_drc.rpt)

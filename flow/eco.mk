@@ -25,9 +25,8 @@ JFP_ECO_ACCESS_X ?= 1.0
 JFP_ECO_ACCESS_Y ?= 0.3
 JFP_ECO_ACCESS_ROUNDS ?= 3
 # Every net can also be routed again when the router leaves violations (JFP_ECO_FULL_REROUTE = 1). On the tile it
-# ended at the same 69 violations as the repair route of the touched nets, and its GDS had none of the router's
-# patches (10,468 markers of V1.M2.EN.2 in 39 of the deck's windows at sign-off). The open repair stage routes the
-# nets of those violations again instead.
+# ended at the same 69 violations as the repair route of the touched nets. The open repair stage routes the nets of
+# those violations again instead.
 JFP_ECO_FULL_REROUTE ?= 0
 export JFP_ECO_ACCESS_X JFP_ECO_ACCESS_Y JFP_ECO_ACCESS_ROUNDS JFP_ECO_FULL_REROUTE
 # detailed-routing iterations of each repair route

@@ -228,9 +228,7 @@ set rerouted_all [jfp_reroute $before]
 # The new wires move every path's delay. Setup is read again on freshly extracted parasitics and repaired by
 # sizing alone, whose changed nets are then routed again.
 if {$rerouted_all} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $::env(RESULTS_DIR)/6_1_rerouted.spef
+    jfp_extract_apart $::env(RESULTS_DIR)/6_1_rerouted.spef
     foreach corner $::env(CORNERS) {
         read_spef -corner $corner $::env(RESULTS_DIR)/6_1_rerouted.spef
     }

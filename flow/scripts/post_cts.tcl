@@ -5,6 +5,9 @@ source [file join [file dirname [info script]] hang_macro_clocks.tcl]
 jfp_hang_macro_clocks
 if {[info exists ::env(JFP_MACRO_CLOCK_BUFFER)]} { jfp_macro_buffers $::env(JFP_MACRO_CLOCK_BUFFER) }
 
+# split the long leaves where the level sets a reach
+if {[info exists ::env(JFP_LEAF_REACH_LIMIT)]} { source [file join [file dirname [info script]] split_leaves.tcl] }
+
 # Port budgets follow the built tree, so the constraints are read again with the tree marked as built. JFP_SDC
 # names them because ORFS unsets SDC_FILE by this stage.
 set ::clock_tree_built 1

@@ -6,6 +6,7 @@
 # routed again on their guides, until none is left or the rounds run out. The nets that the last router's report
 # (JFP_OPENS_DRC_REPORT) names in a violation are routed again with them.
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(JFP_ROOT)/flow/scripts/repair_steps.tcl
 load_design 6_final.odb 6_final.sdc
 set block [ord::get_db_block]
 
@@ -73,42 +74,10 @@ proc jfp_violation_nets {report} {
     return [dict keys $nets]
 }
 
-# list the nets with a stub of a few nanometres that ends with no extension
-# The router leaves such a stub beside a via now and then (3 nm on M2 in the tile), and the GDS lacks it, which
-# sign-off's layout comparison reads as a missing wire. The database's own DEF is scanned for them.
-proc jfp_stub_nets {} {
-    set def $::env(RESULTS_DIR)/6_1_opens_stubs.def
-    write_def $def
-    set channel [open $def]
-    set text [read $channel]
-    close $channel
-    file delete $def
-    set start [string first "\nNETS " $text]
-    set end [string first "\nEND NETS" $text]
-    if {$start < 0 || $end < 0} { error "repair_opens: $def has no NETS section" }
-    set nets {}
-    foreach statement [split [string range $text $start $end] ";"] {
-        if {![regexp {\n\s*-\s+(\S+)} $statement -> name]} continue
-        set point {\(\s*(\S+)\s+(\S+)(?:\s+\d+)?\s*\)}
-        foreach {- x1 y1 x2 y2} [regexp -all -inline "$point\\s*\\(\\s*(\\S+)\\s+(\\S+)\\s+0\\s*\\)" $statement] {
-            set length -1
-            if {$y2 eq "*" && $x1 ne "*" && $x2 ne "*"} { set length [expr {abs($x2 - $x1)}] }
-            if {$x2 eq "*" && $y1 ne "*" && $y2 ne "*"} { set length [expr {abs($y2 - $y1)}] }
-            if {$length > 0 && $length <= 5} {
-                lappend nets $name
-                break
-            }
-        }
-    }
-    puts "repair_opens: [llength $nets] nets with a stub of 5 nm or less: [lrange $nets 0 9]"
-    return $nets
-}
-
 set opens [jfp_open_nets $::env(RESULTS_DIR)/6_final.spef]
 puts "repair_opens: [llength $opens] nets with pins that the final extraction does not reach: [lrange $opens 0 9]"
 set violating [jfp_violation_nets $::env(REPORTS_DIR)/$::env(JFP_OPENS_DRC_REPORT)]
-set stubs [jfp_stub_nets]
-if {![llength $opens] && ![llength $violating] && ![llength $stubs]} {
+if {![llength $opens] && ![llength $violating]} {
     puts "repair_opens: nothing to route"
     exit
 }
@@ -122,7 +91,7 @@ source $::env(FASTROUTE_TCL)
 if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} { source $::env(PRE_GLOBAL_ROUTE_TCL) }
 for {set round 1} {$round <= $::env(JFP_OPENS_ROUNDS)} {incr round} {
     global_route -start_incremental
-    foreach name [lsort -unique [concat $opens $violating $stubs]] {
+    foreach name [lsort -unique [concat $opens $violating]] {
         set net [$block findNet $name]
         if {$net eq "NULL"} { error "repair_opens: net $name is not in the block" }
 
@@ -138,18 +107,14 @@ for {set round 1} {$round <= $::env(JFP_OPENS_ROUNDS)} {incr round} {
     global_route -end_incremental {*}$::env(JFP_ECO_GRT_ARGS)
     detailed_route -output_drc $::env(REPORTS_DIR)/opens_route_drc.rpt -droute_end_iter $::env(JFP_ECO_ROUTE_ITERATIONS) -verbose 1
 
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $::env(RESULTS_DIR)/6_1_opens.spef
+    jfp_extract_apart $::env(RESULTS_DIR)/6_1_opens.spef
     set opens [jfp_open_nets $::env(RESULTS_DIR)/6_1_opens.spef]
     set violating [jfp_violation_nets $::env(REPORTS_DIR)/opens_route_drc.rpt]
-    set stubs [jfp_stub_nets]
-    puts "repair_opens: round $round leaves [llength $opens] open nets ([lrange $opens 0 9]), [llength $violating] nets in a violation and [llength $stubs] with a stub"
-    if {![llength $opens] && ![llength $violating] && ![llength $stubs]} break
+    puts "repair_opens: round $round leaves [llength $opens] open nets ([lrange $opens 0 9]) and [llength $violating] nets in a violation"
+    if {![llength $opens] && ![llength $violating]} break
 }
 if {[llength $opens]} { error "repair_opens: [llength $opens] nets still open after $::env(JFP_OPENS_ROUNDS) rounds" }
 if {[llength $violating]} { puts "repair_opens: [llength $violating] nets are still in a violation after $::env(JFP_OPENS_ROUNDS) rounds" }
-if {[llength $stubs]} { puts "repair_opens: [llength $stubs] nets still have a stub after $::env(JFP_OPENS_ROUNDS) rounds" }
 filler_placement $::env(FILL_CELLS)
 global_connect
 

@@ -45,3 +45,20 @@ proc jfp_repair_timing {prefix} {
     puts "$prefix: $inserted delay cells inserted for hold"
     set_dont_use $::env(JFP_HOLD_CELLS)
 }
+
+# Extract the loaded block into spef, in a session of its own
+# extract_parasitics rewrites the wires of the block that it reads: it orders each net's paths into one and drops
+# the router's patches. On the routed tile it left 3 of 68,541 patch rectangles and made 7 nets end in a stub of
+# 3 nm that the DEF and the GDS draw 6 nm shorter than the database. The block is therefore written out and
+# extracted by a second session, and the wires of this one stay as the router left them.
+proc jfp_extract_apart {spef} {
+    set db_file [file rootname $spef].extract.odb
+    write_db $db_file
+    set ::env(JFP_EXTRACT_DB) $db_file
+    set ::env(JFP_EXTRACT_SPEF) $spef
+    file delete $spef
+    exec $::env(OPENROAD_EXE) -no_init -exit -threads 1 $::env(JFP_ROOT)/flow/scripts/extract_apart.tcl \
+        >@ stdout 2>@ stderr
+    file delete $db_file
+    if {![file exists $spef]} { error "jfp_extract_apart: the extraction wrote no $spef" }
+}
