@@ -81,21 +81,68 @@ failed three checks:
   away).
 - ``drc``: 130 ``M2.S.6``, 728 ``M3.S.6``, 10,468 ``V1.M2.EN.2`` and 4 ``V1.S.3`` markers in 39 of the 195
   windows. The tile's DEF had no patch of the router left (0 ``RECT`` entries, against 68,894 after the first
-  route): the full reroute had dropped them.
+  route).
 - ``lvs``: four M2 stubs of 3 nm with no end extension were missing from the GDS (for example
   ``( 80940 * ) ( 80937 * 0 )`` on ``u_control/_0043_``).
 
 Setup, hold, slew, the crossings, equivalence, the bench (12 of 12) and coverage passed in that run. Commit
-``0e486cc`` mends the three causes: each bank's clock pin gets a buffer of its own beside it, fed from the net
-above its leaf, as the top's macros already had (at the slow corner on placement estimates the eight bank clock
-nets read 31.5 to 38.0 ps, against 134.9 ps on the shared leaf before); the repair no longer routes every net
-again (``JFP_ECO_FULL_REROUTE`` is 0) and leaves its violations to the open repair stage; and that stage routes
-again the nets with a stub of 5 nm or less that it finds in the database's DEF.
+``0e486cc`` gave each bank's clock pin a buffer of its own beside it, fed from the net above its leaf, as the top's
+macros already had (at the slow corner on placement estimates the eight bank clock nets read 31.5 to 38.0 ps,
+against 134.9 ps on the shared leaf before), and stopped the repair's full reroute (``JFP_ECO_FULL_REROUTE`` is
+0), whose router was then taken for the cause of the lost patches.
+
+The tile built on commit ``0e486cc`` (``make signoff --record`` on commit ``6b07626``) read SIGNOFF FAIL with 24
+checks passed: setup +2.9 ps at SS, hold +0.2 ps at FF, electrical, the crossings, equivalence, the bench (12 of
+12), coverage and mutants passed. It failed:
+
+- ``clocks``: 79.80 ps at TT on 3 of 7,062 pins, on ``clknet_leaf_76_clk_regs``, whose farthest flop stood
+  21.8 um from its buffer (two other leaves of 335 reached 20 um or more).
+- ``drc``: 106 ``M2.S.6``, 682 ``M3.S.6``, 10,440 ``V1.M2.EN.2`` and 8 ``V1.S.3`` markers in 39 of the 195
+  windows, and ``routing``: 16,194 M2 minimum-area reports among others, with "no wire has a patch".
+- ``lvs``: two M2 wires of the database missing from the GDS, at (118.554, 61.137) and (118.554, 63.225) um.
+
+None of the patches had been lost in a router. Every run that lost them had called ``extract_parasitics`` in the
+session that then wrote the database: the repair's full reroute, before its second setup repair, and the open
+repair stage, after each of its rounds. The extraction orders each net's paths into one and drops the patch
+rectangles. On the tile's routed database (``5_route.odb`` of the build of the working tree that became commit
+``54cca0b``, before its repair) one extraction left 3 of 68,541 ``RECT`` entries in the DEF and made 7 nets end in
+a stub such as ``VIA23 ( 118560 * ) ( 118557 * 0 )`` on ``net6453``. The GDS draws that path from 118.557 um,
+while the database's segments reach 118.551 um, and the sign-off's comparison reads the 6 nm between as a missing
+wire at their middle, 118.554 um. The first route's database had no such stub. Commit ``54cca0b`` extracts in a
+session of its own (``jfp_extract_apart``), which writes the block and reads the SPEF back, and drops the open
+repair's rerouting of stub nets, which had only chased the extraction's stubs (1 net, then 7, then 2 after two
+rounds). A trial of the new step on the same database kept all 68,538 ``RECT`` entries. The same commit splits
+every tile leaf whose farthest flop stands 20 um or more from its buffer (``JFP_LEAF_REACH_LIMIT``); the trial
+build split three.
 
 A trial of the open repair stage on its own output (a second session on the database that it had written, to
 route the five stub nets) stopped with signal 11 in the router, after it found the pins of 6,070 nets outside
 their guides. The stage therefore runs once on the repair's database, where the guides come from the repair's
 own incremental route.
+
+The tile signed off on commit ``54cca0b``
+-----------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` on commit ``54cca0b`` (eight threads) built the tile from its tree stage
+on. The tree and the first route wrote the same databases byte for byte as the trial build before the commit
+(``4_cts.odb`` and ``5_route.odb``). The tree stage split three leaves (``clknet_leaf_52``, ``_76`` and ``_82``,
+whose farthest flops stood 20.1, 21.8 and 49.7 um from their buffers). The first route ended clean; the repair's
+route of its changed nets stood at 69 violations, and the open repair took the rule off the root nets among them
+and routed the 54 nets named in the report again, clean in its first round. Its database kept the router's patches
+(68,719 ``RECT`` entries in the final DEF). The tile's sign-off read::
+
+    PASS  clocks       10 of 10 items passed      slew/func/TT 32.741 ps (at most 60)
+    PASS  slack        36 of 36 items passed      setup +8.35 ps at SS (scan_out[7]), hold +2.00 ps at FF
+                                                  (fill_data[83])
+    PASS  drc          3 of 3 items passed        0 wires missing from the GDS; deck on 39 of 195 windows
+    PASS  lvs          7 of 7 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  ir           2 of 2 items passed        1.1689 % VDD, 1.0907 % VSS
+    PASS  gatesim      18 of 18 items passed
+    SIGNOFF PASS jfp_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with the bench 12 of 12, coverage, mutants, equivalence, the crossings and electrical passing too, and 61.14 mW
+of power at the sign-off workload (an estimate, since the banks' power is only what their typical view states).
 
 Top
 ---

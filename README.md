@@ -14,7 +14,7 @@ south. The routed top (build of commit `7adb49f`, routed clean) is in `runs/pict
 
 ## Status
 
-**Neither level is signed off on the current RTL.** Commits `cd4bd97` to `078a8a8`, `7794326` and `8413dcb`
+**`jfp_tile` is signed off on the current RTL; `jfp_top` is not.** Commits `cd4bd97` to `078a8a8`, `7794326` and `8413dcb`
 change the RTL for five design faults: the link receiver now gives `ready` whenever one entry is free (the `ray_in`
 receiver keeps its runs of two), the result writer holds beats that arrive without a write permit in a two-beat
 buffer instead of reading them again (it livelocked when the permit's period did not divide its read latency), each
@@ -28,12 +28,16 @@ and the top to 26,114 cells in all.
 Each fault has a test in the bench that fails on the RTL before its mend and passes after it (`make bench-at`,
 table in `runs/fault-mends.rst`), and the sign-off bench passes 16 of 16 runs on the RTL of `8413dcb`.
 
-The tile was laid out again on that RTL (flow of commit `f5c0aff`) and its sign-off failed clock slew (111 ps at TT
-on a leaf that clocked three banks), the deck (the repair's full reroute dropped every router patch) and the GDS
-comparison (four 3 nm stubs). Commit `0e486cc` mends those causes in the flow, and the tile is being built again
-from its tree stage. The top has not been laid out on the new RTL with views of a tile that signs off.
+The tile was laid out again on that RTL and signed off: SIGNOFF PASS, 28 checks, in `make signoff
+SIGNOFF_ARGS=--record` on commit `54cca0b` (setup +8.35 ps at SS, hold +2.00 ps at FF, clock slew 32.7 ps at TT,
+static drop 1.17% VDD; `runs/fault-mends.rst`, section "The tile signed off on commit 54cca0b"). Its earlier
+sign-off failures came from the open repair, which extracted the block in its routing session:
+`extract_parasitics` rewrites the wires it reads, which dropped the router's patches and left 3 nm stubs that the
+GDS draws shorter. The extraction now runs in a session of its own, and the tile splits its long clock leaves.
+The top is being built on that tile's views; its sign-off, flat timing and the own checks have not yet run on the
+new RTL.
 
-The rest of this section and the table below describe the builds on the RTL before those commits.
+The rest of this section and the table below describe the builds on the RTL before those commits, except the tile's sign-off figures named above.
 
 **`jfp_tile` is signed off** (SIGNOFF PASS, 29 checks). **`jfp_top` is not**, and **release 1.0 has not been
 made**: a clean-clone candidate on commit `b945f92` was stopped in its detailed route once a build beside it
@@ -145,8 +149,9 @@ tile and on the top's netlist.
 
 builds both levels to GDS (the tile first, then its views, then the top) and runs `signoff run` on the tile while
 the top is built and on the top beside the project's own checks. Each level's routed database goes through an
-open repair (`flow/opens.mk`), which routes again the nets that an extraction leaves open, the nets of the last
-router's violations and the nets with a stub of 5 nm or less. The top's then goes through a stage that swaps cells
+open repair (`flow/opens.mk`), which routes again the nets that an extraction leaves open and the nets of the last
+router's violations; it extracts in an OpenROAD session of its own, since `extract_parasitics` rewrites the wires
+of the session it runs in and drops the router's patches. The top's then goes through a stage that swaps cells
 for their threshold-voltage twins alone (`flow/vt.mk`); the last-violation stage (`flow/fix.mk`) runs only with
 `FIX_jfp_top=1`. The own checks are flat timing with the clock figures
 (`flat-timing`), the layout figures (`layout-figures`), the scan flush (`scan-flush`) and the four-state check
@@ -230,7 +235,7 @@ Every item that the sign-off tool fails stands in `signoff/pending` with its fig
   queue `busy` stuck at 0) hides a result only from its sum until an idle accumulator takes it, three cycles at
   most, and the result writer waits for four quiet cycles (the bench runs saw at most one).
 - Every reset outcome check of the bench, the response check of the crossing write in the reset sweeps and every
-  check of a START refused during the sum clear fail on a spoiled input in `make bench-selftest` (31 entries). The
+  check of a START refused during the sum clear fail on a spoiled input in `make bench-selftest` (33 entries). The
   clear's length is the design's own, so two of the clear checks are spoiled through the bench's watch window
   rather than the stimulus. A reset sweep prints its cycle or case after the reason, so the expected messages
   name no draw of the bench.
