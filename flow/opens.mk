@@ -2,6 +2,9 @@
 
 JFP_OPENS_ROUNDS ?= 2
 export JFP_OPENS_ROUNDS
+# reach from a violation to the macro pins whose nets are routed again, um
+JFP_OPENS_MACRO_REACH ?= 1
+export JFP_OPENS_MACRO_REACH
 JFP_ECO_ROUTE_ITERATIONS ?= 20
 export JFP_ECO_ROUTE_ITERATIONS
 JFP_ECO_GRT_ARGS ?=

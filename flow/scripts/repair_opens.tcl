@@ -46,31 +46,51 @@ proc jfp_open_nets {spef} {
 # The tree's root nets carry a rule of double spacing. Where the post-route repair's cells crowd a gated clock's
 # root, the tile's router could not keep it from the rails (51 of its 69 violations lay on such nets and stood
 # through twenty iterations), so a root net in a violation is routed again under the default rule.
+# A cell named in a violation brings all its nets. A macro brings only the nets of its pins within
+# JFP_OPENS_MACRO_REACH um of the violation: the top's route ended with three spacing violations between a wire and a
+# sum bank's edge, and the 443 nets of those two macros, routed again, made 2,658 violations.
 proc jfp_violation_nets {report} {
     if {![file readable $report]} { error "repair_opens: no router report $report" }
     set channel [open $report]
     set text [read $channel]
     close $channel
     set count [regexp -all -line {^violation type:} $text]
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set reach [expr {round($::env(JFP_OPENS_MACRO_REACH) * $dbu)}]
     set nets [dict create]
-    foreach {- name} [regexp -all -inline -line {net:(\S+)} $text] {
-        set net [[ord::get_db_block] findNet $name]
-        if {$net eq "NULL"} { set net [[ord::get_db_block] findNet [string map {\\ {}} $name]] }
-        if {$net eq "NULL"} { error "repair_opens: the report names net $name, which is not in the block" }
-        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-        dict set nets [$net getName] 1
-    }
-    foreach {- name} [regexp -all -inline -line {inst:(\S+)} $text] {
-        set inst [[ord::get_db_block] findInst $name]
-        if {$inst eq "NULL"} { set inst [[ord::get_db_block] findInst [string map {\\ {}} $name]] }
-        if {$inst eq "NULL"} { error "repair_opens: the report names cell $name, which is not in the block" }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] 1 }
+    set macro_violations 0
+    foreach entry [lrange [split [regsub -all -line {^violation type:} $text \x01] \x01] 1 end] {
+        if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $entry -> x0 y0 x1 y1]} {
+            error "repair_opens: a violation in $report has no box: [string trim $entry]"
+        }
+        foreach {- name} [regexp -all -inline -line {net:(\S+)} $entry] {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+            if {$net eq "NULL"} { error "repair_opens: the report names net $name, which is not in the block" }
+            if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+            dict set nets [$net getName] 1
+        }
+        foreach {- name} [regexp -all -inline -line {inst:(\S+)} $entry] {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $name]] }
+            if {$inst eq "NULL"} { error "repair_opens: the report names cell $name, which is not in the block" }
+            set macro [[$inst getMaster] isBlock]
+            if {$macro} { incr macro_violations }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+                if {$macro} {
+                    set box [$iterm getBBox]
+                    if {[$box xMin] > round($x1 * $dbu) + $reach || [$box xMax] < round($x0 * $dbu) - $reach ||
+                        [$box yMin] > round($y1 * $dbu) + $reach || [$box yMax] < round($y0 * $dbu) - $reach} continue
+                }
+                dict set nets [$net getName] 1
+            }
         }
     }
     if {$count && ![dict size $nets]} { error "repair_opens: $count violations in $report name no signal net" }
-    puts "repair_opens: $count violations in [file tail $report], on [dict size $nets] signal nets"
+    puts "repair_opens: $count violations in [file tail $report] ($macro_violations naming a macro), on [dict size $nets] signal nets"
     return [dict keys $nets]
 }
 
