@@ -18,6 +18,12 @@ export JFP_LEAF_SPLIT_LIMIT = 850
 # stage-at-10-ps build the one leaf over the limit at TT, clknet_leaf_31_hclk (118.6 ps on 4 pins), had a figure
 # of 556, eight flops within 11 um of its buffer and two more 51.4 um away; three leaves reached 45 um.
 export JFP_LEAF_REACH_LIMIT = 45
+# A net that drives only clock buffers and whose loads read over this slew (ps, the tree stage's placement estimate
+# at its slowest corner) is split (balance_jfp_top.tcl). On the build of commit e4f7add, 20 such nets read 49.9 to
+# 233.3 ps on that estimate and 44.5 to 299.7 ps at FF once routed. Of the 10 below 45 ps on the estimate, the
+# routed top read 49.9 ps and less on all but one, clknet_2_2_0_clk_own (37.7 estimated, 119.5 routed), whose four
+# loads stand together 36 um from its driver and whose route ran 128 um on M6 and M7.
+export JFP_FEED_SLEW_LIMIT = 45
 
 # routing
 # The spine's global route does not reach zero overflow along the tiles' pin edges, so it ends after ten rounds of

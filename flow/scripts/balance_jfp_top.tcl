@@ -11,6 +11,76 @@ foreach line [split [string trim [read [open $latency_file]]] \n] {
 }
 if {$tile_latency eq ""} { utl::error FLW 952 "balance: no slow-corner latency in $latency_file" }
 
+# split the overloaded feed nets
+# Each split leaf (split_leaves.tcl) and each macro's own buffer is one more load on the net that fed the leaf, which
+# the tree builder sized for its own leaves. On the build of commit e4f7add the tree stage's estimate read up to
+# 233 ps of slew at SS on those nets (clknet_4_2_0_clk_own fed 35 buffers after 17 of its leaves were split), the
+# routed top read up to 300 ps at FF at the far leaves of clknet_4_9_0_clk_own, and the flops behind them were
+# clocked 166 ps after their neighbours, which broke hold by 62 ps. A net that drives only clock buffers and whose
+# loads read over JFP_FEED_SLEW_LIMIT ps on this estimate gets a second buffer of its driver's kind from the same
+# feed; each buffer drives the half of the loads on its side of the median along their box's longer side, from their
+# centre. The halves are judged again after legalization, up to three passes. The H-tree's own nets stay as built.
+proc jfp_feed_slew {iterms} {
+    set worst 0.0
+    foreach iterm $iterms {
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    return $worst
+}
+set block [ord::get_db_block]
+set feed_split_count 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+    set split_in_pass 0
+    set suffix [expr {$pass == 1 ? "_feed" : "_feed$pass"}]
+    set feeds {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || ![string match clknet_* [$net getName]]} continue
+        set driver ""
+        set loads {}
+        set others 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
+            set master [[$iterm getInst] getMaster]
+            if {[$master isSequential] || [$master isBlock] || [$iterm getMTerm] ne [$master findMTerm A]} { incr others; continue }
+            lappend loads $iterm
+        }
+        if {$driver eq "" || $others || [llength $loads] < 2 || ![string match clkbuf_* [$driver getName]]} continue
+        lappend feeds [list $net $driver $loads]
+    }
+    foreach feed $feeds {
+        lassign $feed net driver loads
+        set slew [jfp_feed_slew $loads]
+        if {$slew <= $::env(JFP_FEED_SLEW_LIMIT)} continue
+        lassign [jfp_leaf_figure [concat $loads [$driver findITerm Y]]] spread_x spread_y
+        lassign [jfp_halves $loads $spread_x $spread_y] first second
+        set buffer [odb::dbInst_create $block [$driver getMaster] [$driver getName]$suffix]
+        set half_net [odb::dbNet_create $block [$net getName]$suffix]
+        if {$buffer eq "NULL" || $half_net eq "NULL"} { utl::error FLW 958 "balance: [$net getName]'s feed split buffer or net exists" }
+        $half_net setSigType CLOCK
+        [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+        [$buffer findITerm Y] connect $half_net
+        foreach iterm $second {
+            $iterm disconnect
+            $iterm connect $half_net
+        }
+        lassign [jfp_centre $first] x y
+        $driver setLocation $x $y
+        lassign [jfp_centre $second] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr feed_split_count
+        incr split_in_pass
+        puts [format "balance: %s split, %d loads over %.1f x %.1f um at %.1f ps, %d to the second buffer" [$net getName] \
+            [llength $loads] $spread_x $spread_y $slew [llength $second]]
+    }
+    puts "balance: pass $pass split $split_in_pass feed nets"
+    if {!$split_in_pass} break
+    detailed_placement
+    estimate_parasitics -placement
+}
+puts "balance: $feed_split_count feed nets split"
+
 proc jfp_mean_arrival {pins} {
     set sum 0.0
     foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
