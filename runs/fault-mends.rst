@@ -144,10 +144,66 @@ and routed the 54 nets named in the report again, clean in its first round. Its 
 with the bench 12 of 12, coverage, mutants, equivalence, the crossings and electrical passing too, and 61.14 mW
 of power at the sign-off workload (an estimate, since the banks' power is only what their typical view states).
 
+The tile signed off again on commit ``f430dcd``
+-----------------------------------------------
+
+The open repair's change of commit ``f430dcd`` reran the tile's open repair stage. It took the same 54 nets, ended
+clean in its first round, and the tile's sign-off read SIGNOFF PASS with 28 checks and the same 14 recorded
+figures as on commit ``54cca0b`` (``runs/signoff.csv`` did not change).
+
 Top
 ---
 
-The top was built on the views of the tile with those 69 violations, without the last-violation stage. Its tree
-stage put in 1,911 hold buffers. The setup repair at global route ended at -146.0 ps on 4 endpoints (the tiles'
-``scan_en``, which only the flow times). The detailed router left 1 violation. The threshold-voltage stage read
-setup +13.3 ps and hold -12.4 ps on the flow's own view. Sign-off, flat timing and the own checks were not run.
+First build on the new RTL (commit ``54cca0b``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_ARGS=--record`` on commit ``54cca0b`` built the top at six threads on the tile's new views.
+The tree stage split 47 leaves. The global route read, on its own estimate::
+
+    global route: routed estimate   worst slack max -726.35   worst slack min -49.10
+    global route: before repair     worst slack max -418.03   worst slack min -49.10   (test_mode held at 0)
+    global route: after repair      worst slack max -725.80   worst slack min -55.49
+
+The setup repair ended at -79.5 ps on 6 endpoints (``u_tile_ne/scan_en``, which only the flow times); the hold
+repair stopped at -46.9 ps (``RSZ-0064``). The detailed router ended its thirty iterations after 1 h 48 min on 3
+M2 spacing violations between wires and the edges of sum banks 0 and 1. The open repair took every net of a cell
+that the router's report names, so it tore up the 443 nets of the two banks; its router went from 2,658
+violations to 64 at its twelfth iteration, where the session stopped. Neither sign-off nor the own checks ran.
+
+Timed with ``openroad`` on the final stage's database and extraction (``6_final.spef``, FF libraries alone,
+sign-off's functional constraints read after the parasitics), hold read -61.93 ps (TNS -728.25 ps), at
+``u_detector_accumulator/read_stage_sum[11]``: its clock arrived at 367.8 ps and that of the queue entry that
+launched the path at 199.9 ps. The late clock came through ``clknet_4_9_0_clk_own``, which fed 15 clock buffers
+over 113.5 x 47.5 um from a driver at its east end, with 294 um of wire on M6 and M7: 299.7 ps of slew at the
+far leaf buffers' inputs and 100 ps of wire delay. Of the nets that drive only clock buffers (feed nets), 20
+read 49.9 to 233.3 ps at their loads on the tree stage's placement estimate at SS, and 44.5 to 299.7 ps at FF on
+the routed database. The leaf splits had added their second buffers to these nets (``clknet_4_2_0_clk_own`` fed 35
+buffers after 17 of its leaves were split), and the macros' own buffers hung there too.
+
+Commit ``f430dcd`` narrowed the open repair at a macro to the nets of its pins within 1 um of a violation (23
+nets for those 3 violations), and commit ``a1366b6`` splits each feed net over 45 ps on the tree stage's estimate
+(``JFP_FEED_SLEW_LIMIT``) in halves about the median, up to three passes.
+
+Second build (commit ``a1366b6``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same ``make signoff`` run went on from the top's tree stage (floorplan and placement unchanged). The balance
+step split 29 feed nets (20, 3 and 6 in its three passes) and then put in three delay buffers (own flops 354.0 ps
+against a target of 357.7 ps); the hold repair put in 1,161 hold buffers. On the tree stage's estimate at SS the
+top's ``clk`` flops stood between 320.6 and 393.1 ps (mean 354.0), against 338.4 to 413.6 ps in the first build.
+The global route read::
+
+    global route: routed estimate   worst slack max -725.52   worst slack min +1.03
+    global route: before repair     worst slack max -294.52   worst slack min +1.03   (test_mode held at 0)
+    global route: after repair      worst slack max -725.52   worst slack min +2.96
+
+with the setup repair ending at -42.6 ps on 5 endpoints (the tiles' ``scan_en`` again), 133 hold buffers and
+no delay cell from the last hold rounds. The repair's estimate still read slew up to 559 ps against 320 ps, mostly on long
+single-load wires from ``u_drain_merge_east`` and on nets of the register block. The global route's overflow was 3,366
+(3,264 in the first build).
+
+The detailed router is slower to converge than in the first build: 20,695 violations at its first iteration, 792
+at its eleventh and 647 at its thirteenth (first build: 346 at its tenth). 659 of the 792 lay in one 20 um square
+at x 220 to 240 um, y 180 to 200 um: the sum banks' west pin channel, just north of 13 leaf buffers that the
+tree builder put at y 174 to 180 um, and where three of the split halves' buffers went
+(``clkbuf_4_9_0_clk_own_feed``, ``clkbuf_4_10_0_clk_own_feed`` and ``clkbuf_4_11_0_clk_own_feed``).

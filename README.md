@@ -34,8 +34,20 @@ static drop 1.17% VDD; `runs/fault-mends.rst`, section "The tile signed off on c
 sign-off failures came from the open repair, which extracted the block in its routing session:
 `extract_parasitics` rewrites the wires it reads, which dropped the router's patches and left 3 nm stubs that the
 GDS draws shorter. The extraction now runs in a session of its own, and the tile splits its long clock leaves.
-The top is being built on that tile's views; its sign-off, flat timing and the own checks have not yet run on the
-new RTL.
+The open repair's change of commit `f430dcd` reran the tile's stage with the same nets, and the tile signed off
+again with the same recorded figures.
+
+The top is not yet laid out on the new RTL. Its first build (commit `54cca0b`) was not signed off: its open repair
+tore up every net of two sum banks for three spacing violations at their edges, and its clock tree's feed nets
+(the nets that drive only clock buffers) carried the leaf splits' second buffers and read up to 300 ps of slew at
+FF once routed, which clocked the accumulator's `read_stage_sum` flops 166 ps late and missed hold by 62 ps on the
+flow's own extraction. Commits `f430dcd` and `a1366b6` mend both (the open repair takes only a macro's pins near a
+violation; the tree stage splits each feed net over 45 ps on its estimate). The second build, from the tree stage
+on commit `a1366b6`, reads hold +1.03 ps before its repair at global route (-49.10 ps in the first) and +2.96 ps
+after it; its detailed router was at 647 violations at its thirteenth of thirty iterations when this was written,
+most of them in the sum banks' west pin channel (`runs/fault-mends.rst`, section "Top"). The top's sign-off,
+flat timing and the own checks have not run on the new RTL, and `signoff/pending` still describes the build of
+commit `7adb49f`.
 
 The rest of this section and the table below describe the builds on the RTL before those commits, except the tile's sign-off figures named above.
 
@@ -179,6 +191,13 @@ and the top that routed clean was built at six. `NUM_CORES` (default 4) serves t
 
 Every item that the sign-off tool fails stands in `signoff/pending` with its figure and cause. In short:
 
+- **Top on the new RTL.** Not laid out to the end yet. The build of commit `a1366b6` (from the tree stage, six
+  threads) was in its detailed route (647 violations at the thirteenth of thirty iterations, against 346 at the
+  tenth in the first build), with 659 of its 792 violations at the eleventh in one 20 um square of the sum banks'
+  west pin channel, just north of 13 leaf buffers that the tree builder stacked there and where three feed-split
+  buffers went. Its repair's estimate still read slew up to 559 ps on long single-load wires. Everything below that names the build
+  of commit `7adb49f` describes the old RTL. The feed split repeats 18 lines of `split_leaves.tcl`, which is left
+  as it is until the tile's next rebuild, since that script is an input of the tile's tree stage.
 - **Top routing.** The build of commit `7adb49f` routes clean: its detailed router ended with no violation at its
   13th iteration, and sign-off's routing check, the deck (210 of 1,050 windows) and LVS pass. The build of commit
   `ba66d33` had ended its thirty iterations on 3 spacing violations; the floorplan trials are in
@@ -222,7 +241,8 @@ Every item that the sign-off tool fails stands in `signoff/pending` with its fig
 - **Early rays (review case S6).** `make early-ray` drives SE's `ray_in` from the bench. It failed on the RTL of
   commit `8ff9467` (2 wrong result beats), and passes since the tile's admission waits for the fill to end. It
   passes on the RTL with the fill stage too.
-- **`make signoff`** ends in failure while these stand. Its last whole run (commit `ba66d33`) failed the top's
+- **`make signoff`** ends in failure while these stand. Its run on commits `54cca0b` to `a1366b6` signed off the
+  tile twice (the second time after the open repair's change) and had not finished the top. Its last whole run (commit `ba66d33`) failed the top's
   sign-off (24 checks passed) and 4 of the flat timing's 54 figures, and wrote and read back the hand-off views of
   both levels (the top's manifest carries sign-off's verdict FAIL). The build of commit `7adb49f` ran the top's
   sign-off and the own checks alone (layout figures, scan flush and four-state check pass; flat timing 52 of 54).
