@@ -203,7 +203,8 @@ single-load wires from ``u_drain_merge_east`` and on nets of the register block.
 (3,264 in the first build).
 
 The detailed router is slower to converge than in the first build: 20,695 violations at its first iteration, 792
-at its eleventh and 647 at its thirteenth (first build: 346 at its tenth). 659 of the 792 lay in one 20 um square
-at x 220 to 240 um, y 180 to 200 um: the sum banks' west pin channel, just north of 13 leaf buffers that the
-tree builder put at y 174 to 180 um, and where three of the split halves' buffers went
+at its eleventh, 320 at its 21st and 242 at its 25th, at the time of writing (first build: 346 at its tenth, 3 at
+its thirtieth). All 320 at the 21st lay at x 220 to 240 um, y 160 to 200 um, and 659 of the 792 at the eleventh
+in one 20 um square at x 220 to 240 um, y 180 to 200 um: the sum banks' west pin channel, just north of 13 leaf
+buffers that the tree builder put at y 174 to 180 um, and where three of the split halves' buffers went
 (``clkbuf_4_9_0_clk_own_feed``, ``clkbuf_4_10_0_clk_own_feed`` and ``clkbuf_4_11_0_clk_own_feed``).
