@@ -208,3 +208,7 @@ its thirtieth). All 320 at the 21st lay at x 220 to 240 um, y 160 to 200 um, and
 in one 20 um square at x 220 to 240 um, y 180 to 200 um: the sum banks' west pin channel, just north of 13 leaf
 buffers that the tree builder put at y 174 to 180 um, and where three of the split halves' buffers went
 (``clkbuf_4_9_0_clk_own_feed``, ``clkbuf_4_10_0_clk_own_feed`` and ``clkbuf_4_11_0_clk_own_feed``).
+The cells there are not denser than in the first build: the 40 x 20 um at x 220 to 240 um, y 160 to 200 um held
+1,131 logic cells, 351 repair buffers, 52 clock cells and 133 hold cells (284.5 um2) after the repair at global
+route, against 1,106, 350, 50 and 238 (296.3 um2) in the first build. Why the router converges more slowly there
+has not been traced.
