@@ -203,8 +203,9 @@ single-load wires from ``u_drain_merge_east`` and on nets of the register block.
 (3,264 in the first build).
 
 The detailed router is slower to converge than in the first build: 20,695 violations at its first iteration, 792
-at its eleventh, 320 at its 21st and 242 at its 25th, at the time of writing (first build: 346 at its tenth, 3 at
-its thirtieth). All 320 at the 21st lay at x 220 to 240 um, y 160 to 200 um, and 659 of the 792 at the eleventh
+at its eleventh, 320 at its 21st, 242 at its 25th and 317 at its 31st and last (first build: 346 at its tenth, 3
+at its last). All 317 at the end, as all 320 at the 21st, lay at x 220 to 240 um, y 160 to 200 um, and 659 of the
+792 at the eleventh
 in one 20 um square at x 220 to 240 um, y 180 to 200 um: the sum banks' west pin channel, just north of 13 leaf
 buffers that the tree builder put at y 174 to 180 um, and where three of the split halves' buffers went
 (``clkbuf_4_9_0_clk_own_feed``, ``clkbuf_4_10_0_clk_own_feed`` and ``clkbuf_4_11_0_clk_own_feed``).
@@ -212,3 +213,6 @@ The cells there are not denser than in the first build: the 40 x 20 um at x 220 
 1,131 logic cells, 351 repair buffers, 52 clock cells and 133 hold cells (284.5 um2) after the repair at global
 route, against 1,106, 350, 50 and 238 (296.3 um2) in the first build. Why the router converges more slowly there
 has not been traced.
+
+The final stage and the open repair were started on this route; they, the threshold-voltage stage, the GDS, the
+top's sign-off, flat timing and the own checks did not run to the end.

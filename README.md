@@ -44,8 +44,8 @@ FF once routed, which clocked the accumulator's `read_stage_sum` flops 166 ps la
 flow's own extraction. Commits `f430dcd` and `a1366b6` mend both (the open repair takes only a macro's pins near a
 violation; the tree stage splits each feed net over 45 ps on its estimate). The second build, from the tree stage
 on commit `a1366b6`, reads hold +1.03 ps before its repair at global route (-49.10 ps in the first) and +2.96 ps
-after it; its detailed router stood at 242 violations at its 25th of thirty iterations when this was written, all
-of them in the sum banks' west pin channel (`runs/fault-mends.rst`, section "Top"). The top's sign-off,
+after it; its detailed router ended at 317 violations after 31 iterations, all of them in the sum banks' west pin
+channel (`runs/fault-mends.rst`, section "Top"). The top's sign-off,
 flat timing and the own checks have not run on the new RTL, and `signoff/pending` still describes the build of
 commit `7adb49f`.
 
@@ -192,10 +192,10 @@ and the top that routed clean was built at six. `NUM_CORES` (default 4) serves t
 Every item that the sign-off tool fails stands in `signoff/pending` with its figure and cause. In short:
 
 - **Top on the new RTL.** Not laid out to the end yet. The build of commit `a1366b6` (from the tree stage, six
-  threads) was in its detailed route when this was written: 242 violations at the 25th of thirty iterations,
-  where the first build had ended at 3, with every one of the 320 at the 21st in the sum banks' west pin channel
-  (x 220 to 240 um, y 160 to 200 um), beside 13 leaf buffers that the tree builder stacked there and where three
-  feed-split buffers went. Its route, open repair, threshold-voltage stage and sign-off are still to run. Its repair's estimate still read slew up to 559 ps on long single-load wires. Everything below that names the build
+  threads) ended its detailed route at 317 violations after 31 iterations, where the first build had ended at 3,
+  every one of them in the sum banks' west pin channel (x 220 to 240 um, y 160 to 200 um), beside 13 leaf buffers
+  that the tree builder stacked there and where three feed-split buffers went. Its final stage and open repair
+  were started; they, the threshold-voltage stage, the GDS and the sign-off have not run to the end. Its repair's estimate still read slew up to 559 ps on long single-load wires. Everything below that names the build
   of commit `7adb49f` describes the old RTL. The feed split repeats 18 lines of `split_leaves.tcl`, which is left
   as it is until the tile's next rebuild, since that script is an input of the tile's tree stage.
 - **Top routing.** The build of commit `7adb49f` routes clean: its detailed router ended with no violation at its
