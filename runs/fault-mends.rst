@@ -214,5 +214,7 @@ The cells there are not denser than in the first build: the 40 x 20 um at x 220 
 route, against 1,106, 350, 50 and 238 (296.3 um2) in the first build. Why the router converges more slowly there
 has not been traced.
 
-The final stage and the open repair were started on this route; they, the threshold-voltage stage, the GDS, the
+The 317 name 141 nets, mostly the accumulator's wires to sum banks 0 and 1 (``bank_write_data`` among them) on
+M2 to M5 (151 end-of-line keep-out, 59 spacing, 39 end-of-line spacing and 36 short markers); 7 of them touch a
+clock net. The final stage and the open repair were started on this route; they, the threshold-voltage stage, the GDS, the
 top's sign-off, flat timing and the own checks did not run to the end.
