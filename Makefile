@@ -64,7 +64,8 @@ FLOORPLAN_FLOW = flow/layout.mk flow/$(1)/layout.mk flow/orfs.mk flow/scripts/po
 PLACE_SCRIPTS = $(wildcard flow/scripts/place_$(1).tcl) flow/scripts/post_global_place.tcl flow/scripts/post_detail_place.tcl flow/scripts/scan_stitch.tcl \
 	scripts/flow/check_floorplan.tcl
 CTS_SCRIPTS = flow/backend.mk $(wildcard flow/$(1)/backend.mk) flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/split_leaves.tcl \
-	flow/scripts/hang_macro_clocks.tcl $(wildcard flow/scripts/*_cts_$(1).tcl flow/scripts/htree_$(1).tcl flow/scripts/balance_$(1).tcl)
+	flow/scripts/hang_macro_clocks.tcl $(wildcard flow/scripts/*_cts_$(1).tcl flow/scripts/htree_$(1).tcl flow/scripts/balance_$(1).tcl \
+	flow/scripts/channels_$(1).tcl)
 ECO_SCRIPTS := flow/eco.mk flow/scripts/eco.tcl flow/scripts/repair_steps.tcl flow/scripts/extract_apart.tcl
 ECO_jfp_tile := 1
 # The top's repair runs at global route (JFP_GRT_REPAIR), on the same estimate that its post-route repair read, and

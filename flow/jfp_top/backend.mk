@@ -24,6 +24,10 @@ export JFP_LEAF_REACH_LIMIT = 45
 # routed top read 49.9 ps and less on all but one, clknet_2_2_0_clk_own (37.7 estimated, 119.5 routed), whose four
 # loads stand together 36 um from its driver and whose route ran 128 um on M6 and M7.
 export JFP_FEED_SLEW_LIMIT = 45
+# The sum banks' pin channels (channels_jfp_top.tcl): gaps between facing banks up to this wide (um), and the
+# margin (um) by which a split feed buffer keeps out of them.
+export JFP_PIN_CHANNEL_MAX = 12.0
+export JFP_PIN_CHANNEL_MARGIN = 1.0
 
 # routing
 # The spine's global route does not reach zero overflow along the tiles' pin edges, so it ends after ten rounds of
