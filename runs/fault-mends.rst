@@ -218,3 +218,48 @@ The 317 name 141 nets, mostly the accumulator's wires to sum banks 0 and 1 (``ba
 M2 to M5 (151 end-of-line keep-out, 59 spacing, 39 end-of-line spacing and 36 short markers); 7 of them touch a
 clock net. The final stage and the open repair were started on this route; they, the threshold-voltage stage, the GDS, the
 top's sign-off, flat timing and the own checks did not run to the end.
+
+The tile built again from an empty build folder (commit ``7c39276``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The build folder of the runs above was lost with its machine, so both levels were built again from the committed
+files. ``make signoff SIGNOFF_ARGS=--record`` on commit ``7c39276`` built the tile at eight threads (its router
+ended clean after six iterations, in 58 minutes; the post-route repair's router met the same missing access point
+and ended at 69 violations on 54 nets, which the open repair cleared in its first round), and its sign-off read SIGNOFF PASS
+with 28 checks. Its 14 recorded figures in ``runs/signoff.csv`` came out as on commit ``54cca0b``, so the file did
+not change. The tile's mean sink latency in its slow view is 161.6 ps.
+
+Third build (commit ``7c39276``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit ``7c39276`` keeps the feed split's buffers out of the sum banks' pin channels: a buffer or driver whose
+halves' centre falls within 1 um of a channel goes 1 um beyond the channel's nearer end
+(``channels_jfp_top.tcl``). The west channel lies at x 220.2 to 230.1 um, y 128.6 to 212.6 um. The top was
+synthesized by ``make synth-top`` (on the placed tile's views, which give it the tile's ports) and built by the
+same make run at six threads on the routed tile's views. Its leaf splits came out as in the first two
+builds; the balance step split 32 feed nets (20, 3 and 9 in its three passes) and added three delay buffers (own
+flops 355.3 ps against a target of 357.7 ps), and the tree stage's hold repair put in 1,182 hold buffers.
+
+Of the split buffers, six were moved to the channel ends, but three clock buffers of the feed nets still stand in
+the west channel after legalization: ``clkbuf_4_10_0_clk_own`` at y 160.1 um, ``clkbuf_4_9_0_clk_own_feed`` at
+y 197.1 um and ``clkbuf_4_11_0_clk_own_feed3`` at y 176.3 um. The keep-out judges a centre against the channel
+alone; a centre over a bank, outside the channel, is legalized to the nearest free site, which is in the channel.
+The channel holds 3,094 cells (tap and filler cells left out, 1 um margin) and 32 clock buffers after the tree
+stage, 21 of them leaf buffers.
+
+A trial beside it (commit ``bbd3715`` on a branch, the same tree stage) also derated M3 and M5 over both pin
+channels by half in the global route. The global routes read:
+
+=============================== ================== ==================
+Figure                          Third build        Trial
+=============================== ================== ==================
+Overflow after the rounds       3,321              3,013
+Hold before repair (estimate)   -12.93 ps          -7.54 ps
+Setup before repair             -248.35 ps         -272.77 ps
+=============================== ================== ==================
+
+The third build's repair at global route ended with setup at -75.0 ps on 4 endpoints (the tiles' ``scan_en``
+again) and its hold repair's last line at a worst slack of 15.0 ps (the margin is 15 ps), with 20 hold buffers; the routed estimate after it read hold +8.05 ps.
+Its detailed router read 20,419 violations at its first iteration (37 minutes at six threads; 20,695 in the
+second build). The trial's repair read hold -8.67 ps after it on the same estimate, and its detailed router runs
+beside the third build's.

@@ -9,105 +9,79 @@ block, with 40 SRAM macros in all. The target is ASAP7 at 1.0667 GHz.
 
 ![Routed tile](runs/pictures/jfp_tile_routed.png)
 
-The routed tile: eight banks along the outer (north) edge in facing pairs, the spine edge with its pins at the
-south. The routed top (build of commit `7adb49f`, routed clean) is in `runs/pictures/jfp_top_routed.png`.
+The routed tile (drawn from the GDS of the build of commit `7c39276`): eight banks along the outer (north) edge in
+facing pairs, the spine edge with its pins at the south. The routed top in `runs/pictures/jfp_top_routed.png` is
+the build of commit `7adb49f`, on the RTL before the fault mends.
 
 ## Status
 
-**`jfp_tile` is signed off on the current RTL; `jfp_top` is not.** Commits `cd4bd97` to `078a8a8`, `7794326` and `8413dcb`
-change the RTL for five design faults: the link receiver now gives `ready` whenever one entry is free (the `ray_in`
-receiver keeps its runs of two), the result writer holds beats that arrive without a write permit in a two-beat
-buffer instead of reading them again (it livelocked when the permit's period did not divide its read latency), each
-reset's assertion passes one more register of the other clock domain before it gates anything there (`hresetn`
-could tear job control's START, and `rst_n` changed the AHB-Lite outputs between `hclk` edges), and each reset's
-release still passes at its synchronizer's own edge (a SNAPSHOT in the first `hclk` cycle after `rst_n` rose was
-lost). The bound from `rst_n` to the AHB-Lite outputs is gone from the top's constraints, and the top's reset
-crossing entry names the synchronizer flops it accepts. The two-beat writer synthesizes to 4,849 cells (603 um2),
-and the top to 26,114 cells in all.
+**`jfp_tile` is signed off on the current RTL. `jfp_top` has no finished layout on the current RTL, and is not
+signed off.**
 
-Each fault has a test in the bench that fails on the RTL before its mend and passes after it (`make bench-at`,
-table in `runs/fault-mends.rst`), and the sign-off bench passes 16 of 16 runs on the RTL of `8413dcb`.
+The RTL holds the mends of four faults that the top's last finished layout still has: the result writer
+livelocked when `mwr_data_ready` came in a periodic pattern (commit `7794326`), `hresetn` just before the `clk`
+edge that takes a START could start a job on torn settings or leave the core busy with no job, and `rst_n`
+changed the AHB-Lite outputs between `hclk` edges (both mended by commits `078a8a8` and `8413dcb`), and a SNAPSHOT
+in the first `hclk` cycle after `rst_n` rose was lost (commit `8413dcb`). The link receiver's mend (commit
+`cd4bd97`) is the only one inside the tile. Each mend has a test in the bench that fails on the RTL before it and
+passes after it (`make bench-at`; table in `runs/fault-mends.rst`).
 
-The tile was laid out again on that RTL and signed off: SIGNOFF PASS, 28 checks, in `make signoff
-SIGNOFF_ARGS=--record` on commit `54cca0b` (setup +8.35 ps at SS, hold +2.00 ps at FF, clock slew 32.7 ps at TT,
-static drop 1.17% VDD; `runs/fault-mends.rst`, section "The tile signed off on commit 54cca0b"). Its earlier
-sign-off failures came from the open repair, which extracted the block in its routing session:
-`extract_parasitics` rewrites the wires it reads, which dropped the router's patches and left 3 nm stubs that the
-GDS draws shorter. The extraction now runs in a session of its own, and the tile splits its long clock leaves.
-The open repair's change of commit `f430dcd` reran the tile's stage with the same nets, and the tile signed off
-again with the same recorded figures.
+On the current RTL, `signoff run signoff/jfp_top.toml --only bench,mutants,coverage` (commit `7c39276`) passes the
+bench (16 of 16 runs, with the four tests above), coverage and the mutant check (the same three survivors as
+before, listed under Open items). Gate-level simulation, sign-off, flat timing and the own checks need the top's
+layout and have not run on the current RTL.
 
-The top is not yet laid out on the new RTL. Its first build (commit `54cca0b`) was not signed off: its open repair
-tore up every net of two sum banks for three spacing violations at their edges, and its clock tree's feed nets
-(the nets that drive only clock buffers) carried the leaf splits' second buffers and read up to 300 ps of slew at
-FF once routed, which clocked the accumulator's `read_stage_sum` flops 166 ps late and missed hold by 62 ps on the
-flow's own extraction. Commits `f430dcd` and `a1366b6` mend both (the open repair takes only a macro's pins near a
-violation; the tree stage splits each feed net over 45 ps on its estimate). The second build, from the tree stage
-on commit `a1366b6`, reads hold +1.03 ps before its repair at global route (-49.10 ps in the first) and +2.96 ps
-after it; its detailed router ended at 317 violations after 31 iterations, all of them in the sum banks' west pin
-channel (`runs/fault-mends.rst`, section "Top"). The top's sign-off,
-flat timing and the own checks have not run on the new RTL, and `signoff/pending` still describes the build of
-commit `7adb49f`.
-
-The rest of this section and the table below describe the builds on the RTL before those commits, except the tile's sign-off figures named above.
-
-**`jfp_tile` is signed off** (SIGNOFF PASS, 29 checks). **`jfp_top` is not**, and **release 1.0 has not been
-made**: a clean-clone candidate on commit `b945f92` was stopped in its detailed route once a build beside it
-proved better (`runs/top-rebuild.rst`, section "A release candidate and why it was stopped").
-
-The tile's figures come from its whole sign-off run on the flow of commit `2fb15ff` (the same flow content up to
-`753b3c3`, where the run was recorded), built in `make signoff` from the tile's synthesis on the RTL of commit
-`207d653` (`runs/tile-rebuild.rst`). Clean builds at eight threads (commits `1d5c9e9` and `ceb6d02` on two
-new machines, and the release candidate on `b945f92`) wrote the same database byte for byte and signed off again. Its post-route repair keeps a setup margin of 10 ps, and sign-off reads setup
-+4.5 ps at SS and hold +6.5 ps at FF. Slack is from sign-off's own extraction, with 5% OCV and 30 ps of setup
+**Tile.** `make signoff SIGNOFF_ARGS=--record` on commit `7c39276`, from an empty build folder, built the tile at
+eight threads and its sign-off read SIGNOFF PASS with 28 checks: setup +8.35 ps at SS, hold +2.00 ps at FF, clock
+slew 32.7 ps at TT, static drop 1.17% VDD, 61.14 mW at the sign-off workload, the deck, routing and LVS clean,
+the bench 12 of 12, gatesim 18 of 18. The figures are those of the tile's sign-off on commit `54cca0b`
+(`runs/signoff.csv` did not change). Slack is from sign-off's own extraction, with 5% OCV and 30 ps of setup
 uncertainty. Figures that touch the SRAM macros rest on their typical-only views and are estimates.
 
-The top's column comes from the build of commit `7adb49f` at six threads (`runs/top-rebuild.rst`, section "The
-tiles' latency from the views' copy"): the top's sign-off run, flat timing and the other own checks on it. The
-tree stage balances the top's own flops to the tiles' mean sink latency, which the tile's views now carry as read
-from the views' own copy (160.8 ps; it had been read with the clock port's driving cell, 188.5 ps, which put the
-top's flops 50 ps after the tiles'). The top routes clean (the detailed router ended with no violation at its 13th
-iteration), and its sign-off run reads SIGNOFF FAIL with 25 checks passed: setup +5.5 ps at SS, the deck (210 of
-1,050 windows), LVS, routing, gatesim, the bench, mutants, levels and goals pass. Open are hold (-1.6 ps at FF on 2
-sum-bank inputs), electrical (3 slew pins at SS at the ends of three 113 um wires), clocks (81.6 ps on 21 clock
-pins of one leaf) and the static drop (a `tool:` row). `routing` reads FAIL only because its pending row had
-nothing left to cover; the row is removed.
+**Top.** The same make run builds the top on the current RTL at six threads (commit `7c39276`, which keeps the
+clock tree's split feed buffers out of the sum banks' pin channels, where the build of commit `a1366b6` had ended
+its detailed route at 317 violations). Its global route kept 3,321 overflow, and its repair at global route ended
+at hold +8.05 ps on its own estimate and setup -75.0 ps on 4 endpoints (the tiles' `scan_en`, which only the
+flow times). Its detailed router read 20,419 violations at its first iteration and has not ended; the final
+stage, the GDS, sign-off, flat timing, gatesim and the own checks have not run on the current RTL
+(`runs/fault-mends.rst`, section "Third build").
 
-Flat timing of that build (`make flat-timing`) passes 52 of 54 figures: the skew over every `clk` sink is 73.9 ps
-at SS (106.7 ps on the build before) and 70.2 ps at FF, the insertion 384.1 ps, the tap spread 1.7 ps, the least
-neighbor hold 66.5 ps at FF, and setup +5.5 ps at SS. Hold at FF fails by 1.6 ps on the same sum-bank path.
+**The top's last finished layout** is the build of commit `7adb49f`, on the RTL before the mends, so it has the
+first three faults above (the fourth came with a later mend). Its figures, in the `jfp_top` column below and in
+`signoff/pending`, describe that layout and that RTL: sign-off read SIGNOFF FAIL with 25 checks passed (setup
++5.5 ps at SS; the deck, LVS, routing, gatesim, the bench, mutants, levels and goals pass), with hold (-1.6 ps at
+FF on 2 sum-bank inputs), electrical (3 slew pins at SS), clocks (81.6 ps on 21 pins of one leaf) and the static
+drop (a `tool:` row) open; flat timing passed 52 of its 54 figures (`runs/top-rebuild.rst`, section "The tiles'
+latency from the views' copy"). The routed picture `runs/pictures/jfp_top_routed.png` is of that build.
 
-After that build, commit `feb5b58` added a last-violation stage after the threshold-voltage stage (a delay cell in
-front of each input short of hold, a buffer halfway along each long single-load wire over the slew limit, only
-their nets routed again). Its first run, with 69 new cells, left 6 routing violations after twenty router
-iterations, and it has no sign-off; a run with its settings narrowed to the misses also stood at 6, so
-the stage now keeps its cells only where its router ends clean (see Open items).
-
-The earlier clean build (commit `6dc1e79`) is recorded in `runs/clean-build.rst`.
-
-| Target | Limit | jfp_tile | jfp_top |
+| Target | Limit | jfp_tile (commit `7c39276`) | jfp_top (commit `7adb49f`, old RTL) |
 |---|---|---|---|
 | Forward / backprojection throughput | 1000 / 500 samples per 1000 cycles | 1000 / 500 | 1000 / 500 |
 | Bench runs, gatesim | all pass | 12 of 12, gatesim 18 of 18 | 16 of 16, gatesim 24 of 24 |
-| Mutants caught | 85% of 30, 70% of 20 in control | pass (26 of 30, 17 of 20) | pass (28 of 30, 19 of 20) |
-| RTL coverage | 90% lines and branches | pass | pass |
-| Setup slack, routed | 0 | +4.5 ps | +5.5 ps |
-| Hold slack, routed | 0 | +6.5 ps | -1.6 ps on 2 endpoints (open) |
+| Mutants caught | 85% of 30, 70% of 20 in control | pass (26 of 30, 16 of 20) | pass (28 of 30, 19 of 20) |
+| RTL coverage | 90% lines and branches | pass (100%, 100%) | pass |
+| Setup slack, routed | 0 | +8.35 ps | +5.5 ps |
+| Hold slack, routed | 0 | +2.00 ps | -1.6 ps on 2 endpoints (open) |
 | Slew | Liberty's 320 ps | pass | 3 pins over at SS, up to 367 ps; 1 at TT (open) |
-| Clock slew | 60 ps at TT | 59.8 ps | 81.6 ps on 21 pins of one leaf (open) |
+| Clock slew | 60 ps at TT | 32.7 ps | 81.6 ps on 21 pins of one leaf (open) |
 | DRC / LVS / routing | clean | pass / pass / pass | pass (210 of 1,050 windows) / pass / clean |
-| Static IR drop | 1.5% per level | 0.82% | 3.0% VDD, 2.8% VSS at the tiles' single load nodes (open, `tool:`); own check with the tiles spread (`make ir-spread`, an estimate, build of `ba66d33`; not run on `7adb49f`): 1.216% VDD, 1.416% VSS |
+| Static IR drop | 1.5% per level | 1.17% | 3.0% VDD, 2.8% VSS at the tiles' single load nodes (open, `tool:`); own check with the tiles spread (`make ir-spread`, an estimate, build of `ba66d33`; not run on `7adb49f`): 1.216% VDD, 1.416% VSS |
 | Power (sign-off workload) | | 61.1 mW | 305.6 mW |
 | Starting utilization | tile 54%, top 52% (spine) | 53.6% | 52.3% |
-| Hold-buffer area | under 10% of cell area | 4.36% | 4.73% |
-| SLVT share | at most 28% of cells | 19.90% | 14.48% |
-| Insertion, south entry to any sink | 595 ps | 384.1 ps (flat, SS) | |
-| Skew over every `clk` sink / tap spread | 100 ps / 25 ps | 73.9 / 1.7 ps (SS), 70.2 / 1.7 ps (FF) | |
-| Neighbor hold on the links | 0 | 171.3 ps (SS), 66.5 ps (FF) at the least | |
-| Flat setup / hold, both levels | 0 | +5.5 ps (SS) / -1.6 ps (FF, sum bank 0's input) (hold open) | |
+| Hold-buffer area | under 10% of cell area | 4.33% | 4.73% |
+| SLVT share | at most 28% of cells | 19.87% | 14.48% |
+| Insertion, south entry to any sink | 595 ps | | 384.1 ps (flat, SS) |
+| Skew over every `clk` sink / tap spread | 100 ps / 25 ps | | 73.9 / 1.7 ps (SS), 70.2 / 1.7 ps (FF) |
+| Neighbor hold on the links | 0 | | 171.3 ps (SS), 66.5 ps (FF) at the least |
+| Flat setup / hold, both levels | 0 | | +5.5 ps (SS) / -1.6 ps (FF, sum bank 0's input) (hold open) |
 | Scan chains flushed | every chain | 8 of 8 | 13 of 13 |
-| Four-state reset check | no unknown control output | pass | pass |
-| Cells (synthesized) | 52,000 tile, 28,000 top | 42,845 (RAY_SLOTS 4) | 23,032 own cells |
+| Four-state reset check | no unknown control output | pass (current RTL) | pass (current RTL) |
+| Cells (synthesized) | 52,000 tile, 28,000 top | 42,847 (RAY_SLOTS 4) | 23,032 own cells (26,114 on the current RTL) |
+
+The flat figures (insertion, skew, neighbor hold, flat slack) are of both levels together, and stand in the top's
+column. The tile's hold-buffer area, SLVT share and scan flush were read on the tile of commit `7c39276` with
+`make layout-figures-jfp_tile-areas` and `make scan-flush-tile`; the four-state check (`make xcheck`) runs on the
+RTL, and passes on the current RTL.
 
 ## RTL freeze
 
@@ -189,71 +163,47 @@ and the top that routed clean was built at six. `NUM_CORES` (default 4) serves t
 
 ## Open items
 
-Every item that the sign-off tool fails stands in `signoff/pending` with its figure and cause. In short:
+`signoff/pending` lists every item that the sign-off tool failed on the top's last finished layout (the build of
+commit `7adb49f`, on the RTL before the mends), with its figure and cause; the tile has none. In short:
 
-- **Top on the new RTL.** Not laid out to the end yet. The build of commit `a1366b6` (from the tree stage, six
-  threads) ended its detailed route at 317 violations after 31 iterations, where the first build had ended at 3,
-  every one of them in the sum banks' west pin channel (x 220 to 240 um, y 160 to 200 um), beside 13 leaf buffers
-  that the tree builder stacked there and where three feed-split buffers went. Its final stage and open repair
-  were started; they, the threshold-voltage stage, the GDS and the sign-off have not run to the end. Its repair's estimate still read slew up to 559 ps on long single-load wires. Everything below that names the build
-  of commit `7adb49f` describes the old RTL. The feed split repeats 18 lines of `split_leaves.tcl`, which is left
-  as it is until the tile's next rebuild, since that script is an input of the tile's tree stage.
-- **Top routing.** The build of commit `7adb49f` routes clean: its detailed router ended with no violation at its
-  13th iteration, and sign-off's routing check, the deck (210 of 1,050 windows) and LVS pass. The build of commit
-  `ba66d33` had ended its thirty iterations on 3 spacing violations; the floorplan trials are in
-  `runs/closure-trials.rst` and `runs/top-rebuild.rst`.
-- **Top repair after routing.** The top's repair runs at global route with a 25% slew margin; after the open
-  repair a stage swaps cells for their threshold-voltage twins alone (setup margin 25 ps), checked line for line
-  against the DEF, and from commit `feb5b58` it reads the parasitics before sign-off's constraints, as sign-off
-  does. The last-violation stage of that commit adds new cells only where no twin is left. Its first run (hold
-  target 12 ps, slew margin 10%) made 59 delay cells and 10 buffers, and its router left 6 violations after twenty
-  iterations (1,450 at the first); the run failed at its end on a script edited while it ran, so nothing of it was
-  kept or signed off. Its settings now take only inputs short of 5 ps of hold and loads within 2% of the slew
-  limit, with a free site beside each new cell; on a copy of the same database that made 13 delay cells and 5
-  buffers, and its router stood at 6 violations from its 10th iteration on and was stopped
-  (`runs/top-rebuild.rst`). Four of the first run's six violations lay on the
-  H-tree's centre net, which the router had routed again unasked, so the stage now keeps its cells only where its
-  router ends clean, and otherwise writes the threshold-voltage stage's database again. The stage has no sign-off
-  yet, and the guard has not yet met a run that ends unclean.
-- **Top hold and slew.** On the build of commit `7adb49f` hold misses by 1.6 ps at FF on 2 inputs of sum bank 0
-  (`wd_in[5]`, `wd_in[71]`) behind an RVT delay cell and an RVT inverter, and 3 slew pins at SS (up to 367 ps) stand
-  at the ends of three 113 um single-load wires from `AO222x2` cells at SLVT. Neither has a twin left; both are
-  the last-violation stage's targets.
-- **Top clock slew.** 81.6 ps at TT against 60 ps on 21 clock pins of `clknet_leaf_126_clk_own`, whose buffer was
-  legalized 25 um south of its 20 flops in the sum banks' west pin channel; the leaf is under both split limits
-  (figure 270, reach 30.2 um). The build of commit `ba66d33` read 161.0 ps on 3 pins of a median-split leaf half,
-  which the halves' second judging (commit `ac0f24e`) now splits.
+- **Top on the current RTL.** No finished layout: the build of commit `7c39276` is in its detailed route, and its
+  sign-off, flat timing, gatesim and the own checks have not run. Until they do, the faults of the top's last
+  finished layout (commit `7adb49f`) stand: the result writer's livelock, the torn START on `hresetn`, and the
+  AHB-Lite outputs changing with `rst_n` between `hclk` edges.
+- **Top items of the build of commit `7adb49f`.** Hold misses by 1.6 ps at FF on 2 inputs of sum bank 0
+  (`wd_in[5]`, `wd_in[71]`) behind an RVT delay cell and an RVT inverter; 3 slew pins at SS (up to 367 ps) stand at
+  the ends of three 113 um single-load wires from `AO222x2` cells at SLVT; clock slew reads 81.6 ps at TT against
+  60 ps on 21 clock pins of `clknet_leaf_126_clk_own`, whose buffer was legalized 25 um south of its 20 flops in
+  the sum banks' west pin channel; flat timing fails hold by the same 1.6 ps. `doc/port_slack.rst` and
+  `doc/clock_handoff.rst` are still generated from the whole run of commit `ba66d33`.
 - **Top static drop.** The sign-off analysis loads each tile at one node and reads 3.0% there, which is a limit of
-  the command (a `tool:` row, retried on the builds of `ba66d33` and `7adb49f` with the same result). The project's
-  own check, `make ir-spread`, spreads each tile's current over its straps and reads 1.216% VDD and 1.416% VSS on
-  the build of commit `ba66d33` at the sign-off workload's power, within the top's share of 1.5% (an estimate; not
-  run on the build of `7adb49f`). Trial I moved the banks so that the channel's rows hold two strap pairs; it
-  removed the channel's peak at the default activity but routed worse, and is not kept (`runs/top-rebuild.rst`).
-- **Flat timing.** 52 of 54 figures pass on the build of commit `7adb49f`: the flat skew meets (73.9 ps at SS)
-  since the top's own flops are balanced to the tiles' latency as the views give it. Hold at FF fails by 1.6 ps on
-  the sum-bank path above. `doc/port_slack.rst` and `doc/clock_handoff.rst` are still generated from the whole run
-  of commit `ba66d33`, not from this build or a release run.
-- **Tile rebuilds.** A clean build of the tile at eight threads repeats the signed-off database byte for byte and
-  signs off again (`runs/tile-rebuild.rst`, last section); a rebuild at eleven threads did not repeat the router's
-  run. The top's floorplan now rests on the tile views' checksums, so a script change that leaves the views as they
-  were no longer rebuilds the top. The tile's hand-off views (`make handoff-tile`) read back to 0 ps of sign-off's
-  setup and hold (`doc/handoff.rst`).
+  the command (a `tool:` row, retried on the builds of `ba66d33` and `7adb49f` with the same result, and not yet
+  on a layout of the current RTL). The project's own check, `make ir-spread`, spreads each tile's current over its
+  straps and read 1.216% VDD and 1.416% VSS on the build of commit `ba66d33` at the sign-off workload's power,
+  within the top's share of 1.5% (an estimate).
+- **Last-violation stage.** `flow/fix.mk` (delay cells on inputs short of hold, a buffer halfway along each long
+  single-load wire) is outside the build and CI and runs with `FIX_jfp_top=1`. It was written for the build of
+  commit `7adb49f` (commit `feb5b58`); its runs there left 6 router violations, so it keeps its cells only where
+  its router ends clean. It has no sign-off, and its guard has not met a run that ends unclean.
+- **Feed-split keep-out.** The tree stage's keep-out (commit `7c39276`) judges a split buffer's centre against the
+  pin channel alone, and three feed-net buffers whose centres lay over a bank were legalized into the west channel
+  (`runs/fault-mends.rst`, section "Third build"). The feed split repeats 18 lines of `split_leaves.tcl`, which is
+  an input of the tile's tree stage and is left as it is.
+- **Tile rebuilds.** A build of the tile at eight threads from an empty build folder repeats its sign-off figures
+  (commit `7c39276`, on a new machine); a rebuild at eleven threads did not repeat the router's run
+  (`runs/tile-rebuild.rst`). The top's floorplan rests on the tile views' checksums, so a script change that leaves
+  the views as they were does not rebuild the top. The hand-off views (`doc/handoff.rst`) are written by `make signoff` after
+  both sign-off runs, so they have not been written for the current tile.
 - **Early rays (review case S6).** `make early-ray` drives SE's `ray_in` from the bench. It failed on the RTL of
-  commit `8ff9467` (2 wrong result beats), and passes since the tile's admission waits for the fill to end. It
-  passes on the RTL with the fill stage too.
-- **`make signoff`** ends in failure while these stand. Its run on commits `54cca0b` to `a1366b6` signed off the
-  tile twice (the second time after the open repair's change) and had not finished the top. Its last whole run (commit `ba66d33`) failed the top's
-  sign-off (24 checks passed) and 4 of the flat timing's 54 figures, and wrote and read back the hand-off views of
-  both levels (the top's manifest carries sign-off's verdict FAIL). The build of commit `7adb49f` ran the top's
-  sign-off and the own checks alone (layout figures, scan flush and four-state check pass; flat timing 52 of 54).
-- The top's mutants catch 28 of 30 and the control set 19 of 20 on the RTL of `8413dcb` (`signoff run --only
-  design,bench,coverage,mutants`, which also passed the bench, 16 of 16, and coverage). Mutant 13 (the first stage of the
-  core reset's synchronizer into `hclk` stuck at 1) is caught by the run `reset_points,reset_done`. The three survivors change nothing at the ports. Mutant 10
-  (`stage_slot[4]` inverted in NE's sample datapath) swaps the running sums of two slots for every sample alike.
-  Mutant 15 (`cfg_snapshot` at 1 while job control's half of the crossings is in reset) makes the tiles capture
-  counters that `hresetn` keeps out of `COUNTERS` and the next snapshot overwrites. Control mutant 107 (NW's exit
-  queue `busy` stuck at 0) hides a result only from its sum until an idle accumulator takes it, three cycles at
-  most, and the result writer waits for four quiet cycles (the bench runs saw at most one).
+  commit `8ff9467` (2 wrong result beats), and passes since the tile's admission waits for the fill to end.
+- **`make signoff`** ends in failure while the top's items stand.
+- The top's mutants catch 28 of 30 and the control set 19 of 20 on the current RTL. The three survivors change
+  nothing at the ports. Mutant 10 (`stage_slot[4]` inverted in NE's sample datapath) swaps the running sums of two
+  slots for every sample alike. Mutant 15 (`cfg_snapshot` at 1 while job control's half of the crossings is in
+  reset) makes the tiles capture counters that `hresetn` keeps out of `COUNTERS` and the next snapshot
+  overwrites. Control mutant 107 (NW's exit queue `busy` stuck at 0) hides a result only from its sum until an
+  idle accumulator takes it, three cycles at most, and the result writer waits for four quiet cycles (the bench
+  runs saw at most one).
 - Every reset outcome check of the bench, the response check of the crossing write in the reset sweeps and every
   check of a START refused during the sum clear fail on a spoiled input in `make bench-selftest` (33 entries). The
   clear's length is the design's own, so two of the clear checks are spoiled through the bench's watch window
