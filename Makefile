@@ -93,7 +93,7 @@ FIX_SCRIPTS := flow/fix.mk flow/scripts/fix.tcl
 FIX_jfp_top :=
 # Route scripts named after a level serve that level alone.
 ROUTE_SCRIPTS = $(filter-out $(foreach level,$(filter-out $(1),$(LEVELS)),%_$(level).tcl), \
-	$(wildcard flow/scripts/*route*.tcl flow/scripts/*fill*.tcl) \
+	$(wildcard flow/scripts/*route*.tcl flow/scripts/*fill*.tcl flow/scripts/channels_$(1).tcl) \
 	$(if $(wildcard flow/scripts/global_route_$(1).tcl),flow/route.mk flow/eco.mk flow/scripts/repair_steps.tcl))
 rtl_files = $(shell tclsh scripts/flow/read_filelist.tcl files $(1) || echo MISSING_FILE_LIST)
 

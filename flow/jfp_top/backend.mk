@@ -28,6 +28,9 @@ export JFP_FEED_SLEW_LIMIT = 45
 # margin (um) by which a split feed buffer keeps out of them.
 export JFP_PIN_CHANNEL_MAX = 12.0
 export JFP_PIN_CHANNEL_MARGIN = 1.0
+# The share of M3's and M5's capacity over the pin channels that the global route leaves to the banks' pins
+# (pre_global_route_jfp_top.tcl).
+export JFP_PIN_CHANNEL_ADJUST = M3 0.5 M5 0.5
 
 # routing
 # The spine's global route does not reach zero overflow along the tiles' pin edges, so it ends after ten rounds of
