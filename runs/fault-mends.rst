@@ -247,8 +247,9 @@ alone; a centre over a bank, outside the channel, is legalized to the nearest fr
 The channel holds 3,094 cells (tap and filler cells left out, 1 um margin) and 32 clock buffers after the tree
 stage, 21 of them leaf buffers.
 
-A trial beside it (commit ``bbd3715`` on a branch, the same tree stage) also derated M3 and M5 over both pin
-channels by half in the global route. The global routes read:
+A trial beside it, from a copy of the same build folder with the flow of commit ``7c39276`` and M3 and M5 derated
+by half over both pin channels in the global route (the flow's change of commit ``34a6372``), built the same tree
+stage again. The global routes read:
 
 =============================== ================== ==================
 Figure                          Third build        Trial
@@ -261,5 +262,17 @@ Setup before repair             -248.35 ps         -272.77 ps
 The third build's repair at global route ended with setup at -75.0 ps on 4 endpoints (the tiles' ``scan_en``
 again) and its hold repair's last line at a worst slack of 15.0 ps (the margin is 15 ps), with 20 hold buffers; the routed estimate after it read hold +8.05 ps.
 Its detailed router read 20,419 violations at its first iteration (37 minutes at six threads; 20,695 in the
-second build). The trial's repair read hold -8.67 ps after it on the same estimate, and its detailed router runs
-beside the third build's.
+second build). The trial's repair read hold -8.67 ps after it on the same estimate. The two detailed routers ran side by side,
+each at six threads:
+
+=========== ================== ==================
+Iteration   Third build        Trial
+=========== ================== ==================
+0           20,419             18,734
+1           5,179              3,506
+2           4,884              3,111
+3           1,606              432
+=========== ================== ==================
+
+The second build had stood at 792 at its eleventh iteration, and the first at 346 at its tenth. The third build
+was stopped after its fourth iteration, and the channel derating went into the flow; the trial's router went on.

@@ -38,13 +38,14 @@ the bench 12 of 12, gatesim 18 of 18. The figures are those of the tile's sign-o
 (`runs/signoff.csv` did not change). Slack is from sign-off's own extraction, with 5% OCV and 30 ps of setup
 uncertainty. Figures that touch the SRAM macros rest on their typical-only views and are estimates.
 
-**Top.** The same make run builds the top on the current RTL at six threads (commit `7c39276`, which keeps the
-clock tree's split feed buffers out of the sum banks' pin channels, where the build of commit `a1366b6` had ended
-its detailed route at 317 violations). Its global route kept 3,321 overflow, and its repair at global route ended
-at hold +8.05 ps on its own estimate and setup -75.0 ps on 4 endpoints (the tiles' `scan_en`, which only the
-flow times). Its detailed router read 20,419 violations at its first iteration and has not ended; the final
-stage, the GDS, sign-off, flat timing, gatesim and the own checks have not run on the current RTL
-(`runs/fault-mends.rst`, section "Third build").
+**Top.** The top is being built on the current RTL at six threads, with the flow of commit `34a6372`: the tree
+stage keeps its split feed buffers out of the sum banks' pin channels (commit `7c39276`), and the global route
+derates M3 and M5 over those channels by half (commit `34a6372`), where the build of commit `a1366b6` had ended its
+detailed route at 317 violations. Its global route kept 3,013 overflow, and its repair at global route ended at
+hold -8.67 ps on its own estimate (RSZ-0064) and setup -53.8 ps on 4 endpoints (the tiles' `scan_en`, which only
+the flow times). Its detailed router stood at 432 violations after its fourth iteration (18,734 at the first), and
+has not ended; the final stage, the GDS, sign-off, flat timing, gatesim and the own checks have not run on the
+current RTL (`runs/fault-mends.rst`, section "Third build").
 
 **The top's last finished layout** is the build of commit `7adb49f`, on the RTL before the mends, so it has the
 first three faults above (the fourth came with a later mend). Its figures, in the `jfp_top` column below and in
@@ -166,10 +167,11 @@ and the top that routed clean was built at six. `NUM_CORES` (default 4) serves t
 `signoff/pending` lists every item that the sign-off tool failed on the top's last finished layout (the build of
 commit `7adb49f`, on the RTL before the mends), with its figure and cause; the tile has none. In short:
 
-- **Top on the current RTL.** No finished layout: the build of commit `7c39276` is in its detailed route, and its
-  sign-off, flat timing, gatesim and the own checks have not run. Until they do, the faults of the top's last
-  finished layout (commit `7adb49f`) stand: the result writer's livelock, the torn START on `hresetn`, and the
-  AHB-Lite outputs changing with `rst_n` between `hclk` edges.
+- **Top on the current RTL.** No finished layout: the build with the flow of commit `34a6372` is in its detailed
+  route, and its sign-off, flat timing, gatesim and the own checks have not run. Its repair at global route left
+  hold at -8.67 ps on its own estimate. Until a layout of the current RTL is signed off, the faults of the top's
+  last finished layout (commit `7adb49f`) stand: the result writer's livelock, the torn START on `hresetn`, and
+  the AHB-Lite outputs changing with `rst_n` between `hclk` edges.
 - **Top items of the build of commit `7adb49f`.** Hold misses by 1.6 ps at FF on 2 inputs of sum bank 0
   (`wd_in[5]`, `wd_in[71]`) behind an RVT delay cell and an RVT inverter; 3 slew pins at SS (up to 367 ps) stand at
   the ends of three 113 um single-load wires from `AO222x2` cells at SLVT; clock slew reads 81.6 ps at TT against
