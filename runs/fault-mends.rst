@@ -276,3 +276,10 @@ Iteration   Third build        Trial
 
 The second build had stood at 792 at its eleventh iteration, and the first at 346 at its tenth. The third build
 was stopped after its fourth iteration, and the channel derating went into the flow; the trial's router went on.
+
+The trial's router then read 332, 261, 224, 219, 158, 147 and 144 violations at its iterations 4 to 10. Of the
+144 at its tenth iteration (its report of that iteration), 72 lay at x 160 to 180 um, y 160 to 180 um, east of
+the spine's centre, and 72 at the west pin channel's edge (x 220 to 240 um, y 140 to 180 um, 66 of them at y 140
+to 160 um); 52 were on M6 (54 shorts, 45 end-of-line keep-out, 20 cut spacing, 16 metal spacing and 9 end-of-line
+spacing markers), among them shorts between the accumulator's bank read data and the drain data. The route had
+not ended when these records were written.

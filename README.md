@@ -43,8 +43,8 @@ stage keeps its split feed buffers out of the sum banks' pin channels (commit `7
 derates M3 and M5 over those channels by half (commit `34a6372`), where the build of commit `a1366b6` had ended its
 detailed route at 317 violations. Its global route kept 3,013 overflow, and its repair at global route ended at
 hold -8.67 ps on its own estimate (RSZ-0064) and setup -53.8 ps on 4 endpoints (the tiles' `scan_en`, which only
-the flow times). Its detailed router stood at 432 violations after its fourth iteration (18,734 at the first), and
-has not ended; the final stage, the GDS, sign-off, flat timing, gatesim and the own checks have not run on the
+the flow times). Its detailed router stood at 144 violations after its eleventh iteration (18,734 at the first), half
+of them at the west pin channel's edge and half east of the spine's centre, and has not ended; the final stage, the GDS, sign-off, flat timing, gatesim and the own checks have not run on the
 current RTL (`runs/fault-mends.rst`, section "Third build").
 
 **The top's last finished layout** is the build of commit `7adb49f`, on the RTL before the mends, so it has the
