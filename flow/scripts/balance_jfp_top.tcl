@@ -20,8 +20,8 @@ if {$tile_latency eq ""} { utl::error FLW 952 "balance: no slow-corner latency i
 # loads read over JFP_FEED_SLEW_LIMIT ps on this estimate gets a second buffer of its driver's kind from the same
 # feed; each buffer drives the half of the loads on its side of the median along their box's longer side, from their
 # centre. The halves are judged again after legalization, up to three passes. The H-tree's own nets stay as built.
-# A buffer whose centre falls in a sum banks' pin channel goes just beyond the channel's nearer end: on the build
-# of commit a1366b6, three of them stood in the west channel, where the detailed router then left 317 violations
+# A buffer whose centre falls over the sum banks' row, channels included, goes just beyond it: on the build of
+# commit a1366b6, three of them stood in the west channel, where the detailed router then left 317 violations
 # against 3 on the same placement without them.
 source [file join [file dirname [info script]] channels_jfp_top.tcl]
 proc jfp_feed_slew {iterms} {
@@ -68,9 +68,9 @@ for {set pass 1} {$pass <= 3} {incr pass} {
             $iterm disconnect
             $iterm connect $half_net
         }
-        lassign [jfp_out_of_channels {*}[jfp_centre $first]] x y
+        lassign [jfp_out_of_channels {*}[jfp_centre $first] [[$driver getMaster] getWidth]] x y
         $driver setLocation $x $y
-        lassign [jfp_out_of_channels {*}[jfp_centre $second]] x y
+        lassign [jfp_out_of_channels {*}[jfp_centre $second] [[$buffer getMaster] getWidth]] x y
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
         incr feed_split_count
