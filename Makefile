@@ -3,10 +3,11 @@
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
 # The flow's thread count is pinned per level, since the detailed router's result depends on it: the signed-off tile
-# was built at eight threads (three clean builds repeated it byte for byte), and the top that routed clean (build of
-# commit 7adb49f) at six. NUM_CORES serves the other tools.
+# was built at eight threads (three clean builds repeated it byte for byte). The top is built at ten, since its
+# detailed route is the build's longest stage and runs after the tile's, beside the tile's sign-off alone (its
+# builds up to commit 6deaefa ran at six). NUM_CORES serves the other tools.
 FLOW_CORES_jfp_tile ?= 8
-FLOW_CORES_jfp_top ?= 6
+FLOW_CORES_jfp_top ?= 10
 # Python with the klayout module, for the layout pictures
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 export FLOW_HOME

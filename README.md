@@ -158,9 +158,10 @@ are these:
 Other targets: `make place-tile`, `make place-top` and the later stages (`cts-`, `route-`, `gds-`),
 `make layout-picture-tile`, `make bench-slots SLOTS=10`, `make model-test`, and `make bench-at REV=45bd9a1
 ARGS='+test=link_full'`, which runs the wrapped bench on the RTL of an earlier commit. `python3 model/make_cases.py`
-regenerates `tests/cases/`. The flow's thread count is pinned per level (`FLOW_CORES_jfp_tile = 8`, `FLOW_CORES_jfp_top = 6` in the
-`Makefile`), since the detailed router's result depends on it: the signed-off tile repeats byte for byte at eight,
-and the top that routed clean was built at six. `NUM_CORES` (default 4) serves the other tools.
+regenerates `tests/cases/`. The flow's thread count is pinned per level (`FLOW_CORES_jfp_tile = 8`, `FLOW_CORES_jfp_top = 10` in the
+`Makefile`), since the detailed router's result depends on it: the signed-off tile repeats byte for byte at eight.
+The top, whose detailed route is the longest stage, runs at ten beside the tile's sign-off. `NUM_CORES` (default 4)
+serves the other tools.
 
 ## Open items
 
