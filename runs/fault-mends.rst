@@ -283,3 +283,49 @@ the spine's centre, and 72 at the west pin channel's edge (x 220 to 240 um, y 14
 to 160 um); 52 were on M6 (54 shorts, 45 end-of-line keep-out, 20 cut spacing, 16 metal spacing and 9 end-of-line
 spacing markers), among them shorts between the accumulator's bank read data and the drain data. The route had
 not ended when these records were written.
+
+Fourth build (commit ``43a27ab``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The build folder of the third build and its trial was lost with its machine, so both levels were built again from
+the committed files. ``make abstract-tile gds-tile`` and then ``make signoff SIGNOFF_ARGS=--record`` on commit
+``43a27ab`` built the tile at eight threads, and its sign-off read SIGNOFF PASS with 28 checks; its 14 recorded
+figures came out as before (``runs/signoff.csv`` did not change), and the tile's mean sink latency in its slow view
+is again 161.6 ps.
+
+Commit ``425627b`` widens the feed split's keep-out from the pin channels to the whole row of sum banks over the
+channels' height: a split buffer or driver whose halves' centre falls there goes the shortest way out, past the
+channels' nearer end or past the row's nearer side. Commit ``43a27ab`` builds the top at ten threads. The top's
+tree stage split 34 feed nets (20, 3 and 11 in its three passes) and added three delay buffers (own flops
+352.8 ps against a target of 357.7 ps). No feed-net buffer stands in a pin channel after the tree stage: the west
+channel holds 3,182 cells and 30 clock cells, which are the H-tree's east branch buffer ``htree_east``, the two
+macro clock buffers at its north end and leaf buffers; the east channel holds 384 cells and 4 clock cells.
+
+The global route read, on its own estimate::
+
+    global route: routed estimate   worst slack max -726.16   worst slack min -8.44
+    global route: before repair     worst slack max -250.73   worst slack min -8.44   (test_mode held at 0)
+    global route: after repair      worst slack max -726.16   worst slack min +14.69
+
+with 3,038 overflow after its rounds. The repair buffered 561 nets (1,306 buffers); its setup repair ended at
+-52.0 ps on 5 endpoints (the tiles' ``scan_en``, which only the flow times), its hold repair put in 2 hold buffers
+and one delay cell (``RSZ-0064`` on the repair's 15 ps margin, not on zero). The estimate after the repair still
+reads slew up to 473.8 ps against 320 ps, at ``u_drain_merge_east`` and the accumulator. The detailed router
+started at 12:05 and had not ended when these records were written.
+
+A trial beside it, on the placed tile's views, ran the same flow up to the detailed router from the same
+synthesized netlist, with no repair at global route and at five threads. Its timing means nothing: the placed
+tile has no clock tree, so its view's ``clk`` pin carries the load of every flop, the taps read 4.9 ns of clock
+latency, and the balance step added its 24 delay buffers. Its placement and routing stand close to the build's
+(global-route overflow 3,033), and they show two things:
+
+- Both spots where the third build's trial kept its last violations lie on the only way east across the spine
+  between the east descriptor queues and the sum banks. The accumulator's 3,876 cells stand at x 138 to 168 um,
+  y 168 to 221 um, west of the east queues (x 154.7 to 202.2 um), and the sum banks east of them. The queues
+  and the banks block M1 to M4, so the accumulator's bank buses and the east drain data cross the queues on M6
+  or through the 5.8 um passage between them, and cross the banks on M6. The global route's 53 gcells with
+  horizontal overflow lie there, at x 169 to 186 um and at x 230 to 237 um (bank 1's pin edge).
+- With the wider keep-out, its detailed router read 12,473, 3,087, 257, 144, 87 and 61 violations at its
+  iterations 0 to 6 (the third build's trial: 18,734, 3,506, 3,111, 432, 332, 261 and 224), and ended its thirty
+  iterations at one violation, in about three hours. Its 87 at iteration 5 lay in the same two spots (43 at x 160
+  to 180 um, 22 at x 220 to 240 um). The trial went no further.

@@ -32,20 +32,20 @@ before, listed under Open items). Gate-level simulation, sign-off, flat timing a
 layout and have not run on the current RTL.
 
 **Tile.** `make signoff SIGNOFF_ARGS=--record` on commit `7c39276`, from an empty build folder, built the tile at
-eight threads and its sign-off read SIGNOFF PASS with 28 checks: setup +8.35 ps at SS, hold +2.00 ps at FF, clock
+eight threads and its sign-off read SIGNOFF PASS with 28 checks (and again on commit `43a27ab`, from an empty build
+folder, with the same recorded figures): setup +8.35 ps at SS, hold +2.00 ps at FF, clock
 slew 32.7 ps at TT, static drop 1.17% VDD, 61.14 mW at the sign-off workload, the deck, routing and LVS clean,
 the bench 12 of 12, gatesim 18 of 18. The figures are those of the tile's sign-off on commit `54cca0b`
 (`runs/signoff.csv` did not change). Slack is from sign-off's own extraction, with 5% OCV and 30 ps of setup
 uncertainty. Figures that touch the SRAM macros rest on their typical-only views and are estimates.
 
-**Top.** The top is being built on the current RTL at six threads, with the flow of commit `34a6372`: the tree
-stage keeps its split feed buffers out of the sum banks' pin channels (commit `7c39276`), and the global route
-derates M3 and M5 over those channels by half (commit `34a6372`), where the build of commit `a1366b6` had ended its
-detailed route at 317 violations. Its global route kept 3,013 overflow, and its repair at global route ended at
-hold -8.67 ps on its own estimate (RSZ-0064) and setup -53.8 ps on 4 endpoints (the tiles' `scan_en`, which only
-the flow times). Its detailed router stood at 144 violations after its eleventh iteration (18,734 at the first), half
-of them at the west pin channel's edge and half east of the spine's centre, and has not ended; the final stage, the GDS, sign-off, flat timing, gatesim and the own checks have not run on the
-current RTL (`runs/fault-mends.rst`, section "Third build").
+**Top.** The top is being built on the current RTL at ten threads with the flow of commit `43a27ab`, from an
+empty build folder: the tree stage keeps its split feed buffers out of the whole row of sum banks (commit
+`425627b`; no feed-net buffer stands in a pin channel), and the global route derates M3 and M5 over the banks' pin
+channels by half (commit `34a6372`). Its repair at global route ended at hold +14.69 ps on its own estimate and
+setup -52.0 ps on 5 endpoints (the tiles' `scan_en`, which only the flow times), with 3,038 overflow. Its detailed
+router had not ended when this was written; the final stage, the GDS, the top's sign-off, flat timing, gatesim and
+the own checks have not run on the current RTL (`runs/fault-mends.rst`, section "Fourth build").
 
 **The top's last finished layout** is the build of commit `7adb49f`, on the RTL before the mends, so it has the
 first three faults above (the fourth came with a later mend). Its figures, in the `jfp_top` column below and in
@@ -168,11 +168,10 @@ serves the other tools.
 `signoff/pending` lists every item that the sign-off tool failed on the top's last finished layout (the build of
 commit `7adb49f`, on the RTL before the mends), with its figure and cause; the tile has none. In short:
 
-- **Top on the current RTL.** No finished layout: the build with the flow of commit `34a6372` is in its detailed
-  route, and its sign-off, flat timing, gatesim and the own checks have not run. Its repair at global route left
-  hold at -8.67 ps on its own estimate. Until a layout of the current RTL is signed off, the faults of the top's
-  last finished layout (commit `7adb49f`) stand: the result writer's livelock, the torn START on `hresetn`, and
-  the AHB-Lite outputs changing with `rst_n` between `hclk` edges.
+- **Top on the current RTL.** No finished layout: the build with the flow of commit `43a27ab` is in its detailed
+  route, and its sign-off, flat timing, gatesim and the own checks have not run. Until a layout of the current RTL
+  is signed off, the faults of the top's last finished layout (commit `7adb49f`) stand: the result writer's
+  livelock, the torn START on `hresetn`, and the AHB-Lite outputs changing with `rst_n` between `hclk` edges.
 - **Top items of the build of commit `7adb49f`.** Hold misses by 1.6 ps at FF on 2 inputs of sum bank 0
   (`wd_in[5]`, `wd_in[71]`) behind an RVT delay cell and an RVT inverter; 3 slew pins at SS (up to 367 ps) stand at
   the ends of three 113 um single-load wires from `AO222x2` cells at SLVT; clock slew reads 81.6 ps at TT against
@@ -188,12 +187,14 @@ commit `7adb49f`, on the RTL before the mends), with its figure and cause; the t
   single-load wire) is outside the build and CI and runs with `FIX_jfp_top=1`. It was written for the build of
   commit `7adb49f` (commit `feb5b58`); its runs there left 6 router violations, so it keeps its cells only where
   its router ends clean. It has no sign-off, and its guard has not met a run that ends unclean.
-- **Feed-split keep-out.** The tree stage's keep-out (commit `7c39276`) judges a split buffer's centre against the
-  pin channel alone, and three feed-net buffers whose centres lay over a bank were legalized into the west channel
-  (`runs/fault-mends.rst`, section "Third build"). The feed split repeats 18 lines of `split_leaves.tcl`, which is
-  an input of the tile's tree stage and is left as it is.
+- **The top's route across the east queues.** The accumulator's cells stand west of the east descriptor queues
+  and the sum banks east of them, so its bank buses and the east drain data cross the queues on M6 or through the
+  5.8 um passage between them. The last router violations of every build on the current RTL lay there and at sum
+  bank 1's pin edge (`runs/fault-mends.rst`, section "Fourth build"). The floorplan is unchanged.
+- **Feed-split code.** The feed split repeats 18 lines of `split_leaves.tcl`, which is an input of the tile's tree
+  stage and is left as it is.
 - **Tile rebuilds.** A build of the tile at eight threads from an empty build folder repeats its sign-off figures
-  (commit `7c39276`, on a new machine); a rebuild at eleven threads did not repeat the router's run
+  (commits `7c39276` and `43a27ab`, each on a new machine); a rebuild at eleven threads did not repeat the router's run
   (`runs/tile-rebuild.rst`). The top's floorplan rests on the tile views' checksums, so a script change that leaves
   the views as they were does not rebuild the top. The hand-off views (`doc/handoff.rst`) are written by `make signoff` after
   both sign-off runs, so they have not been written for the current tile.
