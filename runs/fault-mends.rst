@@ -310,8 +310,9 @@ The global route read, on its own estimate::
 with 3,038 overflow after its rounds. The repair buffered 561 nets (1,306 buffers); its setup repair ended at
 -52.0 ps on 5 endpoints (the tiles' ``scan_en``, which only the flow times), its hold repair put in 2 hold buffers
 and one delay cell (``RSZ-0064`` on the repair's 15 ps margin, not on zero). The estimate after the repair still
-reads slew up to 473.8 ps against 320 ps, at ``u_drain_merge_east`` and the accumulator. The detailed router
-started at 12:05 and had not ended when these records were written.
+reads slew up to 473.8 ps against 320 ps, at ``u_drain_merge_east`` and the accumulator. The detailed router read
+13,291, 3,211 and 2,875 violations at its iterations 0 to 2 (the third build's trial: 18,734, 3,506 and 3,111), and
+had not ended when these records were written; the session's end stops it.
 
 A trial beside it, on the placed tile's views, ran the same flow up to the detailed router from the same
 synthesized netlist, with no repair at global route and at five threads. Its timing means nothing: the placed
