@@ -3,9 +3,13 @@ include = "signoff/jfp_top.limits.toml"
 design = "designs/jfp_top.json"
 patience = 4
 
+[vars]
+# the database of the layout checks; the crossing check before layout reads the scan-swapped netlist's
+odb = "build/flow/results/asap7/jfp_top/base/6_final.odb"
+
 [files]
 synth = "build/flow/results/asap7/jfp_top/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/jfp_top/base/6_final.odb"
+odb = "$odb"
 gds = "build/flow/results/asap7/jfp_top/base/6_final.gds"
 
 [[mode]]
@@ -102,8 +106,8 @@ load_ff = 10
 # clock-domain crossings between clk and hclk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_registers.snapshot_toggle", "u_ahb_registers.start_toggle", "u_detector_accumulator.clearing", "u_job_control.busy", "u_job_control.done_toggle", "u_job_control.snapshot_ack_toggle", "u_job_control.start_ack_toggle"]
-reason = "start, snapshot and done toggles, their acknowledges, and the busy and clearing levels each pass a two-stage synchronizer"
+from = ["u_ahb_registers.snapshot_toggle", "u_ahb_registers.start_toggle", "u_detector_accumulator.clearing", "u_job_control.busy", "u_job_control.core_in_reset", "u_job_control.done_toggle", "u_job_control.snapshot_ack_toggle", "u_job_control.start_ack_toggle"]
+reason = "start, snapshot and done toggles, their acknowledges, and the busy, clearing and core-reset levels each pass a two-stage synchronizer"
 
 [[crossing]]
 scheme = "reset"
@@ -119,9 +123,9 @@ reason = "bus reset synchronizer: asynchronous assertion, release on hclk"
 
 [[crossing]]
 scheme = "reset"
-from = ["u_job_control.core_in_reset", "u_reset_sync.u_bus.second_stage", "u_reset_sync.u_core.second_stage"]
-to = ["u_reset_sync.u_bus_in_core.first_stage", "u_reset_sync.u_bus_in_core.second_stage", "u_reset_sync.bus_in_core_q", "u_reset_sync.u_core_in_bus.first_stage", "u_reset_sync.u_core_in_bus.second_stage", "u_reset_sync.core_in_bus_q", "u_ahb_registers.u_core_reset_sync.first_stage", "u_ahb_registers.u_core_reset_sync.second_stage"]
-reason = "each synchronized reset enters the other domain only through a reset synchronizer there, whose assertion one more register takes at an edge of that domain, and the core's reset flag through a two-stage synchronizer into hclk"
+from = ["u_reset_sync.u_bus.second_stage", "u_reset_sync.u_core.second_stage"]
+to = ["u_reset_sync.u_bus_in_core.first_stage", "u_reset_sync.u_bus_in_core.second_stage", "u_reset_sync.u_core_in_bus.first_stage", "u_reset_sync.u_core_in_bus.second_stage"]
+reason = "each synchronized reset enters the other domain only through a reset synchronizer there: asynchronous assertion, release on that domain's clock"
 
 [[crossing]]
 scheme = "qualified"

@@ -136,10 +136,10 @@ bench-selftest: $(EARLY_DIR)/obj/Vtb
 SIGNOFF ?= signoff
 CI_FUNCTION ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-function ci-flow ci-early
+.PHONY: ci ci-function ci-flow ci-early crossings-early
 
 ci: model-test xcheck xcheck-selftest early-ray early-ray-selftest reset-gate bench-selftest flat-timing-selftest port-report-selftest \
-	vt-check-selftest view-tables-selftest ci-function ci-flow ci-early
+	vt-check-selftest view-tables-selftest ci-function ci-flow ci-early crossings-early
 	@echo "ci: every step passed"
 
 ci-function:
@@ -151,6 +151,19 @@ ci-flow: check-floorplan-tile
 ci-early: ci-flow synth-top
 	$(SIGNOFF) run signoff/jfp_tile.toml --early build/flow/results/asap7/jfp_tile/base/3_place.odb
 	$(SIGNOFF) run signoff/jfp_top.toml --early build/flow/results/asap7/jfp_top/base/1_2_yosys.v
+
+# The sign-off tool's crossing check on the top's synthesized netlist after the flow's scan swap, whose crossings
+# are the final netlist's (scripts/signoff/crossings_db.tcl), so that the crossing list is judged before layout.
+CROSSINGS_DIR = build/crossings
+crossings-early: synth-top
+	@mkdir -p $(CROSSINGS_DIR)
+	@JFP_NETLIST=build/flow/results/asap7/jfp_top/base/1_2_yosys.v JFP_TILE_LEF=build/flow/jfp_tile/abstract/jfp_tile.lef \
+		JFP_MACROS='$(shell sed -n 's/^JFP_MACROS = //p' flow/jfp_top/config.mk)' \
+		JFP_SCAN_EXCLUDE='$(shell sed -n 's/^export JFP_SCAN_EXCLUDE = //p' flow/jfp_top/layout.mk)' \
+		JFP_DB=$(CROSSINGS_DIR)/jfp_top_swap.odb openroad -exit -no_init scripts/signoff/crossings_db.tcl \
+		> $(CROSSINGS_DIR)/database.log 2>&1 || { echo "crossings-early: no database, see $(CROSSINGS_DIR)/database.log"; \
+		grep -E 'ERROR|Error' $(CROSSINGS_DIR)/database.log | tail -5; exit 1; }
+	$(SIGNOFF) run signoff/jfp_top.toml --only crossings -D odb=$(CROSSINGS_DIR)/jfp_top_swap.odb --out build/signoff/crossings_early
 
 # bench at the largest ray-context size
 # The bench cannot override a parameter, so the tile is copied with another default.

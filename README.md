@@ -39,13 +39,16 @@ the bench 12 of 12, gatesim 18 of 18. The figures are those of the tile's sign-o
 (`runs/signoff.csv` did not change). Slack is from sign-off's own extraction, with 5% OCV and 30 ps of setup
 uncertainty. Figures that touch the SRAM macros rest on their typical-only views and are estimates.
 
-**Top.** The top is being built on the current RTL at ten threads with the flow of commit `43a27ab`, from an
-empty build folder: the tree stage keeps its split feed buffers out of the whole row of sum banks (commit
-`425627b`; no feed-net buffer stands in a pin channel), and the global route derates M3 and M5 over the banks' pin
-channels by half (commit `34a6372`). Its repair at global route ended at hold +14.69 ps on its own estimate and
-setup -52.0 ps on 5 endpoints (the tiles' `scan_en`, which only the flow times), with 3,038 overflow. Its detailed
-router had not ended when this was written; the final stage, the GDS, the top's sign-off, flat timing, gatesim and
-the own checks have not run on the current RTL (`runs/fault-mends.rst`, section "Fourth build").
+**Top.** The project's records hold no finished layout of the top on the current RTL. Its fourth build, with the
+flow of commit `43a27ab` at ten threads, reached its detailed route: the tree stage keeps its split feed buffers out
+of the whole row of sum banks (commit `425627b`; no feed-net buffer stands in a pin channel), and the global route
+derates M3 and M5 over the banks' pin channels by half (commit `34a6372`). Its repair at global route ended at hold
++14.69 ps on its own estimate and setup -52.0 ps on 5 endpoints (the tiles' `scan_en`, which only the flow times),
+with 3,038 overflow (`runs/fault-mends.rst`, section "Fourth build"). The final stage, the GDS, the top's sign-off,
+flat timing, gatesim and the own checks have not run on the current RTL here. A sign-off run of commit `c40fcea`
+from a clean checkout has been reported to fail on the crossing list and on three recorded figures beside the
+pending rows; the crossing list is mended and passes the sign-off tool's crossing check before layout
+(`make crossings-early`), and the three figures are pending rows (Open items).
 
 **The top's last finished layout** is the build of commit `7adb49f`, on the RTL before the mends, so it has the
 first three faults above (the fourth came with a later mend). Its figures, in the `jfp_top` column below and in
@@ -129,8 +132,10 @@ It runs the model tests, the four-state reset check (and sees it fail with the r
 directed early-ray run, the reset-gate run (`hresetn` just before each `clk` edge of a START's way into the core)
 and the self-tests of the bench's rule checks, the clock-figure judge, the port report and
 the threshold-voltage stage's DEF comparison and the tile views' merge over input edges, the sign-off tool's `lock`, `design`, `bench`, `coverage` and `mutants` checks on both levels, the tile flow
-through global and detailed placement with the floorplan and scan check, and `signoff run --early` on the placed
-tile and on the top's netlist.
+through global and detailed placement with the floorplan and scan check, `signoff run --early` on the placed
+tile and on the top's netlist, and the sign-off tool's crossing check on the top's synthesized netlist after the
+flow's scan swap (`make crossings-early`; `scripts/signoff/crossings_db.tcl` says why its crossings are the final
+netlist's).
 
     make signoff
 
@@ -166,12 +171,23 @@ serves the other tools.
 ## Open items
 
 `signoff/pending` lists every item that the sign-off tool failed on the top's last finished layout (the build of
-commit `7adb49f`, on the RTL before the mends), with its figure and cause; the tile has none. In short:
+commit `7adb49f`, on the RTL before the mends), and the three recorded figures that a run on the current RTL misses,
+with its figure and cause; the tile has none. In short:
 
-- **Top on the current RTL.** No finished layout: the build with the flow of commit `43a27ab` is in its detailed
-  route, and its sign-off, flat timing, gatesim and the own checks have not run. Until a layout of the current RTL
-  is signed off, the faults of the top's last finished layout (commit `7adb49f`) stand: the result writer's
+- **Top on the current RTL.** No finished layout in the project's records: the build with the flow of commit
+  `43a27ab` reached its detailed route, and the top's sign-off, flat timing, gatesim and the own checks have not run
+  on the current RTL here. Until a layout of the current RTL is signed off, the faults of the top's last finished layout (commit `7adb49f`) stand: the result writer's
   livelock, the torn START on `hresetn`, and the AHB-Lite outputs changing with `rst_n` between `hclk` edges.
+- **Records of the top.** `runs/signoff.csv` holds the top's figures of its last finished layout (the build of
+  commit `7adb49f`, on the RTL before the mends), so a sign-off run on the current RTL misses three of them by more
+  than 2%: cell area 4,584.4 um² against 4,166.1, excepted endpoints 6,665 against 6,626 and exceptions 8 against 9,
+  the figures of a sign-off run of commit `c40fcea` from a clean checkout, reported and not rerun here. The early run
+  on the top's synthesized netlist reads 8 exceptions and 6,667 excepted endpoints. The mends add logic, and a change
+  of `rst_n` reaches the AHB-Lite outputs only at an `hclk` edge, so the constraints hold no bound from `rst_n` to them.
+  The three are pending rows until `make signoff SIGNOFF_ARGS=--record` lays the top out on the current RTL.
+- **Crossing list before layout.** `make crossings-early` (in `make ci`) runs the sign-off tool's crossing check on
+  the top's synthesized netlist after the flow's scan swap, and passes with 8 of 8 items; it fails with the list
+  of commit `c40fcea`, as the clean-checkout run did. The check has not run on a final netlist of the current RTL.
 - **Top items of the build of commit `7adb49f`.** Hold misses by 1.6 ps at FF on 2 inputs of sum bank 0
   (`wd_in[5]`, `wd_in[71]`) behind an RVT delay cell and an RVT inverter; 3 slew pins at SS (up to 367 ps) stand at
   the ends of three 113 um single-load wires from `AO222x2` cells at SLVT; clock slew reads 81.6 ps at TT against
