@@ -104,6 +104,10 @@ clone of b945f92 (stopped)       route
 Top, last-violation stage, top   detailed   n/a      n/a      n/a       4,185        6     296.8 x 341.4 um   top-rebuild.rst
 first run (not kept)             route
                                  (it. 19)
+Top on the mended RTL      top   sign-off   -372.5   -1,052   +5.3      3,038        0     26,105 cells,      fault-mends.rst
+(build of add18fd)               (SS, FF)   (shift;                                        296.8 x 341.4 um
+                                            func
+                                            +26.8)
 ========================== ===== ========== ======== ======== ========= ============ ===== ================== ===================
 
 From the routed tile on, slack and hold come from ``signoff run`` (SS for setup, FF for hold, extracted
@@ -125,6 +129,10 @@ iterations, with the overflow of the build it started from. The two stopped rows
 detailed router's count at the iteration where the run was stopped. The flat timing row gives the worst flat slack through a port group of
 either level (setup at SS, hold at FF). The three rows on placed-tile views give no timing, because those views
 put nanoseconds of false slack on the tiles' scan ports, and their overflow compares only among themselves.
+The build of ``add18fd`` is a whole ``make signoff SIGNOFF_ARGS=--record`` run on the mended RTL: its setup column
+gives the worst slack over both modes (a shift-mode path from ``rst_n``; the functional worst in brackets), its
+TNS the shift-mode sum at SS, and its DRC column the sign-off deck and routing check, which passed; its detailed
+router ended at 2 violations, which the open repair took.
 
 Overflow is the global route's total after its rerouting rounds, except the stacked queues' row, which gives the
 figure at the start. A run that stopped before global routing reads "—", and a routed run whose record gives no

@@ -330,3 +330,48 @@ latency, and the balance step added its 24 delay buffers. Its placement and rout
   iterations 0 to 6 (the third build's trial: 18,734, 3,506, 3,111, 432, 332, 261 and 224), and ended its thirty
   iterations at one violation, in about three hours. Its 87 at iteration 5 lay in the same two spots (43 at x 160
   to 180 um, 22 at x 220 to 240 um). The trial went no further.
+
+Fifth build (commit ``add18fd``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_ARGS=--record`` on commit ``add18fd`` went on from the tree stage of a build from an empty
+build folder on the same commit (the tile and the top's floorplan, placement and tree stage of that build, whose
+session ended in the top's global route), at the pinned thread counts. The tile's sign-off read SIGNOFF PASS with
+28 checks again, and its 14 recorded figures did not change. The top's global route repeated the fourth build's
+figures exactly (routed estimate -726.16 ps setup and -8.44 ps hold, after the repair -726.16 ps and +14.69 ps,
+3,038 overflow, 561 nets buffered, setup repair ending at -52.0 ps on the tiles' ``scan_en``).
+
+Its detailed router read 18,596, 3,375, 2,981, 370, 237, 229, 100, 29 and 24 violations at its iterations 0 to 8,
+3 at its thirteenth and 2 from its sixteenth to its last, in 1 h 56 min at ten threads: two M2 spacing markers
+between ``u_detector_accumulator/_04241_`` and the edge of sum bank 1 (x 230.1 um, y 158.0 and 193.3 um). The open
+repair took the 15 nets of that bank's pins within 1 um of them. Its first round's router ended at 3 ``Rect
+Only`` markers on M7 of ``htree_centre_net`` at (100.9, 181.3) um, and the extraction found ``htree_centre_net`` and
+``htree_channel_net`` open; the second round routed both without their rule and left no open net, with the same 3
+markers on the centre net. The threshold-voltage stage swapped 101 cells (hold +5.27 ps and setup +26.79 ps on its
+estimate at the end).
+
+The top's sign-off read SIGNOFF FAIL with 25 checks passed (``build/signoff/jfp_top.log``; the excerpt is
+``runs/signoff/jfp_top_add18fd.txt``):
+
+- passed: crossings (8 of 8, on the final netlist), equiv, the deck (3 of 3), LVS, routing (6 of 6, so the 3 markers
+  on the centre net do not stand in its checks), the bench (16 of 16), gatesim (24 of 24), mutants, coverage,
+  clocks, power (306.3 mW), exceptions and the rest;
+- open: electrical (6 slew pins at SS, worst 378.2 ps at ``place7928/A``; 1 at TT), slack (output setup in shift
+  mode, -372.5 ps at SS from ``rst_n`` to ``ahb_hresp``, ``ahb_hreadyout`` and ``ahb_hrdata[2]``), and the static
+  drop (the ``tool:`` row, 3.0107% VDD and 2.820% VSS at the tiles' single load nodes);
+- failed: clocks and record, on the pending rows alone: nothing failed under the clock row and the three record rows,
+  which the record run made true (15 figures written to ``runs/signoff.csv``).
+
+Functional timing passes at every corner: hold +5.27 ps at FF in the top's sign-off and in flat timing, flat setup
++14.9 ps at SS. The shift-mode miss is a path that only test mode has: with ``test_mode`` at 1 each reset
+synchronizer passes its input straight through, so ``rst_n`` reaches ``core_reset_in_bus`` and the register block's
+output logic in 310 ps, and the constraint that bounds every path from ``rst_n`` to 937.5 ps leaves -62.5 ps after
+the 1000 ps output budget. The constraints of commit ``7adb49f`` bounded ``rst_n`` to the AHB-Lite outputs by the
+bus period in every mode; the mend of commit ``078a8a8`` took that bound out, since the functional mode has no such
+path left.
+
+The own checks: flat timing passed 52 of its 54 figures (the two fails are the same shift-mode path at SS and FF;
+insertion 398.0 ps, skew 96.4 ps and tap spread 14.7 ps at SS), the scan flush passed both levels (13 chains at the
+top), the four-state check passed, and the layout figures passed 2 of the top's 3 judged figures: hold-buffer area
+3.18%, SLVT share 17.67%, and the starting utilization 53.72% on the spine against 52% +/- 1, which fails (52.3% on
+the build of commit ``7adb49f``). The synthesized top has 26,105 cells against 23,032 on the RTL before the mends.

@@ -15,16 +15,16 @@ jfp_tile,timed_endpoints,30438
 jfp_tile,wire_length_um,269803
 jfp_top,bench_backprojection_samples_per_kcycle,500
 jfp_top,bench_forward_samples_per_kcycle,1000
-jfp_top,cell_area_um2,4166.13
+jfp_top,cell_area_um2,4584.42
 jfp_top,core_area_um2,101286
 jfp_top,die_area_um2,101316
-jfp_top,excepted_endpoints,6626
-jfp_top,exceptions,9
-jfp_top,hold_slack_ns,-0.007721
-jfp_top,max_delays_ns,12.9375
+jfp_top,excepted_endpoints,6665
+jfp_top,exceptions,8
+jfp_top,hold_slack_ns,0.005273
+jfp_top,max_delays_ns,2.9375
 jfp_top,period_ns,0.9375
-jfp_top,power_mw,305.587
-jfp_top,setup_slack_ns,0.000896
-jfp_top,synth_cells,23032
-jfp_top,timed_endpoints,28374
-jfp_top,wire_length_um,718216
+jfp_top,power_mw,306.303
+jfp_top,setup_slack_ns,-0.372487
+jfp_top,synth_cells,26105
+jfp_top,timed_endpoints,30506
+jfp_top,wire_length_um,735746

@@ -11,81 +11,77 @@ block, with 40 SRAM macros in all. The target is ASAP7 at 1.0667 GHz.
 
 The routed tile (drawn from the GDS of the build of commit `7c39276`): eight banks along the outer (north) edge in
 facing pairs, the spine edge with its pins at the south. The routed top in `runs/pictures/jfp_top_routed.png` is
-the build of commit `7adb49f`, on the RTL before the fault mends.
+the build of commit `add18fd`, on the current RTL.
 
 ## Status
 
-**`jfp_tile` is signed off on the current RTL. `jfp_top` has no finished layout on the current RTL, and is not
-signed off.**
+**`jfp_tile` is signed off on the current RTL. `jfp_top` is laid out to the end on the current RTL (the build of
+commit `add18fd`) and is not signed off: its sign-off reads SIGNOFF FAIL on slew, on a shift-mode output path from
+`rst_n` and on the static drop (a `tool:` row), and its starting utilization misses the plan.**
 
-The RTL holds the mends of four faults that the top's last finished layout still has: the result writer
-livelocked when `mwr_data_ready` came in a periodic pattern (commit `7794326`), `hresetn` just before the `clk`
-edge that takes a START could start a job on torn settings or leave the core busy with no job, and `rst_n`
-changed the AHB-Lite outputs between `hclk` edges (both mended by commits `078a8a8` and `8413dcb`), and a SNAPSHOT
-in the first `hclk` cycle after `rst_n` rose was lost (commit `8413dcb`). The link receiver's mend (commit
-`cd4bd97`) is the only one inside the tile. Each mend has a test in the bench that fails on the RTL before it and
-passes after it (`make bench-at`; table in `runs/fault-mends.rst`).
+The RTL holds the mends of four faults: the result writer livelocked when `mwr_data_ready` came in a periodic
+pattern (commit `7794326`), `hresetn` just before the `clk` edge that takes a START could start a job on torn
+settings or leave the core busy with no job, and `rst_n` changed the AHB-Lite outputs between `hclk` edges (both
+mended by commits `078a8a8` and `8413dcb`), and a SNAPSHOT in the first `hclk` cycle after `rst_n` rose was lost
+(commit `8413dcb`). The link receiver's mend (commit `cd4bd97`) is the only one inside the tile. Each mend has a
+test in the bench that fails on the RTL before it and passes after it (`make bench-at`; table in
+`runs/fault-mends.rst`), and the top's layout of commit `add18fd` holds all of them.
 
-On the current RTL, `signoff run signoff/jfp_top.toml --only bench,mutants,coverage` (commit `7c39276`) passes the
-bench (16 of 16 runs, with the four tests above), coverage and the mutant check (the same three survivors as
-before, listed under Open items). Gate-level simulation, sign-off, flat timing and the own checks need the top's
-layout and have not run on the current RTL.
+**Tile.** `make signoff SIGNOFF_ARGS=--record` on commit `add18fd` built the tile at eight threads from an empty
+build folder, and its sign-off read SIGNOFF PASS with 28 checks, with the same recorded figures as on commits
+`54cca0b`, `7c39276` and `43a27ab`: setup +8.35 ps at SS, hold +2.00 ps at FF, clock slew 32.7 ps at TT, static
+drop 1.17% VDD, 61.14 mW at the sign-off workload, the deck, routing and LVS clean, the bench 12 of 12, gatesim 18
+of 18. Slack is from sign-off's own extraction, with 5% OCV and 30 ps of setup uncertainty. Figures that touch the
+SRAM macros rest on their typical-only views and are estimates.
 
-**Tile.** `make signoff SIGNOFF_ARGS=--record` on commit `7c39276`, from an empty build folder, built the tile at
-eight threads and its sign-off read SIGNOFF PASS with 28 checks (and again on commit `43a27ab`, from an empty build
-folder, with the same recorded figures): setup +8.35 ps at SS, hold +2.00 ps at FF, clock
-slew 32.7 ps at TT, static drop 1.17% VDD, 61.14 mW at the sign-off workload, the deck, routing and LVS clean,
-the bench 12 of 12, gatesim 18 of 18. The figures are those of the tile's sign-off on commit `54cca0b`
-(`runs/signoff.csv` did not change). Slack is from sign-off's own extraction, with 5% OCV and 30 ps of setup
-uncertainty. Figures that touch the SRAM macros rest on their typical-only views and are estimates.
+**Top.** The same run laid the top out on commit `add18fd` at ten threads, to the GDS, and ran its sign-off, flat
+timing and the own checks (`runs/fault-mends.rst`, section "Fifth build"; verdict lines in
+`runs/signoff/jfp_top_add18fd.txt`). The sign-off read SIGNOFF FAIL with 25 checks passed. The crossing check
+passes on the final netlist (8 of 8), and so do the deck, LVS, routing, equivalence, the bench (16 of 16, with the
+four tests above), gatesim (24 of 24), mutants, coverage, clocks and power. Functional timing passes at every
+corner: setup +26.8 ps at SS and hold +5.3 ps at FF on the top's sign-off, and flat timing across both levels
+reads setup +14.9 ps at SS and hold +5.3 ps at FF. Open, each in `signoff/pending`:
 
-**Top.** The project's records hold no finished layout of the top on the current RTL. Its fourth build, with the
-flow of commit `43a27ab` at ten threads, reached its detailed route: the tree stage keeps its split feed buffers out
-of the whole row of sum banks (commit `425627b`; no feed-net buffer stands in a pin channel), and the global route
-derates M3 and M5 over the banks' pin channels by half (commit `34a6372`). Its repair at global route ended at hold
-+14.69 ps on its own estimate and setup -52.0 ps on 5 endpoints (the tiles' `scan_en`, which only the flow times),
-with 3,038 overflow (`runs/fault-mends.rst`, section "Fourth build"). The final stage, the GDS, the top's sign-off,
-flat timing, gatesim and the own checks have not run on the current RTL here. A sign-off run of commit `c40fcea`
-from a clean checkout has been reported to fail on the crossing list and on three recorded figures beside the
-pending rows; the crossing list is mended and passes the sign-off tool's crossing check before layout
-(`make crossings-early`), and the three figures are pending rows (Open items).
+- slew: 6 pins over 320 ps at SS (worst 378.2 ps), 1 at TT, at the ends of 112 um single-load wires from the east
+  drain merge;
+- slack: output setup in shift mode, -372.5 ps at SS from `rst_n` to `ahb_hresp`, `ahb_hreadyout` and
+  `ahb_hrdata[2]`. With `test_mode` at 1 the reset synchronizers pass `rst_n` straight through to the register
+  block's output logic, and the constraints bound every path from `rst_n` to 937.5 ps, which the 1000 ps output
+  budget leaves negative. Flat timing fails on the same path (52 of 54 figures);
+- static drop: 3.01% VDD and 2.82% VSS at the tiles' single load nodes (a `tool:` row); the own check with each
+  tile's current spread reads 0.950% VDD and 1.108% VSS (an estimate).
 
-**The top's last finished layout** is the build of commit `7adb49f`, on the RTL before the mends, so it has the
-first three faults above (the fourth came with a later mend). Its figures, in the `jfp_top` column below and in
-`signoff/pending`, describe that layout and that RTL: sign-off read SIGNOFF FAIL with 25 checks passed (setup
-+5.5 ps at SS; the deck, LVS, routing, gatesim, the bench, mutants, levels and goals pass), with hold (-1.6 ps at
-FF on 2 sum-bank inputs), electrical (3 slew pins at SS), clocks (81.6 ps on 21 pins of one leaf) and the static
-drop (a `tool:` row) open; flat timing passed 52 of its 54 figures (`runs/top-rebuild.rst`, section "The tiles'
-latency from the views' copy"). The routed picture `runs/pictures/jfp_top_routed.png` is of that build.
+The own layout figures fail the starting utilization: 53.72% on the spine against 52% +/- 1 (the synthesized top
+has 26,105 cells, against 23,032 on the RTL before the mends).
+`runs/signoff.csv` holds this layout's figures.
 
-| Target | Limit | jfp_tile (commit `7c39276`) | jfp_top (commit `7adb49f`, old RTL) |
+| Target | Limit | jfp_tile (commit `add18fd`) | jfp_top (commit `add18fd`) |
 |---|---|---|---|
 | Forward / backprojection throughput | 1000 / 500 samples per 1000 cycles | 1000 / 500 | 1000 / 500 |
 | Bench runs, gatesim | all pass | 12 of 12, gatesim 18 of 18 | 16 of 16, gatesim 24 of 24 |
 | Mutants caught | 85% of 30, 70% of 20 in control | pass (26 of 30, 16 of 20) | pass (28 of 30, 19 of 20) |
 | RTL coverage | 90% lines and branches | pass (100%, 100%) | pass |
-| Setup slack, routed | 0 | +8.35 ps | +5.5 ps |
-| Hold slack, routed | 0 | +2.00 ps | -1.6 ps on 2 endpoints (open) |
-| Slew | Liberty's 320 ps | pass | 3 pins over at SS, up to 367 ps; 1 at TT (open) |
-| Clock slew | 60 ps at TT | 32.7 ps | 81.6 ps on 21 pins of one leaf (open) |
-| DRC / LVS / routing | clean | pass / pass / pass | pass (210 of 1,050 windows) / pass / clean |
-| Static IR drop | 1.5% per level | 1.17% | 3.0% VDD, 2.8% VSS at the tiles' single load nodes (open, `tool:`); own check with the tiles spread (`make ir-spread`, an estimate, build of `ba66d33`; not run on `7adb49f`): 1.216% VDD, 1.416% VSS |
-| Power (sign-off workload) | | 61.1 mW | 305.6 mW |
-| Starting utilization | tile 54%, top 52% (spine) | 53.6% | 52.3% |
-| Hold-buffer area | under 10% of cell area | 4.33% | 4.73% |
-| SLVT share | at most 28% of cells | 19.87% | 14.48% |
-| Insertion, south entry to any sink | 595 ps | | 384.1 ps (flat, SS) |
-| Skew over every `clk` sink / tap spread | 100 ps / 25 ps | | 73.9 / 1.7 ps (SS), 70.2 / 1.7 ps (FF) |
-| Neighbor hold on the links | 0 | | 171.3 ps (SS), 66.5 ps (FF) at the least |
-| Flat setup / hold, both levels | 0 | | +5.5 ps (SS) / -1.6 ps (FF, sum bank 0's input) (hold open) |
+| Setup slack, routed | 0 | +8.35 ps | func +26.8 ps (SS); shift -372.5 ps at SS on 3 paths from `rst_n` to AHB-Lite outputs (open) |
+| Hold slack, routed | 0 | +2.00 ps | +5.3 ps (FF) |
+| Slew | Liberty's 320 ps | pass | 6 pins over at SS, up to 378.2 ps; 1 at TT (open) |
+| Clock slew | 60 ps at TT | 32.7 ps | pass |
+| DRC / LVS / routing | clean | pass / pass / pass | pass / pass / pass |
+| Static IR drop | 1.5% per level | 1.17% | 3.01% VDD, 2.82% VSS at the tiles' single load nodes (open, `tool:`); own check with the tiles spread (`make ir-spread`, an estimate): 0.950% VDD, 1.108% VSS |
+| Power (sign-off workload) | | 61.1 mW | 306.3 mW |
+| Starting utilization | tile 54%, top 52% (spine) | 53.6% | 53.72% (open) |
+| Hold-buffer area | under 10% of cell area | 4.33% | 3.18% |
+| SLVT share | at most 28% of cells | 19.87% | 17.67% |
+| Insertion, south entry to any sink | 595 ps | | 398.0 ps (flat, SS) |
+| Skew over every `clk` sink / tap spread | 100 ps / 25 ps | | 96.4 / 14.7 ps (SS), 91.0 / 14.8 ps (FF) |
+| Neighbor hold on the links | 0 | | 155.4 ps (SS), 56.7 ps (FF) at the least |
+| Flat setup / hold, both levels | 0 | | func +14.9 ps (SS) / +5.3 ps (FF); shift -372.5 ps (SS), the path above (open) |
 | Scan chains flushed | every chain | 8 of 8 | 13 of 13 |
-| Four-state reset check | no unknown control output | pass (current RTL) | pass (current RTL) |
-| Cells (synthesized) | 52,000 tile, 28,000 top | 42,847 (RAY_SLOTS 4) | 23,032 own cells (26,114 on the current RTL) |
+| Four-state reset check | no unknown control output | pass | pass |
+| Cells (synthesized) | 52,000 tile, 28,000 top | 42,847 (RAY_SLOTS 4) | 26,105 own cells |
 
-The flat figures (insertion, skew, neighbor hold, flat slack) are of both levels together, and stand in the top's
-column. The tile's hold-buffer area, SLVT share and scan flush were read on the tile of commit `7c39276` with
-`make layout-figures-jfp_tile-areas` and `make scan-flush-tile`; the four-state check (`make xcheck`) runs on the
-RTL, and passes on the current RTL.
+Every figure in the table comes from `make signoff SIGNOFF_ARGS=--record` on commit `add18fd` (sign-off, flat
+timing, the layout figures, the scan flush and the four-state check of that run). The flat figures (insertion,
+skew, neighbor hold, flat slack) are of both levels together, and stand in the top's column.
 
 ## RTL freeze
 
@@ -170,50 +166,48 @@ serves the other tools.
 
 ## Open items
 
-`signoff/pending` lists every item that the sign-off tool failed on the top's last finished layout (the build of
-commit `7adb49f`, on the RTL before the mends), and the three recorded figures that a run on the current RTL misses,
-with its figure and cause; the tile has none. In short:
+`signoff/pending` lists every item that the sign-off tool fails on the top's layout of commit `add18fd`, with its
+figure and cause; the tile has none. In short:
 
-- **Top on the current RTL.** No finished layout in the project's records: the build with the flow of commit
-  `43a27ab` reached its detailed route, and the top's sign-off, flat timing, gatesim and the own checks have not run
-  on the current RTL here. Until a layout of the current RTL is signed off, the faults of the top's last finished layout (commit `7adb49f`) stand: the result writer's
-  livelock, the torn START on `hresetn`, and the AHB-Lite outputs changing with `rst_n` between `hclk` edges.
-- **Records of the top.** `runs/signoff.csv` holds the top's figures of its last finished layout (the build of
-  commit `7adb49f`, on the RTL before the mends), so a sign-off run on the current RTL misses three of them by more
-  than 2%: cell area 4,584.4 um² against 4,166.1, excepted endpoints 6,665 against 6,626 and exceptions 8 against 9,
-  the figures of a sign-off run of commit `c40fcea` from a clean checkout, reported and not rerun here. The early run
-  on the top's synthesized netlist reads 8 exceptions and 6,667 excepted endpoints. The mends add logic, and a change
-  of `rst_n` reaches the AHB-Lite outputs only at an `hclk` edge, so the constraints hold no bound from `rst_n` to them.
-  The three are pending rows until `make signoff SIGNOFF_ARGS=--record` lays the top out on the current RTL.
-- **Crossing list before layout.** `make crossings-early` (in `make ci`) runs the sign-off tool's crossing check on
-  the top's synthesized netlist after the flow's scan swap, and passes with 8 of 8 items; it fails with the list
-  of commit `c40fcea`, as the clean-checkout run did. The check has not run on a final netlist of the current RTL.
-- **Top items of the build of commit `7adb49f`.** Hold misses by 1.6 ps at FF on 2 inputs of sum bank 0
-  (`wd_in[5]`, `wd_in[71]`) behind an RVT delay cell and an RVT inverter; 3 slew pins at SS (up to 367 ps) stand at
-  the ends of three 113 um single-load wires from `AO222x2` cells at SLVT; clock slew reads 81.6 ps at TT against
-  60 ps on 21 clock pins of `clknet_leaf_126_clk_own`, whose buffer was legalized 25 um south of its 20 flops in
-  the sum banks' west pin channel; flat timing fails hold by the same 1.6 ps. `doc/port_slack.rst` and
-  `doc/clock_handoff.rst` are still generated from the whole run of commit `ba66d33`.
-- **Top static drop.** The sign-off analysis loads each tile at one node and reads 3.0% there, which is a limit of
-  the command (a `tool:` row, retried on the builds of `ba66d33` and `7adb49f` with the same result, and not yet
-  on a layout of the current RTL). The project's own check, `make ir-spread`, spreads each tile's current over its
-  straps and read 1.216% VDD and 1.416% VSS on the build of commit `ba66d33` at the sign-off workload's power,
-  within the top's share of 1.5% (an estimate).
+- **The top is not signed off.** Its layout of commit `add18fd` holds all four mends and runs to the GDS, and
+  `make signoff` reads SIGNOFF FAIL on it, on the three items below.
+- **Shift-mode path from `rst_n` to the AHB-Lite outputs.** With `test_mode` at 1 the reset synchronizers pass
+  `rst_n` straight through, so it reaches `ahb_hresp`, `ahb_hreadyout` and `ahb_hrdata[2]` through the register
+  block's output logic in 310 ps at SS. The constraints bound every path from `rst_n` to 937.5 ps, which the
+  1000 ps output budget leaves at -62.5 ps, so sign-off reads -372.5 ps at SS (-287.2 at TT, -241.0 at FF) in
+  shift mode, and flat timing fails on the same path. The constraints before commit `078a8a8` bounded `rst_n` to
+  the AHB-Lite outputs by the bus period in every mode; that commit took the bound out because the functional mode
+  has no such path left, and the shift mode still has one. A bound by the shift period in the shift mode's
+  constraints would state what that mode needs; the constraint files are an input of the top's floorplan, so such
+  a change comes with the top's next build, and it is not made here.
+- **Slew.** 6 pins over 320 ps at SS (worst 378.2 ps at `place7928/A`) and 1 at TT: four buffers at the ends of
+  112 um single-load wires from the east drain merge's `AO222x2` cells at SLVT, which have no faster twin, and two
+  inputs by 3 and 4 ps.
+- **Top static drop.** The sign-off analysis loads each tile at one node and reads 3.01% VDD and 2.82% VSS there,
+  which is a limit of the command (a `tool:` row, retried on this layout with the same result as on the builds of
+  `ba66d33` and `7adb49f`). The project's own check, `make ir-spread`, spreads each tile's current over its straps
+  and reads 0.950% VDD and 1.108% VSS on this layout, within the top's share of 1.5%, at the sign-off workload's power (an estimate).
+- **Starting utilization of the top.** The layout figures read 53.72% on the spine against the plan's 52% +/- 1
+  (52.3% on the build of commit `7adb49f`): the mends' logic (26,105 synthesized cells against 23,032) went into
+  the outline fixed at the RTL freeze. Bringing it back within the plan means a larger spine, which is a new
+  floorplan of the top.
 - **Last-violation stage.** `flow/fix.mk` (delay cells on inputs short of hold, a buffer halfway along each long
   single-load wire) is outside the build and CI and runs with `FIX_jfp_top=1`. It was written for the build of
-  commit `7adb49f` (commit `feb5b58`); its runs there left 6 router violations, so it keeps its cells only where
+  commit `7adb49f` (commit `feb5b58`) and has not run on the build of commit `add18fd`; its runs there left 6 router violations, so it keeps its cells only where
   its router ends clean. It has no sign-off, and its guard has not met a run that ends unclean.
 - **The top's route across the east queues.** The accumulator's cells stand west of the east descriptor queues
   and the sum banks east of them, so its bank buses and the east drain data cross the queues on M6 or through the
   5.8 um passage between them. The last router violations of every build on the current RTL lay there and at sum
-  bank 1's pin edge (`runs/fault-mends.rst`, section "Fourth build"). The floorplan is unchanged.
+  bank 1's pin edge (`runs/fault-mends.rst`, sections "Fourth build" and "Fifth build"); the open repair cleared the
+  two of the build of commit `add18fd`. The floorplan is unchanged.
 - **Feed-split code.** The feed split repeats 18 lines of `split_leaves.tcl`, which is an input of the tile's tree
   stage and is left as it is.
 - **Tile rebuilds.** A build of the tile at eight threads from an empty build folder repeats its sign-off figures
-  (commits `7c39276` and `43a27ab`, each on a new machine); a rebuild at eleven threads did not repeat the router's run
+  (commits `7c39276`, `43a27ab` and `add18fd`, each on a new machine); a rebuild at eleven threads did not repeat the router's run
   (`runs/tile-rebuild.rst`). The top's floorplan rests on the tile views' checksums, so a script change that leaves
   the views as they were does not rebuild the top. The hand-off views (`doc/handoff.rst`) are written by `make signoff` after
-  both sign-off runs, so they have not been written for the current tile.
+  both sign-off runs; the run of commit `add18fd` wrote them for both levels, and read each back to agree with
+  sign-off (manifests in `runs/handoff/`; the top's views are of a layout that is not signed off).
 - **Early rays (review case S6).** `make early-ray` drives SE's `ray_in` from the bench. It failed on the RTL of
   commit `8ff9467` (2 wrong result beats), and passes since the tile's admission waits for the fill to end.
 - **`make signoff`** ends in failure while the top's items stand.
