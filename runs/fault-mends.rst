@@ -375,3 +375,7 @@ insertion 398.0 ps, skew 96.4 ps and tap spread 14.7 ps at SS), the scan flush p
 top), the four-state check passed, and the layout figures passed 2 of the top's 3 judged figures: hold-buffer area
 3.18%, SLVT share 17.67%, and the starting utilization 53.72% on the spine against 52% +/- 1, which fails (52.3% on
 the build of commit ``7adb49f``). The synthesized top has 26,105 cells against 23,032 on the RTL before the mends.
+
+A second run of the top's sign-off on the same build, without ``--record``, against the pending list and records of
+commit ``bffc2d4`` (``signoff run signoff/jfp_top.toml``), read SIGNOFF OPEN with 27 checks passed: clocks 16 of 16,
+record 17 of 17, and open only electrical, slack and the static drop, the three rows of ``signoff/pending``.

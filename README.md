@@ -36,7 +36,9 @@ SRAM macros rest on their typical-only views and are estimates.
 
 **Top.** The same run laid the top out on commit `add18fd` at ten threads, to the GDS, and ran its sign-off, flat
 timing and the own checks (`runs/fault-mends.rst`, section "Fifth build"; verdict lines in
-`runs/signoff/jfp_top_add18fd.txt`). The sign-off read SIGNOFF FAIL with 25 checks passed. The crossing check
+`runs/signoff/jfp_top_add18fd.txt`). The sign-off read SIGNOFF FAIL with 25 checks passed, since the record run made four pending rows untrue; a
+second run on the same build against the new pending list and records read SIGNOFF OPEN with 27 checks passed
+and only the three items below open. The crossing check
 passes on the final netlist (8 of 8), and so do the deck, LVS, routing, equivalence, the bench (16 of 16, with the
 four tests above), gatesim (24 of 24), mutants, coverage, clocks and power. Functional timing passes at every
 corner: setup +26.8 ps at SS and hold +5.3 ps at FF on the top's sign-off, and flat timing across both levels
